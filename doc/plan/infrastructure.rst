@@ -1,0 +1,201 @@
+Ingest, buffers, output and register port
+=========================================
+
+These units carry code-blocks from the codestream port to the cleanup decoder, coefficients from the decoder to
+the stripe store, and samples from the inverse wavelet to the sample port. The register port sets the parameters
+of each tile-component. All of them except the front end of the register port run on ``clk``.
+
+Segment ingest
+--------------
+
+``segment_ingest`` reads one packet per code-block. The header beat is copied into a register while it is still
+offered (``s_axis_tready`` low) and checked from that copy in the next cycle, so the input pins drive flops only.
+The header is compared with the next code-block of the need order, which ``block_order`` produces. Only after the
+decision is the header beat taken, or left on the port when it starts the next tile-component.
+
+``block_order`` walks the need order in hardware. For each level *k* it keeps the next stripe *s* not yet handed
+out and the pass in which that stripe is first needed. That pass follows from the rows of LL\ :sub:`j`
+(*N*\ :sub:`j` = ceil(``H`` / 2\ :sup:`j`)) by one step per level: row *m* = 4 *s* of level *k* needs row
+clamp(2 *m* - 4, 0, *N*\ :sub:`j-1` - 1) of level *j* - 1 for *j* = *k* down to 2, and level 1 performs step *m* in
+pass floor(*m* / 4). A pass needs at most one new stripe per level, the same stripe for every orientation of the
+level. The iterator steps through passes, levels 5 to 1, orientations and block columns, skipping a level that
+needs no stripe in one cycle. It computes the subband geometry of Rec. ITU-T T.800, Annex B.5 once per subband,
+then the first column, width and height of each code-block. It looks one code-block ahead, so that
+``last_in_component`` is known when a code-block is handed over. The same datapath answers the header query: the
+pass of the header's stripe, the range check of its stripe and column, and the comparison of the two positions as
+the key (pass, 5 - *k*, orientation, stripe, column).
+
+The header carries the block column in 3 bits. The iterator keeps 5 bits, because the level-1 column reaches 17
+when ``x0`` + ``W`` exceeds 2048. A header column is taken as the one column of the subband whose low 3 bits match;
+a subband has at most three block columns, so the match is unique.
+
+.. list-table:: Header outcomes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - header
+     - action
+   * - expected code-block
+     - a free segment buffer is taken, the header and ceil(Lcup / 8) data beats are accepted, the descriptor follows
+       the last beat
+   * - marker, reserved bits [55:48], Zblk above 15, Lcup, Scup or ``s_axis_tlast`` on the header wrong, or level,
+       orientation, stripe or column outside the tile-component
+     - zero descriptor for the expected code-block, packet skipped to ``s_axis_tlast``, one error
+   * - later in the need order
+     - zero descriptor for the expected code-block, one error, and the header is checked again against the next one
+   * - earlier in the need order
+     - packet skipped, one error
+   * - another component, shaped as a first code-block (level 5, LL, stripe 0), after at least one code-block of
+       this tile-component was handed over
+     - zero descriptors for every outstanding code-block (one error each), then the next parameter set is taken
+       and the header is checked again
+   * - another component otherwise
+     - packet skipped, one error
+   * - ``s_axis_tlast`` before the last data beat
+     - buffer returned, zero descriptor, one error
+   * - no ``s_axis_tlast`` on the last data beat
+     - buffer returned, zero descriptor, one error, beats skipped to ``s_axis_tlast``
+
+The first-block rule needs a code-block of the present tile-component first. Without it a stray header of another
+component would zero a whole tile-component that has not yet received anything. ``s_axis_tkeep`` is not checked,
+because Lcup alone fixes the length.
+
+Ingest holds ``s_axis_tready`` low in reset, while it checks a header, and before the first header of a
+tile-component until ``set_ingest_valid`` is high. When the last code-block of the need order has been handed over
+it pulses ``set_ingest_done`` and waits for the next set. A zero descriptor uses no segment buffer. The two
+descriptors of the queue and the two segment buffers decouple ingest from the decoder. Each data beat is written as
+two words in the same cycle, the low word through port A and the high word through port B of the owned buffer, so
+``s_axis_tready`` stays high through a segment. A buffer is owned from the header until the decoder pulses
+``buf_release``, which it does only for descriptors with ``zero`` low.
+
+Segment buffer
+--------------
+
+``segment_buffer`` holds ``u_ram0`` and ``u_ram1``, both ``sram_2p_512x32``. Segment byte *i* is byte *i* mod 4 of
+word *i* / 4. A write of ingest takes both ports of its buffer. Otherwise port A serves the MEL and VLC readers and
+port B the MagSgn reader.
+
+.. list-table:: Read ports
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reader
+     - rule
+   * - MEL, VLC
+     - ``*_rd_req`` with ``*_rd_buf`` and ``*_rd_addr``; ``*_rd_gnt`` in the same cycle; when both ask for port A of
+       one buffer they are granted in turn; ``*_rd_valid`` and ``*_rd_data`` two cycles after the grant
+   * - MagSgn
+     - always granted unless ingest writes the same buffer; ``magsgn_rd_valid`` two cycles after the request
+
+A reader never addresses a buffer that ingest owns, so the write priority does not take effect in operation.
+
+Coefficient writer
+------------------
+
+``coefficient_writer`` takes one quad pair, two rows of four coefficients, when its word register and the second
+row register are both empty, and writes one row per stripe-store cycle. The second row is skipped when it lies at
+or beyond the block height. A pair therefore takes three cycles without stalls, which matches the decoder's rate.
+The word address follows the stripe store's map from level, orientation, stripe bit 0 (the slot), row and column
+``col_start`` / 4 + pair. A word waits while ``slot_full`` of its subband and slot is set. One cycle after the last
+word of a code-block with ``last_in_stripe`` the writer pulses ``slot_fill``, so the flag is set before the next
+word can be checked. Every code-block, zeroed or decoded, pulses ``block_done`` at its last pair.
+
+Stripe store
+------------
+
+``stripe_store`` holds ``u_ram0`` to ``u_ram5``, each ``sram_1p_512x64``. A wavelet read always takes its macro in
+that cycle, and a writer word for the same macro waits (``sw_ready`` low). Writes to the five other macros go on.
+Read data pass a six-way select after the wrappers' capture flops, controlled by the macro number delayed two
+cycles, so the wavelet sees the data two cycles after the address. The select is three levels of 2:1 multiplexers.
+``slot_full`` holds one flag per subband and slot, set by ``slot_fill`` and cleared by ``slot_release``.
+
+Output stage
+------------
+
+``output_stage`` takes the wavelet's pairs of one column group. Each value is shifted and clipped as it arrives
+(9/7: clip(((*v* + 2) >>> 2) + 512), 5/3: clip(*v* + 512), both to 0 to 1023). The fourth pair of a group moves the
+even line and, when ``wo_odd_valid`` is high, the odd line into two beat registers, together with
+``m_axis_tuser`` = {line, ``x0`` + 4 *g*}, ``m_axis_tlast`` and the end-of-line flag. The fourth pair is accepted
+only when both beat registers are empty; the pair count is kept in a register, so ``wo_ready`` depends on flops
+only. With ``m_axis_tready`` high the two beats leave before the next group completes, so the wavelet does not
+wait. ``line_done`` pulses when the last beat of a line (group ``W`` / 4 - 1) transfers. ``m_axis_tvalid`` is low
+in reset.
+
+Register port
+-------------
+
+The front end ``reg_port`` runs on ``reg_clk``. It captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` when
+``reg_req`` rises, holds them, and requests the access from ``reg_bridge``. When the bridge reports completion it
+registers the read data and raises ``reg_ack`` until ``reg_req`` falls.
+
+``reg_bridge`` crosses with a four-phase level handshake, ``sync_2ff`` in each direction:
+
+1. The ``reg_clk`` side raises ``request`` only while the synchronized acknowledge is low.
+2. The ``clk`` side sees the synchronized request, copies the held address and data into its own flops, performs the
+   access in the next cycle and keeps the read data in a held register.
+3. The ``clk`` side raises ``acknowledge``. The ``reg_clk`` side sees it, copies the held read data and lowers
+   ``request``.
+4. The ``clk`` side lowers ``acknowledge`` when the request is gone. When the ``reg_clk`` side sees it low, the
+   access is complete.
+
+Data cross only into flops enabled by the synchronized request or acknowledge, and stay stable for the whole
+phase. ``reg_file`` holds the registers, the two parameter sets with their commit rule, status and counters. The
+outcome of requests that meet on one register is stated in the register notes.
+
+Resets
+------
+
+Each domain has its own ``reset_sync``: ``rst_n`` on ``clk`` for the main domain and ``reg_rst_n`` on ``reg_clk``
+for ``reg_port``. ``reg_bridge`` holds two more on ``reg_clk``: one of ``rst_n`` for the acknowledge synchronizer,
+and one of the AND of both pins for its ``reg_clk`` state machine. A main reset therefore also restarts the
+``reg_clk`` side of the handshake. The access held in ``reg_port`` is requested again after release and performed
+then, and no acknowledge can reach ``reg_port`` while the main domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - clears
+   * - ``rst_n`` alone
+     - every flop of the ``clk`` domain with a reset: parameter sets, pointers, status, counters, ingest and order
+       state, descriptor queue, buffer ownership, slot flags, writer, output beats, SRAM capture flops, the ``clk``
+       side of the bridge, and the ``reg_clk`` side state machine and acknowledge synchronizer of the bridge. SRAM
+       contents are kept but unused.
+   * - ``reg_rst_n`` alone
+     - ``reg_port`` and the ``reg_clk`` side state machine of the bridge. ``reg_ack`` is low until release. An access
+       in flight is abandoned. Its write may already have been performed once. The ``clk`` side completes its
+       handshake by itself when the request falls.
+   * - both
+     - all of the above
+
+The minimum length of either reset, alone or together, is 16 ``reg_clk`` cycles (320 ns) with both clocks running.
+It covers the two-cycle release of each synchronizer, and, after a register reset, the ``clk`` side seeing the
+request fall and the acknowledge falling back through its synchronizer (about 3 ``clk`` and 2 ``reg_clk``
+cycles). The ``reg_clk`` side issues no request while the synchronized acknowledge is high, so an access in the
+first cycle after release is safe even when the reset was shorter. In ``test_mode`` each ``reset_sync`` passes its
+input through.
+
+Clock gating
+------------
+
+Each ``clock_gate`` wraps the kit's gate with test enable, and ``test_mode`` enables it in shift and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - clock enabled while
+   * - ``segment_ingest`` with ``block_order``
+     - ``s_axis_tvalid``, a tile-component is open, a descriptor is queued, a segment buffer is owned, a parameter
+       set is waiting, or an error pulse is high
+   * - ``coefficient_writer``
+     - ``cw_valid``, a word or second row is held, a slot fill is pending, or a ``slot_fill`` or ``block_done``
+       pulse is high
+   * - ``output_stage``
+     - ``wo_valid`` or a beat is held
+
+Every pulse that a gated unit raises is either combinational or cleared in a cycle in which its enable is still
+high. The stripe store, segment buffer and register units are not gated, since their macros or crossings are
+active whenever any other unit is.
