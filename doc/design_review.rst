@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
+and the plan. Each finding below is a failing case that they worked through, with the fix that the plan now
+carries and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan
+and the requirements. Where a covering test is not in place yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The previous LH row was read again from the stripe store, so an LH1 slot was released a pass late and the
+       writer could not fill stripe *k* + 1 during pass *k*. A 480-wide pass then waited 360 to 720 cycles, giving
+       0.94 to 1.16 samples per cycle against 1.0544.
+     - Horizontal lifting first, with the previous high input kept in the vertical state word. No stripe is read
+       twice, and every slot is released at the end of its last pass.
+     - Workload run (``output_samples_per_cycle``); model test that every stripe first needed in pass *p* + 1 has a
+       free slot when pass *p* starts.
+   * - R2
+     - high
+     - Lifting vertically first does not invert the standard's forward transform. The block [[0, 0], [1, 0]] came
+       back as [[0, -1], [2, 0]], and random 10-bit blocks differed by up to 2, so 5/3 was not lossless.
+     - Each level lifts horizontally, then vertically (Rec. ITU-T T.800, Annex F, 2D_SR). The plan records this as a
+       correction of the requirements' wording.
+     - Model test with the 2 x 2 case and random blocks; bench run ``lossless`` (5/3 tile returned bit for bit).
+   * - R3
+     - high
+     - Reading a stripe-store word once for four columns and lifting them visits apart put 33 to 53 cycles between
+       the read and the output register, against 26.
+     - Words are read when the horizontal stage needs them, once per use. The vertical stage steps through groups of
+       four columns so that the state recurrence spans four cycles.
+     - Latency test on every level-1 sample in 9/7, with the worst case printed.
+   * - R4
+     - high
+     - Two segment macros turned by 90 degrees on the west edge filled 1,371 um of a 1,422 um core height, and a
+       turned macro puts its Metal4 supply pins parallel to the Metal5 straps.
+     - No macro is turned. Stripe macros in north and south rows, segment macros back to back in the west half of
+       the band and state macros back to back in the east half, clock pin in the south gap nearest the middle.
+     - Floorplan check in CI (orientation, pin sides, keep-outs); global-route overflow of the first routed run.
+   * - R5
+     - medium
+     - SRAM clock-to-output of 6.5 to 6.6 ns at the slow corner leaves about 1 ns of the period, and the write inputs
+       need 0.85 to 0.99 ns of hold, which a balanced tree meets only with about 2,200 delay cells.
+     - A capture flop at every SRAM output with all muxing after it, and the ten macro clock pins on an early branch
+       of the tree.
+     - Slow-corner setup at the capture flops and hold at the macro pins after the clock tree (first full pass).
+   * - R6
+     - medium
+     - The workload left out one chroma component, and a goal of 1.05 passes a design that falls behind a 1.0544
+       stream.
+     - The workload decodes Y, Cb and Cr of one tile column of a 1080i field; the goal is at least 1.055.
+     - Workload run and the goal in every sign-off run.
+   * - R7
+     - medium
+     - A corrupted header, a lost code-block or one out of order left a slot that never filled, and the block hung
+       until reset.
+     - Every header is checked against the expected code-block; bad, overlong and missing code-blocks are written as
+       zeros, the packet is skipped and an error is counted, so the tile-component completes.
+     - Bench run ``errors``.
+   * - R8
+     - medium
+     - A read in flight when ``rst_n`` fell could be acknowledged with cleared data while the main domain was in
+       reset.
+     - ``rst_n`` has a synchronizer in the ``reg_clk`` domain; during the reset the access is held without
+       acknowledge and performed after release.
+     - Bench run ``registers`` (``rst_n`` asserted in each cycle of a transfer).
+   * - R9
+     - medium
+     - A level-1 pass produces eight lines together, so beats of up to eight lines interleave.
+     - The interface specification states the beat order within a pass, and ``m_axis_tuser`` gives line and column.
+     - Every bench run places each beat by ``m_axis_tuser`` and checks the order.
+   * - R10
+     - medium
+     - The specification's size limit of 64,000 cells lets the size check pass up to 96,000 cells.
+     - Not changed. The limit is a ceiling; the planned size is held by choosing ``LANES`` nearest 32,000 cells at
+       the first synthesis, and the README reports the count against 32,000.
+     - Cell count of every synthesis run in runs/.
+   * - R11
+     - medium
+     - The specification names no crossing schemes, so the register bridge could be listed as "other".
+     - Not changed. The crossing schemes stand in the sign-off configuration, where the register bridge and both
+       resets use the synchronizer, qualified and reset schemes.
+     - Crossings check of the first full sign-off run (not yet run).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Tile columns 1 to 3 start at frame columns 480, 960 and 1440 (luma) and 240, 480 and 720 (chroma). With the
+       origin ignored, Cb of tile column 1 starts level 5 on an odd column (LL4 columns 15 to 29), and code-blocks
+       are anchored at the tile edge instead of subband column 0.
+     - ``TILE_X0`` gives the origin. Subband bounds, code-block partition and the parity of every level's first
+       sample follow the standard's formulas in the plan, the model and the RTL. ``x0`` and ``W`` are multiples of
+       16, so only level 5 can start or end on an odd column.
+     - Model tests at ``x0`` = 240; bench run ``geometry`` with the origins of tile columns 1 to 3.
+   * - S2
+     - high
+     - With only two state values, 5/3 emits row pair *m* - 1 at step *m* while 9/7 emits pair *m* - 2. A shared
+       schedule then leaves an LL2 row with nowhere to wait.
+     - 5/3 uses the same four-op frame as 9/7; its last two ops delay the pair by one step, using the spare half of
+       the state word, so both kernels emit pair *m* - 2 at step *m*.
+     - Model schedule test with both kernels; bench runs ``lossless`` and ``geometry``.
+   * - S3
+     - high
+     - No rule said when the tile and step registers may change between tile-components, so Cb settings could reach
+       the last luma passes, or luma settings the first Cb code-blocks.
+     - Two committed parameter sets with a ``COMMIT`` write; ingest takes a set at a component's first header and
+       holds ``s_axis_tready`` low until one exists; the set is released after the component's last beat.
+     - Bench runs ``components`` and ``registers``.
+   * - S4
+     - high
+     - After one lost code-block every later header looked out of order and was discarded until reset, and a
+       repeated code-block could be taken as the next component's.
+     - The header carries the component number. A later code-block zeroes the skipped ones and is decoded; an earlier
+       one is dropped and the expected position is kept.
+     - Bench run ``errors`` (missing, repeated and out-of-order code-blocks).
+   * - S5
+     - medium
+     - Counted from the read of the last level-1 coefficient a sample needs, the 26-cycle bound cannot hold for the
+       even row of a pass's first step, which waits a whole pass in the state memory.
+     - The bound is counted from the last stripe-store read for the vertical step that emits the sample, and beat
+       packing is part of the budget. The redefinition still needs the agreement of the gateway owner, and stays an
+       open item until then.
+     - Latency test; open item in the README.

@@ -1,0 +1,353 @@
+Interface specification
+=======================
+
+The block ``htj2k_decoder`` takes HT cleanup-only code-blocks of one tile-component on a 64-bit AXI4-Stream and
+returns 10-bit samples of that tile-component on a second 64-bit AXI4-Stream. A register port on its own clock sets
+the tile geometry, the wavelet kernel and the step sizes, and reports status. Everything a testbench needs to check
+the block from its ports is given here. The block's internal design is in the plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - bits
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 118 MHz (8.474 ns)
+   * - ``reg_clk``
+     - in
+     - 1
+     - register-port clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - main reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register-port reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - codestream beat, byte *i* of a segment in bits [8(*i* mod 8)+7 : 8(*i* mod 8)]
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - valid bytes; only the last beat of a packet may be partial, with its valid bytes at the bottom
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of a code-block packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - four samples; sample *i* in bits [16 *i* + 9 : 16 *i*], bits [16 *i* + 15 : 16 *i* + 10] are zero
+   * - ``m_axis_tuser``
+     - out
+     - 24
+     - [23:12] line *y*, [11:0] column *x* of sample 0 in the frame (``x0`` plus the column in the tile-component)
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - last beat of the tile-component
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     -
+   * - ``reg_req``
+     - in
+     - 1
+     - request of the four-phase handshake
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address; bits [1:0] are ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge of the four-phase handshake
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional operation, 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 9
+     - scan chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - scan chain outputs, 0 in the RTL (the chains are stitched after placement)
+
+Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are
+both high. The block never lowers ``m_axis_tvalid`` or changes ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` before the beat transfers. The register port's inputs are sampled on ``reg_clk``.
+
+Codestream input
+----------------
+
+Each code-block arrives as one packet: a header beat, then ceil(Lcup / 8) data beats that carry the cleanup segment
+of Lcup bytes. ``s_axis_tlast`` marks the last data beat, and ``s_axis_tkeep`` its valid bytes.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [2:0]
+     - level *k*, 1 to 5
+   * - [4:3]
+     - orientation: 0 LL (level 5 only), 1 HL, 2 LH, 3 HH
+   * - [7:5]
+     - component number, equal to ``TILE_MODE`` [6:4] of the parameter set in use
+   * - [15:8]
+     - stripe index *s*: the code-block covers rows 4 *s* to 4 *s* + 3 of its subband
+   * - [18:16]
+     - block column index *c*, counted from column 0 of the subband in frame coordinates
+   * - [23:19]
+     - Zblk, the number of zero bit-planes (0 to 15)
+   * - [35:24]
+     - Lcup, the cleanup segment length in bytes (1 to 2048)
+   * - [47:36]
+     - Scup, the length of the MEL and VLC suffix in bytes (2 to Lcup)
+   * - [55:48]
+     - zero
+   * - [63:56]
+     - marker 0xA5
+
+The subband of orientation *o* at level *k* spans the frame columns [*u0*, *u1*) and rows [*v0*, *v1*) that
+Rec. ITU-T T.800, Annex B.5 gives for a tile-component with origin (``x0``, 0) and size ``W`` by ``H``. A code-block
+is at most 128 columns wide and 4 rows tall. Block column *c* covers the subband columns from max(*u0*, 128 *c*) to
+min(*u1*, 128 *c* + 128), and stripe *s* the rows 4 *s* to min(4 *s* + 4, *v1*) of the subband, counted from *v0*.
+
+Code-blocks must arrive in the need order, which is the order in which the inverse wavelet first needs them.
+The wavelet works in passes. Pass *p* produces lines 8 *p* - 4 to 8 *p* + 3 (pass 0 produces lines 0 to 3, and the
+last pass ends at line ``H`` - 1). For each pass, the code-blocks of the stripes that the pass needs for the first
+time come in this order: level 5 down to level 1, then orientation LL, HL, LH, HH, then stripe ascending, then block
+column ascending. The plan gives the steps that each pass performs at each level, from which the stripes follow.
+The reference model lists the order for any tile-component (``need_order`` in the model's schedule).
+
+A header is checked against the next code-block of the need order. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - header
+     - outcome
+   * - the expected code-block
+     - decoded
+   * - marker not 0xA5, ``s_axis_tlast`` on the header, Lcup of 0 or above 2048, Scup below 2 or above Lcup, or a
+       field out of range for the tile-component
+     - bad header: the expected code-block is written as zeros, the packet is skipped up to ``s_axis_tlast``, one error
+   * - a later code-block of the same component in the need order
+     - every code-block before it is written as zeros (one error each), then it is decoded
+   * - an earlier code-block of the same component
+     - the packet is dropped up to ``s_axis_tlast``, one error; the expected position is kept
+   * - the first code-block of the next component while code-blocks of this one are outstanding
+     - the outstanding code-blocks are written as zeros (one error each), then the next component starts
+   * - any other component
+     - the packet is dropped, one error
+   * - ``s_axis_tlast`` before Lcup bytes, or no ``s_axis_tlast`` after Lcup bytes
+     - the code-block is written as zeros, one error; in the second case the beats are skipped up to ``s_axis_tlast``
+
+A code-block whose cleanup data cannot be decoded (an exponent bound above 16 - Zblk, or a stream that runs past
+its segment) is written as zeros from the first bad quad pair on, with one error. In every case the tile-component
+completes and its full set of output beats is sent.
+
+Ingest holds ``s_axis_tready`` low before the first header of a tile-component until a committed parameter set is
+available, and while ``rst_n`` is asserted or its synchronizer has not released.
+
+Sample output
+-------------
+
+Each beat carries four horizontally adjacent samples of one line. Samples are the reconstructed values after the DC
+shift of 512, clipped to 0 to 1023. The wavelet emits a pass over groups of four columns from left to right, and for
+each group the lines of the pass in ascending order. The beat order is therefore:
+
+.. code-block:: text
+
+   for each pass p:
+       for each column group g = 0 .. W/4 - 1:
+           for each line y of pass p, ascending:
+               beat (y, columns 4g .. 4g+3)
+
+``m_axis_tuser`` [23:12] gives *y* and [11:0] gives ``x0`` + 4 *g*. ``m_axis_tlast`` is high on the last beat of the
+tile-component, which is line ``H`` - 1 of the last group. The output port applies back-pressure through the
+whole block: with ``m_axis_tready`` low the block stops and no data is lost.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata``
+valid for a read. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The next access may start
+once ``reg_ack`` is low. Inputs must stay stable while ``reg_req`` is high. Every access is acknowledged, including
+one to an unmapped address, which reads 0 and ignores a write.
+
+All registers live in the ``clk`` domain, so an access takes a few cycles of each clock to cross both ways.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x48544A32
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - [1:0] committed parameter sets held (0 to 2); [2] busy; [3] error (sticky); [4] commit refused (sticky);
+       [5] write to a full set refused (sticky)
+   * - 0x0008
+     - ``CONTROL``
+     - WO
+     - [0] ``COMMIT``: the staged parameter set becomes committed; [1] ``CLEAR``: clears ``STATUS`` [5:3] and
+       ``ERROR_COUNT``
+   * - 0x000C
+     - ``ERROR_COUNT``
+     - RO
+     - [15:0] code-block errors, saturating at 0xFFFF
+   * - 0x0010
+     - ``BLOCK_COUNT``
+     - RO
+     - code-blocks taken by the decoder, including zeroed ones, wrapping
+   * - 0x0014
+     - ``LINE_COUNT``
+     - RO
+     - output lines whose last beat has transferred, wrapping
+   * - 0x0020
+     - ``TILE_WIDTH``
+     - RW, staged
+     - [9:0] ``W``, 32 to 512, a multiple of 16
+   * - 0x0024
+     - ``TILE_HEIGHT``
+     - RW, staged
+     - [11:0] ``H``, 64 to 2047
+   * - 0x0028
+     - ``TILE_X0``
+     - RW, staged
+     - [11:0] ``x0``, the horizontal origin of the tile-component in the frame, a multiple of 16
+   * - 0x002C
+     - ``TILE_MODE``
+     - RW, staged
+     - [0] kernel, 0 for 9/7 irreversible and 1 for 5/3 reversible; [6:4] component number
+   * - 0x0040 + 4 *b*
+     - ``STEP`` [*b*]
+     - RW, staged
+     - [15:0] step value *S* of subband *b*
+
+Subband *b* is 3 (*k* - 1) + (*o* - 1) for level *k* and orientation *o* of 1 (HL), 2 (LH) or 3 (HH), and 15 for
+LL5. Unused bits read 0. Register values outside their stated ranges give undefined output.
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+The block holds two parameter sets (``TILE_*`` and ``STEP``). Software writes the staged set and then writes
+``COMMIT``. A committed set is taken by ingest for the next tile-component and released when that
+tile-component's last beat has transferred, so software can commit the next set while the present one decodes.
+With both sets committed, writes to ``TILE_*`` and ``STEP`` are ignored and set ``STATUS`` [5], and ``COMMIT`` is
+ignored and sets ``STATUS`` [4]. Reads of ``TILE_*`` and ``STEP`` return the staged set. ``STATUS`` [1:0] counts
+the committed sets that have not been released.
+
+Dequantization follows from the kernel and *S*. For 9/7 a coefficient with magnitude *mu* > 0 and sign *s* becomes
+(-1)^s ((2 *mu* + 1) *S* + 512) >> 10 in units of a quarter, saturated to 16 bits, which is
+(-1)^s (*mu* + 1/2) Delta\ :sub:`b` *g*\ :sub:`b` for *S* = round(Delta\ :sub:`b` *g*\ :sub:`b` 2\ :sup:`11`), with
+the gain *g*\ :sub:`b` of K\ :sup:`2` for LL5, 1 for HL and LH and K\ :sup:`-2` for HH (K = 1.230174104914001). For
+5/3 the coefficient is the integer (-1)\ :sup:`s` *mu* and *S* is not used.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - write to a staged register while a tile-component decodes
+     - allowed; the decoding component uses its own committed set and is not affected
+   * - ``COMMIT`` in the same ``clk`` cycle as the release of a set
+     - the release is taken first, so the commit succeeds
+   * - ``CLEAR`` in the same ``clk`` cycle as a new error
+     - the error is counted after the clear: ``ERROR_COUNT`` reads 1 and ``STATUS`` [3] is set
+   * - read of a counter while it changes
+     - the value before or after the change, never a mix (the value is taken in one ``clk`` cycle)
+   * - read of ``STATUS`` while a set is committed or released
+     - the value before or after, taken in one ``clk`` cycle
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain.
+Each reset must be held low for at least 16 ``reg_clk`` cycles (320 ns), with both clocks running, alone or
+together. This covers both synchronizers, the synchronizer of ``rst_n`` in the ``reg_clk`` domain and the
+handshake across the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - clears the whole ``clk`` domain: both parameter sets (none is committed), counters, status, the code-block
+       order and every buffer. ``s_axis_tready`` and ``m_axis_tvalid`` are low until the synchronizer releases.
+       A register access is held without acknowledge while ``rst_n`` is asserted, and is performed after release,
+       even one that was in flight when ``rst_n`` fell. A write performed before the reset is cleared by it.
+   * - ``reg_rst_n``
+     - clears the register port. ``reg_ack`` is low until release. The ``clk`` domain keeps decoding. A write in
+       flight when ``reg_rst_n`` falls is either performed once or not at all, and a read in flight has no effect.
+   * - both
+     - the block starts as after power-up
+
+After release, an access in the first ``reg_clk`` cycle is accepted, and a codestream beat offered in the first
+cycle in which ``s_axis_tready`` is high is taken.
+
+Test
+----
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` high, the reset synchronizers pass
+their reset inputs straight through and every clock gate is enabled, so the scan chains see every flop. The chains
+are shifted with ``scan_en`` high at up to 25 MHz (40 ns). Chain 8 holds the flops of the ``reg_clk`` domain.
