@@ -1,0 +1,190 @@
+Inverse wavelet
+===============
+
+The inverse wavelet reads dequantized subband rows from the stripe store and lifts them back into the samples of
+one tile-component, five levels deep, for the reversible 5/3 and the irreversible 9/7 kernel. Each level lifts
+horizontally and then vertically, the 2D_SR order of Rec. ITU-T T.800, Annex F. The requirements describe the
+inverse as "vertical, then horizontal", but only the standard's order returns a reversible 5/3 tile bit for bit,
+so the specification follows the standard. The unit consists of ``wavelet_scheduler``, ``dequantizer``,
+``horizontal_lifting``, ``vertical_lifting`` and ``lifting_state`` under ``inverse_wavelet``. It is bit-exact with
+the reference model (``model/wavelet.py``, function ``inverse``), whose merged-pass schedule is ``model/schedule.py``.
+
+Passes and sweeps
+-----------------
+
+Level k lifts LL(k-1) vertically in steps m = 0 .. S(k) - 1, with S(k) = ceil(N(k-1) / 2) + 2 and N(k) the height of
+LL(k). Step m consumes L row m (LL(k) with HL(k)) and H row m (LH(k) with HH(k)) and emits the LL(k-1) rows 2(m - 2)
+and 2(m - 2) + 1. Pass p takes level 1 through steps 4p .. 4p + 3, so one pass emits eight output lines, and takes
+every higher level through the steps those lines need. After the first pass level 2 takes two steps per pass, level
+3 one, level 4 one in every second pass and level 5 one in every fourth. The model lists the steps of every pass
+(``passes``), the rows that wait across passes (``waiting_rows``) and the stripes that each pass needs and releases
+(``stripe_plan``).
+
+A later pass is one sweep, in which the levels interleave column group by column group. In pass 0 every level takes
+steps 0 to 3, which would need 40 horizontal row contexts. Pass 0 therefore runs as five sweeps, one level each from
+level 5 down to level 1, and each sweep writes its LL rows into ``u_lifting_state.u_ram0``, which holds nothing
+before level 1 starts. A sweep waits until the one before it has drained. The sweeps of pass 0 need 8 row
+contexts and the later passes at most 18 (level 1: 4 L and 4 H rows, level 2: 2 and 2, levels 3 to 5: 1 and 1 each).
+
+Units and visits
+----------------
+
+The scheduler works in visits. A visit takes the steps of one level that the current pass needs for one group of
+four LL(k-1) columns. Groups are aligned to multiples of four absolute columns. A visit issues one unit per step.
+A unit takes four cycles (slots): the H row at pair j, the L row at pair j, the H row at pair j + 1 and the L row at
+pair j + 1, with j = 2h + 2 for group h. Because horizontal lifting emits pair j - 2 at step j, these four slots
+deliver the four columns of the group to the vertical stage, which then takes one column per cycle. The first visit
+of every level in a sweep is a lead-in visit (group h0 - 1) that lifts the first two pairs of each row and feeds no
+vertical step.
+
+A visit of level k on group h is chosen before level k - 1 starts its group 2h - 2, that is one consumer group
+ahead of the first group that needs its output. At each visit boundary the highest level whose next group is due is
+chosen, otherwise level 1. Units are at least four cycles apart. Every memory access of a unit has a fixed offset
+from its decision cycle D, so the scheduler checks a reservation vector of the next 34 cycles for each state macro
+before it decides a unit, and delays the unit by whole cycles when a port is taken.
+
+.. list-table:: Timing of a unit, cycles after the decision D (slot or lane s = 0..3)
+   :header-rows: 1
+
+   * - offset
+     - event
+   * - D + 4 .. D + 7
+     - store reads HH, LH, HL and the LL word from memory (HH at 4, memory at 5, LH at 6, HL at 7)
+   * - D + 0 .. D + 7
+     - instead, per-value reads for level 5, and for level 4 when x0 / 16 is odd
+   * - D + 8 + s
+     - dequantizer, first stage (LL buffer read for the L rows)
+   * - D + 10 + s
+     - horizontal op1 input
+   * - D + 17 + s
+     - state read of lane s at the first step of a visit
+   * - D + 18 + s
+     - horizontal output of slot s
+   * - D + 19 + s
+     - vertical op1 input of lane s
+   * - D + 25 + s
+     - state write of lane s at the last step of a visit
+   * - D + 27 + s
+     - vertical output of lane s (the ``wo_*`` pair, or an LL buffer write)
+   * - D + 30, D + 31
+     - writes of an LL row word to memory (even row, odd row)
+
+A stripe-store word holds four columns, so one read serves both pairs of a unit. Level 4 (when x0 / 16 is odd) and
+level 5 start their subbands at an odd column, where the two pairs can lie in different words. Their units read one
+value per cycle over eight cycles and are spaced eight cycles apart, which costs little because these levels carry
+a 64th and a 256th of the work.
+
+Datapath
+--------
+
+The dequantizer keeps two values (pair j and j + 1) of each of four streams (low input of the L rows, HL, LH, HH),
+loaded as the reads return. Its low lane multiplies either the coefficient by its step value or an LL value from the
+level above by K x K (9/7), so one multiplier serves both. LL values are therefore kept unscaled in the buffers and
+in memory.
+
+Both lifting stages run the same four-op chain. With Y interleaved (L at even, H at odd positions), step j computes
+a(j) = L(j) - r(D(H(j-1) + H(j))), b(j-1) = H(j-1) - r(C(a(j-1) + a(j))), c(j-1) = a(j-1) - r(B(b(j-2) + b(j-1))) and
+d(j-2) = b(j-2) - r(A(c(j-2) + c(j-1))), and emits c(j-2) and d(j-2). Each op takes two cycles: the first reads the
+op's previous value and forms the 17-bit sum, the second computes (y 2^14 - K s + R) >> 14 in 30-bit arithmetic,
+which equals y - r(K s) with R = 8191. For 5/3, op1 uses K = 4096 and R = 4096, op2 K = -8192 and R = 0, and op3 and
+op4 pass their value through, so both kernels emit pair j - 2 at step j. Symmetric extension is a mode of each op
+at the row ends: the sum is twice the new value or twice the previous value, as ``boundary_modes`` in the model
+gives for every step.
+
+The previous value of each op is the op's own input of the previous step of the same row. The horizontal stage keeps
+it in a register file of 18 entries per op, indexed by the row context. The vertical stage keeps it in a file of four
+entries per op, indexed by the lane, since a visit takes the steps of a group in turn over its four columns. The
+state word of a column is loaded at the first step of a visit and written back after the last.
+
+.. list-table:: Vertical state word
+   :header-rows: 1
+
+   * - bits
+     - value after step m
+   * - [15:0]
+     - H(m), the last high input
+   * - [31:16]
+     - a(m)
+   * - [47:32]
+     - b(m-1)
+   * - [63:48]
+     - c(m-1)
+
+.. list-table:: Lifting-state memories
+   :header-rows: 1
+
+   * - macro
+     - addresses
+     - contents
+   * - ``u_ram0``
+     - column (0..W-1)
+     - state words of level 1; in pass 0 the LL rows of the sweeps, at 8q + r (LL4, LL2) and 8q + 4 + r (LL3, LL1)
+   * - ``u_ram1``
+     - 0, 256, 384, 448 + column
+     - state words of levels 2, 3, 4 and 5
+   * - ``u_ram1``
+     - 480 + q, 500 + q
+     - the waiting LL3 and LL4 row
+
+Here q is the word (four columns) of the row counted from the level's first group and r the row within pass 0. In
+pass 0 an LL1 word at 8q + 4 + r is overwritten by the state of level-1 group 2q + 1 only after groups 2q - 1 and 2q
+have read it. In later passes the LL rows that a level produces for the level below in the same pass go through
+flop buffers of eight columns: LL1 holds 4 rows, LL2 2 rows, LL3 and LL4 1 row each. Each entry is empty, full or
+claimed. A unit that reads an entry waits until it is full and claims it, and a unit that writes an entry waits
+while it is full.
+
+Fixed point
+-----------
+
+Lifting values are 16-bit two's complement. For 9/7 they carry 2 fractional bits, so a sample in -512..511 spans
+-2048..2047. The model's worst images at a fine step (a checkerboard, 2 x 2 blocks, alternating columns, a random
+image) reach an intermediate magnitude of 14,373, less than half of 32,767. A third fractional bit would double
+that to about 28,700 and leave almost no room for the overshoot of coarser steps, so 2 bits is the most that 16 bits
+hold safely. With 2 bits the model reaches 62 to 65 dB against the floating-point inverse's 67 to 69 dB at
+Delta = 0.5. Dequantization, K x K and
+the lifting rounding follow the interface arithmetic exactly.
+
+Latency and throughput
+----------------------
+
+From the store read of the HL word of the last pair that a vertical step needs to the output register, a level-1
+sample takes: read and capture 2, dequantization 2, horizontal lifting 8, hand-over to the vertical stage 1 to 4
+(lane 0 to lane 3 of the group), vertical lifting 8, then the output stage's DC shift and clip 1 and register 1. The
+beat of four columns completes with lane 3, and the odd line's beat leaves one cycle after the even one. The worst
+sample is the odd line of lane 0, at 26 cycles.
+
+The last column group of each line and the lines of the bottom flush steps are lifted by steps that read nothing
+new. The last group waits for the horizontal flush of the next visit (up to 50 cycles from its last read), and the flush
+steps of the last pass use rows read in the pass before. These samples are outside the 26-cycle bound.
+
+Level work per output sample is 1 + 1/4 + 1/16 + 1/64 + 1/256 = 1.33 unit slots, so at one slot per cycle the unit
+reaches at most 1.50 samples per cycle. Lead-in visits, the spacing of level-4 and level-5 units, memory conflicts
+and the drains between the sweeps of pass 0 take the rest.
+
+.. list-table:: Unit bench, store always full, output always ready
+   :header-rows: 1
+
+   * - tile-component
+     - samples per cycle
+   * - 480 x 540, 9/7
+     - 1.188
+   * - 240 x 540, x0 = 240, 9/7
+     - 1.165
+   * - 240 x 540, x0 = 0, 9/7
+     - 1.151
+   * - Y, Cb, Cr of a 1080i field (480 x 540 and two 240 x 540)
+     - 1.169
+
+Freeze, release and component change
+------------------------------------
+
+When the output stage holds ``wo_ready`` low with a pair waiting, every pipeline register holds (the advance signal
+is low). Reads already issued to the store and the state macros return while the pipeline holds, so after the hold
+each port issues its last two reads again before the pipeline moves on. A pair accepted during a hold is not
+offered again. Writes are only issued in advancing cycles.
+
+A pass starts when every stripe it needs is full. A stripe slot is released once its last row has been read, twelve
+advancing cycles after the last decision of the pass, which is after its last read can be issued again. A component
+ends when its last pair has been accepted and the pipeline is empty. Then ``set_release`` pulses and the next
+component starts when ``set_wavelet_valid`` is high, so the next component's first pass starts after the last
+store reads of the one before.

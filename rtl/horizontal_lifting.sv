@@ -1,0 +1,153 @@
+module horizontal_lifting (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        advance,
+  input  logic        kernel,
+
+  input  logic        in_present,
+  input  logic        in_valid,
+  input  logic        in_high_row,
+  input  logic [4:0]  in_context,
+  input  logic [7:0]  in_modes,
+  input  logic [15:0] in_low,
+  input  logic [15:0] in_high,
+
+  output logic        out_present,
+  output logic        out_valid,
+  output logic        out_high_row,
+  output logic [15:0] out_even,
+  output logic [15:0] out_odd
+);
+
+  localparam int CONTEXTS = 18;
+
+  function automatic logic signed [16:0] operand(input logic [15:0] previous, input logic [15:0] current,
+                                                 input logic [1:0] mode);
+    case (mode)
+      2'd1: return {current[15], current} <<< 1;
+      2'd2: return {previous[15], previous} <<< 1;
+      default: return $signed({previous[15], previous}) + $signed({current[15], current});
+    endcase
+  endfunction
+
+  // y - r(K s) as (y 2^14 - K s + R) >> 14; only bits 29..14 are kept, so 30 bits suffice
+  function automatic logic [15:0] lift(input logic [15:0] y, input logic signed [16:0] s, input int op,
+                                       input logic reversible);
+    logic [29:0] product;
+    logic [29:0] rounding;
+    logic [29:0] wide;
+    // constant products, so that each op has its own shift-and-add tree
+    if (reversible) begin
+      case (op)
+        0: product = 30'(s) <<< 12;
+        1: product = -(30'(s) <<< 13);
+        default: product = 30'd0;
+      endcase
+      rounding = op == 0 ? 30'd4096 : 30'd0;
+    end else begin
+      case (op)
+        0: product = 30'(s * 17'sd7266);
+        1: product = 30'(s * 17'sd14466);
+        2: product = 30'(s * -17'sd868);
+        default: product = 30'(s * -17'sd25987);
+      endcase
+      rounding = 30'd8191;
+    end
+    wide = {y, 14'd0} - product + rounding;
+    return wide[29:14];
+  endfunction
+
+  // per op: stage a reads the context and forms the sum, stage b multiplies and subtracts
+  logic        a_present [4];
+  logic        a_valid [4];
+  logic        a_high_row [4];
+  logic [4:0]  a_context [4];
+  logic [7:0]  a_modes [4];
+  logic [15:0] a_y [4];
+  logic signed [16:0] a_sum [4];
+  logic [15:0] a_pass [4];
+
+  logic        b_present [4];
+  logic        b_valid [4];
+  logic        b_high_row [4];
+  logic [4:0]  b_context [4];
+  logic [7:0]  b_modes [4];
+  logic [15:0] b_x [4];
+  logic [15:0] b_pass [4];
+
+  logic [15:0] context_value [4][CONTEXTS];
+
+  logic        in_op_present [4];
+  logic        in_op_valid [4];
+  logic        in_op_high_row [4];
+  logic [4:0]  in_op_context [4];
+  logic [7:0]  in_op_modes [4];
+  logic [15:0] in_op_y [4];
+  logic [15:0] in_op_new [4];
+
+  always_comb begin
+    in_op_present[0] = in_present;
+    in_op_valid[0] = in_valid;
+    in_op_high_row[0] = in_high_row;
+    in_op_context[0] = in_context;
+    in_op_modes[0] = in_modes;
+    in_op_y[0] = in_low;
+    in_op_new[0] = in_high;
+    for (int op = 1; op < 4; op++) begin
+      in_op_present[op] = b_present[op - 1];
+      in_op_valid[op] = b_valid[op - 1];
+      in_op_high_row[op] = b_high_row[op - 1];
+      in_op_context[op] = b_context[op - 1];
+      in_op_modes[op] = b_modes[op - 1];
+      in_op_y[op] = b_pass[op - 1];
+      in_op_new[op] = b_x[op - 1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int op = 0; op < 4; op++) begin
+        a_present[op] <= 1'b0;
+        a_valid[op] <= 1'b0;
+        b_present[op] <= 1'b0;
+        b_valid[op] <= 1'b0;
+      end
+    end else if (advance) begin
+      for (int op = 0; op < 4; op++) begin
+        a_present[op] <= in_op_present[op];
+        a_valid[op] <= in_op_valid[op];
+        b_present[op] <= a_present[op];
+        b_valid[op] <= a_valid[op];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int op = 0; op < 4; op++) begin
+        logic [15:0] previous;
+        previous = context_value[op][in_op_context[op]];
+        a_high_row[op] <= in_op_high_row[op];
+        a_context[op] <= in_op_context[op];
+        a_modes[op] <= in_op_modes[op];
+        a_y[op] <= in_op_y[op];
+        a_sum[op] <= operand(previous, in_op_new[op], in_op_modes[op][2 * op +: 2]);
+        a_pass[op] <= previous;
+        if (in_op_valid[op]) context_value[op][in_op_context[op]] <= in_op_new[op];
+
+        b_high_row[op] <= a_high_row[op];
+        b_context[op] <= a_context[op];
+        b_modes[op] <= a_modes[op];
+        b_x[op] <= lift(a_y[op], a_sum[op], op, kernel);
+        b_pass[op] <= a_pass[op];
+      end
+    end
+  end
+
+  assign out_present = b_present[3];
+  assign out_valid = b_valid[3];
+  assign out_high_row = b_high_row[3];
+  assign out_even = b_valid[3] ? b_pass[3] : 16'd0;
+  assign out_odd = b_valid[3] ? b_x[3] : 16'd0;
+
+endmodule

@@ -1,0 +1,199 @@
+module vertical_lifting (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        advance,
+  input  logic        kernel,
+
+  input  logic        row_present,
+  input  logic        row_valid,
+  input  logic        row_high,
+  input  logic [15:0] row_even,
+  input  logic [15:0] row_odd,
+
+  input  logic        lane_present,
+  input  logic        lane_valid,
+  input  logic        lane_load,
+  input  logic        lane_save,
+  input  logic [7:0]  lane_modes,
+  input  logic [1:0]  lane_index,
+  input  logic [63:0] state_read_data,
+
+  output logic [63:0] state_write_data,
+  output logic [15:0] out_even,
+  output logic [15:0] out_odd
+);
+
+  function automatic logic signed [16:0] operand(input logic [15:0] previous, input logic [15:0] current,
+                                                 input logic [1:0] mode);
+    case (mode)
+      2'd1: return {current[15], current} <<< 1;
+      2'd2: return {previous[15], previous} <<< 1;
+      default: return $signed({previous[15], previous}) + $signed({current[15], current});
+    endcase
+  endfunction
+
+  function automatic logic [15:0] lift(input logic [15:0] y, input logic signed [16:0] s, input int op,
+                                       input logic reversible);
+    logic [29:0] product;
+    logic [29:0] rounding;
+    logic [29:0] wide;
+    // constant products, so that each op has its own shift-and-add tree
+    if (reversible) begin
+      case (op)
+        0: product = 30'(s) <<< 12;
+        1: product = -(30'(s) <<< 13);
+        default: product = 30'd0;
+      endcase
+      rounding = op == 0 ? 30'd4096 : 30'd0;
+    end else begin
+      case (op)
+        0: product = 30'(s * 17'sd7266);
+        1: product = 30'(s * 17'sd14466);
+        2: product = 30'(s * -17'sd868);
+        default: product = 30'(s * -17'sd25987);
+      endcase
+      rounding = 30'd8191;
+    end
+    wide = {y, 14'd0} - product + rounding;
+    return wide[29:14];
+  endfunction
+
+  // the high row of a step leaves the horizontal stage one cycle before the low row; lanes 1 and 3 take held pairs
+  logic [15:0] held_low [2];
+  logic [15:0] held_high [2];
+  logic [15:0] lane_low;
+  logic [15:0] lane_high;
+
+  always_ff @(posedge clk) begin
+    if (advance && row_present) begin
+      if (row_high) begin
+        held_high[0] <= row_even;
+        held_high[1] <= row_odd;
+      end else begin
+        held_low[0] <= row_even;
+        held_low[1] <= row_odd;
+      end
+    end
+  end
+
+  assign lane_low = lane_index[0] ? held_low[1] : (row_valid ? row_even : 16'd0);
+  assign lane_high = lane_index[0] ? held_high[1] : held_high[0];
+
+  // op pipeline: stage a picks the previous value of its lane, stage b lifts
+  logic        a_present [4];
+  logic        a_valid [4];
+  logic        a_load [4];
+  logic        a_save [4];
+  logic [1:0]  a_lane [4];
+  logic [7:0]  a_modes [4];
+  logic [15:0] a_y [4];
+  logic signed [16:0] a_sum [4];
+  logic [15:0] a_pass [4];
+  logic [47:0] a_state [4];
+  logic [47:0] a_saved [4];
+
+  logic        b_present [4];
+  logic        b_valid [4];
+  logic        b_load [4];
+  logic        b_save [4];
+  logic [1:0]  b_lane [4];
+  logic [7:0]  b_modes [4];
+  logic [15:0] b_x [4];
+  logic [15:0] b_pass [4];
+  logic [47:0] b_state [4];
+  logic [47:0] b_saved [4];
+
+  logic [15:0] context_value [4][4];
+
+  logic        in_op_present [4];
+  logic        in_op_valid [4];
+  logic        in_op_load [4];
+  logic        in_op_save [4];
+  logic [1:0]  in_op_lane [4];
+  logic [7:0]  in_op_modes [4];
+  logic [15:0] in_op_y [4];
+  logic [15:0] in_op_new [4];
+  logic [63:0] in_op_state [4];
+  logic [47:0] in_op_saved [4];
+  logic [15:0] in_op_previous [4];
+
+  always_comb begin
+    in_op_present[0] = lane_present;
+    in_op_valid[0] = lane_valid;
+    in_op_load[0] = lane_load;
+    in_op_save[0] = lane_save;
+    in_op_lane[0] = lane_index;
+    in_op_modes[0] = lane_modes;
+    in_op_y[0] = lane_low;
+    in_op_new[0] = lane_high;
+    in_op_state[0] = state_read_data;
+    in_op_saved[0] = '0;
+    for (int op = 1; op < 4; op++) begin
+      in_op_present[op] = b_present[op - 1];
+      in_op_valid[op] = b_valid[op - 1];
+      in_op_load[op] = b_load[op - 1];
+      in_op_save[op] = b_save[op - 1];
+      in_op_lane[op] = b_lane[op - 1];
+      in_op_modes[op] = b_modes[op - 1];
+      in_op_y[op] = b_pass[op - 1];
+      in_op_new[op] = b_x[op - 1];
+      in_op_state[op] = {16'd0, b_state[op - 1]};
+      in_op_saved[op] = b_saved[op - 1];
+    end
+    for (int op = 0; op < 4; op++) begin
+      // the state word holds H, a, b and c from the low bits up; later ops see it shifted down
+      in_op_previous[op] = in_op_load[op] ? in_op_state[op][15:0] : context_value[op][in_op_lane[op]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int op = 0; op < 4; op++) begin
+        a_present[op] <= 1'b0;
+        a_valid[op] <= 1'b0;
+        b_present[op] <= 1'b0;
+        b_valid[op] <= 1'b0;
+      end
+    end else if (advance) begin
+      for (int op = 0; op < 4; op++) begin
+        a_present[op] <= in_op_present[op];
+        a_valid[op] <= in_op_valid[op];
+        b_present[op] <= a_present[op];
+        b_valid[op] <= a_valid[op];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int op = 0; op < 4; op++) begin
+        a_load[op] <= in_op_load[op];
+        a_save[op] <= in_op_save[op];
+        a_lane[op] <= in_op_lane[op];
+        a_modes[op] <= in_op_modes[op];
+        a_y[op] <= in_op_y[op];
+        a_sum[op] <= operand(in_op_previous[op], in_op_new[op], in_op_modes[op][2 * op +: 2]);
+        a_pass[op] <= in_op_previous[op];
+        a_state[op] <= in_op_state[op][63:16];
+        a_saved[op] <= {in_op_new[op], in_op_saved[op][47:16]};
+        if (in_op_present[op]) context_value[op][in_op_lane[op]] <= in_op_new[op];
+
+        b_load[op] <= a_load[op];
+        b_save[op] <= a_save[op];
+        b_lane[op] <= a_lane[op];
+        b_modes[op] <= a_modes[op];
+        b_x[op] <= lift(a_y[op], a_sum[op], op, kernel);
+        b_pass[op] <= a_pass[op];
+        b_state[op] <= a_state[op];
+        b_saved[op] <= a_saved[op];
+      end
+    end
+  end
+
+  // the word written back after the last step of a visit: c, b, a, H from the top down
+  assign state_write_data = {in_op_new[3], in_op_saved[3]};
+
+  assign out_even = b_pass[3];
+  assign out_odd = b_x[3];
+
+endmodule

@@ -1,0 +1,1196 @@
+module wavelet_scheduler
+  import htj2k_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  tile_set_t   set_wavelet,
+  input  logic        set_wavelet_valid,
+  output logic        set_release,
+  output logic        busy,
+
+  output logic        st_rd_valid,
+  output logic [2:0]  st_rd_macro,
+  output logic [8:0]  st_rd_addr,
+  input  logic [31:0] slot_full,
+  output logic        slot_release,
+  output logic [3:0]  slot_release_sb,
+  output logic        slot_release_slot,
+
+  input  logic        wo_valid,
+  input  logic        wo_ready,
+  input  logic        wo_last,
+
+  output logic        advance,
+  output logic        replay_old,
+  output logic        replay_new,
+
+  output logic        route_valid,
+  output logic        route_ram,
+  output logic [1:0]  route_stream,
+  output logic [1:0]  route_fill,
+  output logic [1:0]  route_lane0,
+  output logic [1:0]  route_lane1,
+
+  output logic        slot_present,
+  output logic        slot_valid,
+  output logic        slot_high_row,
+  output logic        slot_which,
+  output logic [1:0]  slot_low_source,
+  output logic        slot_low_present,
+  output logic        slot_high_present,
+  output logic [15:0] slot_low_step,
+  output logic [15:0] slot_high_step,
+  output logic [4:0]  slot_context,
+  output logic [7:0]  slot_modes,
+  output logic        kernel,
+
+  output logic [5:0]  buffer_read_index,
+
+  output logic [1:0]  ram_en,
+  output logic [1:0]  ram_we,
+  output logic [8:0]  ram_addr0,
+  output logic [8:0]  ram_addr1,
+  output logic [1:0]  ram_wsource0,
+  output logic [1:0]  ram_wsource1,
+  output logic        ram_state_select,
+  output logic        ram_ll_select,
+
+  output logic        lane_present,
+  output logic        lane_valid,
+  output logic        lane_load,
+  output logic        lane_save,
+  output logic [7:0]  lane_modes,
+  output logic [1:0]  lane_index,
+
+  output logic        out_wo,
+  output logic        out_odd_valid,
+  output logic [11:0] out_line,
+  output logic [8:0]  out_col,
+  output logic        out_last,
+  output logic        out_even_write,
+  output logic        out_odd_write,
+  output logic [5:0]  out_even_index,
+  output logic [5:0]  out_odd_index,
+  output logic        out_pack,
+  output logic [1:0]  out_lane
+);
+
+  localparam int RING = 8;
+  localparam int DEPTH = 34;
+  localparam int W_READ0 = 0;
+  localparam int W_READ = 4;
+  localparam int W_SLOT = 8;
+  localparam int W_STATE_READ = 17;
+  localparam int W_LANE = 19;
+  localparam int W_STATE_WRITE = 25;
+  localparam int W_OUT = 27;
+  localparam int W_SINK = 30;
+
+  localparam logic [1:0] SOURCE_STORE = 2'd0;
+  localparam logic [1:0] SOURCE_BUFFER = 2'd1;
+  localparam logic [1:0] SOURCE_AREA = 2'd2;
+  localparam logic [1:0] SOURCE_WAIT = 2'd3;
+
+  localparam logic [1:0] SINK_NONE = 2'd0;
+  localparam logic [1:0] SINK_BUFFER = 2'd1;
+  localparam logic [1:0] SINK_AREA = 2'd2;
+  localparam logic [1:0] SINK_WAIT = 2'd3;
+
+  typedef struct packed {
+    logic [2:0]  level;
+    logic signed [12:0] group;
+    logic [10:0] step;
+    logic [3:0]  item;
+    logic [1:0]  low_present;
+    logic [1:0]  high_present;
+    logic [7:0]  hmode0;
+    logic [7:0]  hmode1;
+    logic [3:0]  lane;
+    logic [7:0]  vmode;
+    logic        load;
+    logic        save;
+    logic        emit_even;
+    logic        emit_odd;
+    logic [1:0]  source;
+    logic [1:0]  sink_even;
+    logic [1:0]  sink_odd;
+    logic        last;
+    logic        pass0;
+  } unit_t;
+
+  // geometry of each level from the parameter set
+
+  logic [12:0] ll_start [1:5];
+  logic [12:0] ll_end [1:5];
+  logic [11:0] rows_prev [1:5];
+  logic [11:0] rows_low [1:5];
+  logic [11:0] rows_high [1:5];
+  logic signed [12:0] group_first [1:5];
+  logic signed [12:0] group_last [1:5];
+
+  for (genvar k = 1; k <= 5; k++) begin : g_geometry
+    assign ll_start[k] = {1'b0, set_wavelet.x0} >> (k - 1);
+    assign ll_end[k] = ({1'b0, set_wavelet.x0} + {3'b000, set_wavelet.width}) >> (k - 1);
+    assign rows_prev[k] = 12'((13'(set_wavelet.height) + 13'((1 << (k - 1)) - 1)) >> (k - 1));
+    assign rows_low[k] = 12'((13'(set_wavelet.height) + 13'((1 << k) - 1)) >> k);
+    assign rows_high[k] = rows_prev[k] >> 1;
+    assign group_first[k] = $signed({2'b00, ll_start[k][12:2]});
+    assign group_last[k] = $signed({2'b00, ll_end[k][12:2]}) - (ll_end[k][1:0] == 2'd0 ? 13'sd1 : 13'sd0);
+  end
+
+  assign kernel = set_wavelet.kernel;
+
+  function automatic logic [7:0] boundary_modes(input logic signed [13:0] j, input logic signed [13:0] j0,
+                                                input logic signed [13:0] jl, input logic odd_start,
+                                                input logic odd_end);
+    logic [7:0] modes;
+    modes = 8'd0;
+    if (j == j0 && !odd_start) modes[1:0] = 2'd1;
+    if (j == jl && odd_end) modes[1:0] = 2'd2;
+    if (j == j0 + 14'sd1 && odd_start) modes[3:2] = 2'd1;
+    if (j == jl + 14'sd1 && !odd_end) modes[3:2] = 2'd2;
+    if (j == j0 + 14'sd1 && !odd_start) modes[5:4] = 2'd1;
+    if (j == jl + 14'sd1 && odd_end) modes[5:4] = 2'd2;
+    if (j == j0 + 14'sd2 && odd_start) modes[7:6] = 2'd1;
+    if (j == jl + 14'sd2 && !odd_end) modes[7:6] = 2'd2;
+    return modes;
+  endfunction
+
+  // freeze and read replay
+
+  typedef enum logic [1:0] {RUN, HOLD, REPLAY_OLD, REPLAY_NEW} freeze_t;
+  freeze_t freeze_state;
+  logic blocked;
+
+  assign blocked = wo_valid && !wo_ready;
+  assign advance = freeze_state == RUN && !blocked;
+  assign replay_old = freeze_state == REPLAY_OLD;
+  assign replay_new = freeze_state == REPLAY_NEW;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freeze_state <= RUN;
+    end else begin
+      case (freeze_state)
+        RUN: if (blocked) freeze_state <= HOLD;
+        HOLD: if (!blocked) freeze_state <= REPLAY_OLD;
+        REPLAY_OLD: freeze_state <= blocked ? HOLD : REPLAY_NEW;
+        default: freeze_state <= blocked ? HOLD : RUN;
+      endcase
+    end
+  end
+
+  // component, pass and sweep control
+
+  typedef enum logic [3:0] {
+    IDLE, SETUP, NEED, SWEEP, DRAIN, PASS_END, FINISH, RELEASE_SET
+  } phase_t;
+  phase_t phase;
+
+  logic [8:0]  pass_index;
+  logic        pass0;
+  logic [2:0]  sweep_level;
+  logic [2:0]  setup_level;
+  logic [10:0] lo [1:5];
+  logic [10:0] hi [1:5];
+  logic [10:0] done_step [1:5];
+  logic [5:0]  active;
+  logic        last_pass;
+  logic [10:0] step_count [1:5];
+  logic [31:0] need_mask;
+  logic [15:0] release_mask;
+  logic [15:0] release_slot;
+  logic        release_pending;
+  logic [3:0]  release_index;
+  logic [4:0]  release_delay;
+  logic        unit_issue;
+  logic [DEPTH-1:0] decided;
+  logic        in_flight;
+  logic        final_seen;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_steps
+    assign step_count[k] = 11'(rows_low[k]) + 11'd2;
+  end
+
+  assign in_flight = |decided;
+  assign busy = phase != IDLE;
+
+  // stripe of a subband read in the current pass, and whether its last row is read now
+  function automatic logic [10:0] subband_rows(input int k, input int o);
+    if (o == 0 || o == 1) return 11'(rows_low[k]);
+    return 11'(rows_high[k]);
+  endfunction
+
+  logic [15:0] band_used;
+  logic [15:0] band_slot;
+  logic [15:0] band_ends;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      int k;
+      int o;
+      logic [10:0] rows;
+      logic [10:0] top;
+      logic [10:0] stripe_last;
+      k = b == 15 ? 5 : b / 3 + 1;
+      o = b == 15 ? 0 : b % 3 + 1;
+      rows = subband_rows(k, o);
+      top = hi[k] < rows - 11'd1 ? hi[k] : rows - 11'd1;
+      stripe_last = {lo[k][10:2], 2'b11} < rows - 11'd1 ? {lo[k][10:2], 2'b11} : rows - 11'd1;
+      band_used[b] = active[k] && lo[k] <= hi[k] && lo[k] < rows;
+      band_slot[b] = lo[k][2];
+      band_ends[b] = band_used[b] && top == stripe_last;
+    end
+  end
+
+  always_comb begin
+    need_mask = '0;
+    for (int b = 0; b < 16; b++) begin
+      if (band_used[b]) need_mask[2 * b + band_slot[b]] = 1'b1;
+    end
+  end
+
+  // next pass ranges, one level per cycle
+  logic [10:0] consumed_top;
+  logic [10:0] next_hi;
+  logic        level_consumes;
+
+  always_comb begin
+    int k;
+    logic [10:0] wanted;
+    k = int'(setup_level);
+    wanted = '0;
+    consumed_top = hi[k - 1] < 11'(rows_low[k - 1]) - 11'd1 ? hi[k - 1] : 11'(rows_low[k - 1]) - 11'd1;
+    level_consumes = active[k - 1] && lo[k - 1] <= consumed_top && lo[k - 1] <= hi[k - 1];
+    next_hi = done_step[k];
+    if (level_consumes) begin
+      wanted = (consumed_top >> 1) + 11'd2;
+      if (wanted > step_count[k] - 11'd1) wanted = step_count[k] - 11'd1;
+      if (wanted > next_hi || done_step[k] == 11'h7FF) next_hi = wanted;
+    end
+  end
+
+  // visit selection
+
+  logic signed [12:0] cursor [1:5];
+  logic        visit_valid;
+  logic [2:0]  visit_level;
+  logic signed [12:0] visit_group;
+  logic [10:0] visit_step;
+  logic [5:0]  level_left;
+  logic [2:0]  chosen_level;
+  logic        chosen_valid;
+
+  always_comb begin
+    for (int k = 1; k <= 5; k++) begin
+      level_left[k] = active[k] && lo[k] <= hi[k] && cursor[k] <= group_last[k];
+    end
+    level_left[0] = 1'b0;
+    chosen_valid = 1'b0;
+    chosen_level = 3'd1;
+    for (int k = 2; k <= 5; k++) begin
+      logic due;
+      due = !level_left[k - 1] || ((cursor[k] <<< 1) - 13'sd2 <= cursor[k - 1]);
+      if (level_left[k] && due) begin
+        chosen_valid = 1'b1;
+        chosen_level = 3'(k);
+      end
+    end
+    if (!chosen_valid && level_left[1]) begin
+      chosen_valid = 1'b1;
+      chosen_level = 3'd1;
+    end
+  end
+
+
+  // candidate unit
+
+  unit_t unit;
+  logic signed [13:0] pair0;
+  logic signed [13:0] pair1;
+  logic signed [13:0] h_j0;
+  logic signed [13:0] h_jl;
+  logic signed [13:0] low_first;
+  logic signed [13:0] low_end;
+  logic signed [13:0] high_first;
+  logic signed [13:0] high_end;
+  logic [11:0] v_rows;
+  logic signed [13:0] v_jl;
+  logic        low_row;
+  logic        high_row;
+  logic [11:0] even_row;
+  logic [11:0] odd_row;
+  logic [1:0]  low_source;
+  logic [1:0]  even_sink;
+  logic [1:0]  odd_sink;
+  logic        level5_unit;
+
+  always_comb begin
+    int k;
+    k = visit_level == 3'd0 ? 1 : int'(visit_level);
+    pair0 = 14'(visit_group) * 14'sd2 + 14'sd2;
+    pair1 = pair0 + 14'sd1;
+    h_j0 = $signed({1'b0, ll_start[k]}) >>> 1;
+    h_jl = ($signed({1'b0, ll_end[k]}) - 14'sd1) >>> 1;
+    low_first = ($signed({1'b0, ll_start[k]}) + 14'sd1) >>> 1;
+    low_end = ($signed({1'b0, ll_end[k]}) + 14'sd1) >>> 1;
+    high_first = h_j0;
+    high_end = $signed({1'b0, ll_end[k]}) >>> 1;
+    v_rows = rows_prev[k];
+    v_jl = ($signed({2'b00, v_rows}) - 14'sd1) >>> 1;
+    low_row = 12'(visit_step) < rows_low[k];
+    high_row = 12'(visit_step) < rows_high[k];
+    even_row = 12'(visit_step) * 12'd2 - 12'd4;
+    odd_row = even_row + 12'd1;
+    level5_unit = value_reads(3'(k));
+
+    // low input of the L rows
+    if (k == 5) begin
+      low_source = SOURCE_STORE;
+    end else if (pass0) begin
+      low_source = SOURCE_AREA;
+    end else if (11'(visit_step >> 1) + 11'd2 >= lo[k + 1] && 11'(visit_step >> 1) + 11'd2 <= hi[k + 1]
+                 && active[k + 1]) begin
+      low_source = SOURCE_BUFFER;
+    end else begin
+      low_source = SOURCE_WAIT;
+    end
+
+    // where the emitted LL rows go
+    if (k == 1) begin
+      even_sink = SINK_NONE;
+      odd_sink = SINK_NONE;
+    end else if (pass0) begin
+      even_sink = SINK_AREA;
+      odd_sink = SINK_AREA;
+    end else begin
+      even_sink = 11'(even_row) >= lo[k - 1] && 11'(even_row) <= hi[k - 1] ? SINK_BUFFER : SINK_WAIT;
+      odd_sink = 11'(odd_row) >= lo[k - 1] && 11'(odd_row) <= hi[k - 1] ? SINK_BUFFER : SINK_WAIT;
+    end
+
+    unit = '0;
+    unit.level = 3'(k);
+    unit.group = visit_group;
+    unit.step = visit_step;
+    unit.item[0] = low_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
+    unit.item[1] = high_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
+    unit.item[2] = low_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
+    unit.item[3] = high_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
+    unit.low_present[0] = pair0 >= low_first && pair0 < low_end;
+    unit.low_present[1] = pair1 >= low_first && pair1 < low_end;
+    unit.high_present[0] = pair0 >= high_first && pair0 < high_end;
+    unit.high_present[1] = pair1 >= high_first && pair1 < high_end;
+    unit.hmode0 = boundary_modes(pair0, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
+    unit.hmode1 = boundary_modes(pair1, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
+    for (int s = 0; s < 4; s++) begin
+      logic signed [14:0] column;
+      column = 15'(visit_group) * 15'sd4 + 15'(s);
+      unit.lane[s] = visit_group != group_first[k] - 13'sd1 && column >= $signed({2'b00, ll_start[k]})
+                     && column < $signed({2'b00, ll_end[k]});
+    end
+    unit.vmode = boundary_modes($signed({3'b000, visit_step}), 14'sd0, v_jl, 1'b0, v_rows[0]);
+    unit.load = visit_step == lo[k] && visit_step != 11'd0;
+    unit.save = visit_step == hi[k];
+    unit.emit_even = visit_step >= 11'd2 && even_row < v_rows;
+    unit.emit_odd = visit_step >= 11'd2 && odd_row < v_rows;
+    unit.source = low_source;
+    unit.sink_even = even_sink;
+    unit.sink_odd = odd_sink;
+    unit.last = k == 1 && last_pass && visit_group == group_last[1] && visit_step == hi[1];
+    unit.pass0 = pass0;
+  end
+
+  // buffer entries: LL1 0..31, LL2 32..47, LL3 48..55, LL4 56..63
+  function automatic logic [5:0] buffer_index(input int level, input logic [11:0] row, input logic [12:0] column);
+    case (level)
+      1: return {1'b0, row[1:0], column[2:0]};
+      2: return {2'b10, row[0], column[2:0]};
+      3: return {3'b110, column[2:0]};
+      default: return {3'b111, column[2:0]};
+    endcase
+  endfunction
+
+  logic [1:0] buffer_state [64];
+  logic [63:0] consume_need;
+  logic [63:0] produce_need;
+  logic        buffer_ok;
+
+  always_comb begin
+    logic signed [13:0] pair;
+    logic [12:0] column;
+    consume_need = '0;
+    produce_need = '0;
+    pair = '0;
+    column = '0;
+    if (unit.source == SOURCE_BUFFER) begin
+      for (int s = 0; s < 2; s++) begin
+        pair = s == 0 ? pair0 : pair1;
+        if (unit.item[2 * s] && unit.low_present[s]) begin
+          consume_need[buffer_index(int'(unit.level), 12'(unit.step), 13'(pair))] = 1'b1;
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      column = 13'(visit_group * 4 + s);
+      if (unit.lane[s] && unit.emit_even && unit.sink_even == SINK_BUFFER) begin
+        produce_need[buffer_index(int'(unit.level) - 1, even_row, column)] = 1'b1;
+      end
+      if (unit.lane[s] && unit.emit_odd && unit.sink_odd == SINK_BUFFER) begin
+        produce_need[buffer_index(int'(unit.level) - 1, odd_row, column)] = 1'b1;
+      end
+    end
+    buffer_ok = 1'b1;
+    for (int e = 0; e < 64; e++) begin
+      if (consume_need[e] && buffer_state[e] != 2'd1) buffer_ok = 1'b0;
+      if (produce_need[e] && buffer_state[e] == 2'd1) buffer_ok = 1'b0;
+    end
+  end
+
+  // memory reservations, bit i is the cycle i after now
+  logic [DEPTH-1:0] reserve0;
+  logic [DEPTH-1:0] reserve1;
+  logic [DEPTH-1:0] claim0;
+  logic [DEPTH-1:0] claim1;
+  logic        memory_ok;
+
+  always_comb begin
+    claim0 = '0;
+    claim1 = '0;
+    if ((unit.source == SOURCE_AREA || unit.source == SOURCE_WAIT) && (unit.item[0] || unit.item[2])) begin
+      if (unit.source == SOURCE_AREA) claim0[level5_unit ? W_READ0 + 2 : W_READ + 1] = 1'b1;
+      else claim1[level5_unit ? W_READ0 + 2 : W_READ + 1] = 1'b1;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (unit.lane[s] && unit.load) begin
+        if (unit.level == 3'd1) claim0[W_STATE_READ + s] = 1'b1;
+        else claim1[W_STATE_READ + s] = 1'b1;
+      end
+      if (unit.lane[s] && unit.save) begin
+        if (unit.level == 3'd1) claim0[W_STATE_WRITE + s] = 1'b1;
+        else claim1[W_STATE_WRITE + s] = 1'b1;
+      end
+    end
+    if (|unit.lane && unit.emit_even && unit.sink_even == SINK_AREA) claim0[W_SINK] = 1'b1;
+    if (|unit.lane && unit.emit_odd && unit.sink_odd == SINK_AREA) claim0[W_SINK + 1] = 1'b1;
+    if (|unit.lane && unit.emit_even && unit.sink_even == SINK_WAIT) claim1[W_SINK] = 1'b1;
+    if (|unit.lane && unit.emit_odd && unit.sink_odd == SINK_WAIT) claim1[W_SINK + 1] = 1'b1;
+    memory_ok = !(|(claim0 & reserve0)) && !(|(claim1 & reserve1));
+  end
+
+  // spacing: four cycles between units, eight before a level-5 unit
+  logic [3:0] since_unit;
+  logic       spacing_ok;
+
+  assign spacing_ok = level5_unit ? since_unit >= 4'd8 : since_unit >= 4'd4;
+  assign unit_issue = advance && phase == SWEEP && visit_valid && spacing_ok && memory_ok && buffer_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_unit <= 4'd15;
+    end else if (advance) begin
+      if (unit_issue) since_unit <= 4'd1;
+      else if (since_unit != 4'd15) since_unit <= since_unit + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve0 <= '0;
+      reserve1 <= '0;
+      decided <= '0;
+    end else if (advance) begin
+      reserve0 <= (reserve0 | (unit_issue ? claim0 : '0)) >> 1;
+      reserve1 <= (reserve1 | (unit_issue ? claim1 : '0)) >> 1;
+      decided <= {decided[DEPTH-2:0], unit_issue};
+    end
+  end
+
+  // descriptor ring and the pointer of each window
+
+  unit_t ring [RING];
+  logic [2:0] ring_write;
+  logic [2:0] pointer_read0;
+  logic [2:0] pointer_read;
+  logic [2:0] pointer_slot;
+  logic [2:0] pointer_state_read;
+  logic [2:0] pointer_lane;
+  logic [2:0] pointer_state_write;
+  logic [2:0] pointer_out;
+  logic [2:0] pointer_sink;
+
+  always_ff @(posedge clk) begin
+    if (unit_issue) ring[ring_write] <= unit;
+  end
+
+  // decided[i] is the unit decided i + 1 cycles ago; a window starts at offset >= 1
+  function automatic logic [1:0] phase_of(input logic [DEPTH-1:0] bits, input int offset);
+    logic [1:0] result;
+    result = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (bits[offset + s - 1]) result = 2'(s);
+    end
+    return result;
+  endfunction
+
+  function automatic logic present_in(input logic [DEPTH-1:0] bits, input int offset, input int span);
+    logic result;
+    result = 1'b0;
+    for (int s = 0; s < span; s++) begin
+      result = result | bits[offset + s - 1];
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_write <= '0;
+      pointer_read0 <= '0;
+      pointer_read <= '0;
+      pointer_slot <= '0;
+      pointer_state_read <= '0;
+      pointer_lane <= '0;
+      pointer_state_write <= '0;
+      pointer_out <= '0;
+      pointer_sink <= '0;
+    end else if (advance) begin
+      if (unit_issue) ring_write <= ring_write + 3'd1;
+      if (decided[W_READ0 + 2]) pointer_read0 <= pointer_read0 + 3'd1;
+      if (decided[W_READ + 2]) pointer_read <= pointer_read + 3'd1;
+      if (decided[W_SLOT + 2]) pointer_slot <= pointer_slot + 3'd1;
+      if (decided[W_STATE_READ + 2]) pointer_state_read <= pointer_state_read + 3'd1;
+      if (decided[W_LANE + 2]) pointer_lane <= pointer_lane + 3'd1;
+      if (decided[W_STATE_WRITE + 2]) pointer_state_write <= pointer_state_write + 3'd1;
+      if (decided[W_OUT + 2]) pointer_out <= pointer_out + 3'd1;
+      if (decided[W_SINK + 2]) pointer_sink <= pointer_sink + 3'd1;
+    end
+  end
+
+  // store reads
+
+  unit_t read_unit;
+  unit_t read0_unit;
+  logic [1:0] read_phase;
+  logic [1:0] read0_phase;
+  logic       read_here;
+  logic       read0_here;
+
+  assign read_unit = ring[pointer_read];
+  assign read0_unit = unit_issue ? unit : ring[pointer_read0];
+  assign read_here = present_in(decided, W_READ, 4);
+  assign read0_here = unit_issue || decided[0] || decided[1] || decided[2];
+  assign read_phase = phase_of(decided, W_READ);
+  assign read0_phase = unit_issue ? 2'd0 : (decided[0] ? 2'd1 : (decided[1] ? 2'd2 : 2'd3));
+
+  // orientation 0 reads LL5, otherwise HL, LH, HH
+  function automatic logic [11:0] store_word(input unit_t u, input int o, input int which, output logic [1:0] lane,
+                                             output logic present);
+    int k;
+    logic signed [13:0] pair;
+    logic signed [13:0] first;
+    logic signed [13:0] relative;
+    logic [8:0] word;
+    logic [1:0] row;
+    logic       slot;
+    logic [2:0] macro;
+    logic [8:0] address;
+    k = int'(u.level);
+    pair = 14'(u.group) * 14'sd2 + 14'sd2 + 14'(which);
+    if (o == 0 || o == 2) first = ($signed({1'b0, ll_start[k]}) + 14'sd1) >>> 1;
+    else first = $signed({1'b0, ll_start[k]}) >>> 1;
+    relative = pair - first;
+    present = 1'b0;
+    if (o == 0) present = u.item[2 * which] && u.low_present[which];
+    if (o == 1) present = u.item[2 * which] && u.high_present[which];
+    if (o == 2) present = u.item[2 * which + 1] && u.low_present[which];
+    if (o == 3) present = u.item[2 * which + 1] && u.high_present[which];
+    word = 9'(relative >>> 2);
+    lane = relative[1:0];
+    row = u.step[1:0];
+    slot = u.step[2];
+    if (o == 0) begin
+      macro = 3'd3;
+      address = 9'd480 + {4'd0, slot, 4'd0} + {5'd0, row, 2'd0} + word;
+    end else if (k == 1) begin
+      macro = 3'(o - 1);
+      address = {slot, row, 6'd0} + word;
+    end else begin
+      macro = 3'(3 + o - 1);
+      case (k)
+        2: address = 9'd0 + {1'b0, slot, 7'd0} + {2'd0, row, 5'd0} + word;
+        3: address = 9'd256 + {2'd0, slot, 6'd0} + {3'd0, row, 4'd0} + word;
+        4: address = 9'd384 + {3'd0, slot, 5'd0} + {4'd0, row, 3'd0} + word;
+        default: address = 9'd448 + {4'd0, slot, 4'd0} + {5'd0, row, 2'd0} + word;
+      endcase
+    end
+    return {macro, address};
+  endfunction
+
+  // levels 4 (when x0 / 16 is odd) and 5 can need two words for a pair of columns
+  function automatic logic value_reads(input logic [2:0] level);
+    return level == 3'd5 || (level == 3'd4 && set_wavelet.x0[4]);
+  endfunction
+
+  unit_t      read_ram_unit;
+  logic       read_valid;
+  logic [2:0] read_macro;
+  logic [8:0] read_addr;
+  logic       read_ram;
+  logic [1:0] read_stream;
+  logic [1:0] read_fill;
+  logic [1:0] read_lane0;
+  logic [1:0] read_lane1;
+
+  // which read a unit makes at index 0..7 of its read windows
+  always_comb begin
+    logic [11:0] located0;
+    logic [11:0] located1;
+    logic [1:0]  lane0;
+    logic [1:0]  lane1;
+    logic        present0;
+    logic        present1;
+    unit_t       u;
+    logic [2:0]  index;
+    logic        here;
+    int o;
+    int which;
+    located0 = '0;
+    located1 = '0;
+    lane0 = '0;
+    lane1 = '0;
+    present0 = 1'b0;
+    present1 = 1'b0;
+    read_valid = 1'b0;
+    read_macro = '0;
+    read_addr = '0;
+    read_ram = 1'b0;
+    read_stream = '0;
+    read_fill = '0;
+    read_lane0 = '0;
+    read_lane1 = '0;
+    read_ram_unit = read_unit;
+    here = 1'b0;
+    u = read_unit;
+    index = {1'b1, read_phase};
+    if (read_here) begin
+      here = 1'b1;
+    end else if (read0_here && value_reads(read0_unit.level)) begin
+      here = 1'b1;
+      u = read0_unit;
+      index = {1'b0, read0_phase};
+    end
+    read_ram_unit = u;
+    o = -2;
+    which = 0;
+    if (here && value_reads(u.level)) begin
+      // one value per cycle, each from its own word
+      case (index)
+        3'd0: begin o = 2; which = 0; end
+        3'd1: begin o = 3; which = 0; end
+        3'd2: begin o = u.level == 3'd5 ? 0 : -1; which = 0; end
+        3'd3: begin o = 1; which = 0; end
+        3'd4: begin o = 2; which = 1; end
+        3'd5: begin o = 3; which = 1; end
+        3'd6: begin o = u.level == 3'd5 ? 0 : -2; which = 1; end
+        default: begin o = 1; which = 1; end
+      endcase
+    end else if (here && index[2]) begin
+      // both pairs from one word: HH at 4, lows from memory at 5, LH at 6, HL at 7
+      case (index[1:0])
+        2'd0: o = 3;
+        2'd1: o = -1;
+        2'd2: o = 2;
+        default: o = 1;
+      endcase
+      which = 2;
+    end
+    if (o == -1) begin
+      read_ram = 1'b1;
+      read_stream = 2'd0;
+      read_fill[0] = u.item[0] && u.low_present[0] && (u.source == SOURCE_AREA || u.source == SOURCE_WAIT);
+      read_fill[1] = u.item[2] && u.low_present[1] && (u.source == SOURCE_AREA || u.source == SOURCE_WAIT);
+      read_lane0 = 2'(pair_of(u, 0));
+      read_lane1 = 2'(pair_of(u, 1));
+      read_valid = |read_fill;
+    end else if (o >= 0 && which == 2) begin
+      located0 = store_word(u, o, 0, lane0, present0);
+      located1 = store_word(u, o, 1, lane1, present1);
+      read_valid = present0 || present1;
+      read_macro = present0 ? located0[11:9] : located1[11:9];
+      read_addr = present0 ? located0[8:0] : located1[8:0];
+      read_stream = 2'(o);
+      read_fill = {present1, present0};
+      read_lane0 = lane0;
+      read_lane1 = lane1;
+    end else if (o >= 0) begin
+      located0 = store_word(u, o, which, lane0, present0);
+      read_valid = present0;
+      read_macro = located0[11:9];
+      read_addr = located0[8:0];
+      read_stream = 2'(o);
+      read_fill = which == 0 ? {1'b0, present0} : {present0, 1'b0};
+      read_lane0 = lane0;
+      read_lane1 = lane0;
+    end
+  end
+
+  function automatic logic [13:0] pair_of(input unit_t u, input int which);
+    return 14'(u.group) * 14'sd2 + 14'sd2 + 14'(which);
+  endfunction
+
+  // the port keeps its last two reads to issue them again after a freeze
+  logic       store_valid_new;
+  logic [2:0] store_macro_new;
+  logic [8:0] store_addr_new;
+  logic       store_valid_old;
+  logic [2:0] store_macro_old;
+  logic [8:0] store_addr_old;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid_new <= 1'b0;
+      store_valid_old <= 1'b0;
+      store_macro_new <= '0;
+      store_macro_old <= '0;
+      store_addr_new <= '0;
+      store_addr_old <= '0;
+    end else if (advance) begin
+      store_valid_new <= read_valid && !read_ram;
+      store_macro_new <= read_macro;
+      store_addr_new <= read_addr;
+      store_valid_old <= store_valid_new;
+      store_macro_old <= store_macro_new;
+      store_addr_old <= store_addr_new;
+    end
+  end
+
+  always_comb begin
+    st_rd_valid = advance && read_valid && !read_ram;
+    st_rd_macro = read_macro;
+    st_rd_addr = read_addr;
+    if (replay_old) begin
+      st_rd_valid = store_valid_old;
+      st_rd_macro = store_macro_old;
+      st_rd_addr = store_addr_old;
+    end else if (replay_new) begin
+      st_rd_valid = store_valid_new;
+      st_rd_macro = store_macro_new;
+      st_rd_addr = store_addr_new;
+    end
+  end
+
+  assign route_valid = read_valid;
+  assign route_ram = read_ram;
+  assign route_stream = read_stream;
+  assign route_fill = read_fill;
+  assign route_lane0 = read_lane0;
+  assign route_lane1 = read_lane1;
+
+  // slot commands for the dequantizer and the horizontal stage
+
+  unit_t slot_unit;
+  logic [1:0] slot_index;
+
+  assign slot_unit = ring[pointer_slot];
+  assign slot_index = phase_of(decided, W_SLOT);
+  assign slot_present = present_in(decided, W_SLOT, 4);
+
+  always_comb begin
+    int k;
+    logic high_row_slot;
+    logic which;
+    logic [3:0] base;
+    k = int'(slot_unit.level);
+    // each step of a unit lifts the H row first, so the last store read of a step is the HL word
+    high_row_slot = !slot_index[0];
+    which = slot_index[1];
+    base = 4'(3 * (k - 1));
+    slot_valid = slot_present && slot_unit.item[{slot_index[1], ~slot_index[0]}];
+    slot_high_row = high_row_slot;
+    slot_which = which;
+    slot_low_present = slot_unit.low_present[which];
+    slot_high_present = slot_unit.high_present[which];
+    slot_modes = which ? slot_unit.hmode1 : slot_unit.hmode0;
+    if (high_row_slot) begin
+      slot_low_source = 2'd0;
+      slot_low_step = set_wavelet.step[base + 4'd1];
+      slot_high_step = set_wavelet.step[base + 4'd2];
+    end else begin
+      slot_low_source = k == 5 ? 2'd0 : (slot_unit.source == SOURCE_BUFFER ? 2'd2 : 2'd1);
+      slot_low_step = set_wavelet.step[k == 5 ? 4'd15 : base + 4'd1];
+      slot_high_step = set_wavelet.step[base];
+    end
+    if (slot_unit.pass0) begin
+      slot_context = {2'b00, high_row_slot, slot_unit.step[1:0]};
+    end else begin
+      case (k)
+        1: slot_context = {2'b00, high_row_slot, slot_unit.step[1:0]};
+        2: slot_context = {3'b010, high_row_slot, slot_unit.step[0]};
+        3: slot_context = {4'b0110, high_row_slot};
+        4: slot_context = {4'b0111, high_row_slot};
+        default: slot_context = {4'b1000, high_row_slot};
+      endcase
+    end
+    buffer_read_index = buffer_index(k, 12'(slot_unit.step), 13'(pair_of(slot_unit, which)));
+  end
+
+  // state reads two cycles ahead of the vertical stage
+
+  unit_t state_read_unit;
+  logic [1:0] state_read_lane;
+  logic       state_read_here;
+
+  assign state_read_unit = ring[pointer_state_read];
+  assign state_read_lane = phase_of(decided, W_STATE_READ);
+  assign state_read_here = present_in(decided, W_STATE_READ, 4);
+
+  function automatic logic [8:0] state_address(input unit_t u, input logic [1:0] lane);
+    int k;
+    logic [12:0] column;
+    logic [8:0] relative;
+    k = int'(u.level);
+    column = 13'(u.group * 4) + 13'(lane);
+    relative = 9'(column - ll_start[k]);
+    case (k)
+      1: return relative;
+      2: return relative;
+      3: return 9'd256 + relative;
+      4: return 9'd384 + relative;
+      default: return 9'd448 + relative;
+    endcase
+  endfunction
+
+  // lanes at the vertical stage
+
+  unit_t lane_unit;
+  assign lane_unit = ring[pointer_lane];
+  assign lane_index = phase_of(decided, W_LANE);
+  assign lane_present = present_in(decided, W_LANE, 4);
+  assign lane_valid = lane_present && lane_unit.lane[lane_index];
+  assign lane_load = lane_unit.load;
+  assign lane_save = lane_unit.save;
+  assign lane_modes = lane_unit.vmode;
+
+  unit_t state_write_unit;
+  logic [1:0] state_write_lane;
+  logic       state_write_here;
+
+  assign state_write_unit = ring[pointer_state_write];
+  assign state_write_lane = phase_of(decided, W_STATE_WRITE);
+  assign state_write_here = present_in(decided, W_STATE_WRITE, 4);
+
+  // outputs of the vertical stage
+
+  unit_t out_unit;
+  logic [1:0] out_index;
+  logic       out_here;
+
+  assign out_unit = ring[pointer_out];
+  assign out_index = phase_of(decided, W_OUT);
+  assign out_here = present_in(decided, W_OUT, 4);
+
+  always_comb begin
+    logic lane_ok;
+    logic [12:0] column;
+    lane_ok = out_here && out_unit.lane[out_index];
+    column = 13'(out_unit.group * 4) + 13'(out_index);
+    out_lane = out_index;
+    out_wo = lane_ok && out_unit.level == 3'd1 && out_unit.emit_even;
+    out_odd_valid = out_unit.emit_odd;
+    out_line = 12'(out_unit.step) * 12'd2 - 12'd4;
+    out_col = 9'(column - ll_start[1]);
+    out_last = out_unit.last && out_index == 2'd3;
+    out_even_write = lane_ok && out_unit.emit_even && out_unit.sink_even == SINK_BUFFER;
+    out_odd_write = lane_ok && out_unit.emit_odd && out_unit.sink_odd == SINK_BUFFER;
+    out_even_index = buffer_index(int'(out_unit.level) - 1, out_line, column);
+    out_odd_index = buffer_index(int'(out_unit.level) - 1, out_line + 12'd1, column);
+    out_pack = out_here && (out_unit.sink_even == SINK_AREA || out_unit.sink_even == SINK_WAIT
+                            || out_unit.sink_odd == SINK_AREA || out_unit.sink_odd == SINK_WAIT);
+  end
+
+  unit_t sink_unit;
+  logic [1:0] sink_index;
+  logic       sink_here;
+
+  assign sink_unit = ring[pointer_sink];
+  assign sink_index = phase_of(decided, W_SINK);
+  assign sink_here = present_in(decided, W_SINK, 4);
+
+  // word of an LL row kept in memory: pass 0 areas in u_ram0, waiting rows in u_ram1
+  function automatic logic [8:0] row_word(input int produced_level, input logic signed [13:0] group,
+                                          input logic [11:0] row, input logic waiting);
+    logic [8:0] q;
+    q = 9'(group - 14'(group_first[produced_level]));
+    if (waiting) return produced_level == 4 ? 9'd480 + q : 9'd500 + q;
+    return {q[5:0], produced_level[0] ? 1'b0 : 1'b1, row[1:0]};
+  endfunction
+
+  // memory commands of this cycle
+
+  always_comb begin
+    logic [8:0]  address;
+    logic [13:0] pair;
+    logic        odd;
+    logic [1:0]  sink;
+    logic        emit;
+    logic [11:0] row;
+    address = '0;
+    pair = '0;
+    odd = 1'b0;
+    sink = SINK_NONE;
+    emit = 1'b0;
+    row = '0;
+    ram_en = '0;
+    ram_we = '0;
+    ram_addr0 = '0;
+    ram_addr1 = '0;
+    ram_wsource0 = '0;
+    ram_wsource1 = '0;
+    ram_state_select = 1'b0;
+    ram_ll_select = 1'b0;
+
+    // low values of the L rows
+    if (read_ram && read_valid) begin
+      pair = pair_of(read_ram_unit, read_ram_unit.item[0] && read_ram_unit.low_present[0] ? 0 : 1);
+      address = row_word(int'(read_ram_unit.level) + 1, $signed(pair) >>> 2, 12'(read_ram_unit.step),
+                         read_ram_unit.source == SOURCE_WAIT);
+      if (read_ram_unit.source == SOURCE_AREA) begin
+        ram_en[0] = 1'b1;
+        ram_addr0 = address;
+      end else begin
+        ram_en[1] = 1'b1;
+        ram_addr1 = address;
+        ram_ll_select = 1'b1;
+      end
+    end
+
+    if (state_read_here && state_read_unit.lane[state_read_lane] && state_read_unit.load) begin
+      if (state_read_unit.level == 3'd1) begin
+        ram_en[0] = 1'b1;
+        ram_addr0 = state_address(state_read_unit, state_read_lane);
+      end else begin
+        ram_en[1] = 1'b1;
+        ram_addr1 = state_address(state_read_unit, state_read_lane);
+        ram_state_select = 1'b1;
+      end
+    end
+
+    if (state_write_here && state_write_unit.lane[state_write_lane] && state_write_unit.save) begin
+      if (state_write_unit.level == 3'd1) begin
+        ram_en[0] = 1'b1;
+        ram_we[0] = 1'b1;
+        ram_addr0 = state_address(state_write_unit, state_write_lane);
+        ram_wsource0 = 2'd0;
+      end else begin
+        ram_en[1] = 1'b1;
+        ram_we[1] = 1'b1;
+        ram_addr1 = state_address(state_write_unit, state_write_lane);
+        ram_wsource1 = 2'd0;
+      end
+    end
+
+    if (sink_here && sink_index <= 2'd1 && |sink_unit.lane) begin
+      odd = sink_index[0];
+      sink = odd ? sink_unit.sink_odd : sink_unit.sink_even;
+      emit = odd ? sink_unit.emit_odd : sink_unit.emit_even;
+      row = 12'(sink_unit.step) * 12'd2 - 12'd4 + 12'(odd);
+      if (emit && sink == SINK_AREA) begin
+        ram_en[0] = 1'b1;
+        ram_we[0] = 1'b1;
+        ram_addr0 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b0);
+        ram_wsource0 = odd ? 2'd2 : 2'd1;
+      end
+      if (emit && sink == SINK_WAIT) begin
+        ram_en[1] = 1'b1;
+        ram_we[1] = 1'b1;
+        ram_addr1 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b1);
+        ram_wsource1 = odd ? 2'd2 : 2'd1;
+      end
+    end
+
+    if (!advance) begin
+      ram_en = '0;
+      ram_we = '0;
+    end
+  end
+
+  // buffer bookkeeping: 0 empty, 1 full, 2 claimed
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 64; e++) buffer_state[e] <= 2'd0;
+    end else if (advance) begin
+      for (int e = 0; e < 64; e++) begin
+        if (unit_issue && consume_need[e]) buffer_state[e] <= 2'd2;
+      end
+      if (slot_present && !slot_high_row && slot_unit.source == SOURCE_BUFFER && slot_valid && slot_low_present) begin
+        buffer_state[buffer_read_index] <= 2'd0;
+      end
+      if (out_even_write) buffer_state[out_even_index] <= 2'd1;
+      if (out_odd_write) buffer_state[out_odd_index] <= 2'd1;
+    end
+  end
+
+  // pass sequencing
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      pass_index <= '0;
+      pass0 <= 1'b0;
+      sweep_level <= '0;
+      setup_level <= '0;
+      active <= '0;
+      last_pass <= 1'b0;
+      visit_valid <= 1'b0;
+      visit_level <= '0;
+      visit_group <= '0;
+      visit_step <= '0;
+      set_release <= 1'b0;
+      final_seen <= 1'b0;
+      release_pending <= 1'b0;
+      release_mask <= '0;
+      release_slot <= '0;
+      release_index <= '0;
+      release_delay <= '0;
+      slot_release <= 1'b0;
+      slot_release_sb <= '0;
+      slot_release_slot <= 1'b0;
+      for (int k = 1; k <= 5; k++) begin
+        lo[k] <= '0;
+        hi[k] <= '0;
+        done_step[k] <= '1;
+        cursor[k] <= '0;
+      end
+    end else begin
+      set_release <= 1'b0;
+      slot_release <= 1'b0;
+
+      // releases of the finished pass, once its last reads cannot be issued again
+      if (release_pending && advance) begin
+        if (release_delay != 5'd0) begin
+          release_delay <= release_delay - 5'd1;
+        end else begin
+          if (release_mask[release_index]) begin
+            slot_release <= 1'b1;
+            slot_release_sb <= release_index;
+            slot_release_slot <= release_slot[release_index];
+          end
+          release_index <= release_index + 4'd1;
+          if (release_index == 4'd15) release_pending <= 1'b0;
+        end
+      end
+
+      if (wo_valid && wo_ready && wo_last) final_seen <= 1'b1;
+
+      case (phase)
+        IDLE: begin
+          if (set_wavelet_valid && !set_release) begin
+            phase <= SETUP;
+            pass_index <= '0;
+            pass0 <= 1'b1;
+            final_seen <= 1'b0;
+            for (int k = 1; k <= 5; k++) done_step[k] <= '1;
+            setup_level <= 3'd1;
+          end
+        end
+
+        SETUP: begin
+          if (setup_level == 3'd1) begin
+            lo[1] <= {pass_index, 2'b00};
+            hi[1] <= {pass_index, 2'b11} < step_count[1] - 11'd1 ? {pass_index, 2'b11} : step_count[1] - 11'd1;
+            done_step[1] <= {pass_index, 2'b11} < step_count[1] - 11'd1 ? {pass_index, 2'b11} : step_count[1] - 11'd1;
+            last_pass <= {pass_index, 2'b11} >= step_count[1] - 11'd1;
+            active[1] <= 1'b1;
+            active[5:2] <= 4'b1111;
+            setup_level <= 3'd2;
+          end else begin
+            lo[setup_level] <= done_step[setup_level] + 11'd1;
+            hi[setup_level] <= next_hi;
+            done_step[setup_level] <= next_hi;
+            if (setup_level == 3'd5) begin
+              phase <= NEED;
+              sweep_level <= 3'd5;
+            end else begin
+              setup_level <= setup_level + 3'd1;
+            end
+          end
+        end
+
+        NEED: begin
+          // pass 0 runs one level per sweep, later passes all levels at once
+          if (pass0) begin
+            for (int k = 1; k <= 5; k++) active[k] <= k == int'(sweep_level);
+          end
+          for (int k = 1; k <= 5; k++) cursor[k] <= group_first[k] - 13'sd1;
+          if ((slot_full & need_mask) == need_mask) phase <= SWEEP;
+        end
+
+        SWEEP: begin
+          if (!visit_valid) begin
+            if (chosen_valid) begin
+              visit_valid <= 1'b1;
+              visit_level <= chosen_level;
+              visit_group <= cursor[chosen_level];
+              visit_step <= lo[chosen_level];
+            end else begin
+              phase <= pass0 || last_pass ? DRAIN : PASS_END;
+            end
+          end else if (unit_issue) begin
+            if (visit_step == hi[visit_level]) begin
+              visit_valid <= 1'b0;
+              cursor[visit_level] <= cursor[visit_level] + 13'sd1;
+            end else begin
+              visit_step <= visit_step + 11'd1;
+            end
+          end
+        end
+
+        DRAIN: begin
+          if (!in_flight && advance) begin
+            if (pass0 && sweep_level != 3'd1) begin
+              sweep_level <= sweep_level - 3'd1;
+              phase <= NEED;
+            end else begin
+              for (int k = 1; k <= 5; k++) active[k] <= 1'b1;
+              phase <= PASS_END;
+            end
+          end
+        end
+
+        PASS_END: begin
+          if (!release_pending) begin
+            for (int b = 0; b < 16; b++) begin
+              release_mask[b] <= band_ends[b];
+              release_slot[b] <= band_slot[b];
+            end
+            release_pending <= 1'b1;
+            release_index <= '0;
+            release_delay <= 5'd12;
+            for (int k = 1; k <= 5; k++) active[k] <= 1'b1;
+            if (last_pass) begin
+              phase <= FINISH;
+            end else begin
+              pass_index <= pass_index + 9'd1;
+              pass0 <= 1'b0;
+              setup_level <= 3'd1;
+              phase <= SETUP;
+            end
+          end
+        end
+
+        FINISH: begin
+          if (final_seen && !release_pending && !in_flight) begin
+            set_release <= 1'b1;
+            phase <= RELEASE_SET;
+          end
+        end
+
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
