@@ -1,0 +1,144 @@
+Verification plan
+=================
+
+The block is verified at its ports by one self-checking testbench, ``tb_htj2k_decoder`` in
+``tb/tb_htj2k_decoder.sv``. It was written from the interface specification alone and judges the design only by
+what the specification states. The expected samples come from the reference model (``model/wavelet.py``,
+``model/schedule.py`` and ``model/ht.py``), which ``model/stream.py`` drives to build code-block packets and
+expected images. ``model/gen_cases.py`` writes every test input into ``tests/cases/bench/`` and regenerates all of
+them, bit for bit, with ``python3 model/gen_cases.py``.
+
+The sign-off tool builds the testbench with Verilator (``--binary --timing``) and runs it once for each entry of the
+table below, with ``+period_ns`` for ``clk`` added last. A run passes when its last line is ``BENCH PASS``. A failed
+check prints ``BENCH FAIL`` with the reason and ends the run through ``$fatal``. A run that cannot read its case
+files fails.
+
+Testbench
+---------
+
+The design is instantiated once as ``dut`` with its default ``LANES``. ``clk`` runs at the period from
+``+period_ns`` and ``reg_clk`` at 20 ns with an unrelated phase. Every run except the reset run starts with both
+resets asserted together for the minimum length of 16 ``reg_clk`` cycles. Inputs change 1 ns after the clock edge
+of their domain, and outputs are sampled at the edge.
+
+The testbench has four active parts:
+
+* A register master performs four-phase accesses on ``reg_clk``. It programs a parameter set (``TILE_*``, the 16
+  ``STEP`` words and ``COMMIT``) whenever ``STATUS`` [1:0] shows a free set, so sets are committed ahead of the
+  tile-component that uses them.
+* A codestream source sends the packets of a case. By default ``s_axis_tvalid`` stays high from the first beat to
+  the last, across tile-components. The stall run adds random gaps.
+* A sample sink takes every output beat, with ``m_axis_tready`` always high or, in the stall run, random with long
+  stalls.
+* A watchdog ends a run that stops making progress, printing what it waited for and how far the output got.
+
+Each accepted output beat is checked as follows:
+
+* ``m_axis_tuser`` is compared with the next position of the stated beat order (pass, then column group, then line
+  of the pass), which the testbench computes from ``W`` and ``H`` alone.
+* The beat is placed by its ``m_axis_tuser`` coordinates, and its four samples are compared with the expected image
+  at that place. Bits [16 *i* + 15 : 16 *i* + 10] must be zero.
+* ``m_axis_tlast`` must be high on the last beat of the tile-component and low on every other beat.
+* A beat that is held (``m_axis_tvalid`` high, ``m_axis_tready`` low) must not change or be withdrawn.
+
+The reset rules are checked on every clock edge of every run: ``s_axis_tready`` and ``m_axis_tvalid`` are low
+while ``rst_n`` is low, ``reg_ack`` is low while ``reg_rst_n`` is low, and ``reg_ack`` never rises while ``rst_n``
+is low. After each sequence the testbench reads ``ERROR_COUNT``, ``BLOCK_COUNT``, ``LINE_COUNT`` and ``STATUS`` and
+compares them with the case (every code-block of the need order is taken once, zeroed or not, and every line counts
+once). The first 20 differences are printed with the tile-component, line, column and lane.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``+test=workload``
+     - Y (480 x 540), Cb and Cr (240 x 540) of one tile column of a 1080i field, 9/7, about 2.1 to 2.5 bits per
+       sample. Input always valid, output always ready. Prints ``FIGURE output_samples_per_cycle`` (samples
+       divided by the cycles from the first accepted header beat to the last sample beat, both included) and
+       ``FIGURE cycles``.
+     - throughput goal of at least 1.055 (R1, R6); the activity for power
+   * - ``+test=lossless``
+     - Two reversible 5/3 tile-components (128 x 80 at ``x0`` = 48, and 64 x 67 at ``x0`` = 1856). The expected
+       image is the source image itself.
+     - lossless 5/3 and the horizontal-first order (R2)
+   * - ``+test=geometry``
+     - 512 x 64; 32 x 517 (a height that is neither a multiple of 8 nor of 4); 240 x 72 at ``x0`` = 240 (an odd
+       first column at level 5); 480 x 64 at the origins of luma tile columns 1 to 3 (480, 960, 1440); 240 x 65 in
+       5/3 at chroma tile column 3 (``x0`` = 720). Every first and last stripe and every partial code-block of
+       these shapes is decoded.
+     - subband geometry, block columns, stripe heights, beat order (R9)
+   * - ``+test=stalls +seed=3``
+     - A 9/7 and a 5/3 tile-component with ``s_axis_tvalid`` low for 1 to 6 cycles before 30% of the beats and
+       ``m_axis_tready`` low 40% of the time, with stalls of 8 to 127 cycles.
+     - back-pressure through the whole block; beat order under stalls (R9)
+   * - ``+test=errors``
+     - Thirteen tile-components with one fault each: Lcup of 2100 in a header, a segment of more than 2048
+       bytes, a missing code-block, two code-blocks swapped, a repeated code-block, ``s_axis_tlast`` one beat
+       early, a packet of another component, a wrong marker, a header with ``s_axis_tlast`` and Lcup of 0,
+       cleanup data replaced by noise, a Zblk too large for the block's magnitudes, and the last three
+       code-blocks missing with the next component's first packet following. Each tile-component must complete
+       with the zeroed areas the model predicts (for undecodable data, the model's own decoder gives the rows up
+       to the first bad quad pair), and ``ERROR_COUNT`` and ``STATUS`` [3] are read after each. ``CLEAR`` is
+       checked at the end.
+     - error handling (R7)
+   * - ``+test=registers``
+     - Reset values of every register, writes to read-only and unmapped addresses, field widths, address bits
+       [1:0], the staged set and ``COMMIT`` (one set, two sets, a refused write, a refused ``COMMIT``, the sticky
+       bits and ``CLEAR``), ``busy`` and the set count while two tile-components decode, and the counters. Then
+       ``rst_n`` is asserted at each ``clk`` cycle of a register read and of a write, from the request to the fall
+       of the acknowledge, and ``reg_rst_n`` at each ``reg_clk`` cycle of a read and of a write. No acknowledge
+       may rise while ``rst_n`` is low, the read must return the correct data after release, and the write must
+       be visible exactly when its acknowledge came after the reset. After ``reg_rst_n`` a write in flight is
+       either performed or lost, and an access in the first ``reg_clk`` cycle after release must complete.
+     - register map and parameter sets; R8
+   * - ``+test=resets +seed=5``
+     - Starts with no reset and random inputs for 300 cycles, then asserts both resets together. Then, while a
+       tile-component decodes: ``reg_rst_n`` alone (decoding continues, every beat is checked, the set and
+       counters survive), ``rst_n`` alone halfway through the input, and both together once output has begun. All resets last exactly 16 ``reg_clk`` cycles. After
+       each, a register access starts in the first ``reg_clk`` cycle and the codestream is offered from the first
+       ``clk`` cycle. After ``rst_n`` no beat may be taken before a set is committed, the counters read 0, and the
+       restarted tile-component must decode completely.
+     - reset behaviour of the specification; the requirement to test each reset alone in mid-traffic, both
+       together, at the minimum length and from a random start
+   * - ``+test=components``
+     - Y (256 x 64), then Cb (128 x 64) with the input always valid and the Cb set committed while Y decodes,
+       then Cr whose set is committed only after its first header has waited 3000 cycles. No Cr beat may be taken
+       before that ``COMMIT``.
+     - parameter-set hand-over and the hold of ``s_axis_tready``
+
+Test inputs
+-----------
+
+The images are made by ``model/gen_cases.py`` from fixed seeds: a gentle gradient, ten rectangles and ellipses
+with sharp edges, a patch of sinusoidal texture and Gaussian noise. The 9/7 step sizes follow one scale factor
+with finer steps at coarse levels, which gives 2.1 to 2.5 bits per sample on the workload. Each case folder holds
+``case.hex`` (the register values of each tile-component, where its beats lie, and the expected error and
+code-block counts), ``input.hex`` (one line per input beat: ``tlast``, ``tkeep`` and ``tdata``) and
+``expected.hex`` (one line per output beat in raster order, four 10-bit samples). The testbench checks the sum of
+each tile-component's input and expected lines against ``case.hex`` before it starts. The generator also checks
+that the model's beat order equals the stated rule, that the 5/3 model returns the source image, and that every
+injected fault changes the expected image.
+
+Latency test
+------------
+
+``tests/latency/`` holds a separate testbench of the same top that observes the stripe-store read port and the
+output register. For every level-1 sample of a 9/7 tile-component without stalls it finds the last read of a
+level-1 coefficient word that the vertical step emitting the sample needs, and checks that at most 26 cycles pass
+from that read to the clock edge that loads the sample into the output register. It prints the worst case.
+
+Limits of the checks
+--------------------
+
+The saturation of ``ERROR_COUNT`` at 0xFFFF and the wrap of ``BLOCK_COUNT`` and ``LINE_COUNT`` are not reached,
+since they need more than 65,535 code-blocks. Requests that meet in one ``clk`` cycle (a ``COMMIT`` with a release,
+a ``CLEAR`` with an error) are not placed on purpose, so their stated outcomes are not checked. The random start
+of the reset run drives random inputs before any reset, but the state of the flops at time 0 is whatever the
+simulator gives. The first reset of a run is judged from its second clock edge in each domain, because a
+simulator that starts from random flops applies an asynchronous reset only at the first edge.
