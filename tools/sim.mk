@@ -1,0 +1,126 @@
+# poppy runs of the project's own checks: the four-state reset run and the scan shift run
+# included by the Makefile, or run alone as make -f tools/sim.mk TARGET from the repository root
+
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+PDK_ROOT ?= /opt/pdk
+SIM_THREADS ?= 4
+
+# kit models: macros and cells in their functional form
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SRAM_DIR := $(SIM_KIT)/sg13g2_sram/verilog
+SIM_CELL_DIR := $(SIM_KIT)/sg13g2_stdcell/verilog
+SIM_MACROS := $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SIM_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+SIM_MACRO_CORES := $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_MODEL_LINES := $(SIM_MACROS) $(SIM_MACRO_CORES) "-v $(SIM_CELL_DIR)/sg13g2_stdcell.v" \
+  "-v $(SIM_CELL_DIR)/sg13g2_udp.v"
+sim_comma := ,
+SIM_PIN_MODELS := $(subst $() ,$(sim_comma),$(strip $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_MACROS)))
+
+# four states from an unknown start, no specify blocks, so the cells are zero-delay
+POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS)
+SIM_TIMEOUT := timeout 1800
+
+.PHONY: xprop xprop-netlist xprop-selftest scan-shift scan-selftest
+
+# four-state run after reset, and the same run from random start states
+XPROP_RTL ?= rtl
+XPROP_NETLIST ?= $(BUILD)/synth/htj2k_decoder.v
+XPROP_OUT ?= $(BUILD)/xprop
+XPROP_SEEDS ?= 1 2
+
+# $(1) RTL folder, $(2) output folder
+xprop_files = mkdir -p $(2) && { echo $(1)/htj2k_pkg.sv; ls $(1)/*.sv | grep -v '/htj2k_pkg\.sv$$'; \
+  printf '%s\n' $(SIM_MODEL_LINES) tests/xprop/xprop_tb.sv; } > $(2)/files.f
+
+xprop:
+	$(call xprop_files,$(XPROP_RTL),$(XPROP_OUT))
+	$(SIM_TIMEOUT) $(POPPY_SIM) -f $(XPROP_OUT)/files.f --top xprop_tb --seed 1 > $(XPROP_OUT)/four_state.log 2>&1 \
+	  && grep -q '^XPROP PASS$$' $(XPROP_OUT)/four_state.log \
+	  || { tail -n 30 $(XPROP_OUT)/four_state.log; echo "xprop: FAIL in $(XPROP_OUT)/four_state.log"; exit 1; }
+	grep -E '^(checked|XPROP)' $(XPROP_OUT)/four_state.log
+	for seed in $(XPROP_SEEDS); do \
+	  $(SIM_TIMEOUT) $(POPPY_SIM) -f $(XPROP_OUT)/files.f --top xprop_tb --seed $$seed \
+	    --two-state=random:$$seed --two-state-module htj2k_decoder > $(XPROP_OUT)/random_$$seed.log 2>&1 \
+	    && grep -q '^XPROP PASS$$' $(XPROP_OUT)/random_$$seed.log \
+	    || { tail -n 30 $(XPROP_OUT)/random_$$seed.log; echo "xprop: FAIL in $(XPROP_OUT)/random_$$seed.log"; exit 1; }; \
+	  echo "random start $$seed: XPROP PASS"; \
+	done
+
+# the same four-state run on a flat netlist, where the cell models spread unknowns further than the RTL does
+xprop-netlist:
+	test -f "$(XPROP_NETLIST)" || { echo "xprop-netlist: FAIL, no netlist '$(XPROP_NETLIST)'"; exit 1; }
+	mkdir -p $(XPROP_OUT)/netlist
+	printf '%s\n' $(XPROP_NETLIST) $(SIM_MODEL_LINES) tests/xprop/xprop_tb.sv > $(XPROP_OUT)/netlist/files.f
+	$(SIM_TIMEOUT) $(POPPY_SIM) -f $(XPROP_OUT)/netlist/files.f --top xprop_tb --seed 1 \
+	  > $(XPROP_OUT)/netlist/four_state.log 2>&1 && grep -q '^XPROP PASS$$' $(XPROP_OUT)/netlist/four_state.log \
+	  || { tail -n 30 $(XPROP_OUT)/netlist/four_state.log; echo "xprop-netlist: FAIL in $(XPROP_OUT)/netlist"; exit 1; }
+	grep -E '^(checked|XPROP)' $(XPROP_OUT)/netlist/four_state.log
+
+# each case: file, register without reset, output that must then be reported unknown
+xprop-selftest:
+	for case in "reg_port.sv reg_ack reg_ack" "segment_ingest.sv state s_axis_tready"; do \
+	  set -- $$case; \
+	  $(PYTHON) tests/xprop/drop_reset.py $(XPROP_RTL) $(XPROP_OUT)/selftest/$$2/rtl $$1 $$2 || exit 1; \
+	  $(call xprop_files,$(XPROP_OUT)/selftest/$$2/rtl,$(XPROP_OUT)/selftest/$$2) || exit 1; \
+	  if $(SIM_TIMEOUT) $(POPPY_SIM) -f $(XPROP_OUT)/selftest/$$2/files.f --top xprop_tb --seed 1 \
+	    > $(XPROP_OUT)/selftest/$$2/four_state.log 2>&1; then \
+	    echo "xprop-selftest: FAIL, the run passed without the reset of $$2"; exit 1; \
+	  fi; \
+	  grep -q "^XPROP FAIL.*: $$3 is x" $(XPROP_OUT)/selftest/$$2/four_state.log \
+	    || { echo "xprop-selftest: FAIL, no unknown $$3 reported without the reset of $$2"; exit 1; }; \
+	  grep -m 1 "$$3 is x" $(XPROP_OUT)/selftest/$$2/four_state.log; \
+	done
+	echo "xprop-selftest: PASS"
+
+# scan shift through every chain of the stitched netlist
+# the routed netlist where there is one, else the last stage written
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/layout/final.v) $(lastword $(sort $(wildcard $(BUILD)/layout/[0-9]*.v))))
+SCAN_CHAIN_LIST ?= $(BUILD)/layout/scan_chains.txt
+SCAN_OUT ?= $(BUILD)/scan
+SCAN_SEED ?= 1
+
+# $(1) netlist, $(2) output folder
+scan_files = mkdir -p $(2) && printf '%s\n' tests/scan/scan_tb.sv $(1) $(SIM_MODEL_LINES) > $(2)/files.f
+
+# $(1) output folder, $(2) chain table
+scan_run = $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/files.f --top scan_tb --seed $(SCAN_SEED) +chains=$(2) \
+  +seed=$(SCAN_SEED) > $(1)/shift.log 2>&1
+
+scan-shift:
+	test -f "$(SCAN_NETLIST)" || { echo "scan-shift: FAIL, no stitched netlist '$(SCAN_NETLIST)'"; exit 1; }
+	echo "scan-shift: $(SCAN_NETLIST)"
+	mkdir -p $(SCAN_OUT)
+	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) $(SCAN_OUT)/chains.txt
+	$(call scan_files,$(SCAN_NETLIST),$(SCAN_OUT))
+	$(call scan_run,$(SCAN_OUT),$(SCAN_OUT)/chains.txt) && grep -q '^SCAN PASS' $(SCAN_OUT)/shift.log \
+	  || { tail -n 30 $(SCAN_OUT)/shift.log; echo "scan-shift: FAIL in $(SCAN_OUT)/shift.log"; exit 1; }
+	grep -E '^(chain|SCAN)' $(SCAN_OUT)/shift.log
+
+# a copy of the netlist with one flop off scan enable, and one with a flop bypassed
+scan-selftest:
+	test -f "$(SCAN_NETLIST)" || { echo "scan-selftest: FAIL, no stitched netlist '$(SCAN_NETLIST)'"; exit 1; }
+	mkdir -p $(SCAN_OUT)/selftest
+	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) $(SCAN_OUT)/selftest/chains.txt
+	for mode in enable bypass; do \
+	  $(PYTHON) tests/scan/break_netlist.py $$mode $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_OUT)/selftest/$$mode.v \
+	    || exit 1; \
+	  $(call scan_files,$(SCAN_OUT)/selftest/$$mode.v,$(SCAN_OUT)/selftest/$$mode) || exit 1; \
+	  if $(call scan_run,$(SCAN_OUT)/selftest/$$mode,$(SCAN_OUT)/selftest/chains.txt); then \
+	    echo "scan-selftest: FAIL, the shift passed on the $$mode fault"; exit 1; \
+	  fi; \
+	  grep -q 'SCAN FAIL: [0-9]* wrong bits' $(SCAN_OUT)/selftest/$$mode/shift.log \
+	    || { echo "scan-selftest: FAIL, the $$mode fault did not end in wrong bits"; exit 1; }; \
+	  grep -m 2 '^SCAN FAIL' $(SCAN_OUT)/selftest/$$mode/shift.log; \
+	done
+	if test -f $(SCAN_CHAIN_LIST); then \
+	  if $(PYTHON) tests/scan/chains.py $(SCAN_OUT)/selftest/bypass.v $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) \
+	    $(SCAN_OUT)/selftest/bypass_chains.txt; then \
+	    echo "scan-selftest: FAIL, the bypassed flop agrees with the chain list"; exit 1; \
+	  fi; \
+	else \
+	  echo "scan-selftest: no chain list, so the bypass was checked by the shift alone"; \
+	fi
+	echo "scan-selftest: PASS"
