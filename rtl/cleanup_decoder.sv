@@ -3,7 +3,6 @@ module cleanup_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
   input  logic         desc_valid,
   output logic         desc_ready,
   input  block_desc_t  desc,

@@ -8,7 +8,9 @@ module coefficient_writer (
   input  logic [5:0]             cw_pair,
   input  logic [127:0]           cw_data,
   input  logic                   cw_last,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  htj2k_pkg::block_desc_t cw_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   sw_valid,
   input  logic                   sw_ready,
   output logic [2:0]             sw_macro,
@@ -40,7 +42,7 @@ module coefficient_writer (
 
   // address of the pair
   logic [2:0] pair_macro;
-  logic [6:0] pair_column;
+  logic [5:0] pair_column;
   logic [1:0] first_row;
   logic [8:0] first_addr;
   logic [8:0] other_addr;
@@ -49,7 +51,7 @@ module coefficient_writer (
   logic word_done;
 
   function automatic logic [8:0] word_address(input logic [2:0] level, input logic [1:0] orient, input logic slot,
-                                              input logic [1:0] row, input logic [6:0] column);
+                                              input logic [1:0] row, input logic [5:0] column);
     logic [8:0] address;
     case (level)
       3'd1: address = {slot, row, column[5:0]};
@@ -68,7 +70,7 @@ module coefficient_writer (
   endfunction
 
   always_comb begin
-    pair_column = cw_desc.col_start[8:2] + {1'b0, cw_pair};
+    pair_column = cw_desc.col_start[7:2] + cw_pair;
     first_row = {cw_qrow, 1'b0};
     first_addr = word_address(cw_desc.level, cw_desc.orient, cw_desc.stripe[0], first_row, pair_column);
     other_addr = word_address(cw_desc.level, cw_desc.orient, cw_desc.stripe[0], {cw_qrow, 1'b1}, pair_column);

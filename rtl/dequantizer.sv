@@ -1,7 +1,6 @@
 module dequantizer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
   input  logic        kernel,
 
   input  logic        route_valid,
@@ -55,25 +54,23 @@ module dequantizer (
     if (!rst_n) begin
       route_valid_1 <= 1'b0;
       route_valid_2 <= 1'b0;
-    end else if (advance) begin
+    end else begin
       route_valid_1 <= route_valid;
       route_valid_2 <= route_valid_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      route_ram_1 <= route_ram;
-      route_stream_1 <= route_stream;
-      route_fill_1 <= route_fill;
-      route_lane0_1 <= route_lane0;
-      route_lane1_1 <= route_lane1;
-      route_ram_2 <= route_ram_1;
-      route_stream_2 <= route_stream_1;
-      route_fill_2 <= route_fill_1;
-      route_lane0_2 <= route_lane0_1;
-      route_lane1_2 <= route_lane1_1;
-    end
+    route_ram_1 <= route_ram;
+    route_stream_1 <= route_stream;
+    route_fill_1 <= route_fill;
+    route_lane0_1 <= route_lane0;
+    route_lane1_1 <= route_lane1;
+    route_ram_2 <= route_ram_1;
+    route_stream_2 <= route_stream_1;
+    route_fill_2 <= route_fill_1;
+    route_lane0_2 <= route_lane0_1;
+    route_lane1_2 <= route_lane1_1;
   end
 
   // arriving values and the hold registers, per stream (low of L, HL, LH, HH) and pair
@@ -95,11 +92,9 @@ module dequantizer (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int stream = 0; stream < 4; stream++) begin
-        for (int which = 0; which < 2; which++) begin
-          if (fill[stream][which]) hold[stream][which] <= arriving[which];
-        end
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int which = 0; which < 2; which++) begin
+        if (fill[stream][which]) hold[stream][which] <= arriving[which];
       end
     end
   end
@@ -152,25 +147,23 @@ module dequantizer (
     if (!rst_n) begin
       one_present <= 1'b0;
       one_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       one_present <= slot_present;
       one_valid <= slot_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      one_high_row <= slot_high_row;
-      one_context <= slot_context;
-      one_modes <= slot_modes;
-      one_low_coefficient <= low_coefficient;
-      one_low_present <= slot_low_present;
-      one_high_present <= slot_high_present;
-      one_low_raw <= low_raw;
-      one_high_raw <= high_raw;
-      one_low_product <= low_a * low_b;
-      one_high_product <= {high_raw[14:0], 1'b1} * slot_high_step;
-    end
+    one_high_row <= slot_high_row;
+    one_context <= slot_context;
+    one_modes <= slot_modes;
+    one_low_coefficient <= low_coefficient;
+    one_low_present <= slot_low_present;
+    one_high_present <= slot_high_present;
+    one_low_raw <= low_raw;
+    one_high_raw <= high_raw;
+    one_low_product <= low_a * low_b;
+    one_high_product <= {high_raw[14:0], 1'b1} * slot_high_step;
   end
 
   // stage 2: rounding, saturation and sign
@@ -190,16 +183,16 @@ module dequantizer (
 
   logic [15:0] low_value;
   logic [15:0] high_value;
-  logic signed [33:0] low_rounded;
+  logic [15:0] low_rounded;
 
   always_comb begin
-    low_rounded = (one_low_product + 34'sd8192) >>> 14;
+    low_rounded = 16'((one_low_product + 34'sd8192) >>> 14);
     if (one_low_coefficient) begin
       low_value = from_coefficient(one_low_raw, 33'(one_low_product), kernel);
     end else if (kernel) begin
       low_value = one_low_raw;
     end else begin
-      low_value = low_rounded[15:0];
+      low_value = low_rounded;
     end
     high_value = from_coefficient(one_high_raw, one_high_product, kernel);
     if (!one_low_present) low_value = 16'd0;
@@ -210,20 +203,18 @@ module dequantizer (
     if (!rst_n) begin
       lift_present <= 1'b0;
       lift_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       lift_present <= one_present;
       lift_valid <= one_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      lift_high_row <= one_high_row;
-      lift_context <= one_context;
-      lift_modes <= one_modes;
-      lift_low <= low_value;
-      lift_high <= high_value;
-    end
+    lift_high_row <= one_high_row;
+    lift_context <= one_context;
+    lift_modes <= one_modes;
+    lift_low <= low_value;
+    lift_high <= high_value;
   end
 
 endmodule

@@ -131,7 +131,7 @@ module htj2k_decoder #(
 
   // wavelet to output
   logic wo_valid;
-  logic wo_ready;
+  logic wo_credit;
   logic [11:0] wo_line;
   logic [8:0] wo_col;
   logic [15:0] wo_even;
@@ -207,7 +207,6 @@ module htj2k_decoder #(
   cleanup_decoder u_cleanup_decoder (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),
@@ -291,7 +290,6 @@ module htj2k_decoder #(
   ) u_inverse_wavelet (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
@@ -305,7 +303,7 @@ module htj2k_decoder #(
     .slot_release_sb(slot_release_sb),
     .slot_release_slot(slot_release_slot),
     .wo_valid(wo_valid),
-    .wo_ready(wo_ready),
+    .wo_credit(wo_credit),
     .wo_line(wo_line),
     .wo_col(wo_col),
     .wo_even(wo_even),
@@ -322,7 +320,7 @@ module htj2k_decoder #(
     .tile_x0(set_wavelet.x0),
     .tile_width(set_wavelet.width),
     .wo_valid(wo_valid),
-    .wo_ready(wo_ready),
+    .wo_credit(wo_credit),
     .wo_line(wo_line),
     .wo_col(wo_col),
     .wo_even(wo_even),
@@ -335,6 +333,7 @@ module htj2k_decoder #(
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
+    .set_release(set_release),
     .line_done(line_done),
     .busy(output_busy)
   );

@@ -2,9 +2,8 @@ package htj2k_pkg;
 
   localparam logic [31:0] DECODER_ID = 32'h4854_4A32;
   localparam logic [7:0] HEADER_MARKER = 8'hA5;
-  localparam int unsigned SEGMENT_BYTES = 2048;
-  localparam int unsigned SUBBANDS = 16;
   localparam logic [3:0] LL5_SUBBAND = 4'd15;
+  localparam int unsigned OUTPUT_GROUPS = 9;
 
   // orientation codes of the header and descriptor
   localparam logic [1:0] ORIENT_LL = 2'd0;

@@ -5,11 +5,10 @@ module inverse_wavelet
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   input  tile_set_t   set_wavelet,
   input  logic        set_wavelet_valid,
-  output logic        set_release,
+  input  logic        set_release,
   output logic        busy,
 
   output logic        st_rd_valid,
@@ -22,7 +21,7 @@ module inverse_wavelet
   output logic        slot_release_slot,
 
   output logic        wo_valid,
-  input  logic        wo_ready,
+  input  logic        wo_credit,
   output logic [11:0] wo_line,
   output logic [8:0]  wo_col,
   output logic [15:0] wo_even,
@@ -37,9 +36,6 @@ module inverse_wavelet
     $error("inverse_wavelet supports LANES = 2 only");
   end
 
-  logic        advance;
-  logic        replay_old;
-  logic        replay_new;
   logic        kernel;
 
   logic        route_valid;
@@ -124,12 +120,7 @@ module inverse_wavelet
     .slot_release(slot_release),
     .slot_release_sb(slot_release_sb),
     .slot_release_slot(slot_release_slot),
-    .wo_valid(wo_valid),
-    .wo_ready(wo_ready),
-    .wo_last(wo_last),
-    .advance(advance),
-    .replay_old(replay_old),
-    .replay_new(replay_new),
+    .wo_credit(wo_credit),
     .route_valid(route_valid),
     .route_ram(route_ram),
     .route_stream(route_stream),
@@ -179,7 +170,6 @@ module inverse_wavelet
   dequantizer u_dequantizer (
     .clk(clk),
     .rst_n(rst_n),
-    .advance(advance),
     .kernel(kernel),
     .route_valid(route_valid),
     .route_ram(route_ram),
@@ -213,7 +203,6 @@ module inverse_wavelet
   horizontal_lifting u_horizontal_lifting (
     .clk(clk),
     .rst_n(rst_n),
-    .advance(advance),
     .kernel(kernel),
     .in_present(lift_present),
     .in_valid(lift_valid),
@@ -232,7 +221,6 @@ module inverse_wavelet
   vertical_lifting u_vertical_lifting (
     .clk(clk),
     .rst_n(rst_n),
-    .advance(advance),
     .kernel(kernel),
     .row_present(row_present),
     .row_valid(row_valid),
@@ -254,9 +242,6 @@ module inverse_wavelet
   lifting_state u_lifting_state (
     .clk(clk),
     .rst_n(rst_n),
-    .advance(advance),
-    .replay_old(replay_old),
-    .replay_new(replay_new),
     .ram_en(ram_en),
     .ram_we(ram_we),
     .ram_addr0(ram_addr0),
@@ -280,20 +265,7 @@ module inverse_wavelet
     .buffer_value(buffer_value)
   );
 
-  // a pair accepted while the pipeline is held must not be offered again
-  logic taken;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taken <= 1'b0;
-    end else if (advance) begin
-      taken <= 1'b0;
-    end else if (wo_valid && wo_ready) begin
-      taken <= 1'b1;
-    end
-  end
-
-  assign wo_valid = out_wo && !taken;
+  assign wo_valid = out_wo;
   assign wo_line = out_line;
   assign wo_col = out_col;
   assign wo_even = out_even;

@@ -1,9 +1,6 @@
 module lifting_state (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
-  input  logic        replay_old,
-  input  logic        replay_new,
 
   input  logic [1:0]  ram_en,
   input  logic [1:0]  ram_we,
@@ -35,10 +32,8 @@ module lifting_state (
   logic [15:0] buffer [64];
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (out_even_write) buffer[out_even_index] <= out_even;
-      if (out_odd_write) buffer[out_odd_index] <= out_odd;
-    end
+    if (out_even_write) buffer[out_even_index] <= out_even;
+    if (out_odd_write) buffer[out_odd_index] <= out_odd;
   end
 
   assign buffer_value = buffer[buffer_read_index];
@@ -48,7 +43,7 @@ module lifting_state (
   logic [15:0] pack_odd [4];
 
   always_ff @(posedge clk) begin
-    if (advance && out_pack) begin
+    if (out_pack) begin
       if (out_lane != 2'd3) pack_even[out_lane] <= out_even;
       pack_odd[out_lane] <= out_odd;
     end
@@ -70,61 +65,14 @@ module lifting_state (
     end
   end
 
-  // each macro repeats its last two reads after a freeze, so read data always trail the read by two advances
-  logic [8:0] address [2];
-  logic       read_new [2];
-  logic       read_old [2];
-  logic [8:0] read_address_new [2];
-  logic [8:0] read_address_old [2];
-  logic       macro_en [2];
-  logic       macro_we [2];
-  logic [8:0] macro_addr [2];
   logic [63:0] macro_rdata [2];
-
-  assign address[0] = ram_addr0;
-  assign address[1] = ram_addr1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < 2; r++) begin
-        read_new[r] <= 1'b0;
-        read_old[r] <= 1'b0;
-        read_address_new[r] <= '0;
-        read_address_old[r] <= '0;
-      end
-    end else if (advance) begin
-      for (int r = 0; r < 2; r++) begin
-        read_new[r] <= ram_en[r] && !ram_we[r];
-        read_address_new[r] <= address[r];
-        read_old[r] <= read_new[r];
-        read_address_old[r] <= read_address_new[r];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      macro_en[r] = ram_en[r];
-      macro_we[r] = ram_we[r];
-      macro_addr[r] = address[r];
-      if (replay_old) begin
-        macro_en[r] = read_old[r];
-        macro_we[r] = 1'b0;
-        macro_addr[r] = read_address_old[r];
-      end else if (replay_new) begin
-        macro_en[r] = read_new[r];
-        macro_we[r] = 1'b0;
-        macro_addr[r] = read_address_new[r];
-      end
-    end
-  end
 
   sram_1p_512x64 u_ram0 (
     .clk(clk),
     .rst_n(rst_n),
-    .en(macro_en[0]),
-    .we(macro_we[0]),
-    .addr(macro_addr[0]),
+    .en(ram_en[0]),
+    .we(ram_we[0]),
+    .addr(ram_addr0),
     .wdata(write_data[0]),
     .rdata(macro_rdata[0])
   );
@@ -132,9 +80,9 @@ module lifting_state (
   sram_1p_512x64 u_ram1 (
     .clk(clk),
     .rst_n(rst_n),
-    .en(macro_en[1]),
-    .we(macro_we[1]),
-    .addr(macro_addr[1]),
+    .en(ram_en[1]),
+    .we(ram_we[1]),
+    .addr(ram_addr1),
     .wdata(write_data[1]),
     .rdata(macro_rdata[1])
   );
@@ -151,7 +99,7 @@ module lifting_state (
       state_select_2 <= 1'b0;
       ll_select_1 <= 1'b0;
       ll_select_2 <= 1'b0;
-    end else if (advance) begin
+    end else begin
       state_select_1 <= ram_state_select;
       state_select_2 <= state_select_1;
       ll_select_1 <= ram_ll_select;

@@ -7,7 +7,9 @@ module quad_context (
   input  logic       quad_row,
   input  logic [4:0] pair,
   input  logic       last_pair,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] rho,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0] context_code
 );
 

@@ -3,8 +3,10 @@ module reg_file (
   input  logic                  rst_n,
   input  logic                  access_valid,
   input  logic                  access_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]           access_addr,
   input  logic [31:0]           access_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]           access_rdata,
   output htj2k_pkg::tile_set_t  set_ingest,
   output logic                  set_ingest_valid,

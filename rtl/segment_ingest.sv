@@ -9,7 +9,9 @@ module segment_ingest (
   input  logic                     s_axis_tlast,
   input  logic                     s_axis_tvalid,
   output logic                     s_axis_tready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  htj2k_pkg::tile_set_t     set_ingest,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     set_ingest_valid,
   output logic                     set_ingest_done,
   output logic                     wr_en,

@@ -1,7 +1,6 @@
 module vertical_lifting (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
   input  logic        kernel,
 
   input  logic        row_present,
@@ -32,30 +31,26 @@ module vertical_lifting (
     endcase
   endfunction
 
+  // y - r(K s) as (y 2^14 - K s + R) >> 14 in 30 bits; each op has its own constant, so that the product is a
+  // shift-and-add tree that merges with the subtraction
   function automatic logic [15:0] lift(input logic [15:0] y, input logic signed [16:0] s, input int op,
                                        input logic reversible);
-    logic [29:0] product;
-    logic [29:0] rounding;
-    logic [29:0] wide;
-    // constant products, so that each op has its own shift-and-add tree
-    if (reversible) begin
-      case (op)
-        0: product = 30'(s) <<< 12;
-        1: product = -(30'(s) <<< 13);
-        default: product = 30'd0;
-      endcase
-      rounding = op == 0 ? 30'd4096 : 30'd0;
-    end else begin
-      case (op)
-        0: product = 30'(s * 17'sd7266);
-        1: product = 30'(s * 17'sd14466);
-        2: product = 30'(s * -17'sd868);
-        default: product = 30'(s * -17'sd25987);
-      endcase
-      rounding = 30'd8191;
-    end
-    wide = {y, 14'd0} - product + rounding;
-    return wide[29:14];
+    logic signed [29:0] sum;
+    logic [29:0] irreversible;
+    logic [29:0] integer_sum;
+    sum = 30'(s);
+    case (op)
+      0: irreversible = {y, 14'd0} + 30'd8191 - 30'(sum * 30'sd7266);
+      1: irreversible = {y, 14'd0} + 30'd8191 - 30'(sum * 30'sd14466);
+      2: irreversible = {y, 14'd0} + 30'd8191 + 30'(sum * 30'sd868);
+      default: irreversible = {y, 14'd0} + 30'd8191 + 30'(sum * 30'sd25987);
+    endcase
+    case (op)
+      0: integer_sum = {y, 14'd0} + 30'd4096 - 30'(sum <<< 12);
+      1: integer_sum = {y, 14'd0} + 30'(sum <<< 13);
+      default: integer_sum = {y, 14'd0};
+    endcase
+    return reversible ? 16'(integer_sum >> 14) : 16'(irreversible >> 14);
   endfunction
 
   // the high row of a step leaves the horizontal stage one cycle before the low row; lanes 1 and 3 take held pairs
@@ -65,7 +60,7 @@ module vertical_lifting (
   logic [15:0] lane_high;
 
   always_ff @(posedge clk) begin
-    if (advance && row_present) begin
+    if (row_present) begin
       if (row_high) begin
         held_high[0] <= row_even;
         held_high[1] <= row_odd;
@@ -154,7 +149,7 @@ module vertical_lifting (
         b_present[op] <= 1'b0;
         b_valid[op] <= 1'b0;
       end
-    end else if (advance) begin
+    end else begin
       for (int op = 0; op < 4; op++) begin
         a_present[op] <= in_op_present[op];
         a_valid[op] <= in_op_valid[op];
@@ -165,28 +160,26 @@ module vertical_lifting (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int op = 0; op < 4; op++) begin
-        a_load[op] <= in_op_load[op];
-        a_save[op] <= in_op_save[op];
-        a_lane[op] <= in_op_lane[op];
-        a_modes[op] <= in_op_modes[op];
-        a_y[op] <= in_op_y[op];
-        a_sum[op] <= operand(in_op_previous[op], in_op_new[op], in_op_modes[op][2 * op +: 2]);
-        a_pass[op] <= in_op_previous[op];
-        a_state[op] <= in_op_state[op][63:16];
-        a_saved[op] <= {in_op_new[op], in_op_saved[op][47:16]};
-        if (in_op_present[op]) context_value[op][in_op_lane[op]] <= in_op_new[op];
+    for (int op = 0; op < 4; op++) begin
+      a_load[op] <= in_op_load[op];
+      a_save[op] <= in_op_save[op];
+      a_lane[op] <= in_op_lane[op];
+      a_modes[op] <= in_op_modes[op];
+      a_y[op] <= in_op_y[op];
+      a_sum[op] <= operand(in_op_previous[op], in_op_new[op], in_op_modes[op][2 * op +: 2]);
+      a_pass[op] <= in_op_previous[op];
+      a_state[op] <= in_op_state[op][63:16];
+      a_saved[op] <= {in_op_new[op], in_op_saved[op][47:16]};
+      if (in_op_present[op]) context_value[op][in_op_lane[op]] <= in_op_new[op];
 
-        b_load[op] <= a_load[op];
-        b_save[op] <= a_save[op];
-        b_lane[op] <= a_lane[op];
-        b_modes[op] <= a_modes[op];
-        b_x[op] <= lift(a_y[op], a_sum[op], op, kernel);
-        b_pass[op] <= a_pass[op];
-        b_state[op] <= a_state[op];
-        b_saved[op] <= a_saved[op];
-      end
+      b_load[op] <= a_load[op];
+      b_save[op] <= a_save[op];
+      b_lane[op] <= a_lane[op];
+      b_modes[op] <= a_modes[op];
+      b_x[op] <= lift(a_y[op], a_sum[op], op, kernel);
+      b_pass[op] <= a_pass[op];
+      b_state[op] <= a_state[op];
+      b_saved[op] <= a_saved[op];
     end
   end
 

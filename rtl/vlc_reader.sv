@@ -4,7 +4,9 @@ module vlc_reader (
   input  logic        start,
   input  logic        stop,
   input  logic        segment_buf,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] last_byte_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0] length,
   output logic        rd_req,
   output logic        rd_buf,

@@ -4,9 +4,11 @@ module wavelet_scheduler
   input  logic        clk,
   input  logic        rst_n,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  tile_set_t   set_wavelet,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        set_wavelet_valid,
-  output logic        set_release,
+  input  logic        set_release,
   output logic        busy,
 
   output logic        st_rd_valid,
@@ -17,13 +19,7 @@ module wavelet_scheduler
   output logic [3:0]  slot_release_sb,
   output logic        slot_release_slot,
 
-  input  logic        wo_valid,
-  input  logic        wo_ready,
-  input  logic        wo_last,
-
-  output logic        advance,
-  output logic        replay_old,
-  output logic        replay_new,
+  input  logic        wo_credit,
 
   output logic        route_valid,
   output logic        route_ram,
@@ -76,6 +72,7 @@ module wavelet_scheduler
   output logic [1:0]  out_lane
 );
 
+  // a window is the cycle in which its command is formed, and the command leaves from a register a cycle later
   localparam int RING = 8;
   localparam int DEPTH = 34;
   localparam int W_READ0 = 0;
@@ -119,7 +116,12 @@ module wavelet_scheduler
     logic        pass0;
   } unit_t;
 
-  // geometry of each level from the parameter set
+  // geometry of each level, taken from the parameter set while idle and held for the component
+
+  typedef enum logic [2:0] {
+    IDLE, SETUP, NEED, SWEEP, DRAIN, PASS_END, FINISH
+  } phase_t;
+  phase_t phase;
 
   logic [12:0] ll_start [1:5];
   logic [12:0] ll_end [1:5];
@@ -128,18 +130,40 @@ module wavelet_scheduler
   logic [11:0] rows_high [1:5];
   logic signed [12:0] group_first [1:5];
   logic signed [12:0] group_last [1:5];
+  logic        odd_x0_word;
 
   for (genvar k = 1; k <= 5; k++) begin : g_geometry
-    assign ll_start[k] = {1'b0, set_wavelet.x0} >> (k - 1);
-    assign ll_end[k] = ({1'b0, set_wavelet.x0} + {3'b000, set_wavelet.width}) >> (k - 1);
-    assign rows_prev[k] = 12'((13'(set_wavelet.height) + 13'((1 << (k - 1)) - 1)) >> (k - 1));
-    assign rows_low[k] = 12'((13'(set_wavelet.height) + 13'((1 << k) - 1)) >> k);
-    assign rows_high[k] = rows_prev[k] >> 1;
-    assign group_first[k] = $signed({2'b00, ll_start[k][12:2]});
-    assign group_last[k] = $signed({2'b00, ll_end[k][12:2]}) - (ll_end[k][1:0] == 2'd0 ? 13'sd1 : 13'sd0);
+    logic [12:0] start;
+    logic [12:0] finish;
+    logic [11:0] previous;
+    logic [11:0] low;
+    logic [11:0] high;
+
+    always_ff @(posedge clk) begin
+      if (phase == IDLE) begin
+        start <= {1'b0, set_wavelet.x0} >> (k - 1);
+        finish <= ({1'b0, set_wavelet.x0} + {3'b000, set_wavelet.width}) >> (k - 1);
+        previous <= 12'((13'(set_wavelet.height) + 13'((1 << (k - 1)) - 1)) >> (k - 1));
+        low <= 12'((13'(set_wavelet.height) + 13'((1 << k) - 1)) >> k);
+        high <= 12'((13'(set_wavelet.height) + 13'((1 << (k - 1)) - 1)) >> k);
+      end
+    end
+
+    assign ll_start[k] = start;
+    assign ll_end[k] = finish;
+    assign rows_prev[k] = previous;
+    assign rows_low[k] = low;
+    assign rows_high[k] = high;
+    assign group_first[k] = $signed({2'b00, start[12:2]});
+    assign group_last[k] = $signed({2'b00, finish[12:2]}) - (finish[1:0] == 2'd0 ? 13'sd1 : 13'sd0);
   end
 
-  assign kernel = set_wavelet.kernel;
+  always_ff @(posedge clk) begin
+    if (phase == IDLE) begin
+      odd_x0_word <= set_wavelet.x0[4];
+      kernel <= set_wavelet.kernel;
+    end
+  end
 
   function automatic logic [7:0] boundary_modes(input logic signed [13:0] j, input logic signed [13:0] j0,
                                                 input logic signed [13:0] jl, input logic odd_start,
@@ -157,36 +181,7 @@ module wavelet_scheduler
     return modes;
   endfunction
 
-  // freeze and read replay
-
-  typedef enum logic [1:0] {RUN, HOLD, REPLAY_OLD, REPLAY_NEW} freeze_t;
-  freeze_t freeze_state;
-  logic blocked;
-
-  assign blocked = wo_valid && !wo_ready;
-  assign advance = freeze_state == RUN && !blocked;
-  assign replay_old = freeze_state == REPLAY_OLD;
-  assign replay_new = freeze_state == REPLAY_NEW;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freeze_state <= RUN;
-    end else begin
-      case (freeze_state)
-        RUN: if (blocked) freeze_state <= HOLD;
-        HOLD: if (!blocked) freeze_state <= REPLAY_OLD;
-        REPLAY_OLD: freeze_state <= blocked ? HOLD : REPLAY_NEW;
-        default: freeze_state <= blocked ? HOLD : RUN;
-      endcase
-    end
-  end
-
   // component, pass and sweep control
-
-  typedef enum logic [3:0] {
-    IDLE, SETUP, NEED, SWEEP, DRAIN, PASS_END, FINISH, RELEASE_SET
-  } phase_t;
-  phase_t phase;
 
   logic [8:0]  pass_index;
   logic        pass0;
@@ -304,9 +299,11 @@ module wavelet_scheduler
   end
 
 
-  // candidate unit
+  // candidate unit, registered ahead of the decision
 
+  unit_t fresh_unit;
   unit_t unit;
+  logic  unit_ready;
   logic signed [13:0] pair0;
   logic signed [13:0] pair1;
   logic signed [13:0] h_j0;
@@ -324,7 +321,6 @@ module wavelet_scheduler
   logic [1:0]  low_source;
   logic [1:0]  even_sink;
   logic [1:0]  odd_sink;
-  logic        level5_unit;
 
   always_comb begin
     int k;
@@ -343,7 +339,6 @@ module wavelet_scheduler
     high_row = 12'(visit_step) < rows_high[k];
     even_row = 12'(visit_step) * 12'd2 - 12'd4;
     odd_row = even_row + 12'd1;
-    level5_unit = value_reads(3'(k));
 
     // low input of the L rows
     if (k == 5) begin
@@ -369,77 +364,97 @@ module wavelet_scheduler
       odd_sink = 11'(odd_row) >= lo[k - 1] && 11'(odd_row) <= hi[k - 1] ? SINK_BUFFER : SINK_WAIT;
     end
 
-    unit = '0;
-    unit.level = 3'(k);
-    unit.group = visit_group;
-    unit.step = visit_step;
-    unit.item[0] = low_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
-    unit.item[1] = high_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
-    unit.item[2] = low_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
-    unit.item[3] = high_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
-    unit.low_present[0] = pair0 >= low_first && pair0 < low_end;
-    unit.low_present[1] = pair1 >= low_first && pair1 < low_end;
-    unit.high_present[0] = pair0 >= high_first && pair0 < high_end;
-    unit.high_present[1] = pair1 >= high_first && pair1 < high_end;
-    unit.hmode0 = boundary_modes(pair0, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
-    unit.hmode1 = boundary_modes(pair1, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
+    fresh_unit = '0;
+    fresh_unit.level = 3'(k);
+    fresh_unit.group = visit_group;
+    fresh_unit.step = visit_step;
+    fresh_unit.item[0] = low_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
+    fresh_unit.item[1] = high_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
+    fresh_unit.item[2] = low_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
+    fresh_unit.item[3] = high_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
+    fresh_unit.low_present[0] = pair0 >= low_first && pair0 < low_end;
+    fresh_unit.low_present[1] = pair1 >= low_first && pair1 < low_end;
+    fresh_unit.high_present[0] = pair0 >= high_first && pair0 < high_end;
+    fresh_unit.high_present[1] = pair1 >= high_first && pair1 < high_end;
+    fresh_unit.hmode0 = boundary_modes(pair0, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
+    fresh_unit.hmode1 = boundary_modes(pair1, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
     for (int s = 0; s < 4; s++) begin
       logic signed [14:0] column;
       column = 15'(visit_group) * 15'sd4 + 15'(s);
-      unit.lane[s] = visit_group != group_first[k] - 13'sd1 && column >= $signed({2'b00, ll_start[k]})
-                     && column < $signed({2'b00, ll_end[k]});
+      fresh_unit.lane[s] = visit_group != group_first[k] - 13'sd1 && column >= $signed({2'b00, ll_start[k]})
+                           && column < $signed({2'b00, ll_end[k]});
     end
-    unit.vmode = boundary_modes($signed({3'b000, visit_step}), 14'sd0, v_jl, 1'b0, v_rows[0]);
-    unit.load = visit_step == lo[k] && visit_step != 11'd0;
-    unit.save = visit_step == hi[k];
-    unit.emit_even = visit_step >= 11'd2 && even_row < v_rows;
-    unit.emit_odd = visit_step >= 11'd2 && odd_row < v_rows;
-    unit.source = low_source;
-    unit.sink_even = even_sink;
-    unit.sink_odd = odd_sink;
-    unit.last = k == 1 && last_pass && visit_group == group_last[1] && visit_step == hi[1];
-    unit.pass0 = pass0;
+    fresh_unit.vmode = boundary_modes($signed({3'b000, visit_step}), 14'sd0, v_jl, 1'b0, v_rows[0]);
+    fresh_unit.load = visit_step == lo[k] && visit_step != 11'd0;
+    fresh_unit.save = visit_step == hi[k];
+    fresh_unit.emit_even = visit_step >= 11'd2 && even_row < v_rows;
+    fresh_unit.emit_odd = visit_step >= 11'd2 && odd_row < v_rows;
+    fresh_unit.source = low_source;
+    fresh_unit.sink_even = even_sink;
+    fresh_unit.sink_odd = odd_sink;
+    fresh_unit.last = k == 1 && last_pass && visit_group == group_last[1] && visit_step == hi[1];
+    fresh_unit.pass0 = pass0;
   end
 
   // buffer entries: LL1 0..31, LL2 32..47, LL3 48..55, LL4 56..63
-  function automatic logic [5:0] buffer_index(input int level, input logic [11:0] row, input logic [12:0] column);
+  function automatic logic [5:0] buffer_index(input int level, input logic [1:0] row, input logic [2:0] column);
     case (level)
-      1: return {1'b0, row[1:0], column[2:0]};
-      2: return {2'b10, row[0], column[2:0]};
-      3: return {3'b110, column[2:0]};
-      default: return {3'b111, column[2:0]};
+      1: return {1'b0, row, column};
+      2: return {2'b10, row[0], column};
+      3: return {3'b110, column};
+      default: return {3'b111, column};
     endcase
   endfunction
 
   logic [1:0] buffer_state [64];
+  logic [63:0] fresh_consume;
+  logic [63:0] fresh_produce;
   logic [63:0] consume_need;
   logic [63:0] produce_need;
   logic        buffer_ok;
 
   always_comb begin
-    logic signed [13:0] pair;
-    logic [12:0] column;
-    consume_need = '0;
-    produce_need = '0;
+    logic [2:0] pair;
+    logic [2:0] column;
+    fresh_consume = '0;
+    fresh_produce = '0;
     pair = '0;
     column = '0;
-    if (unit.source == SOURCE_BUFFER) begin
+    if (fresh_unit.source == SOURCE_BUFFER) begin
       for (int s = 0; s < 2; s++) begin
-        pair = s == 0 ? pair0 : pair1;
-        if (unit.item[2 * s] && unit.low_present[s]) begin
-          consume_need[buffer_index(int'(unit.level), 12'(unit.step), 13'(pair))] = 1'b1;
+        pair = s == 0 ? pair0[2:0] : pair1[2:0];
+        if (fresh_unit.item[2 * s] && fresh_unit.low_present[s]) begin
+          fresh_consume[buffer_index(int'(fresh_unit.level), fresh_unit.step[1:0], pair)] = 1'b1;
         end
       end
     end
     for (int s = 0; s < 4; s++) begin
-      column = 13'(visit_group * 4 + s);
-      if (unit.lane[s] && unit.emit_even && unit.sink_even == SINK_BUFFER) begin
-        produce_need[buffer_index(int'(unit.level) - 1, even_row, column)] = 1'b1;
+      column = {visit_group[0], 2'(s)};
+      if (fresh_unit.lane[s] && fresh_unit.emit_even && fresh_unit.sink_even == SINK_BUFFER) begin
+        fresh_produce[buffer_index(int'(fresh_unit.level) - 1, even_row[1:0], column)] = 1'b1;
       end
-      if (unit.lane[s] && unit.emit_odd && unit.sink_odd == SINK_BUFFER) begin
-        produce_need[buffer_index(int'(unit.level) - 1, odd_row, column)] = 1'b1;
+      if (fresh_unit.lane[s] && fresh_unit.emit_odd && fresh_unit.sink_odd == SINK_BUFFER) begin
+        fresh_produce[buffer_index(int'(fresh_unit.level) - 1, odd_row[1:0], column)] = 1'b1;
       end
     end
+  end
+
+  // the visit changes only at a decision, so the candidate of the cycle after one is stale
+  always_ff @(posedge clk) begin
+    unit <= fresh_unit;
+    consume_need <= fresh_consume;
+    produce_need <= fresh_produce;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_ready <= 1'b0;
+    end else begin
+      unit_ready <= phase == SWEEP && visit_valid && !unit_issue;
+    end
+  end
+
+  always_comb begin
     buffer_ok = 1'b1;
     for (int e = 0; e < 64; e++) begin
       if (consume_need[e] && buffer_state[e] != 2'd1) buffer_ok = 1'b0;
@@ -453,6 +468,9 @@ module wavelet_scheduler
   logic [DEPTH-1:0] claim0;
   logic [DEPTH-1:0] claim1;
   logic        memory_ok;
+  logic        level5_unit;
+
+  assign level5_unit = value_reads(unit.level);
 
   always_comb begin
     claim0 = '0;
@@ -481,16 +499,35 @@ module wavelet_scheduler
   // spacing: four cycles between units, eight before a level-5 unit
   logic [3:0] since_unit;
   logic       spacing_ok;
+  logic       credit_ok;
 
   assign spacing_ok = level5_unit ? since_unit >= 4'd8 : since_unit >= 4'd4;
-  assign unit_issue = advance && phase == SWEEP && visit_valid && spacing_ok && memory_ok && buffer_ok;
+  assign unit_issue = phase == SWEEP && visit_valid && unit_ready && spacing_ok && memory_ok && buffer_ok
+                      && credit_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_unit <= 4'd15;
-    end else if (advance) begin
+    end else begin
       if (unit_issue) since_unit <= 4'd1;
       else if (since_unit != 4'd15) since_unit <= since_unit + 4'd1;
+    end
+  end
+
+  // a level-1 unit that emits sends one column group, which the output stage has room for
+  localparam int CREDIT_BITS = $clog2(OUTPUT_GROUPS + 1);
+
+  logic [CREDIT_BITS-1:0] credits;
+  logic emits_group;
+
+  assign emits_group = unit.level == 3'd1 && unit.emit_even && |unit.lane;
+  assign credit_ok = !emits_group || credits != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(OUTPUT_GROUPS);
+    end else begin
+      credits <= credits + CREDIT_BITS'(wo_credit) - CREDIT_BITS'(unit_issue && emits_group);
     end
   end
 
@@ -499,7 +536,7 @@ module wavelet_scheduler
       reserve0 <= '0;
       reserve1 <= '0;
       decided <= '0;
-    end else if (advance) begin
+    end else begin
       reserve0 <= (reserve0 | (unit_issue ? claim0 : '0)) >> 1;
       reserve1 <= (reserve1 | (unit_issue ? claim1 : '0)) >> 1;
       decided <= {decided[DEPTH-2:0], unit_issue};
@@ -553,7 +590,7 @@ module wavelet_scheduler
       pointer_state_write <= '0;
       pointer_out <= '0;
       pointer_sink <= '0;
-    end else if (advance) begin
+    end else begin
       if (unit_issue) ring_write <= ring_write + 3'd1;
       if (decided[W_READ0 + 2]) pointer_read0 <= pointer_read0 + 3'd1;
       if (decided[W_READ + 2]) pointer_read <= pointer_read + 3'd1;
@@ -573,16 +610,18 @@ module wavelet_scheduler
   logic [1:0] read_phase;
   logic [1:0] read0_phase;
   logic       read_here;
-  logic       read0_here;
+  logic       read0_issue;
 
+  // the first value read of a unit is formed in its decision cycle, from the candidate
   assign read_unit = ring[pointer_read];
-  assign read0_unit = unit_issue ? unit : ring[pointer_read0];
+  assign read0_issue = !(decided[0] || decided[1] || decided[2]);
+  assign read0_unit = read0_issue ? unit : ring[pointer_read0];
   assign read_here = present_in(decided, W_READ, 4);
-  assign read0_here = unit_issue || decided[0] || decided[1] || decided[2];
   assign read_phase = phase_of(decided, W_READ);
-  assign read0_phase = unit_issue ? 2'd0 : (decided[0] ? 2'd1 : (decided[1] ? 2'd2 : 2'd3));
+  assign read0_phase = decided[0] ? 2'd1 : (decided[1] ? 2'd2 : (decided[2] ? 2'd3 : 2'd0));
 
   // orientation 0 reads LL5, otherwise HL, LH, HH
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [11:0] store_word(input unit_t u, input int o, input int which, output logic [1:0] lane,
                                              output logic present);
     int k;
@@ -625,14 +664,16 @@ module wavelet_scheduler
     end
     return {macro, address};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // levels 4 (when x0 / 16 is odd) and 5 can need two words for a pair of columns
   function automatic logic value_reads(input logic [2:0] level);
-    return level == 3'd5 || (level == 3'd4 && set_wavelet.x0[4]);
+    return level == 3'd5 || (level == 3'd4 && odd_x0_word);
   endfunction
 
   unit_t      read_ram_unit;
   logic       read_valid;
+  logic       read_issued;
   logic [2:0] read_macro;
   logic [8:0] read_addr;
   logic       read_ram;
@@ -669,15 +710,17 @@ module wavelet_scheduler
     read_lane0 = '0;
     read_lane1 = '0;
     read_ram_unit = read_unit;
+    read_issued = 1'b1;
     here = 1'b0;
     u = read_unit;
     index = {1'b1, read_phase};
     if (read_here) begin
       here = 1'b1;
-    end else if (read0_here && value_reads(read0_unit.level)) begin
+    end else if (value_reads(read0_unit.level)) begin
       here = 1'b1;
       u = read0_unit;
       index = {1'b0, read0_phase};
+      read_issued = !read0_issue || unit_issue;
     end
     read_ram_unit = u;
     o = -2;
@@ -709,8 +752,8 @@ module wavelet_scheduler
       read_stream = 2'd0;
       read_fill[0] = u.item[0] && u.low_present[0] && (u.source == SOURCE_AREA || u.source == SOURCE_WAIT);
       read_fill[1] = u.item[2] && u.low_present[1] && (u.source == SOURCE_AREA || u.source == SOURCE_WAIT);
-      read_lane0 = 2'(pair_of(u, 0));
-      read_lane1 = 2'(pair_of(u, 1));
+      read_lane0 = 2'(pair_low(u, 1'b0));
+      read_lane1 = 2'(pair_low(u, 1'b1));
       read_valid = |read_fill;
     end else if (o >= 0 && which == 2) begin
       located0 = store_word(u, o, 0, lane0, present0);
@@ -734,66 +777,57 @@ module wavelet_scheduler
     end
   end
 
-  function automatic logic [13:0] pair_of(input unit_t u, input int which);
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [13:0] pair_of(input unit_t u, input logic which);
     return 14'(u.group) * 14'sd2 + 14'sd2 + 14'(which);
   endfunction
 
-  // the port keeps its last two reads to issue them again after a freeze
-  logic       store_valid_new;
-  logic [2:0] store_macro_new;
-  logic [8:0] store_addr_new;
-  logic       store_valid_old;
-  logic [2:0] store_macro_old;
-  logic [8:0] store_addr_old;
+  function automatic logic [2:0] pair_low(input unit_t u, input logic which);
+    return {u.group[1:0] + 2'd1, which};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
+  // store reads and their routing leave from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_valid_new <= 1'b0;
-      store_valid_old <= 1'b0;
-      store_macro_new <= '0;
-      store_macro_old <= '0;
-      store_addr_new <= '0;
-      store_addr_old <= '0;
-    end else if (advance) begin
-      store_valid_new <= read_valid && !read_ram;
-      store_macro_new <= read_macro;
-      store_addr_new <= read_addr;
-      store_valid_old <= store_valid_new;
-      store_macro_old <= store_macro_new;
-      store_addr_old <= store_addr_new;
+      st_rd_valid <= 1'b0;
+      route_valid <= 1'b0;
+    end else begin
+      st_rd_valid <= read_valid && read_issued && !read_ram;
+      route_valid <= read_valid && read_issued;
     end
   end
 
-  always_comb begin
-    st_rd_valid = advance && read_valid && !read_ram;
-    st_rd_macro = read_macro;
-    st_rd_addr = read_addr;
-    if (replay_old) begin
-      st_rd_valid = store_valid_old;
-      st_rd_macro = store_macro_old;
-      st_rd_addr = store_addr_old;
-    end else if (replay_new) begin
-      st_rd_valid = store_valid_new;
-      st_rd_macro = store_macro_new;
-      st_rd_addr = store_addr_new;
-    end
+  always_ff @(posedge clk) begin
+    st_rd_macro <= read_macro;
+    st_rd_addr <= read_addr;
+    route_ram <= read_ram;
+    route_stream <= read_stream;
+    route_fill <= read_fill;
+    route_lane0 <= read_lane0;
+    route_lane1 <= read_lane1;
   end
-
-  assign route_valid = read_valid;
-  assign route_ram = read_ram;
-  assign route_stream = read_stream;
-  assign route_fill = read_fill;
-  assign route_lane0 = read_lane0;
-  assign route_lane1 = read_lane1;
 
   // slot commands for the dequantizer and the horizontal stage
 
   unit_t slot_unit;
   logic [1:0] slot_index;
+  logic       next_slot_present;
+  logic       next_slot_valid;
+  logic       next_slot_high_row;
+  logic       next_slot_which;
+  logic [1:0] next_slot_low_source;
+  logic       next_slot_low_present;
+  logic       next_slot_high_present;
+  logic [15:0] next_slot_low_step;
+  logic [15:0] next_slot_high_step;
+  logic [4:0] next_slot_context;
+  logic [7:0] next_slot_modes;
+  logic [5:0] next_buffer_read_index;
 
   assign slot_unit = ring[pointer_slot];
   assign slot_index = phase_of(decided, W_SLOT);
-  assign slot_present = present_in(decided, W_SLOT, 4);
+  assign next_slot_present = present_in(decided, W_SLOT, 4);
 
   always_comb begin
     int k;
@@ -805,33 +839,56 @@ module wavelet_scheduler
     high_row_slot = !slot_index[0];
     which = slot_index[1];
     base = 4'(3 * (k - 1));
-    slot_valid = slot_present && slot_unit.item[{slot_index[1], ~slot_index[0]}];
-    slot_high_row = high_row_slot;
-    slot_which = which;
-    slot_low_present = slot_unit.low_present[which];
-    slot_high_present = slot_unit.high_present[which];
-    slot_modes = which ? slot_unit.hmode1 : slot_unit.hmode0;
+    next_slot_valid = next_slot_present && slot_unit.item[{slot_index[1], ~slot_index[0]}];
+    next_slot_high_row = high_row_slot;
+    next_slot_which = which;
+    next_slot_low_present = slot_unit.low_present[which];
+    next_slot_high_present = slot_unit.high_present[which];
+    next_slot_modes = which ? slot_unit.hmode1 : slot_unit.hmode0;
     if (high_row_slot) begin
-      slot_low_source = 2'd0;
-      slot_low_step = set_wavelet.step[base + 4'd1];
-      slot_high_step = set_wavelet.step[base + 4'd2];
+      next_slot_low_source = 2'd0;
+      next_slot_low_step = set_wavelet.step[base + 4'd1];
+      next_slot_high_step = set_wavelet.step[base + 4'd2];
     end else begin
-      slot_low_source = k == 5 ? 2'd0 : (slot_unit.source == SOURCE_BUFFER ? 2'd2 : 2'd1);
-      slot_low_step = set_wavelet.step[k == 5 ? 4'd15 : base + 4'd1];
-      slot_high_step = set_wavelet.step[base];
+      next_slot_low_source = k == 5 ? 2'd0 : (slot_unit.source == SOURCE_BUFFER ? 2'd2 : 2'd1);
+      next_slot_low_step = set_wavelet.step[k == 5 ? 4'd15 : base + 4'd1];
+      next_slot_high_step = set_wavelet.step[base];
     end
     if (slot_unit.pass0) begin
-      slot_context = {2'b00, high_row_slot, slot_unit.step[1:0]};
+      next_slot_context = {2'b00, high_row_slot, slot_unit.step[1:0]};
     end else begin
       case (k)
-        1: slot_context = {2'b00, high_row_slot, slot_unit.step[1:0]};
-        2: slot_context = {3'b010, high_row_slot, slot_unit.step[0]};
-        3: slot_context = {4'b0110, high_row_slot};
-        4: slot_context = {4'b0111, high_row_slot};
-        default: slot_context = {4'b1000, high_row_slot};
+        1: next_slot_context = {2'b00, high_row_slot, slot_unit.step[1:0]};
+        2: next_slot_context = {3'b010, high_row_slot, slot_unit.step[0]};
+        3: next_slot_context = {4'b0110, high_row_slot};
+        4: next_slot_context = {4'b0111, high_row_slot};
+        default: next_slot_context = {4'b1000, high_row_slot};
       endcase
     end
-    buffer_read_index = buffer_index(k, 12'(slot_unit.step), 13'(pair_of(slot_unit, which)));
+    next_buffer_read_index = buffer_index(k, slot_unit.step[1:0], pair_low(slot_unit, which));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_present <= 1'b0;
+      slot_valid <= 1'b0;
+    end else begin
+      slot_present <= next_slot_present;
+      slot_valid <= next_slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_high_row <= next_slot_high_row;
+    slot_which <= next_slot_which;
+    slot_low_source <= next_slot_low_source;
+    slot_low_present <= next_slot_low_present;
+    slot_high_present <= next_slot_high_present;
+    slot_low_step <= next_slot_low_step;
+    slot_high_step <= next_slot_high_step;
+    slot_context <= next_slot_context;
+    slot_modes <= next_slot_modes;
+    buffer_read_index <= next_buffer_read_index;
   end
 
   // state reads two cycles ahead of the vertical stage
@@ -844,6 +901,7 @@ module wavelet_scheduler
   assign state_read_lane = phase_of(decided, W_STATE_READ);
   assign state_read_here = present_in(decided, W_STATE_READ, 4);
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [8:0] state_address(input unit_t u, input logic [1:0] lane);
     int k;
     logic [12:0] column;
@@ -859,17 +917,36 @@ module wavelet_scheduler
       default: return 9'd448 + relative;
     endcase
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // lanes at the vertical stage
 
+  /* verilator lint_off UNUSEDSIGNAL */
   unit_t lane_unit;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] next_lane_index;
+  logic       next_lane_present;
+
   assign lane_unit = ring[pointer_lane];
-  assign lane_index = phase_of(decided, W_LANE);
-  assign lane_present = present_in(decided, W_LANE, 4);
-  assign lane_valid = lane_present && lane_unit.lane[lane_index];
-  assign lane_load = lane_unit.load;
-  assign lane_save = lane_unit.save;
-  assign lane_modes = lane_unit.vmode;
+  assign next_lane_index = phase_of(decided, W_LANE);
+  assign next_lane_present = present_in(decided, W_LANE, 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_present <= 1'b0;
+      lane_valid <= 1'b0;
+    end else begin
+      lane_present <= next_lane_present;
+      lane_valid <= next_lane_present && lane_unit.lane[next_lane_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_index <= next_lane_index;
+    lane_load <= lane_unit.load;
+    lane_save <= lane_unit.save;
+    lane_modes <= lane_unit.vmode;
+  end
 
   unit_t state_write_unit;
   logic [1:0] state_write_lane;
@@ -881,7 +958,9 @@ module wavelet_scheduler
 
   // outputs of the vertical stage
 
+  /* verilator lint_off UNUSEDSIGNAL */
   unit_t out_unit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] out_index;
   logic       out_here;
 
@@ -889,26 +968,66 @@ module wavelet_scheduler
   assign out_index = phase_of(decided, W_OUT);
   assign out_here = present_in(decided, W_OUT, 4);
 
+  logic        next_out_wo;
+  logic        next_out_odd_valid;
+  logic [11:0] next_out_line;
+  logic [8:0]  next_out_col;
+  logic        next_out_last;
+  logic        next_out_even_write;
+  logic        next_out_odd_write;
+  logic [5:0]  next_out_even_index;
+  logic [5:0]  next_out_odd_index;
+  logic        next_out_pack;
+  logic [1:0]  next_out_lane;
+
   always_comb begin
     logic lane_ok;
     logic [12:0] column;
+    logic [2:0] word_lane;
     lane_ok = out_here && out_unit.lane[out_index];
     column = 13'(out_unit.group * 4) + 13'(out_index);
-    out_lane = out_index;
-    out_wo = lane_ok && out_unit.level == 3'd1 && out_unit.emit_even;
-    out_odd_valid = out_unit.emit_odd;
-    out_line = 12'(out_unit.step) * 12'd2 - 12'd4;
-    out_col = 9'(column - ll_start[1]);
-    out_last = out_unit.last && out_index == 2'd3;
-    out_even_write = lane_ok && out_unit.emit_even && out_unit.sink_even == SINK_BUFFER;
-    out_odd_write = lane_ok && out_unit.emit_odd && out_unit.sink_odd == SINK_BUFFER;
-    out_even_index = buffer_index(int'(out_unit.level) - 1, out_line, column);
-    out_odd_index = buffer_index(int'(out_unit.level) - 1, out_line + 12'd1, column);
-    out_pack = out_here && (out_unit.sink_even == SINK_AREA || out_unit.sink_even == SINK_WAIT
-                            || out_unit.sink_odd == SINK_AREA || out_unit.sink_odd == SINK_WAIT);
+    word_lane = {out_unit.group[0], out_index};
+    next_out_lane = out_index;
+    next_out_wo = lane_ok && out_unit.level == 3'd1 && out_unit.emit_even;
+    next_out_odd_valid = out_unit.emit_odd;
+    next_out_line = 12'(out_unit.step) * 12'd2 - 12'd4;
+    next_out_col = 9'(column - ll_start[1]);
+    next_out_last = out_unit.last && out_index == 2'd3;
+    next_out_even_write = lane_ok && out_unit.emit_even && out_unit.sink_even == SINK_BUFFER;
+    next_out_odd_write = lane_ok && out_unit.emit_odd && out_unit.sink_odd == SINK_BUFFER;
+    next_out_even_index = buffer_index(int'(out_unit.level) - 1, next_out_line[1:0], word_lane);
+    next_out_odd_index = buffer_index(int'(out_unit.level) - 1, next_out_line[1:0] + 2'd1, word_lane);
+    next_out_pack = out_here && (out_unit.sink_even == SINK_AREA || out_unit.sink_even == SINK_WAIT
+                                 || out_unit.sink_odd == SINK_AREA || out_unit.sink_odd == SINK_WAIT);
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_wo <= 1'b0;
+      out_even_write <= 1'b0;
+      out_odd_write <= 1'b0;
+      out_pack <= 1'b0;
+    end else begin
+      out_wo <= next_out_wo;
+      out_even_write <= next_out_even_write;
+      out_odd_write <= next_out_odd_write;
+      out_pack <= next_out_pack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_odd_valid <= next_out_odd_valid;
+    out_line <= next_out_line;
+    out_col <= next_out_col;
+    out_last <= next_out_last;
+    out_even_index <= next_out_even_index;
+    out_odd_index <= next_out_odd_index;
+    out_lane <= next_out_lane;
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
   unit_t sink_unit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] sink_index;
   logic       sink_here;
 
@@ -918,14 +1037,22 @@ module wavelet_scheduler
 
   // word of an LL row kept in memory: pass 0 areas in u_ram0, waiting rows in u_ram1
   function automatic logic [8:0] row_word(input int produced_level, input logic signed [13:0] group,
-                                          input logic [11:0] row, input logic waiting);
+                                          input logic [1:0] row, input logic waiting);
     logic [8:0] q;
     q = 9'(group - 14'(group_first[produced_level]));
     if (waiting) return produced_level == 4 ? 9'd480 + q : 9'd500 + q;
-    return {q[5:0], produced_level[0] ? 1'b0 : 1'b1, row[1:0]};
+    return {q[5:0], produced_level[0] ? 1'b0 : 1'b1, row};
   endfunction
 
-  // memory commands of this cycle
+  // memory commands of the next cycle, which leave from registers
+  logic [1:0] next_ram_en;
+  logic [1:0] next_ram_we;
+  logic [8:0] next_ram_addr0;
+  logic [8:0] next_ram_addr1;
+  logic [1:0] next_ram_wsource0;
+  logic [1:0] next_ram_wsource1;
+  logic       next_ram_state_select;
+  logic       next_ram_ll_select;
 
   always_comb begin
     logic [8:0]  address;
@@ -933,59 +1060,59 @@ module wavelet_scheduler
     logic        odd;
     logic [1:0]  sink;
     logic        emit;
-    logic [11:0] row;
+    logic [1:0]  row;
     address = '0;
     pair = '0;
     odd = 1'b0;
     sink = SINK_NONE;
     emit = 1'b0;
     row = '0;
-    ram_en = '0;
-    ram_we = '0;
-    ram_addr0 = '0;
-    ram_addr1 = '0;
-    ram_wsource0 = '0;
-    ram_wsource1 = '0;
-    ram_state_select = 1'b0;
-    ram_ll_select = 1'b0;
+    next_ram_en = '0;
+    next_ram_we = '0;
+    next_ram_addr0 = '0;
+    next_ram_addr1 = '0;
+    next_ram_wsource0 = '0;
+    next_ram_wsource1 = '0;
+    next_ram_state_select = 1'b0;
+    next_ram_ll_select = 1'b0;
 
     // low values of the L rows
-    if (read_ram && read_valid) begin
-      pair = pair_of(read_ram_unit, read_ram_unit.item[0] && read_ram_unit.low_present[0] ? 0 : 1);
-      address = row_word(int'(read_ram_unit.level) + 1, $signed(pair) >>> 2, 12'(read_ram_unit.step),
+    if (read_ram && read_valid && read_issued) begin
+      pair = pair_of(read_ram_unit, !(read_ram_unit.item[0] && read_ram_unit.low_present[0]));
+      address = row_word(int'(read_ram_unit.level) + 1, $signed(pair) >>> 2, read_ram_unit.step[1:0],
                          read_ram_unit.source == SOURCE_WAIT);
       if (read_ram_unit.source == SOURCE_AREA) begin
-        ram_en[0] = 1'b1;
-        ram_addr0 = address;
+        next_ram_en[0] = 1'b1;
+        next_ram_addr0 = address;
       end else begin
-        ram_en[1] = 1'b1;
-        ram_addr1 = address;
-        ram_ll_select = 1'b1;
+        next_ram_en[1] = 1'b1;
+        next_ram_addr1 = address;
+        next_ram_ll_select = 1'b1;
       end
     end
 
     if (state_read_here && state_read_unit.lane[state_read_lane] && state_read_unit.load) begin
       if (state_read_unit.level == 3'd1) begin
-        ram_en[0] = 1'b1;
-        ram_addr0 = state_address(state_read_unit, state_read_lane);
+        next_ram_en[0] = 1'b1;
+        next_ram_addr0 = state_address(state_read_unit, state_read_lane);
       end else begin
-        ram_en[1] = 1'b1;
-        ram_addr1 = state_address(state_read_unit, state_read_lane);
-        ram_state_select = 1'b1;
+        next_ram_en[1] = 1'b1;
+        next_ram_addr1 = state_address(state_read_unit, state_read_lane);
+        next_ram_state_select = 1'b1;
       end
     end
 
     if (state_write_here && state_write_unit.lane[state_write_lane] && state_write_unit.save) begin
       if (state_write_unit.level == 3'd1) begin
-        ram_en[0] = 1'b1;
-        ram_we[0] = 1'b1;
-        ram_addr0 = state_address(state_write_unit, state_write_lane);
-        ram_wsource0 = 2'd0;
+        next_ram_en[0] = 1'b1;
+        next_ram_we[0] = 1'b1;
+        next_ram_addr0 = state_address(state_write_unit, state_write_lane);
+        next_ram_wsource0 = 2'd0;
       end else begin
-        ram_en[1] = 1'b1;
-        ram_we[1] = 1'b1;
-        ram_addr1 = state_address(state_write_unit, state_write_lane);
-        ram_wsource1 = 2'd0;
+        next_ram_en[1] = 1'b1;
+        next_ram_we[1] = 1'b1;
+        next_ram_addr1 = state_address(state_write_unit, state_write_lane);
+        next_ram_wsource1 = 2'd0;
       end
     end
 
@@ -993,25 +1120,39 @@ module wavelet_scheduler
       odd = sink_index[0];
       sink = odd ? sink_unit.sink_odd : sink_unit.sink_even;
       emit = odd ? sink_unit.emit_odd : sink_unit.emit_even;
-      row = 12'(sink_unit.step) * 12'd2 - 12'd4 + 12'(odd);
+      row = {sink_unit.step[0], odd};
       if (emit && sink == SINK_AREA) begin
-        ram_en[0] = 1'b1;
-        ram_we[0] = 1'b1;
-        ram_addr0 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b0);
-        ram_wsource0 = odd ? 2'd2 : 2'd1;
+        next_ram_en[0] = 1'b1;
+        next_ram_we[0] = 1'b1;
+        next_ram_addr0 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b0);
+        next_ram_wsource0 = odd ? 2'd2 : 2'd1;
       end
       if (emit && sink == SINK_WAIT) begin
-        ram_en[1] = 1'b1;
-        ram_we[1] = 1'b1;
-        ram_addr1 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b1);
-        ram_wsource1 = odd ? 2'd2 : 2'd1;
+        next_ram_en[1] = 1'b1;
+        next_ram_we[1] = 1'b1;
+        next_ram_addr1 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b1);
+        next_ram_wsource1 = odd ? 2'd2 : 2'd1;
       end
     end
+  end
 
-    if (!advance) begin
-      ram_en = '0;
-      ram_we = '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_en <= '0;
+      ram_we <= '0;
+    end else begin
+      ram_en <= next_ram_en;
+      ram_we <= next_ram_we;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_addr0 <= next_ram_addr0;
+    ram_addr1 <= next_ram_addr1;
+    ram_wsource0 <= next_ram_wsource0;
+    ram_wsource1 <= next_ram_wsource1;
+    ram_state_select <= next_ram_state_select;
+    ram_ll_select <= next_ram_ll_select;
   end
 
   // buffer bookkeeping: 0 empty, 1 full, 2 claimed
@@ -1019,11 +1160,11 @@ module wavelet_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < 64; e++) buffer_state[e] <= 2'd0;
-    end else if (advance) begin
+    end else begin
       for (int e = 0; e < 64; e++) begin
         if (unit_issue && consume_need[e]) buffer_state[e] <= 2'd2;
       end
-      if (slot_present && !slot_high_row && slot_unit.source == SOURCE_BUFFER && slot_valid && slot_low_present) begin
+      if (slot_valid && slot_low_source == 2'd2 && slot_low_present) begin
         buffer_state[buffer_read_index] <= 2'd0;
       end
       if (out_even_write) buffer_state[out_even_index] <= 2'd1;
@@ -1046,7 +1187,6 @@ module wavelet_scheduler
       visit_level <= '0;
       visit_group <= '0;
       visit_step <= '0;
-      set_release <= 1'b0;
       final_seen <= 1'b0;
       release_pending <= 1'b0;
       release_mask <= '0;
@@ -1063,11 +1203,10 @@ module wavelet_scheduler
         cursor[k] <= '0;
       end
     end else begin
-      set_release <= 1'b0;
       slot_release <= 1'b0;
 
       // releases of the finished pass, once its last reads cannot be issued again
-      if (release_pending && advance) begin
+      if (release_pending) begin
         if (release_delay != 5'd0) begin
           release_delay <= release_delay - 5'd1;
         end else begin
@@ -1081,11 +1220,12 @@ module wavelet_scheduler
         end
       end
 
-      if (wo_valid && wo_ready && wo_last) final_seen <= 1'b1;
+      // the output stage releases the set when the component's last beat has left
+      if (set_release) final_seen <= 1'b1;
 
       case (phase)
         IDLE: begin
-          if (set_wavelet_valid && !set_release) begin
+          if (set_wavelet_valid) begin
             phase <= SETUP;
             pass_index <= '0;
             pass0 <= 1'b1;
@@ -1147,7 +1287,7 @@ module wavelet_scheduler
         end
 
         DRAIN: begin
-          if (!in_flight && advance) begin
+          if (!in_flight) begin
             if (pass0 && sweep_level != 3'd1) begin
               sweep_level <= sweep_level - 3'd1;
               phase <= NEED;
@@ -1181,8 +1321,7 @@ module wavelet_scheduler
 
         FINISH: begin
           if (final_seen && !release_pending && !in_flight) begin
-            set_release <= 1'b1;
-            phase <= RELEASE_SET;
+            phase <= IDLE;
           end
         end
 

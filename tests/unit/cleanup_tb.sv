@@ -63,7 +63,6 @@ module cleanup_tb;
   cleanup_decoder dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),

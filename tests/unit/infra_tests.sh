@@ -39,7 +39,7 @@ compile ingest segment_ingest_tb $rtl/htj2k_pkg.sv $rtl/block_order.sv $rtl/cloc
   python3 $unit/gen_ingest_cases.py "$build/ingest/cases.txt" 1
 run ingest "$build/ingest/obj/Vsegment_ingest_tb" +cases="$build/ingest/cases.txt"
 
-compile output output_stage_tb $rtl/clock_gate.sv $unit/models/sg13g2_slgcp_1.sv $rtl/output_stage.sv \
+compile output output_stage_tb $rtl/htj2k_pkg.sv $rtl/clock_gate.sv $unit/models/sg13g2_slgcp_1.sv $rtl/output_stage.sv \
   $unit/output_stage_tb.sv && python3 $unit/gen_output_cases.py "$build/output/cases.txt" 1
 run output "$build/output/obj/Voutput_stage_tb" +cases="$build/output/cases.txt"
 

@@ -6,7 +6,7 @@ module output_stage_tb;
   logic [11:0] tile_x0;
   logic [9:0] tile_width;
   logic wo_valid = 1'b0;
-  logic wo_ready;
+  logic wo_credit;
   logic [11:0] wo_line;
   logic [8:0] wo_col;
   logic [15:0] wo_even;
@@ -19,6 +19,7 @@ module output_stage_tb;
   logic m_axis_tlast;
   logic m_axis_tvalid;
   logic m_axis_tready = 1'b0;
+  logic set_release;
   logic line_done;
   logic busy;
 
@@ -38,6 +39,9 @@ module output_stage_tb;
   int expected_beats = 0;
   logic valid_in_reset = 1'b0;
   longint cycles = 0;
+  int credits = htj2k_pkg::OUTPUT_GROUPS;
+  int releases = 0;
+  int last_beats = 0;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
@@ -50,6 +54,15 @@ module output_stage_tb;
     end
     if (line_done) begin
       lines_done <= lines_done + 1;
+    end
+    if (wo_credit) begin
+      credits++;
+    end
+    if (set_release) begin
+      releases <= releases + 1;
+    end
+    if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+      last_beats <= last_beats + 1;
     end
     if (m_axis_tvalid && m_axis_tready) begin
       if (beats_seen >= expected_beats) begin
@@ -123,10 +136,12 @@ module output_stage_tb;
         expected_beats = base + beats;
         for (int i = 0; i < pairs; i++) begin
           @(negedge clk);
-          while ($urandom_range(0, 2) == 0) begin
+          while ($urandom_range(0, 2) == 0 || (pair_col[i] % 4 == 0 && credits == 0)) begin
             wo_valid = 1'b0;
             @(negedge clk);
           end
+          // a group is sent only against a credit
+          if (pair_col[i] % 4 == 0) credits--;
           wo_valid = 1'b1;
           wo_line = 12'(pair_line[i]);
           wo_col = 9'(pair_col[i]);
@@ -135,7 +150,6 @@ module output_stage_tb;
           wo_odd_valid = 1'(pair_odd_valid[i]);
           wo_last = 1'(pair_last[i]);
           @(posedge clk);
-          while (!wo_ready) @(posedge clk);
         end
         @(negedge clk);
         wo_valid = 1'b0;
@@ -146,6 +160,14 @@ module output_stage_tb;
     if (lines_done != expected_lines) begin
       errors++;
       $display("line_done %0d, expected %0d", lines_done, expected_lines);
+    end
+    if (releases != tile_count || last_beats != tile_count) begin
+      errors++;
+      $display("set_release %0d, last beats %0d, expected %0d", releases, last_beats, tile_count);
+    end
+    if (credits != htj2k_pkg::OUTPUT_GROUPS) begin
+      errors++;
+      $display("%0d credits returned, expected %0d", credits, htj2k_pkg::OUTPUT_GROUPS);
     end
     if (valid_in_reset) begin
       errors++;

@@ -7,6 +7,7 @@ module wavelet_tb;
   localparam int MAX_COEFFICIENTS = 1 << 20;
   localparam int MAX_PAIRS = 1 << 19;
   localparam int LATENCY_LIMIT = 26;
+  localparam int OUTPUT_GROUPS = htj2k_pkg::OUTPUT_GROUPS;
   // the output stage adds DC shift and clip (1), its register (1), and the odd line leaves one beat later
   localparam int OUTPUT_STAGE = 2;
 
@@ -16,7 +17,7 @@ module wavelet_tb;
 
   tile_set_t   set_wavelet;
   logic        set_wavelet_valid;
-  logic        set_release;
+  logic        set_release = 1'b0;
   logic        busy;
   logic        st_rd_valid;
   logic [2:0]  st_rd_macro;
@@ -27,7 +28,7 @@ module wavelet_tb;
   logic [3:0]  slot_release_sb;
   logic        slot_release_slot;
   logic        wo_valid;
-  logic        wo_ready;
+  logic        wo_credit = 1'b0;
   logic [11:0] wo_line;
   logic [8:0]  wo_col;
   logic [15:0] wo_even;
@@ -39,7 +40,6 @@ module wavelet_tb;
   inverse_wavelet #(.LANES(2)) dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
@@ -53,7 +53,7 @@ module wavelet_tb;
     .slot_release_sb(slot_release_sb),
     .slot_release_slot(slot_release_slot),
     .wo_valid(wo_valid),
-    .wo_ready(wo_ready),
+    .wo_credit(wo_credit),
     .wo_line(wo_line),
     .wo_col(wo_col),
     .wo_even(wo_even),
@@ -238,12 +238,35 @@ module wavelet_tb;
   int group_read [4];
   int group_odd [4];
 
+  // the output stage: each fourth pair completes a group, whose one or two beats leave when the sample port
+  // is ready; a group that has left returns its credit, and the component's last beat releases the set
+  int group_beats [$];
+  logic group_last [$];
+
   always @(posedge clk) begin
-    wo_ready <= ($urandom % 100) >= ready_percent;
+    wo_credit <= 1'b0;
+    set_release <= 1'b0;
+    if (rst_n && group_beats.size() > 0 && ($urandom % 100) >= ready_percent) begin
+      group_beats[0]--;
+      if (group_beats[0] == 0) begin
+        wo_credit <= 1'b1;
+        if (group_last[0]) set_release <= 1'b1;
+        void'(group_beats.pop_front());
+        void'(group_last.pop_front());
+      end
+    end
+    if (rst_n && wo_valid && wo_col[1:0] == 2'd3) begin
+      if (group_beats.size() == OUTPUT_GROUPS) begin
+        $display("ERROR cycle %0d: a group was sent without a credit", cycle);
+        errors++;
+      end
+      group_beats.push_back(wo_odd_valid ? 2 : 1);
+      group_last.push_back(wo_last);
+    end
   end
 
   always @(posedge clk) begin
-    if (wo_valid && wo_ready && rst_n) begin
+    if (wo_valid && rst_n) begin
       logic [63:0] want;
       int line;
       int column;
@@ -352,7 +375,8 @@ module wavelet_tb;
       end
       end_cycle = cycle;
       set_wavelet_valid = 1'b0;
-      @(posedge clk);
+      // the last slot releases may follow the set release, and the next load resets the slot flags
+      do @(posedge clk); while (busy);
       if (pair_index != pair_count) begin
         $display("ERROR: component %0d ended after %0d of %0d pairs", comp, pair_index, pair_count);
         errors++;
