@@ -1,0 +1,242 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set step $::env(FLOW_SCAN_STEP)
+set main_chains 8
+set band_height 15.12
+
+proc net_of {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [net_of $iterm]
+    if {$net eq ""} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm D] ne "NULL" && [$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
+}
+
+proc is_scan_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+if {$step eq "swap"} {
+    open_stage 2_pins
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [port_net scan_en]
+
+    # each flop takes the kit's scan flop of the same kind and drive, with the same name and nets
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![is_flop $inst] || [is_scan_flop $inst]} continue
+        set scan_master [$db findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+        if {$scan_master eq "NULL"} {
+            error "scan: no scan flop for [$master getName] ([$inst getName])"
+        }
+        set name [$inst getName]
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [net_of $iterm]
+            if {$net ne "" && ![$iterm isSpecial]} {
+                lappend connections [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        foreach {pin net} $connections {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SCE] connect $scan_enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped for scan flops"
+    save_stage 3_scan
+
+} elseif {$step eq "stitch"} {
+    open_stage 5_1_global
+    read_constraints
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # domains as the timer sees them, gated branches included
+    set domain {}
+    foreach clock {clk reg_clk} {
+        foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+            set name [[sta::sta_to_db_inst $cell] getName]
+            if {[dict exists $domain $name]} {
+                error "scan: $name is clocked by both clocks"
+            }
+            dict set domain $name $clock
+        }
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        if {![dict exists $domain [$inst getName]]} {
+            error "scan: [$inst getName] is clocked by neither clock"
+        }
+        lappend flops $inst
+    }
+
+    # a synchronizer's first stage is followed by its own second stage, so that it feeds nothing else
+    set follower {}
+    set followed {}
+    foreach inst $flops {
+        if {![string match *first_stage* [$inst getName]]} continue
+        set next {}
+        foreach iterm [[output_net $inst Q] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
+                lappend next $load
+            }
+        }
+        if {[llength $next] != 1} {
+            error "scan: synchronizer stage [$inst getName] feeds [llength $next] flops"
+        }
+        dict set follower [$inst getName] [lindex $next 0]
+        dict set followed [[lindex $next 0] getName] 1
+    }
+
+    # units of the chains: single flops, or a first stage with its second
+    set units {main {} register {}}
+    foreach inst $flops {
+        if {[dict exists $followed [$inst getName]]} continue
+        set members [list $inst]
+        if {[dict exists $follower [$inst getName]]} {
+            lappend members [dict get $follower [$inst getName]]
+        }
+        lassign [location $inst] x y
+        set group [expr {[dict get $domain [$inst getName]] eq "clk" ? "main" : "register"}]
+        dict lappend units $group [list $x $y $members]
+    }
+
+    # up the west half in bands and down the east half, so that both ends lie near the south edge
+    proc snake {units band_height} {
+        if {![llength $units]} { return {} }
+        set xs [lsort -real [lmap unit $units { lindex $unit 0 }]]
+        set split [lindex $xs [expr {[llength $xs] / 2}]]
+        set ordered {}
+        foreach half {west east} {
+            set part {}
+            foreach unit $units {
+                if {([lindex $unit 0] < $split) == ($half eq "west")} {
+                    lappend part $unit
+                }
+            }
+            set bands {}
+            foreach unit $part {
+                dict lappend bands [expr {int(floor([lindex $unit 1] / $band_height))}] $unit
+            }
+            set keys [lsort -integer [dict keys $bands]]
+            if {$half eq "east"} {
+                set keys [lreverse $keys]
+            }
+            set flip 0
+            foreach key $keys {
+                set row [lsort -real -index 0 [dict get $bands $key]]
+                if {$flip} {
+                    set row [lreverse $row]
+                }
+                set ordered [concat $ordered $row]
+                set flip [expr {!$flip}]
+            }
+        }
+        return $ordered
+    }
+
+    # eight chains on clk in strips of equal length from west to east, one on reg_clk
+    set chains {}
+    set main_units [lsort -real -index 0 [dict get $units main]]
+    set total 0
+    foreach unit $main_units {
+        incr total [llength [lindex $unit 2]]
+    }
+    set strip {}
+    set counted 0
+    set chain 0
+    foreach unit $main_units {
+        lappend strip $unit
+        incr counted [llength [lindex $unit 2]]
+        if {$counted >= ($chain + 1) * double($total) / $main_chains && $chain < $main_chains - 1} {
+            lappend chains [snake $strip $band_height]
+            set strip {}
+            incr chain
+        }
+    }
+    lappend chains [snake $strip $band_height]
+    lappend chains [snake [dict get $units register] $band_height]
+    if {[llength $chains] != $main_chains + 1} {
+        error "scan: [llength $chains] chains made, expected [expr {$main_chains + 1}]"
+    }
+
+    # stitching
+    set buffer [$db findMaster sg13g2_buf_2]
+    set handle [open $::env(FLOW_RESULTS)/scan_chains.txt w]
+    puts $handle "chain\tclock\tposition\tflop"
+    set index 0
+    foreach chain $chains {
+        set previous [port_net "scan_in\[$index\]"]
+        set position 0
+        set clock [expr {$index < $main_chains ? "clk" : "reg_clk"}]
+        foreach unit $chain {
+            foreach inst [lindex $unit 2] {
+                [$inst findITerm SCD] connect $previous
+                set previous [output_net $inst Q]
+                puts $handle "$index\t$clock\t$position\t[$inst getName]"
+                incr position
+            }
+        }
+
+        # the scan output leaves its tie cell for a buffer from the chain's last flop
+        set out_net [port_net "scan_out\[$index\]"]
+        foreach iterm [$out_net getITerms] {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            } else {
+                error "scan: scan_out\[$index\] is driven by [$tie getName]"
+            }
+        }
+        set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
+        [$out_buffer findITerm A] connect $previous
+        [$out_buffer findITerm X] connect $out_net
+        puts "scan: chain $index on $clock with $position flops"
+        incr index
+    }
+    close $handle
+    save_stage 5_2_scan
+
+} else {
+    error "scan: unknown step '$step', expected swap or stitch"
+}

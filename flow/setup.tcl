@@ -1,0 +1,87 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set results $::env(FLOW_RESULTS)
+set cell_dir $::env(FLOW_CELLS)
+set sdc_file $::env(FLOW_SDC)
+set design htj2k_decoder
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+file mkdir $results
+
+# the views that sign-off reads: the flow platform's, and the kit's for a macro that the platform lacks
+proc macro_view {master folder suffix} {
+    global kit platform
+    foreach root [list $platform $kit/sg13g2_sram] {
+        if {[file exists $root/$folder/$master$suffix]} {
+            return $root/$folder/$master$suffix
+        }
+    }
+    error "no $folder view of $master"
+}
+
+proc read_layout_views {} {
+    global platform macro_masters
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters {
+        read_lef [macro_view $master lef .lef]
+    }
+}
+
+proc read_timing_views {} {
+    global cell_dir macro_masters
+    read_liberty $cell_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach master $macro_masters {
+        read_liberty [macro_view $master lib _slow_1p08V_125C.lib]
+    }
+}
+
+# the stage fails on any object that the constraints name but the design lacks
+proc read_constraints {} {
+    global sdc_file
+    with_output_to_variable messages { read_sdc $sdc_file }
+    puts -nonewline $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+        error "constraints: $sdc_file does not read cleanly"
+    }
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# the stage fails on an unconstrained endpoint, a port without a delay or an unclocked register
+proc check_constraints {} {
+    with_output_to_variable messages { check_setup -verbose }
+    puts -nonewline $messages
+    if {[string trim $messages] ne ""} {
+        error "constraints: check_setup is not clean"
+    }
+}
+
+proc open_stage {name} {
+    global results
+    read_db $results/$name.odb
+    read_timing_views
+}
+
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+}
+
+# supplies of cells and macros
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+    global_connect
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set_thread_count $::env(FLOW_THREADS)
