@@ -1,0 +1,163 @@
+# synthesis by gatesyn, layout stages under laypnr, equivalence by eqcheck, checks by the project's scripts
+# included by the Makefile, which sets TOP, BUILD and PYTHON and runs each recipe in one shell
+
+TOP ?= htj2k_decoder
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# one thread count for every run, so that runs repeat exactly
+FLOW_THREADS := 4
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_DIR := $(BUILD)/cells
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+EQUIV_DIR := $(BUILD)/equiv
+# the sources in design.json's order, as sign-off reads them
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/$(TOP).sdc
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF := $(LAYOUT_DIR)/5_place.def
+PIN_ORDER ?= views/$(TOP)_pins.csv
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+# a macro's view from the flow platform where it has one, as sign-off reads it, else from the kit
+macro_lib = $(firstword $(wildcard $(PLATFORM)/lib/$(1)_$(2).lib) $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib)
+SLOW_LIBS := $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(call macro_lib,$(master),slow_1p08V_125C))
+CHECK_CELLS := $(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*'
+
+# approved cell list
+$(CELL_DIR)/approved.txt: flow/cell_list.py
+	$(PYTHON) flow/cell_list.py --liberty $(PLATFORM)/lib --out $(CELL_DIR)
+
+cells: $(CELL_DIR)/approved.txt
+
+# the cell check passes an approved netlist and must refuse one with removed cells (exit 1)
+cells-selftest: $(CELL_DIR)/approved.txt
+	$(CHECK_CELLS) tests/cases/cell_list/on_list.v
+	status=0
+	$(CHECK_CELLS) tests/cases/cell_list/off_list.v || status=$$?
+	if [ $$status -ne 1 ]; then echo "check_cells did not refuse off_list.v (exit $$status)"; exit 1; fi
+	echo "check_cells refused off_list.v as expected"
+
+# synthesis
+$(NETLIST): $(RTL_FILES) design.json $(SDC) tools/synth.tcl $(CELL_DIR)/approved.txt
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(CELL_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^area|worst slack' $(SYNTH_DIR)/synth.log
+	$(CHECK_CELLS) --report $(SYNTH_DIR)/cell_count.txt $(NETLIST)
+
+synth: $(NETLIST)
+
+# layout stages, each from the database of the one before
+LAYPNR := laypnr -threads $(FLOW_THREADS) -no_splash -exit
+LAYOUT_ENV := FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) \
+  FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_ORDER=$(PIN_ORDER)
+LAYOUT_COMMON := flow/setup.tcl $(SDC) $(CELL_DIR)/approved.txt
+# $(1) script, $(2) log name, $(3) further settings
+run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(3) $(LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+  || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+	grep '^floorplan:' $(LAYOUT_DIR)/1_floorplan.log
+
+$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pins.tcl $(LAYOUT_COMMON)
+	mkdir -p $(dir $(PIN_ORDER))
+	$(call run_stage,flow/pins.tcl,2_pins)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pins.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/scan.tcl,3_scan,FLOW_SCAN_STEP=swap)
+	grep '^scan:' $(LAYOUT_DIR)/3_scan.log
+
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/pdn.tcl,4_pdn)
+
+$(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/4_pdn.odb flow/place.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/place.tcl,5_1_global,FLOW_PLACE_STEP=global)
+
+$(LAYOUT_DIR)/5_2_scan.odb: $(LAYOUT_DIR)/5_1_global.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/scan.tcl,5_2_scan,FLOW_SCAN_STEP=stitch)
+	grep '^scan:' $(LAYOUT_DIR)/5_2_scan.log
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_2_scan.odb flow/place.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/place.tcl,5_place,FLOW_PLACE_STEP=final)
+	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/5_place.log
+	$(CHECK_CELLS) --report $(LAYOUT_DIR)/5_place_cells.txt $(PLACED_DEF)
+
+floorplan: $(LAYOUT_DIR)/4_pdn.odb
+
+place: $(LAYOUT_DIR)/5_place.odb
+
+# floorplan and scan targets on the placed design; a turned macro must be refused
+floorplan-check: $(LAYOUT_DIR)/5_place.odb
+	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(PLACED_DEF) \
+	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
+	  || { grep check_floorplan $(LAYOUT_DIR)/check_floorplan.log; tail -5 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
+	grep check_floorplan $(LAYOUT_DIR)/check_floorplan.log
+
+floorplan-selftest: $(LAYOUT_DIR)/5_place.odb
+	sed -f tests/cases/floorplan/turned_macro.sed $(PLACED_DEF) > $(LAYOUT_DIR)/turned_macro.def
+	cmp -s $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def && { echo "turned_macro.sed changed nothing"; exit 1; }
+	status=0
+	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_DIR)/turned_macro.def \
+	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_turned_macro.log 2>&1 || status=$$?
+	grep check_floorplan $(LAYOUT_DIR)/check_turned_macro.log
+	if [ $$status -eq 0 ] || ! grep -q 'FAULT u_stripe_store.u_ram1.u_macro is turned' $(LAYOUT_DIR)/check_turned_macro.log; then
+	  echo "check_floorplan did not refuse the turned macro"; exit 1
+	fi
+
+# equivalence of the placed, stitched netlist with the RTL, scan held off
+# eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder
+# with its inputs one folder below.
+equiv: $(LAYOUT_DIR)/5_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/lib
+	cp $(SLOW_LIBS) $(EQUIV_DIR)/lib/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	# an x that the reference holds (a read past an array's end) may take any value in the netlist
+	golden_x=free
+	if grep -q '^x ' $(EQUIV_DIR)/ref/findings.txt; then golden_x=dont_care; fi
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s*\[8:0\]\s*scan_out\s*;/wire [8:0] scan_out;/' \
+	  $(LAYOUT_DIR)/5_place.v > $(EQUIV_DIR)/net/$(TOP).v
+	grep -q 'wire \[8:0\] scan_out;' $(EQUIV_DIR)/net/$(TOP).v || { echo "scan_out not taken off the netlist"; exit 1; }
+	{ echo "input_paths:"
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"
+	  echo "  - ['net/$(TOP).v', 'ref/ref.v.boxes']"
+	  echo "verilog_design1_top: '$(TOP)'"
+	  echo "verilog_design2_top: '$(TOP)'"
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'lib/$(notdir $(lib))'))]"
+	  echo "mode: replace"
+	  echo "golden_x: $$golden_x"
+	  echo "coarse_cells: true"
+	  echo "clock: ['clk', 'reg_clk']"
+	  echo "control_rule: off"
+	  echo "constants: {scan_en: 0, test_mode: 0}"
+	  echo "reset: {rst_n: 0, reg_rst_n: 0}"
+	  echo "reset_cycles: 4"
+	  echo "hints: ['stages']"
+	  echo "threads: $(FLOW_THREADS)"
+	  echo "budget_wall_s: 3600"
+	  echo "report_json: 'report.json'"
+	  echo "log_file: 'eqcheck.log'"
+	} > $(EQUIV_DIR)/job.yaml
+	equiv_dir=$$(realpath $(EQUIV_DIR))
+	cd $$equiv_dir
+	eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 run.log
+
+comma := ,
+
+# pictures of the placed design for the run records
+picture: $(LAYOUT_DIR)/5_place.odb
+	mkdir -p runs
+	$(LAYOUT_ENV) FLOW_PICTURE_DEF=$(PLACED_DEF) FLOW_PICTURE=runs/$(TOP) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
