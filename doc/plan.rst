@@ -1,14 +1,98 @@
+============================================
 HTJ2K block decoder: plan and specification
 ============================================
 
 The block decodes HT cleanup-only code-blocks of one tile-component at a time and reconstructs 10-bit samples through
-a five-level inverse wavelet. One instance serves one received 1080p30 or 1080i60 4:2:2 10-bit stream, which needs
-1920 x 1080 x 2 x 30 / 118 MHz = 1.0544 output samples per cycle. The gateway has two instances. The block is one
-flat hardened level, ``htj2k_decoder``, on IHP SG13G2 with the approved cell list, handed to the gateway top as a
-routed partition. Its ports, registers and stream formats are specified in the interface specification.
+a five-level inverse wavelet. One instance serves one received 1080p30 or 1080i60 4:2:2 10-bit stream, and the
+gateway has two instances. The block is one flat hardened level, ``htj2k_decoder``, on IHP SG13G2 with the approved
+cell list, handed to the gateway top as a routed partition. Its ports, registers and stream formats are specified in
+the Interface specification, and its hand-off to the chip in the Integration notes.
+
+Units
+=====
+
+Code-blocks enter on the codestream port and pass through segment ingest, the segment buffer, the cleanup decoder
+and the coefficient writer into the stripe store. The inverse wavelet reads the stripe store in passes of eight
+output lines and hands column groups to the output stage, which sends them on the sample port. The register port
+holds the parameters of each tile-component. Every unit except the front end of the register port runs on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - unit
+     - modules
+     - function
+   * - segment ingest
+     - ``segment_ingest``, ``block_order``
+     - header checks against the need order, segment write, buffer ownership, errors
+   * - segment buffer
+     - ``segment_buffer``
+     - two 2P macros, one writer and three readers
+   * - stream readers
+     - ``magsgn_reader``, ``mel_reader``, ``vlc_reader``
+     - word prefetch, byte unstuffing and bit buffers, the VLC reader working backward from Lcup
+   * - cleanup decoder
+     - ``cleanup_decoder``, ``mel_decoder``, ``vlc_decoder``, ``vlc_table``, ``quad_context``, ``magsgn_decoder``
+     - a quad pair every three cycles, code tables as logic, previous quad row in flops
+   * - coefficient writer
+     - ``coefficient_writer``
+     - four coefficients per word, slot bookkeeping
+   * - stripe store
+     - ``stripe_store``
+     - six 1P macros, wavelet reads ahead of writer writes, six-way read select
+   * - inverse wavelet
+     - ``inverse_wavelet``, ``wavelet_scheduler``, ``dequantizer``, ``horizontal_lifting``, ``vertical_lifting``,
+       ``lifting_state``
+     - five levels time-shared, 5/3 and 9/7
+   * - output stage
+     - ``output_stage``
+     - DC shift, clip to 10 bits, room for nine column groups, beat order and ``m_axis_tuser``
+   * - register port
+     - ``reg_port``, ``reg_bridge``, ``reg_file``
+     - ``reg_clk`` front end, handshake crossing, parameter sets, status and counters
+   * - wrappers
+     - ``sram_2p_512x32``, ``sram_1p_512x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - the only modules that name kit cells or macros
+
+``LANES`` is the sizing parameter of the top. A lane lifts one sample per cycle. With two lanes the horizontal stage
+lifts one low and one high sample per cycle and the vertical stage performs one column step per cycle. The
+requirements accept two to four lanes, and a column step always yields two rows, so only 2 and 4 are valid. The
+inverse wavelet implements two lanes, and elaboration stops with an error for any other value.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_segment_buffer.u_ram0``, ``u_ram1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - one cleanup segment each (2,048 bytes), filled by ingest while the other is decoded
+   * - ``u_stripe_store.u_ram0`` to ``u_ram2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - HL1, LH1 and HH1, two slots of four rows of 64 words
+   * - ``u_stripe_store.u_ram3`` to ``u_ram5``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - HL, LH and HH of levels 2 to 5 (480 words), and LL5 in ``u_ram3`` (32 words)
+   * - ``u_inverse_wavelet.u_lifting_state.u_ram0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - vertical state of level 1, one word for each of up to 512 columns
+   * - ``u_inverse_wavelet.u_lifting_state.u_ram1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - vertical state of levels 2 to 5 (480 words) and the waiting LL3 and LL4 rows (24 words)
+
+A stripe-store word holds four horizontally adjacent coefficients of one row, 16 bits each in sign and magnitude, so
+a quad pair is exactly two words. Every SRAM output is captured by a flop in its wrapper, because the macros'
+clock-to-output at the slow corner is 6.5 ns (1P) and 6.6 ns (2P). All selection comes after that flop, so every
+read has a latency of two cycles. The SRAM BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied high.
 
 Clocks, resets and modes
-------------------------
+========================
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +105,12 @@ Clocks, resets and modes
      - all decode and wavelet logic, every SRAM
    * - ``reg_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
-     - register port front end
+     - front end of the register port
 
-Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own
-domain. ``rst_n`` also has a synchronizer in the ``reg_clk`` domain, so the register side knows when the main side
-is in reset. The minimum reset length of 16 ``reg_clk`` cycles (320 ns, 37 ``clk`` cycles) covers the two
-synchronizers of each domain (2 cycles each), the handshake across the clocks (two synchronizers each way, 2 x (2 +
-1) cycles of the slower clock) and the SRAM wrappers' idle cycle, with margin.
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in each domain
+that they reach. ``rst_n`` also reaches the ``reg_clk`` side of the register bridge, so that an access is held while
+the main domain is in reset. What each reset clears and its minimum length of 16 ``reg_clk`` cycles are given under
+Resets in the chapter on ingest, buffers, output and register port.
 
 .. list-table::
    :header-rows: 1
@@ -46,86 +129,8 @@ synchronizers of each domain (2 cycles each), the handshake across the clocks (t
      - ``test_mode`` = 1, ``scan_en`` = 0
 
 Timing is signed off at ``slow_1p08V_125C`` (setup and hold) and ``fast_1p32V_m40C`` (hold), with 5% OCV on cells
-and nets and uncertainty of 250 ps for setup and 50 ps for hold in every mode.
-
-Units and pipeline
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 52
-
-   * - unit
-     - modules
-     - function
-   * - register port
-     - ``reg_port``, ``reg_bridge``, ``reg_file``
-     - ``reg_clk`` front end, handshake crossing with two-stage synchronizers, parameter sets, status and counters
-   * - segment ingest
-     - ``segment_ingest``, ``block_order``
-     - header parse and checks against the need order, segment write, buffer ownership, errors
-   * - segment buffer
-     - ``segment_buffer``
-     - two 2P macros, one writer and three readers
-   * - stream readers
-     - ``magsgn_reader``, ``mel_reader``, ``vlc_reader``
-     - word prefetch, byte unstuffing, 64-bit shifters; VLC reads backward from Lcup
-   * - cleanup decoder
-     - ``cleanup_decoder``, ``mel_decoder``, ``vlc_decoder``, ``vlc_table``, ``quad_context``, ``magsgn_decoder``
-     - a quad pair every three cycles, code tables as logic, previous quad row in flops
-   * - coefficient writer
-     - ``coefficient_writer``
-     - four coefficients per word, slot bookkeeping
-   * - stripe store
-     - ``stripe_store``
-     - six 1P macros, wavelet reads before writer writes, six-way read mux
-   * - inverse wavelet
-     - ``inverse_wavelet``, ``wavelet_scheduler``, ``dequantizer``, ``horizontal_lifting``, ``vertical_lifting``,
-       ``lifting_state``
-     - five levels time-shared, 5/3 and 9/7
-   * - output
-     - ``output_stage``
-     - DC shift, clip to 10 bits, beat packing, ``m_axis_tuser``
-   * - wrappers
-     - ``sram_2p_512x32``, ``sram_1p_512x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
-     - the only modules that name kit cells or macros
-
-``LANES`` is the sizing parameter of the top. A lane lifts one sample per cycle. With two lanes the horizontal
-stage lifts one low and one high sample per cycle and the vertical stage performs one column step per cycle. Only 2
-and 4 are valid.
-
-Memories
---------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 22 52
-
-   * - instances
-     - macro
-     - contents
-   * - ``u_segment_buffer.u_ram0``, ``u_ram1``
-     - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - one cleanup segment each (2,048 bytes), filled by ingest while the other is decoded
-   * - ``u_stripe_store.u_ram0`` to ``u_ram2``
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - HL1, LH1, HH1: 2 slots x 4 rows x 64 words
-   * - ``u_stripe_store.u_ram3`` to ``u_ram5``
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - HL, LH, HH of levels 2 to 5 (480 words), and LL5 in ``u_ram3`` (32 words)
-   * - ``u_inverse_wavelet.u_lifting_state.u_ram0``
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - vertical state of level 1, one word for each of up to 512 columns
-   * - ``u_inverse_wavelet.u_lifting_state.u_ram1``
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - vertical state of levels 2 to 5 (480 words) and the waiting LL3 and LL4 rows (24 words)
-
-A stripe-store word holds four horizontally adjacent coefficients of one row, 16 bits each in sign and magnitude,
-so a quad pair is exactly two words. Every SRAM output is captured by a flop in its wrapper, because the macros'
-clock-to-output at the slow corner is 6.5 ns (1P) and 6.6 ns (2P). All muxing comes after that flop, so every read
-has a latency of two cycles. The ten macro clock pins are on their own branch of the clock tree, earlier than the
-registers around them, because the write data and address need 0.85 to 0.99 ns of hold at the slow corner while the
-write side has more than 7 ns of setup margin.
+and nets and an uncertainty of 250 ps for setup and 50 ps for hold in every mode. The ten macro clock pins are fed by
+a branch of the ``clk`` tree of their own, which reaches them ahead of the registers around them (see Clock tree).
 
 .. include:: plan/cleanup.rst
 
@@ -133,13 +138,117 @@ write side has more than 7 ns of setup margin.
 
 .. include:: plan/infrastructure.rst
 
-Floorplan
----------
+.. include:: plan/registers.rst
 
-The die is a rectangle twice as wide as tall. Its core is sized by the floorplan script from the synthesized cell
-area so that standard cells and macros fill 52% of it. The eight 1P macros are 784.48 x 191.34 um and the two 2P
-macros 685.49 x 219.77 um, 1.502 mm\ :sup:`2` together. With the planned 0.6 mm\ :sup:`2` of cells the core is
-(1.502 + 0.6) / 0.52 = 4.04 mm\ :sup:`2`, about 2,845 x 1,422 um.
+Budgets
+=======
+
+Latency budget
+--------------
+
+The requirements allow at most 26 cycles from a coefficient read to the output register for a 9/7 level-1 sample
+without stalls. The count starts at the last stripe-store read that the vertical step emitting the sample needs,
+a starting point that the gateway owner has yet to agree to (Design review, case S5). The last column of a column
+group takes the path below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - read and capture
+     - 2
+   * - dequantization
+     - 2
+   * - horizontal lifting
+     - 8
+   * - hand-over to the vertical stage
+     - 1
+   * - vertical lifting
+     - 8
+   * - DC shift and clip
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 23
+
+The four columns of a group reach the output stage in consecutive cycles, and the group enters the output register
+with its last column. Beat packing therefore adds nothing to the even line's beat, and the odd line's beat follows
+one cycle later, at 24 cycles. The latency test measures a worst case of 24 cycles over every beat that it can
+measure, which leaves 2 cycles of margin. The beats of the flush steps at the bottom of a tile-component are lifted
+from rows read in an earlier pass, so no read bounds them and they are not measured.
+
+Throughput budget
+-----------------
+
+One stream needs 1920 x 1080 x 2 x 30 / 118 MHz = 1.0544 output samples per cycle, and the goal of the workload run
+is at least 1.055. Each output sample costs 1 + 1/4 + 1/16 + 1/64 + 1/256 = 1.332 lifted samples over the five
+levels, so two lanes give at most 2 / 1.332 = 1.50 output samples per cycle. Pass start-up and drain take part of
+this. The workload run of the testbench, which decodes Y, Cb and Cr of one tile column of a 1080i field, measures
+1.1665 output samples per cycle, 10.6% above the need of one stream.
+
+Size and floorplan
+==================
+
+Cell count
+----------
+
+The first synthesis at ``LANES`` = 2 gives 66,029 cells, of which ten are macros, with about 1.04 mm\ :sup:`2` of
+standard-cell area. The planned size was 32,000 cells. Two lanes are the smallest setting that the requirements
+accept and the only one the wavelet implements, so the count stands at about 66,000 and the size target is missed by
+a factor of two. The size check of sign-off allows up to 96,000 cells, 1.5 times its configured 64,000.
+
+The cause is the number of flops. Synthesis keeps 11,018 registers, which take 539,822 um\ :sup:`2`, 52% of the cell
+area. Most of those in the wavelet hold lifting context: 18 row contexts of 16 bits for each of the four ops of the
+horizontal stage, 64 LL row-buffer entries of 16 bits in ``lifting_state`` and a ring of eight unit descriptors in
+the scheduler. The approved list has no latch, so none of these stores can be a latch array. The figures rest on
+synthesis alone and are estimates of the routed design, which adds clock, repair and hold buffers.
+
+.. list-table:: Registers after the first synthesis
+   :header-rows: 1
+
+   * - unit
+     - registers
+   * - inverse wavelet
+     - 6,020
+   * - cleanup decoder
+     - 1,699
+   * - output stage
+     - 1,031
+   * - segment ingest
+     - 678
+   * - register file
+     - 678
+   * - stripe store
+     - 422
+   * - coefficient writer
+     - 170
+   * - segment buffer
+     - 141
+   * - register bridge and front end
+     - 175
+   * - reset synchronizers
+     - 4
+   * - total
+     - 11,018
+
+Die
+---
+
+The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros fill 52% of it, and
+makes the die twice as wide as tall. The eight 1P macros are 784.48 x 191.34 um and the two 2P macros 685.49 x 219.77
+um, 1,502,120 um\ :sup:`2` together. With the 1,037,768 um\ :sup:`2` of cells of the first synthesis the core needs
+(1,037,768 + 1,502,120) / 0.52 = 4,884,400 um\ :sup:`2`. The script rounds the core height up to whole rows of 3.78 um
+and the width down to whole sites of 0.48 um, and adds margins of 10.08 um at the sides and 11.34 um at the top and
+bottom. This gives a core of 3,139.68 x 1,557.36 um (412 rows) in a die of about 3,160 x 1,580 um, at 51.9% utilization.
+The script recomputes these figures from every synthesized netlist.
+
+Macro placement
+---------------
+
+The macros are found by master and instance name and placed by the floorplan script. No macro is turned, because its
+Metal4 supply pins would then run parallel to the Metal5 straps.
 
 .. list-table::
    :header-rows: 1
@@ -148,34 +257,64 @@ macros 685.49 x 219.77 um, 1.502 mm\ :sup:`2` together. With the planned 0.6 mm\
    * - place
      - contents
    * - north edge
-     - stripe-store macros 0 to 2, pins facing south, with channels between them
+     - stripe-store macros 0 to 2 at the west end, centre and east end, pins facing south
    * - south edge
-     - stripe-store macros 3 to 5, mirrored, pins facing north; register, clock and test pins in the gaps, the clock
-       in the gap nearest the middle
+     - stripe-store macros 3 to 5, mirrored, pins facing north, with the register, clock and test pins in the two
+       gaps between them
    * - band, west half
-     - the two segment macros back to back, pins facing north and south, set in from the west edge so that the
-       codestream pins and the ingest logic sit between them and the edge
+     - the two segment macros back to back, pins facing north and south, centred at a quarter of the core width, so
+       that the codestream pins and the ingest logic sit between them and the west edge
    * - band, east half
-     - the two lifting-state macros back to back, pins facing north and south
-   * - logic
-     - ingest and readers around the segment macros, decoder west of centre, writer at the centre, wavelet around the
-       state macros, output stage at the east edge with the sample pins
+     - the two lifting-state macros back to back, pins facing north and south, centred at three quarters of the core
+       width
 
-The band between the macro rows is the core height less two rows of 191 um, about 1,040 um. Each back-to-back pair
-(383 um of 1P or 440 um of 2P) leaves channels of about 300 um above and below it, through which every sample crosses
-from west to east, so the band keeps Metal2 to Metal4 free of straps. Signals use Metal1 to Metal5. The grid uses
-Metal1 rails, horizontal Metal5 straps (also across every macro, to reach its vertical Metal4 supply pins) and
-vertical TopMetal1 straps, which carry the block's supply pins. TopMetal2 stays empty for the chip. No macro is
-turned, because its Metal4 supply pins would then run parallel to the Metal5 straps.
+The standard cells are placed by timing-driven global placement at a target density of 0.6, without regions. Every
+macro has a keep-out of 20 um. The channels below follow from the floorplan run of the first synthesis.
 
-Test and clock gating
----------------------
+.. list-table::
+   :header-rows: 1
 
-Scan uses the kit's scan flops in nine chains: eight in the ``clk`` domain and one in the ``reg_clk`` domain,
-because the approved list has no latch for a lockup. No chain ends on a synchronizer's first stage. The flops are
-swapped after the floorplan and stitched by location after a first global placement. Clock gates are the kit's gate
-with test enable, behind ``clock_gate``, one for each unit that idles, enabled in test by ``test_mode``. SRAM BIST
-inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied high.
+   * - channel
+     - size
+   * - band between the macro rows
+     - about 1,170 um tall
+   * - gaps between the stripe-store macros of a row
+     - about 390 um wide, two in each row
+   * - above and below the segment pair (446.57 um tall)
+     - about 360 um each
+   * - above and below the lifting-state pair (387.90 um tall)
+     - about 390 um each
+
+The keep-outs take 40 um of each channel from the cells. Every sample crosses the band from west to east through
+these channels. Outside the macros the grid has only the Metal1 rails and the TopMetal1 straps with their via
+stacks, so Metal2 to Metal5 are left to signals.
+
+Pins and power grid
+-------------------
+
+The codestream pins are on the west edge and the sample pins on the east edge, both within the band. The south edge
+holds the rest in the two gaps of its macro row: ``rst_n``, ``test_mode``, ``scan_en`` and scan chains 0 to 7 in the
+west gap, and ``reg_clk``, ``reg_rst_n``, the register port and scan chain 8 in the east gap. ``clk`` is placed at
+the end of a gap nearest the middle of the die. South pins are on Metal2, west and east pins on Metal3.
+
+The grid has Metal1 rails along the rows, joined by via stacks to vertical TopMetal1 straps 4.0 um wide at a pitch
+of 100.8 um, which carry the block's supply pins. Over each macro, horizontal Metal5 straps 2.0 um wide at a pitch of
+20 um join its vertical Metal4 supply pins to the TopMetal1 straps. Metal5 carries no strap outside the macros,
+because a Metal5 strap beside a rail blocks that rail's via stack. The grid uses no layer above TopMetal1.
+
+.. include:: plan/layout.rst
+
+Test and cell list
+==================
+
+Scan
+----
+
+Scan uses the kit's scan flops in nine chains, eight in the ``clk`` domain and one in the ``reg_clk`` domain, because
+the approved list has no latch for a lockup between the domains. No chain ends on a synchronizer's first stage. The
+flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. In
+``test_mode`` the reset synchronizers pass their inputs through and every clock gate is enabled, as described under
+Resets and Clock gating.
 
 Cell list
 ---------
@@ -186,3 +325,5 @@ delay cells but the shortest. Clock gates, scan flops and ties stay. Synthesis, 
 ECO all use them, and a separate check lists every cell of a netlist and fails on any cell off the list.
 
 .. include:: plan/verification.rst
+
+.. include:: plan/test.rst

@@ -3,7 +3,7 @@ Ingest, buffers, output and register port
 
 These units carry code-blocks from the codestream port to the cleanup decoder, coefficients from the decoder to
 the stripe store, and samples from the inverse wavelet to the sample port. The register port sets the parameters
-of each tile-component. All of them except the front end of the register port run on ``clk``.
+of each tile-component.
 
 Segment ingest
 --------------
@@ -11,11 +11,11 @@ Segment ingest
 ``segment_ingest`` reads one packet per code-block. The header beat is copied into a register while it is still
 offered (``s_axis_tready`` low) and checked from that copy in the next cycle, so the input pins drive flops only.
 The header is compared with the next code-block of the need order, which ``block_order`` produces. Only after the
-decision is the header beat taken, or left on the port when it starts the next tile-component.
+decision is the header beat taken, or left on the port to be checked again.
 
 ``block_order`` walks the need order in hardware. For each level *k* it keeps the next stripe *s* not yet handed
 out and the pass in which that stripe is first needed. That pass follows from the rows of LL\ :sub:`j`
-(*N*\ :sub:`j` = ceil(``H`` / 2\ :sup:`j`)) by one step per level: row *m* = 4 *s* of level *k* needs row
+(*N*\ :sub:`j` = ceil(``H`` / 2\ :sup:`j`)) by one step per level. Row *m* = 4 *s* of level *k* needs row
 clamp(2 *m* - 4, 0, *N*\ :sub:`j-1` - 1) of level *j* - 1 for *j* = *k* down to 2, and level 1 performs step *m* in
 pass floor(*m* / 4). A pass needs at most one new stripe per level, the same stripe for every orientation of the
 level. The iterator steps through passes, levels 5 to 1, orientations and block columns, skipping a level that
@@ -26,8 +26,8 @@ pass of the header's stripe, the range check of its stripe and column, and the c
 the key (pass, 5 - *k*, orientation, stripe, column).
 
 The header carries the block column in 3 bits. The iterator keeps 5 bits, because the level-1 column reaches 17
-when ``x0`` + ``W`` exceeds 2048. A header column is taken as the one column of the subband whose low 3 bits match;
-a subband has at most three block columns, so the match is unique.
+when ``x0`` + ``W`` exceeds 2048. A header column is taken as the one column of the subband whose low 3 bits match.
+A subband has at most three block columns, so the match is unique.
 
 .. list-table:: Header outcomes
    :header-rows: 1
@@ -57,15 +57,17 @@ a subband has at most three block columns, so the match is unique.
      - buffer returned, zero descriptor, one error, beats skipped to ``s_axis_tlast``
 
 The first-block rule needs a code-block of the present tile-component first. Without it a stray header of another
-component would zero a whole tile-component that has not yet received anything. ``s_axis_tkeep`` is not checked,
-because Lcup alone fixes the length.
+component would zero a whole tile-component that has not yet received anything.
 
-Ingest holds ``s_axis_tready`` low in reset, while it checks a header, and before the first header of a
-tile-component until ``set_ingest_valid`` is high. When the last code-block of the need order has been handed over
-it pulses ``set_ingest_done`` and waits for the next set. A zero descriptor uses no segment buffer. The two
-descriptors of the queue and the two segment buffers decouple ingest from the decoder. Each data beat is written as
-two words in the same cycle, the low word through port A and the high word through port B of the owned buffer, so
-``s_axis_tready`` stays high through a segment. A buffer is owned from the header until the decoder pulses
+``s_axis_tkeep`` is not checked. Lcup alone sets the length of a segment and the number of data beats, and the bytes
+of the last beat beyond Lcup are written to the buffer but never read.
+
+Ingest holds ``s_axis_tready`` low in reset, while it checks a header, while it waits for a free segment buffer, and
+before the first header of a tile-component until ``set_ingest_valid`` is high. When the last code-block of the need
+order has been handed over it pulses ``set_ingest_done`` and waits for the next set. A zero descriptor uses no segment
+buffer. The two descriptors of the queue and the two segment buffers decouple ingest from the decoder. Each data beat is
+written as two words in the same cycle, the low word through port A and the high word through port B of the owned
+buffer, so ``s_axis_tready`` stays high through a segment. A buffer is owned from the header until the decoder pulses
 ``buf_release``, which it does only for descriptors with ``zero`` low.
 
 Segment buffer
@@ -82,23 +84,25 @@ port B the MagSgn reader.
    * - reader
      - rule
    * - MEL, VLC
-     - ``*_rd_req`` with ``*_rd_buf`` and ``*_rd_addr``; ``*_rd_gnt`` in the same cycle; when both ask for port A of
-       one buffer they are granted in turn; ``*_rd_valid`` and ``*_rd_data`` two cycles after the grant
+     - ``*_rd_req`` carries ``*_rd_buf`` and ``*_rd_addr``, and ``*_rd_gnt`` answers in the same cycle. When both
+       ask for port A of one buffer, they are granted in turn. ``*_rd_valid`` and ``*_rd_data`` follow two cycles
+       after the grant.
    * - MagSgn
-     - always granted unless ingest writes the same buffer; ``magsgn_rd_valid`` two cycles after the request
+     - Always granted unless ingest writes the same buffer. ``magsgn_rd_valid`` follows two cycles after the
+       request.
 
 A reader never addresses a buffer that ingest owns, so the write priority does not take effect in operation.
 
 Coefficient writer
 ------------------
 
-``coefficient_writer`` takes one quad pair, two rows of four coefficients, when its word register and the second
-row register are both empty, and writes one row per stripe-store cycle. The second row is skipped when it lies at
-or beyond the block height. A pair therefore takes three cycles without stalls, which matches the decoder's rate.
-The word address follows the stripe store's map from level, orientation, stripe bit 0 (the slot), row and column
-``col_start`` / 4 + pair. A word waits while ``slot_full`` of its subband and slot is set. One cycle after the last
-word of a code-block with ``last_in_stripe`` the writer pulses ``slot_fill``, so the flag is set before the next
-word can be checked. Every code-block, zeroed or decoded, pulses ``block_done`` at its last pair.
+``coefficient_writer`` takes one quad pair, two rows of four coefficients, when its word register and the second row
+register are both empty and no slot fill is pending, and writes one row per stripe-store cycle. The second row is
+skipped when it lies at or beyond the block height. A pair therefore takes three cycles without stalls, which matches
+the decoder's rate. The word address follows the stripe store's map from level, orientation, stripe bit 0 (the slot),
+row and column ``col_start`` / 4 + pair. A word waits while ``slot_full`` of its subband and slot is set. One cycle
+after the last word of a code-block with ``last_in_stripe`` the writer pulses ``slot_fill``, so the flag is set before
+the next word can be checked. Every code-block, zeroed or decoded, pulses ``block_done`` at its last pair.
 
 Stripe store
 ------------
@@ -106,20 +110,34 @@ Stripe store
 ``stripe_store`` holds ``u_ram0`` to ``u_ram5``, each ``sram_1p_512x64``. A wavelet read always takes its macro in
 that cycle, and a writer word for the same macro waits (``sw_ready`` low). Writes to the five other macros go on.
 Read data pass a six-way select after the wrappers' capture flops, controlled by the macro number delayed two
-cycles, so the wavelet sees the data two cycles after the address. The select is three levels of 2:1 multiplexers.
+cycles, so the wavelet sees the data two cycles after the address.
 ``slot_full`` holds one flag per subband and slot, set by ``slot_fill`` and cleared by ``slot_release``.
 
 Output stage
 ------------
 
-``output_stage`` takes the wavelet's pairs of one column group. Each value is shifted and clipped as it arrives
-(9/7: clip(((*v* + 2) >>> 2) + 512), 5/3: clip(*v* + 512), both to 0 to 1023). The fourth pair of a group moves the
-even line and, when ``wo_odd_valid`` is high, the odd line into two beat registers, together with
-``m_axis_tuser`` = {line, ``x0`` + 4 *g*}, ``m_axis_tlast`` and the end-of-line flag. The fourth pair is accepted
-only when both beat registers are empty; the pair count is kept in a register, so ``wo_ready`` depends on flops
-only. With ``m_axis_tready`` high the two beats leave before the next group completes, so the wavelet does not
-wait. ``line_done`` pulses when the last beat of a line (group ``W`` / 4 - 1) transfers. ``m_axis_tvalid`` is low
-in reset.
+``output_stage`` takes the wavelet's pairs of one column group, one pair per column. Each value is shifted and
+clipped as it arrives (9/7: clip(((*v* + 2) >>> 2) + 512), 5/3: clip(*v* + 512), both to 0 to 1023). The first three
+pairs are held in lane registers. The fourth completes the group, which then holds the even line's beat and, when
+``wo_odd_valid`` is high, the odd line's beat, together with the line pair, the column ``x0`` + 4 *g*, the last flag
+and the end-of-line flag.
+
+A completed group goes to the head register when the head is empty, and otherwise to a queue of eight groups behind
+it, so the stage holds nine groups (``OUTPUT_GROUPS`` in ``htj2k_pkg``). The head drives the port from registers, the
+even line's beat first and then the odd line's. ``m_axis_tuser`` is {line, ``x0`` + 4 *g*}. ``m_axis_tlast`` is high on
+the last beat of the tile-component and is qualified by ``m_axis_tvalid``, because the head register has no reset.
+``m_axis_tvalid`` is low in reset.
+
+The wavelet sends a level-1 column group only against a credit. Its scheduler starts with nine credits, takes one
+when it decides a level-1 unit that emits a group, and gets one back when the output stage raises ``wo_credit``. The
+output stage raises ``wo_credit`` from a register in the cycle after the last beat of a group has transferred, so the
+queue can never overflow and ``wo_valid`` needs no ready. A credit returns about 35 cycles after the decision that
+took it, and level-1 units are at least four cycles apart, so nine credits keep them issuing at full rate while
+``m_axis_tready`` is high.
+
+``set_release`` and ``line_done`` are registered in the same way. ``set_release`` pulses in the cycle after the beat
+with ``m_axis_tlast`` has transferred, and ``line_done`` in the cycle after each beat of the last column group of a
+line, one pulse for each line.
 
 Register port
 -------------
@@ -140,7 +158,7 @@ registers the read data and raises ``reg_ack`` until ``reg_req`` falls.
 
 Data cross only into flops enabled by the synchronized request or acknowledge, and stay stable for the whole
 phase. ``reg_file`` holds the registers, the two parameter sets with their commit rule, status and counters. The
-outcome of requests that meet on one register is stated in the register notes.
+outcome of requests that meet on one register is stated in Register notes.
 
 Resets
 ------
@@ -159,9 +177,9 @@ then, and no acknowledge can reach ``reg_port`` while the main domain is in rese
      - clears
    * - ``rst_n`` alone
      - every flop of the ``clk`` domain with a reset: parameter sets, pointers, status, counters, ingest and order
-       state, descriptor queue, buffer ownership, slot flags, writer, output beats, SRAM capture flops, the ``clk``
-       side of the bridge, and the ``reg_clk`` side state machine and acknowledge synchronizer of the bridge. SRAM
-       contents are kept but unused.
+       state, descriptor queue, buffer ownership, slot flags, writer, output groups and credits, SRAM capture flops,
+       the ``clk`` side of the bridge, and the ``reg_clk`` side state machine and acknowledge synchronizer of the
+       bridge. SRAM contents are kept but unused.
    * - ``reg_rst_n`` alone
      - ``reg_port`` and the ``reg_clk`` side state machine of the bridge. ``reg_ack`` is low until release. An access
        in flight is abandoned. Its write may already have been performed once. The ``clk`` side completes its
@@ -169,12 +187,14 @@ then, and no acknowledge can reach ``reg_port`` while the main domain is in rese
    * - both
      - all of the above
 
-The minimum length of either reset, alone or together, is 16 ``reg_clk`` cycles (320 ns) with both clocks running.
-It covers the two-cycle release of each synchronizer, and, after a register reset, the ``clk`` side seeing the
-request fall and the acknowledge falling back through its synchronizer (about 3 ``clk`` and 2 ``reg_clk``
-cycles). The ``reg_clk`` side issues no request while the synchronized acknowledge is high, so an access in the
-first cycle after release is safe even when the reset was shorter. In ``test_mode`` each ``reset_sync`` passes its
-input through.
+The minimum length of either reset, alone or together, is the specification's 16 ``reg_clk`` cycles (320 ns, 37
+``clk`` cycles) with both clocks running. Every control flop has an asynchronous reset, so the assertion itself
+clears the pipelines. The length has to cover the handshake that a register reset leaves behind. The request falls
+at once, the ``clk`` side sees it after its two-stage synchronizer and lowers the acknowledge in the next cycle, and
+the acknowledge reaches the ``reg_clk`` side after two more stages. With one cycle of sampling uncertainty at each
+synchronizer this takes at most 4 ``clk`` and 3 ``reg_clk`` cycles (94 ns), well within the minimum. The ``reg_clk``
+side issues no request while the synchronized acknowledge is high, so an access in the first cycle after release is
+safe even when the reset was shorter. In ``test_mode`` each ``reset_sync`` passes its input through.
 
 Clock gating
 ------------
@@ -194,8 +214,8 @@ Each ``clock_gate`` wraps the kit's gate with test enable, and ``test_mode`` ena
      - ``cw_valid``, a word or second row is held, a slot fill is pending, or a ``slot_fill`` or ``block_done``
        pulse is high
    * - ``output_stage``
-     - ``wo_valid`` or a beat is held
+     - ``wo_valid``, a group is held, or a ``wo_credit``, ``set_release`` or ``line_done`` pulse is high
 
 Every pulse that a gated unit raises is either combinational or cleared in a cycle in which its enable is still
-high. The stripe store, segment buffer and register units are not gated, since their macros or crossings are
-active whenever any other unit is.
+high. The cleanup decoder, the inverse wavelet, the stripe store, the segment buffer and the register units have no
+clock gate.

@@ -2,9 +2,8 @@ Register notes
 ==============
 
 ``reg_file`` performs an access in one ``clk`` cycle, the cycle after the bridge has copied the request. Unit events
-(errors, counts, set release, ingest taking a set) arrive as one-cycle pulses in the same domain. Where an access
-and an event meet in one cycle, the outcome is fixed as below, and these outcomes belong in the interface
-specification.
+(errors, counts, the release of a set, ingest finishing a set) arrive as one-cycle pulses in the same domain. Where
+an access and an event meet in one cycle, the outcome is fixed as below.
 
 Parameter sets
 --------------
@@ -13,7 +12,8 @@ The two sets are used in order. The write pointer selects the staged set, the in
 tile-component being read from the codestream, and the wavelet pointer the oldest committed set. ``COMMIT`` marks
 the staged set committed and moves the write pointer. Ingest takes the set at its pointer when it is committed and
 not yet taken, and moves its pointer when the last code-block of that tile-component has been handed over. The
-wavelet releases the set at its pointer when the last output pair of the tile-component has been accepted.
+wavelet uses the set at its pointer, and the output stage releases that set in the cycle after the beat with
+``m_axis_tlast`` has transferred. The wavelet starts the next tile-component only after the release.
 
 Committing does not clear the staged set. The set that becomes staged still holds the values it had when it was
 last committed, so software writes every field of a set before its ``COMMIT``.
@@ -28,36 +28,36 @@ Requests that meet
    * - case
      - outcome
    * - write to ``TILE_*`` or ``STEP`` while a tile-component decodes
-     - written to the staged set, which is never a set in use; with both sets committed the write is ignored and
-       ``STATUS`` [5] is set
+     - Written to the staged set, which is never a set in use. With both sets committed the write is ignored and
+       ``STATUS`` [5] is set.
    * - write to ``TILE_*`` or ``STEP`` in the same cycle as a set release, both sets committed
-     - the release is taken first, so the write goes to the released set, which is now staged
+     - The release is taken first, so the write goes to the released set, which is now staged.
    * - ``COMMIT`` in the same cycle as a set release, both sets committed
-     - the release is taken first and the commit succeeds; the newly committed set holds the released set's values
+     - The release is taken first and the commit succeeds. The newly committed set holds the released set's values
        unless they were rewritten after the release, so software should wait for ``STATUS`` [1:0] below 2 before
-       writing the next set
+       writing the next set.
    * - ``COMMIT`` with both sets committed and no release
-     - ignored, ``STATUS`` [4] is set
+     - Ignored, and ``STATUS`` [4] is set.
    * - ``COMMIT`` and ``CLEAR`` in one write
-     - the clear acts first; a refused commit sets ``STATUS`` [4] again
+     - The clear acts first, and a refused commit sets ``STATUS`` [4] again.
    * - ``CLEAR`` in the same cycle as a code-block error
-     - the error is counted after the clear: ``ERROR_COUNT`` reads 1 (2 when ingest and decoder both report one in
-       that cycle) and ``STATUS`` [3] is set
+     - The error is counted after the clear. ``ERROR_COUNT`` reads 1 (2 when ingest and decoder both report one in
+       that cycle) and ``STATUS`` [3] is set.
    * - errors from ingest and from the decoder in one cycle
-     - both are counted; ``ERROR_COUNT`` stops at 0xFFFF
+     - Both are counted, and ``ERROR_COUNT`` stops at 0xFFFF.
    * - read of ``ERROR_COUNT``, ``BLOCK_COUNT`` or ``LINE_COUNT`` in the cycle it changes
-     - the value before the change; the read data are taken in one cycle, so never a mix of old and new bits
+     - The value before the change. The read data are taken in one cycle, so they never mix old and new bits.
    * - read of ``STATUS`` while a set is committed or released
-     - the value at the start of that cycle
+     - The value at the start of that cycle.
    * - read of ``TILE_*`` or ``STEP``
-     - the staged set; with both sets committed this is the oldest committed set
+     - The staged set, which is the oldest committed set when both sets are committed.
 
 ``STATUS`` [2] (busy) is high while any unit is active, and from the cycle in which ingest takes a committed set
-until that set is released. ``BLOCK_COUNT`` counts every code-block written to the stripe store, zeroed ones included.
-``LINE_COUNT`` counts lines whose last beat has transferred on the sample port.
+until that set is released. ``BLOCK_COUNT`` counts every code-block whose last pair the coefficient writer has taken,
+zeroed ones included. ``LINE_COUNT`` counts a line at each ``line_done`` pulse of the output stage.
 
-Resets
-------
+Register values after a reset
+-----------------------------
 
 ``rst_n`` clears both sets to zero, all pointers, the status bits and the counters. A register access in flight is
 performed after release. ``reg_rst_n`` leaves the registers unchanged. A write whose acknowledge had not yet been

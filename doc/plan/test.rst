@@ -144,20 +144,20 @@ Results
 
    * - run
      - result
-     - note
+     - figures
    * - ``xprop`` on the RTL
      - passes
      - 4,000 ``clk`` and 1,695 ``reg_clk`` cycles checked after the release, in four states and from both random
        starts
-   * - ``xprop-netlist`` on the synthesized netlist
+   * - ``xprop-netlist`` on the netlist of the first synthesis
      - passes
-     - the same checks on 65,915 cells
+     - the same checks on 66,029 cells
    * - ``xprop-selftest``
      - passes
      - both copies fail as listed above
-   * - ``scan-shift`` on the placed netlist of the RTL
+   * - ``scan-shift`` on the placed netlist of the first synthesis
      - passes
-     - 11,148 scan flops, chains 0 to 7 of 1,379 or 1,380 flops and chain 8 of 109, 2,776 shift cycles
+     - 11,018 scan flops, chains 0 to 7 of 1,363 or 1,364 flops and chain 8 of 109, 2,744 shift cycles
    * - ``scan-selftest`` on the same netlist
      - passes
      - both copies give wrong bits on chain 0, and the trace of the second disagrees with the chain list

@@ -62,21 +62,21 @@ Runs
        sample. Input always valid, output always ready. Prints ``FIGURE output_samples_per_cycle`` (samples
        divided by the cycles from the first accepted header beat to the last sample beat, both included) and
        ``FIGURE cycles``.
-     - throughput goal of at least 1.055 (R1, R6); the activity for power
+     - throughput goal of at least 1.055 (R1, R6) and the activity for power
    * - ``+test=lossless``
      - Two reversible 5/3 tile-components (128 x 80 at ``x0`` = 48, and 64 x 67 at ``x0`` = 1856). The expected
        image is the source image itself.
      - lossless 5/3 and the horizontal-first order (R2)
    * - ``+test=geometry``
-     - 512 x 64; 32 x 517 (a height that is neither a multiple of 8 nor of 4); 240 x 72 at ``x0`` = 240 (an odd
-       first column at level 5); 480 x 64 at the origins of luma tile columns 1 to 3 (480, 960, 1440); 240 x 65 in
-       5/3 at chroma tile column 3 (``x0`` = 720). Every first and last stripe and every partial code-block of
-       these shapes is decoded.
+     - The shapes 512 x 64, 32 x 517 (a height that is neither a multiple of 8 nor of 4), 240 x 72 at ``x0`` = 240
+       (an odd first column at level 5), 480 x 64 at the origins of luma tile columns 1 to 3 (480, 960 and 1440) and
+       240 x 65 in 5/3 at chroma tile column 3 (``x0`` = 720). Every first and last stripe and every partial
+       code-block of these shapes is decoded.
      - subband geometry, block columns, stripe heights, beat order (R9)
    * - ``+test=stalls +seed=3``
      - A 9/7 and a 5/3 tile-component with ``s_axis_tvalid`` low for 1 to 6 cycles before 30% of the beats and
        ``m_axis_tready`` low 40% of the time, with stalls of 8 to 127 cycles.
-     - back-pressure through the whole block; beat order under stalls (R9)
+     - back-pressure through the whole block and beat order under stalls (R9)
    * - ``+test=errors``
      - Thirteen tile-components with one fault each: Lcup of 2100 in a header, a segment of more than 2048
        bytes, a missing code-block, two code-blocks swapped, a repeated code-block, ``s_axis_tlast`` one beat
@@ -96,15 +96,15 @@ Runs
        may rise while ``rst_n`` is low, the read must return the correct data after release, and the write must
        be visible exactly when its acknowledge came after the reset. After ``reg_rst_n`` a write in flight is
        either performed or lost, and an access in the first ``reg_clk`` cycle after release must complete.
-     - register map and parameter sets; R8
+     - register map, parameter sets and R8
    * - ``+test=resets +seed=5``
      - Starts with no reset and random inputs for 300 cycles, then asserts both resets together. Then, while a
-       tile-component decodes: ``reg_rst_n`` alone (decoding continues, every beat is checked, the set and
-       counters survive), ``rst_n`` alone halfway through the input, and both together once output has begun. All resets last exactly 16 ``reg_clk`` cycles. After
-       each, a register access starts in the first ``reg_clk`` cycle and the codestream is offered from the first
-       ``clk`` cycle. After ``rst_n`` no beat may be taken before a set is committed, the counters read 0, and the
-       restarted tile-component must decode completely.
-     - reset behaviour of the specification; the requirement to test each reset alone in mid-traffic, both
+       tile-component decodes: ``reg_rst_n`` alone (decoding continues, every beat is checked, the set and counters
+       survive), ``rst_n`` alone halfway through the input, and both together once output has begun. All resets last
+       exactly 16 ``reg_clk`` cycles. After each, a register access starts in the first ``reg_clk`` cycle and the
+       codestream is offered from the first ``clk`` cycle. After ``rst_n`` no beat may be taken before a set is
+       committed, the counters read 0, and the restarted tile-component must decode completely.
+     - reset behaviour of the specification, and the requirement to test each reset alone in mid-traffic, both
        together, at the minimum length and from a random start
    * - ``+test=components``
      - Y (256 x 64), then Cb (128 x 64) with the input always valid and the Cb set committed while Y decodes,
@@ -128,10 +128,35 @@ injected fault changes the expected image.
 Latency test
 ------------
 
-``tests/latency/`` holds a separate testbench of the same top that observes the stripe-store read port and the
-output register. For every level-1 sample of a 9/7 tile-component without stalls it finds the last read of a
-level-1 coefficient word that the vertical step emitting the sample needs, and checks that at most 26 cycles pass
-from that read to the clock edge that loads the sample into the output register. It prints the worst case.
+``tests/latency/run.sh`` builds a separate testbench of the same top, which observes the stripe-store read port and
+the sample port while it decodes two 9/7 tile-components without stalls (128 x 64 at ``x0`` = 0 and 96 x 72 at
+``x0`` = 240, from ``tests/cases/latency/``). It records the last cycle at which each level-1 word was read. For every
+beat it takes the latest read of the words that its four columns need in their level-1 row (columns 2 *g* - 2 to
+2 *g* + 3 of HL1 and HH1 and 2 *g* - 1 to 2 *g* + 3 of LH1 for group *g*) and counts the cycles from that read to the
+clock edge that loads the beat into the output register. Beats of the flush steps, which read no level-1 row, are
+counted but not measured. The test fails when any beat takes more than 26 cycles (``+threshold`` changes the limit)
+or any sample differs from the model. It prints the worst case over all beats and the worst case away from the last
+column group of a line.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - run
+     - result
+     - figures
+   * - the eight testbench runs, in the bench group of sign-off
+     - passes
+     - workload run 1.1665 output samples per cycle over 444,394 cycles
+   * - latency test
+     - passes
+     - 3,552 beats measured and 224 beats of flush steps, worst case 24 cycles, the same as away from the last
+       column group
+
+Coverage and mutants have not been run on the present RTL.
 
 Limits of the checks
 --------------------
