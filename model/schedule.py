@@ -185,8 +185,11 @@ def beat_order(W, H, x0):
 
 # step machine and merged-pass inverse
 
-def boundary_modes(j, i0, i1):
-    """Operand mode of op1..op4 at step j of a sequence [i0, i1): 0 sum, 1 twice the new, 2 twice the previous."""
+def boundary_modes(j, i0, i1, right_end=True):
+    """Operand mode of op1..op4 at step j of a sequence [i0, i1): 0 sum, 1 twice the new, 2 twice the previous.
+
+    With right_end False the modes of the last samples are left out, for a row whose inputs past i1 are extended.
+    """
     j0 = i0 // 2
     jl = (i1 - 1) // 2
     odd_start = i0 % 2 == 1
@@ -194,18 +197,20 @@ def boundary_modes(j, i0, i1):
     modes = [0, 0, 0, 0]
     if j == j0 and not odd_start:
         modes[0] = 1
-    if j == jl and odd_end:
-        modes[0] = 2
     if j == j0 + 1 and odd_start:
         modes[1] = 1
-    if j == jl + 1 and not odd_end:
-        modes[1] = 2
     if j == j0 + 1 and not odd_start:
         modes[2] = 1
-    if j == jl + 1 and odd_end:
-        modes[2] = 2
     if j == j0 + 2 and odd_start:
         modes[3] = 1
+    if not right_end:
+        return modes
+    if j == jl and odd_end:
+        modes[0] = 2
+    if j == jl + 1 and not odd_end:
+        modes[1] = 2
+    if j == jl + 1 and odd_end:
+        modes[2] = 2
     if j == jl + 2 and not odd_end:
         modes[3] = 2
     return modes
@@ -238,10 +243,11 @@ class StepMachine:
     The state after step j is (H_j, a_j, b_{j-1}, c_{j-1}), the word the vertical stage keeps per column.
     """
 
-    def __init__(self, kernel, i0, i1, width=1):
+    def __init__(self, kernel, i0, i1, width=1, right_end=True):
         self.kernel = kernel
         self.i0 = i0
         self.i1 = i1
+        self.right_end = right_end
         zero = np.zeros(width, dtype=np.int64)
         self.state = [zero.copy(), zero.copy(), zero.copy(), zero.copy()]
         self.j = i0 // 2
@@ -252,7 +258,7 @@ class StepMachine:
     def step(self, low, high):
         """Consume L_j and H_j (zeros where absent); return (j - 2, even value, odd value)."""
         previous_high, previous_a, previous_b, previous_c = self.state
-        modes = boundary_modes(self.j, self.i0, self.i1)
+        modes = boundary_modes(self.j, self.i0, self.i1, self.right_end)
         low = np.asarray(low, dtype=np.int64)
         high = np.asarray(high, dtype=np.int64)
         a = _op(low, _operand(previous_high, high, modes[0]), COEFFICIENTS[0], self.kernel, 0)
@@ -282,8 +288,43 @@ def lift_row(kernel, i0, i1, low, high):
     return out
 
 
-def merged_inverse_values(indices, kernel, x0, W, H, steps_register, check_rows=True):
-    """Inverse run pass by pass as the schedule orders it; returns (values, rows that waited across passes)."""
+def extended_position(p, i0, i1):
+    """Position that the periodic symmetric extension of [i0, i1) gives to p (Rec. ITU-T T.800, Annex F)."""
+    period = 2 * (i1 - i0 - 1)
+    q = (p - i0) % period
+    return i0 + min(q, period - q)
+
+
+def lift_row_extended(kernel, i0, i1, low, high):
+    """Lift one row with the inputs past its end taken from the symmetric extension, as level 1 of the RTL does.
+
+    The steps past the end are ordinary steps: only the start of the row uses the boundary modes.
+    """
+    machine = StepMachine(kernel, i0, i1, right_end=False)
+    low_start = ceil_div(i0, 2)
+    high_start = i0 // 2
+
+    def value(samples, start, p):
+        if p >= i1:
+            p = extended_position(p, i0, i1)
+        j = p // 2
+        return samples[j - start] if 0 <= j - start < len(samples) else 0
+
+    out = np.zeros(i1 - i0, dtype=np.int64)
+    while machine.j <= machine.last_step():
+        j = machine.j
+        pair, even, odd = machine.step([value(low, low_start, 2 * j)], [value(high, high_start, 2 * j + 1)])
+        for position, result in ((2 * pair, even), (2 * pair + 1, odd)):
+            if i0 <= position < i1:
+                out[position - i0] = result[0]
+    return out
+
+
+def merged_inverse_values(indices, kernel, x0, W, H, steps_register, check_rows=True, extended=()):
+    """Inverse run pass by pass as the schedule orders it; returns (values, rows that waited across passes).
+
+    The levels in extended lift their rows with lift_row_extended instead of the end modes.
+    """
     N = heights(H)
     bands = {key: wavelet._dequantize_band(indices[key], kernel, steps_register[wavelet.subband_index(*key)])
              for key in wavelet.subband_keys()}
@@ -300,6 +341,7 @@ def merged_inverse_values(indices, kernel, x0, W, H, steps_register, check_rows=
         for k in range(LEVELS, 0, -1):
             c0, c1 = wavelet.level_columns(W, x0, k - 1)
             lo, hi = ranges[k]
+            lift = lift_row_extended if k in extended else lift_row
             for m in range(lo, hi + 1):
                 low = np.zeros(c1 - c0, dtype=np.int64)
                 high = np.zeros(c1 - c0, dtype=np.int64)
@@ -308,9 +350,9 @@ def merged_inverse_values(indices, kernel, x0, W, H, steps_register, check_rows=
                         assert m in available[k], (p, k, m)
                     if available[k][m] < p and k < LEVELS:
                         waited.append((p, k, m))
-                    low = lift_row(kernel, c0, c1, ll_rows[k][m], bands[(k, 1)][m])
+                    low = lift(kernel, c0, c1, ll_rows[k][m], bands[(k, 1)][m])
                 if m < N[k - 1] // 2:
-                    low_high = lift_row(kernel, c0, c1, bands[(k, 2)][m], bands[(k, 3)][m])
+                    low_high = lift(kernel, c0, c1, bands[(k, 2)][m], bands[(k, 3)][m])
                     high = low_high
                 pair, even, odd = machines[k].step(low, high)
                 for row, value in ((2 * pair, even), (2 * pair + 1, odd)):

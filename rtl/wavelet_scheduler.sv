@@ -114,6 +114,8 @@ module wavelet_scheduler
     logic [1:0]  sink_odd;
     logic        last;
     logic        pass0;
+    logic        mirror;
+    logic        keep;
   } unit_t;
 
   // geometry of each level, taken from the parameter set while idle and held for the component
@@ -321,6 +323,7 @@ module wavelet_scheduler
   logic [1:0]  low_source;
   logic [1:0]  even_sink;
   logic [1:0]  odd_sink;
+  logic        mirror;
 
   always_comb begin
     int k;
@@ -339,6 +342,9 @@ module wavelet_scheduler
     high_row = 12'(visit_step) < rows_high[k];
     even_row = 12'(visit_step) * 12'd2 - 12'd4;
     odd_row = even_row + 12'd1;
+
+    // the last level-1 group lies past the row end and lifts mirrored inputs, which it reads in its own visit
+    mirror = k == 1 && visit_group == group_last[1];
 
     // low input of the L rows
     if (k == 5) begin
@@ -372,12 +378,12 @@ module wavelet_scheduler
     fresh_unit.item[1] = high_row && pair0 >= h_j0 && pair0 <= h_jl + 14'sd2;
     fresh_unit.item[2] = low_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
     fresh_unit.item[3] = high_row && pair1 >= h_j0 && pair1 <= h_jl + 14'sd2;
-    fresh_unit.low_present[0] = pair0 >= low_first && pair0 < low_end;
-    fresh_unit.low_present[1] = pair1 >= low_first && pair1 < low_end;
-    fresh_unit.high_present[0] = pair0 >= high_first && pair0 < high_end;
-    fresh_unit.high_present[1] = pair1 >= high_first && pair1 < high_end;
-    fresh_unit.hmode0 = boundary_modes(pair0, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
-    fresh_unit.hmode1 = boundary_modes(pair1, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
+    fresh_unit.low_present[0] = mirror || (pair0 >= low_first && pair0 < low_end);
+    fresh_unit.low_present[1] = mirror || (pair1 >= low_first && pair1 < low_end);
+    fresh_unit.high_present[0] = mirror || (pair0 >= high_first && pair0 < high_end);
+    fresh_unit.high_present[1] = mirror || (pair1 >= high_first && pair1 < high_end);
+    fresh_unit.hmode0 = mirror ? 8'd0 : boundary_modes(pair0, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
+    fresh_unit.hmode1 = mirror ? 8'd0 : boundary_modes(pair1, h_j0, h_jl, ll_start[k][0], ll_end[k][0]);
     for (int s = 0; s < 4; s++) begin
       logic signed [14:0] column;
       column = 15'(visit_group) * 15'sd4 + 15'(s);
@@ -394,6 +400,9 @@ module wavelet_scheduler
     fresh_unit.sink_odd = odd_sink;
     fresh_unit.last = k == 1 && last_pass && visit_group == group_last[1] && visit_step == hi[1];
     fresh_unit.pass0 = pass0;
+    fresh_unit.mirror = mirror;
+    // the group before the last one leaves its LL1 entries full for the last group to read again
+    fresh_unit.keep = k == 1 && visit_group == group_last[1] - 13'sd1;
   end
 
   // buffer entries: LL1 0..31, LL2 32..47, LL3 48..55, LL4 56..63
@@ -423,6 +432,7 @@ module wavelet_scheduler
     if (fresh_unit.source == SOURCE_BUFFER) begin
       for (int s = 0; s < 2; s++) begin
         pair = s == 0 ? pair0[2:0] : pair1[2:0];
+        if (fresh_unit.mirror) pair = ~pair;
         if (fresh_unit.item[2 * s] && fresh_unit.low_present[s]) begin
           fresh_consume[buffer_index(int'(fresh_unit.level), fresh_unit.step[1:0], pair)] = 1'b1;
         end
@@ -634,7 +644,8 @@ module wavelet_scheduler
     logic [2:0] macro;
     logic [8:0] address;
     k = int'(u.level);
-    pair = 14'(u.group) * 14'sd2 + 14'sd2 + 14'(which);
+    // the mirrored inputs lie in the word of the group before
+    pair = 14'(u.group) * 14'sd2 + (u.mirror ? 14'sd0 : 14'sd2) + 14'(which);
     if (o == 0 || o == 2) first = ($signed({1'b0, ll_start[k]}) + 14'sd1) >>> 1;
     else first = $signed({1'b0, ll_start[k]}) >>> 1;
     relative = pair - first;
@@ -645,6 +656,8 @@ module wavelet_scheduler
     if (o == 3) present = u.item[2 * which + 1] && u.high_present[which];
     word = 9'(relative >>> 2);
     lane = relative[1:0];
+    // a low input at pair jl + 1 + which is L(jl - which), a high one H(jl - 1 - which)
+    if (u.mirror) lane = o == 0 || o == 2 ? 2'(3 - which) : 2'(2 - which);
     row = u.step[1:0];
     slot = u.step[2];
     if (o == 0) begin
@@ -779,11 +792,14 @@ module wavelet_scheduler
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [13:0] pair_of(input unit_t u, input logic which);
-    return 14'(u.group) * 14'sd2 + 14'sd2 + 14'(which);
+    return 14'(u.group) * 14'sd2 + (u.mirror ? 14'sd0 : 14'sd2) + 14'(which);
   endfunction
 
+  // the mirror of pair 8n + i is pair 8n - 1 - i, because a level-1 row ends at a multiple of 16 columns
   function automatic logic [2:0] pair_low(input unit_t u, input logic which);
-    return {u.group[1:0] + 2'd1, which};
+    logic [2:0] pair;
+    pair = {u.group[1:0] + 2'd1, which};
+    return u.mirror ? ~pair : pair;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -824,6 +840,7 @@ module wavelet_scheduler
   logic [4:0] next_slot_context;
   logic [7:0] next_slot_modes;
   logic [5:0] next_buffer_read_index;
+  logic       slot_keep;
 
   assign slot_unit = ring[pointer_slot];
   assign slot_index = phase_of(decided, W_SLOT);
@@ -889,6 +906,7 @@ module wavelet_scheduler
     slot_context <= next_slot_context;
     slot_modes <= next_slot_modes;
     buffer_read_index <= next_buffer_read_index;
+    slot_keep <= slot_unit.keep;
   end
 
   // state reads two cycles ahead of the vertical stage
@@ -1162,9 +1180,9 @@ module wavelet_scheduler
       for (int e = 0; e < 64; e++) buffer_state[e] <= 2'd0;
     end else begin
       for (int e = 0; e < 64; e++) begin
-        if (unit_issue && consume_need[e]) buffer_state[e] <= 2'd2;
+        if (unit_issue && consume_need[e] && !unit.keep) buffer_state[e] <= 2'd2;
       end
-      if (slot_valid && slot_low_source == 2'd2 && slot_low_present) begin
+      if (slot_valid && slot_low_source == 2'd2 && slot_low_present && !slot_keep) begin
         buffer_state[buffer_read_index] <= 2'd0;
       end
       if (out_even_write) buffer_state[out_even_index] <= 2'd1;

@@ -137,8 +137,8 @@ def test_boundary_modes_catch_a_wrong_mirror():
     assert np.array_equal(schedule.lift_row(0, 0, 17, low, high), expected)
     original = schedule.boundary_modes
 
-    def broken(j, i0, i1):
-        modes = original(j, i0, i1)
+    def broken(j, i0, i1, right_end=True):
+        modes = original(j, i0, i1, right_end)
         modes[2] = 0 if modes[2] == 1 else modes[2]
         return modes
 
@@ -147,3 +147,50 @@ def test_boundary_modes_catch_a_wrong_mirror():
         assert not np.array_equal(schedule.lift_row(0, 0, 17, low, high), expected)
     finally:
         schedule.boundary_modes = original
+
+
+@pytest.mark.parametrize('kernel', [wavelet.KERNEL_97, wavelet.KERNEL_53])
+def test_extended_inputs_match_the_end_modes(kernel):
+    """Lifting a row over its symmetric extension equals the end modes bit for bit, wrapping included."""
+    rng = np.random.default_rng(5)
+    for i0 in range(4):
+        for length in range(2, 41):
+            i1 = i0 + length
+            for _ in range(4):
+                low = rng.integers(-32768, 32768, -(-i1 // 2) - -(-i0 // 2))
+                high = rng.integers(-32768, 32768, i1 // 2 - i0 // 2)
+                assert np.array_equal(schedule.lift_row_extended(kernel, i0, i1, low, high),
+                                      schedule.lift_row(kernel, i0, i1, low, high)), (i0, length)
+
+
+@pytest.mark.parametrize('kernel', [wavelet.KERNEL_97, wavelet.KERNEL_53])
+@pytest.mark.parametrize('W,H,x0', [(32, 64, 0), (128, 64, 0), (96, 72, 240), (240, 70, 240), (48, 67, 48)])
+def test_extended_level1_matches_the_inverse(kernel, W, H, x0):
+    """Level 1 lifted with extended inputs at its right end, as the RTL does, leaves every output unchanged."""
+    img = wavelet.random_image(W, H, 12)
+    deltas = [0.75] * 16
+    indices = wavelet.quantize(wavelet.forward(img, kernel, x0), kernel, deltas)
+    steps = wavelet.step_values(deltas)
+    expected = wavelet.inverse_values(indices, kernel, x0, W, H, steps)
+    for extended in ((1,), (1, 2, 3, 4, 5)):
+        values, _ = schedule.merged_inverse_values(indices, kernel, x0, W, H, steps, extended=extended)
+        assert np.array_equal(values, expected), extended
+
+
+def test_extension_check_catches_a_half_sample_mirror():
+    """Mirroring about the row end instead of its last sample changes the result (the check can fail)."""
+    rng = np.random.default_rng(6)
+    low = rng.integers(-300, 300, 16)
+    high = rng.integers(-300, 300, 16)
+    expected = schedule.lift_row(0, 0, 32, low, high)
+    assert np.array_equal(schedule.lift_row_extended(0, 0, 32, low, high), expected)
+    original = schedule.extended_position
+
+    def half_sample(p, i0, i1):
+        return i1 - 1 - (p - i1) if p >= i1 else p
+
+    schedule.extended_position = half_sample
+    try:
+        assert not np.array_equal(schedule.lift_row_extended(0, 0, 32, low, high), expected)
+    finally:
+        schedule.extended_position = original

@@ -96,6 +96,7 @@ module wavelet_tb;
   longint total_cycles = 0;
   int worst_latency = 0;
   int worst_edge_latency = 0;
+  int worst_last_latency = 0;
   logic edge_group;
   int latency_checked = 0;
   int last_progress = 0;
@@ -176,9 +177,23 @@ module wavelet_tb;
   logic [63:0] read_pipe [2];
   logic        read_pipe_valid [2];
 
-  // level-1 reads by address: the two reads of a word per row, for the latency check
+  // level-1 reads by address, for the latency check: a word is read by two groups of each row, the last word of
+  // a row also by the last group, which lifts its mirror
   int read_count [3][512];
-  int read_time [3][512][2];
+  int read_time [3][512][3];
+
+  function automatic int readers(input logic [8:0] address);
+    return int'(address[5:0]) == width / 8 - 1 ? 3 : 2;
+  endfunction
+
+  task automatic clear_reads();
+    for (int macro = 0; macro < 3; macro++) begin
+      for (int a = 0; a < 512; a++) begin
+        read_count[macro][a] = 0;
+        for (int r = 0; r < 3; r++) read_time[macro][a][r] = -1000;
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
     logic [63:0] word_data;
@@ -197,7 +212,7 @@ module wavelet_tb;
         word_data[16 * lane +: 16] = coefficient(b, 4 * loaded[b][slot] + row, 4 * word + lane);
       end
       if (st_rd_macro <= 3'd2) begin
-        read_time[st_rd_macro][st_rd_addr][read_count[st_rd_macro][st_rd_addr] % 2] = cycle;
+        read_time[st_rd_macro][st_rd_addr][read_count[st_rd_macro][st_rd_addr] % readers(st_rd_addr)] = cycle;
         read_count[st_rd_macro][st_rd_addr]++;
       end
       last_progress = cycle;
@@ -272,7 +287,7 @@ module wavelet_tb;
       int column;
       int m;
       int group;
-      int pair;
+      int word;
       int address;
       int lane;
       int newest;
@@ -299,17 +314,17 @@ module wavelet_tb;
       m = line / 2 + 2;
       group = column / 4;
       lane = column % 4;
-      // flush steps read nothing new: the last group of a row and the steps after the last L row are reported apart
-      edge_group = group == width / 4 - 1 || m >= (height + 1) / 2;
-      if (group == width / 4 - 1) group = group - 1;
-      pair = 2 * group + 2;
+      // the bottom flush steps read no new row and are reported apart
+      edge_group = m >= (height + 1) / 2;
+      word = (group + 1) / 2;
+      if (word > width / 8 - 1) word = width / 8 - 1;
       newest = -1;
       for (int macro = 0; macro < 3; macro++) begin
         int t;
         int row;
         row = macro == 0 ? (m < (height + 1) / 2 ? m : (height + 1) / 2 - 1) : (m < height / 2 ? m : height / 2 - 1);
-        address = ((row / 4) % 2) * 256 + (row % 4) * 64 + pair / 4;
-        t = read_time[macro][address][(group + 1) % 2];
+        address = ((row / 4) % 2) * 256 + (row % 4) * 64 + word;
+        t = read_time[macro][address][group + 1 - 2 * word];
         if (t > newest && t > cycle - 200) newest = t;
       end
       group_read[lane] = newest;
@@ -325,6 +340,7 @@ module wavelet_tb;
           end else if (group_read[l] >= 0) begin
             latency_checked++;
             if (edge_group && latency > worst_edge_latency) worst_edge_latency = latency;
+            if (!edge_group && group == width / 4 - 1 && latency > worst_last_latency) worst_last_latency = latency;
             if (!edge_group && latency > worst_latency) worst_latency = latency;
             if (!edge_group && latency > LATENCY_LIMIT) begin
               if (errors < 20) $display("ERROR cycle %0d: latency %0d at line %0d col %0d", cycle, latency, line,
@@ -350,18 +366,12 @@ module wavelet_tb;
     set_wavelet = '0;
     set_wavelet_valid = 1'b0;
     slot_full = '0;
-    for (int macro = 0; macro < 3; macro++) begin
-      for (int a = 0; a < 512; a++) begin
-        read_count[macro][a] = 0;
-        read_time[macro][a][0] = -1000;
-        read_time[macro][a][1] = -1000;
-      end
-    end
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     for (comp = 0; comp < comp_count; comp++) begin
       load_component(comp);
+      clear_reads();
       set_wavelet_valid = 1'b1;
       start_cycle = cycle;
       last_progress = cycle;
@@ -390,8 +400,8 @@ module wavelet_tb;
     $display("FIGURE wavelet_samples_per_cycle %0.4f", real'(total_samples) / real'(total_cycles));
     $display("FIGURE wavelet_worst_latency %0d (%0d samples checked, limit %0d)", worst_latency, latency_checked,
              LATENCY_LIMIT);
-    $display("FIGURE wavelet_worst_edge_latency %0d (last column group and bottom flush steps, not asserted)",
-             worst_edge_latency);
+    $display("FIGURE wavelet_worst_last_group_latency %0d (last column group of every line)", worst_last_latency);
+    $display("FIGURE wavelet_worst_edge_latency %0d (bottom flush steps, not asserted)", worst_edge_latency);
     if (errors != 0) $fatal(1, "FAIL %s: %0d errors", folder, errors);
     $display("PASS %s", folder);
     $finish;
