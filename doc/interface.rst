@@ -40,7 +40,7 @@ Ports
    * - ``s_axis_tkeep``
      - in
      - 8
-     - valid bytes; only the last beat of a packet may be partial, with its valid bytes at the bottom
+     - not used; Lcup alone sets the length of a packet
    * - ``s_axis_tlast``
      - in
      - 1
@@ -122,7 +122,7 @@ Codestream input
 ----------------
 
 Each code-block arrives as one packet: a header beat, then ceil(Lcup / 8) data beats that carry the cleanup segment
-of Lcup bytes. ``s_axis_tlast`` marks the last data beat, and ``s_axis_tkeep`` its valid bytes.
+of Lcup bytes. ``s_axis_tlast`` marks the last data beat. The bytes of the last beat beyond Lcup are ignored.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -139,7 +139,7 @@ of Lcup bytes. ``s_axis_tlast`` marks the last data beat, and ``s_axis_tkeep`` i
    * - [15:8]
      - stripe index *s*: the code-block covers rows 4 *s* to 4 *s* + 3 of its subband
    * - [18:16]
-     - block column index *c*, counted from column 0 of the subband in frame coordinates
+     - block column index *c* modulo 8, counted from column 0 of the subband in frame coordinates
    * - [23:19]
      - Zblk, the number of zero bit-planes (0 to 15)
    * - [35:24]
@@ -155,6 +155,8 @@ The subband of orientation *o* at level *k* spans the frame columns [*u0*, *u1*)
 Rec. ITU-T T.800, Annex B.5 gives for a tile-component with origin (``x0``, 0) and size ``W`` by ``H``. A code-block
 is at most 128 columns wide and 4 rows tall. Block column *c* covers the subband columns from max(*u0*, 128 *c*) to
 min(*u1*, 128 *c* + 128), and stripe *s* the rows 4 *s* to min(4 *s* + 4, *v1*) of the subband, counted from *v0*.
+A subband is at most 256 columns wide, so it spans at most three block columns and the low three bits of *c*
+identify the column.
 
 Code-blocks must arrive in the need order, which is the order in which the inverse wavelet first needs them.
 The wavelet works in passes. Pass *p* produces lines 8 *p* - 4 to 8 *p* + 3 (pass 0 produces lines 0 to 3, and the
@@ -173,16 +175,18 @@ A header is checked against the next code-block of the need order. The outcomes 
      - outcome
    * - the expected code-block
      - decoded
-   * - marker not 0xA5, ``s_axis_tlast`` on the header, Lcup of 0 or above 2048, Scup below 2 or above Lcup, or a
-       field out of range for the tile-component
+   * - marker not 0xA5, bits [55:48] not zero, ``s_axis_tlast`` on the header, Lcup of 0 or above 2048, Scup below
+       2 or above Lcup, Zblk above 15, or a field out of range for the tile-component
      - bad header: the expected code-block is written as zeros, the packet is skipped up to ``s_axis_tlast``, one error
    * - a later code-block of the same component in the need order
      - every code-block before it is written as zeros (one error each), then it is decoded
    * - an earlier code-block of the same component
      - the packet is dropped up to ``s_axis_tlast``, one error; the expected position is kept
-   * - the first code-block of the next component while code-blocks of this one are outstanding
-     - the outstanding code-blocks are written as zeros (one error each), then the next component starts
-   * - any other component
+   * - a header of another component number for level 5, LL, stripe 0, after at least one code-block of this
+       component has been taken
+     - it is taken as the first code-block of the next component: the outstanding code-blocks are written as zeros
+       (one error each), then the next component starts with the next committed parameter set
+   * - any other header of another component number
      - the packet is dropped, one error
    * - ``s_axis_tlast`` before Lcup bytes, or no ``s_axis_tlast`` after Lcup bytes
      - the code-block is written as zeros, one error; in the second case the beats are skipped up to ``s_axis_tlast``
@@ -252,7 +256,7 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
    * - 0x0010
      - ``BLOCK_COUNT``
      - RO
-     - code-blocks taken by the decoder, including zeroed ones, wrapping
+     - code-blocks whose last quad pair the coefficient writer has taken, including zeroed ones, wrapping
    * - 0x0014
      - ``LINE_COUNT``
      - RO

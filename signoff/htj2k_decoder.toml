@@ -32,3 +32,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# the requirements share the 3% per rail between the levels, since their drops add; the block keeps half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
+reason = "request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write", "u_reg_port.port_addr", "u_reg_port.port_wdata", "u_reg_bridge.held_rdata"]
+reason = "access words held stable while the request or acknowledge that selects them is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test the reset synchronizers pass the pin through, so scan controls the resets"
+
+[power]
+mode = "func"
+workload = "test=workload"
