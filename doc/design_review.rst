@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
 and the plan. Each finding below is a failing case that they worked through, with the fix that the plan now
 carries and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan
-and the requirements. Where a covering test is not in place yet, the row says so.
+and the requirements, and S6 to S8 from the review of the changed right edge of level 1. Where a covering test is not in place yet, the row says so.
 
 First review
 ------------
@@ -143,3 +143,23 @@ Second review
        packing is part of the budget. The redefinition still needs the agreement of the gateway owner, and stays an
        open item until then.
      - Latency test; open item in the README.
+   * - S6
+     - medium
+     - Width 128: column 124 of the last group is the even output of op3 at the step before, formed in the visit of
+       group 30 and held one step, so the mirrored reads of group 31 do not reach it. Its last supplying read is 43
+       to 44 cycles before its beat, and the same holds for column 4g of every group (39 cycles or more).
+     - None yet. The plan states the miss, and the requirement's count needs the gateway owner's agreement together
+       with S5.
+     - Open item in the README and in the sign-off pending list.
+   * - S7
+     - low
+     - The top-level latency test takes the latest read of each word, so group 30 of a 128-wide tile is measured from
+       group 31's re-read (3 to 8 cycles instead of 23 to 24), and every odd group from the next group's read.
+     - Not fixed yet. The test must pair each beat with the reads of its own unit.
+     - Open item; the unit testbench pairs beats with their own group's read and asserts 26.
+   * - S8
+     - low
+     - The latency table left out the two-cycle wait for the horizontal slot and counted two output-stage cycles
+       that the path does not have.
+     - The table now lists the path as the text describes it (23 cycles, 24 for the odd line).
+     - Latency budget in the plan.

@@ -158,26 +158,32 @@ group takes the path below.
      - cycles
    * - read and capture
      - 2
+   * - wait for the horizontal slot (one word serves both pairs)
+     - 2
    * - dequantization
      - 2
    * - horizontal lifting
      - 8
    * - hand-over to the vertical stage
      - 1
-   * - vertical lifting
+   * - vertical lifting, DC shift and clip
      - 8
-   * - DC shift and clip
-     - 1
-   * - output register
-     - 1
+   * - output register, loaded at the edge that ends the vertical output cycle
+     - 0
    * - total
      - 23
 
 The four columns of a group reach the output stage in consecutive cycles, and the group enters the output register
 with its last column. Beat packing therefore adds nothing to the even line's beat, and the odd line's beat follows
 one cycle later, at 24 cycles. The latency test measures a worst case of 24 cycles over every beat that it can
-measure, which leaves 2 cycles of margin. The beats of the flush steps at the bottom of a tile-component are lifted
-from rows read in an earlier pass, so no read bounds them and they are not measured.
+measure. The beats of the flush steps at the bottom of a tile-component are lifted from rows read in an earlier
+pass, so no read bounds them and they are not measured.
+
+Counted by data dependency instead of by the reads of the emitting step, the first column of every group (column
+4g) misses the bound. Its horizontal value is formed by the third op of the step before and held one step, which
+falls in the visit of the group before, so the last read that reaches it comes 39 to 44 cycles before its beat
+(Design review, case S6). The latency test takes the latest read of each word and cannot see this. It stays an open
+item.
 
 Throughput budget
 -----------------

@@ -63,3 +63,7 @@ reason = "in test the reset synchronizers pass the pin through, so scan controls
 [power]
 mode = "func"
 workload = "test=workload"
+
+# the kit's extra rules run on one core for hours at this size; a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is the worst slack at the slow corner with 5% OCV and 250 ps
+uncertainty, hold the worst slack at the fast corner. Placement rows use ideal clocks. Cell area excludes the
+macros (1.502 mm\ :sup:`2`); placement rows give the utilization of the core instead. Cells count instances
+without fill. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 14 10 10 9 10 7 10 9
+
+   * - run
+     - RTL
+     - stage reached
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (mm\ :sup:`2`)
+   * - S1
+     - 5e1a892
+     - synthesis
+     - -1.91 (estimate)
+     -
+     -
+     -
+     -
+     - 65,480
+     - 0.98
+   * - P1
+     - 5e1a892
+     - placement
+     - -1.537
+     - -157.7
+     - not run
+     - 0.099 (placer)
+     -
+     - not recorded
+     - 56% of the core
+   * - P2
+     - f510044
+     - placement
+     - +0.531
+     - 0
+     - not run
+     - 0.100 (placer)
+     -
+     - 75,882
+     - 56.5% of the core
+   * - B1
+     - f510044 (working tree)
+     - GDS
+     - +0.471
+     - 0
+     - +0.066
+     - 32, then 1
+     - 0
+     - 80,093
+     - not recorded
+   * - B2
+     - f510044 (working tree)
+     - GDS, sign-off of timing and layout
+     - +0.389
+     - 0
+     - +0.069
+     - 22 / 2 / 0
+     - 0
+     - 79,313
+     - 1.31
+
+The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst`` and
+``b2_routed.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
