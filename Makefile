@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test unit cases function early signoff checks clean
+.PHONY: all test unit cases function early signoff checks latency clean
 
 all: backend
 
@@ -25,7 +25,7 @@ cases:
 
 # sign-off groups that need only the sources
 function:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # constraints on the placed design
 early: place
@@ -38,11 +38,14 @@ signoff: backend
 	exit $${status:-0}
 
 # own checks of the routed design: approved cells, scan shift, reset run, latency
-checks: backend-cells scan-shift xprop
+checks: backend-cells scan-shift xprop latency
+
+# read-to-output latency of every level-1 sample, 9/7, no stalls
+latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: unit cells-selftest function xprop place equiv early floorplan-check floorplan-selftest scan-shift
+test: unit cells-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells
