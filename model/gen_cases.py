@@ -3,6 +3,7 @@ import os
 import random
 import sys
 
+import ht
 import schedule
 import stream
 
@@ -86,6 +87,73 @@ def undecodable(component, packets, index, note):
     if expected == component.expected():
         raise ValueError(f"{note}: the output is unchanged")
     return Entry(component, packets, expected, 1, 0, note)
+
+
+# the decoder takes the two exponent offsets of a quad pair in one step; this notes the steps of 5 + 7 bits that
+# start at an even VLC position, where the decoder's count of valid bits is even
+class VlcRecord(ht.BitSource):
+    sources = []
+    pairs_at = []
+
+    def __init__(self, bits):
+        super().__init__(bits)
+        self.skips = []
+        VlcRecord.sources.append(self)
+
+    def skip(self, count):
+        self.skips.append((self.position, count))
+        super().skip(count)
+
+    # sources come in the order MagSgn, MEL, VLC; MagSgn bits follow the two codewords and two offsets of a pair
+    def take(self):
+        magsgn = VlcRecord.sources[0]
+        vlc = VlcRecord.sources[2] if len(VlcRecord.sources) > 2 else None
+        if self is magsgn and vlc is not None:
+            if len(vlc.skips) >= 4:
+                (first_at, first), (_, second) = vlc.skips[-2:]
+                if {first, second} == {5, 7} and first_at % 2 == 0:
+                    VlcRecord.pairs_at.append(first_at)
+            vlc.skips = []
+        return super().take()
+
+
+def vlc_decode(component, packet, extra_bits=0):
+    # the model's rules with the VLC stream some zero bits longer, or with its offset pairs noted
+    original_bits = ht.vlc_bits
+    original_source = ht.BitSource
+    ht.vlc_bits = lambda data: original_bits(data) + [0] * extra_bits
+    ht.BitSource = VlcRecord
+    VlcRecord.sources = []
+    VlcRecord.pairs_at = []
+    try:
+        rows, error = component.decoded_rows(packet)
+        return rows, error, VlcRecord.pairs_at
+    finally:
+        ht.vlc_bits = original_bits
+        ht.BitSource = original_source
+
+
+def single_bit_overrun(component, index, first_seed):
+    # a block in which every quad is significant, so that MEL codes only the first quad, with exponent offsets of
+    # 3 to 6 and 7 and more side by side; a shorter Scup then cuts the VLC stream one bit short of a quad pair
+    packet = component.packets[index]
+    _, width, height = schedule.block_geometry(component.W, component.H, component.x0, *packet.key)
+    for seed in range(first_seed, first_seed + 100):
+        rng = random.Random(seed)
+        rows = [[rng.choice((-1, 1)) * rng.randrange(1, 4) for _ in range(width)] for _ in range(height)]
+        for row in range(0, height, 2):
+            for column in range(0, width, 2):
+                large = rng.randrange(8, 128) if column % 4 == 0 else rng.randrange(128, 4096)
+                sign = rng.choice((-1, 1))
+                rows[row + rng.randrange(min(2, height - row))][column + rng.randrange(2)] = sign * large
+        data, scup = ht.encode_block(rows, 0)
+        for shorter in range(1, scup - 1):
+            header = packet.with_header(zblk=0, lcup=len(data), scup=scup - shorter).header
+            candidate = stream.Packet(header, data, key=packet.key)
+            decoded, error, pairs_at = vlc_decode(component, candidate)
+            if error and pairs_at and vlc_decode(component, candidate, 1)[0] != decoded:
+                return candidate, decoded
+    raise ValueError(f"no shorter Scup of {packet.key} cuts its VLC stream one bit short")
 
 
 def clean(component, flags=0, note="clean"):
@@ -292,6 +360,21 @@ def case_errors():
     packets = list(base.packets)
     packets[index] = packets[index].with_header(zblk=14)
     entries.append(undecodable(base, packets, index, "Zblk too large for the magnitudes"))
+
+    # a VLC stream that runs one bit past its segment still zeroes the quad pair that takes that bit
+    base = encode(128, 64, 0, 0, 5, 516, WORKLOAD_SCALE)
+    packets = list(base.packets)
+    replaced = {}
+    for index in [index for index, key in enumerate(base.order) if key[0] == 1][::4]:
+        packets[index], replaced[base.order[index]] = single_bit_overrun(base, index, 1000 + 100 * len(replaced))
+    entries.append(Entry(base, packets, base.expected(replaced=replaced), len(replaced), 0,
+                         "VLC streams one bit too short"))
+
+    # no code-block of the new component is taken yet, so a first block of another component is dropped
+    base = encode(64, 64, 224, 0, 6, 517, WORKLOAD_SCALE)
+    other = encode(64, 64, 224, 0, 1, 518, WORKLOAD_SCALE)
+    entries.append(Entry(base, [other.packets[0]] + list(base.packets), base.expected(), 1, 0,
+                         "first code-block of another component before the first one"))
 
     base = encode(64, 64, 128, 0, 0, 510, WORKLOAD_SCALE)
     missing = 3
