@@ -70,6 +70,17 @@ without fill. A record of each run stands beside this table.
      - 0
      - 79,313
      - 1.31
+   * - F1
+     - 8d99f2e
+     - GDS, whole sign-off (FAIL: structure, rtl, record)
+     - +0.632
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 80,349
+     - 1.31
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst`` and
-``b2_routed.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
+``b2_routed.rst`` and ``f1_clean_signoff.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
+The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the sign-off tool's, on its own extraction.
