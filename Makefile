@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test unit cases function early signoff checks latency clean
+.PHONY: all test docs unit cases function early signoff checks latency route-picture clean
 
 all: backend
 
@@ -22,6 +22,12 @@ unit:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# every document parses without a warning
+docs:
+	for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	  (cd $$(dirname $$file) && $(PYTHON) -m docutils --halt=warning $$(basename $$file) /dev/null) || exit 1; \
+	done
 
 # sign-off groups that need only the sources
 function:
@@ -45,7 +51,15 @@ latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: unit cells-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
+test: docs unit cells-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
+
+# picture of the routed block for the README and the run records
+route-picture: $(BUILD)/layout/final.def
+	mkdir -p $(BUILD)/pictures
+	FLOW_RESULTS=$(BUILD)/layout FLOW_CELLS=$(BUILD)/cells FLOW_SDC=constraints/$(TOP).sdc FLOW_THREADS=4 \
+	  FLOW_PICTURE_DEF=$(BUILD)/layout/final.def FLOW_PICTURE=$(BUILD)/pictures/$(TOP)_route QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/route.log 2>&1
+	convert $(BUILD)/pictures/$(TOP)_route_place.png -resize 800x -colors 64 runs/$(TOP)_route.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells
