@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test docs unit cases function early signoff checks latency route-picture clean
+.PHONY: all test docs unit cases function early signoff pin-order checks latency route-picture clean
 
 all: backend
 
@@ -38,10 +38,14 @@ early: place
 	signoff run $(CONFIG) --early $(BUILD)/layout/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # the full sign-off run on the routed design, then the project's own checks
-signoff: backend
+signoff: backend pin-order
 	signoff run $(CONFIG) -j $(THREADS) || status=$$?
 	$(MAKE) checks
 	exit $${status:-0}
+
+# the pin order for integration, a generated view that is committed
+pin-order: place
+	cp $(BUILD)/layout/$(TOP)_pins.csv views/$(TOP)_pins.csv
 
 # own checks of the routed design: approved cells, scan shift, reset run, latency
 checks: backend-cells scan-shift xprop latency

@@ -107,8 +107,10 @@ Pins
      - Metal2
 
 The north edge has no pins. The gaps are those between the stripe-store macros of the south row. The pin order file
-``views/htj2k_decoder_pins.csv`` is a generated view. ``flow/pins.tcl`` writes it in the pin stage of
-``make floorplan``, and its first line names that script. It has one line for each signal pin, sorted by edge
+``views/htj2k_decoder_pins.csv`` is a generated view. ``flow/pins.tcl`` writes it into ``build/layout/`` in the
+pin stage, ``make signoff`` copies it into ``views/``, and its first line names that script. Buses keep their bit
+order within their regions, but the pin placer chooses the positions, so a change of the netlist can move pins along
+an edge. It has one line for each signal pin, sorted by edge
 (south, east, north, west) and then by position, with the columns below. The final stage writes the same table from
 the routed database into ``build/layout/views/``.
 
