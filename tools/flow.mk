@@ -20,7 +20,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC := constraints/$(TOP).sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
-PIN_ORDER ?= views/$(TOP)_pins.csv
+PIN_ORDER ?= $(LAYOUT_DIR)/$(TOP)_pins.csv
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 # a macro's view from the flow platform where it has one, as sign-off reads it, else from the kit
