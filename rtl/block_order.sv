@@ -74,6 +74,15 @@ module block_order (
   logic [5:1][8:0] next_stripe;
   logic [5:1][9:0] first_pass;
 
+  // per level tables over the whole level code, levels 0, 6 and 7 read as zero
+  logic [7:0][10:0] level_rows_low;
+  logic [7:0][8:0] level_next_stripe;
+  logic [7:0][9:0] level_first_pass;
+
+  assign level_rows_low = {22'd0, rows_low, 11'd0};
+  assign level_next_stripe = {18'd0, next_stripe, 9'd0};
+  assign level_first_pass = {20'd0, first_pass, 10'd0};
+
   // subband geometry
   logic [11:0] geom_u0;
   logic [11:0] geom_u1;
@@ -140,13 +149,13 @@ module block_order (
     column_right = column_left + 12'd128;
     block_left = (column == geom_first_column) ? geom_u0 : column_left;
     block_right = (column == geom_last_column) ? geom_u1 : column_right;
-    stripe_row = {next_stripe[level], 2'b00};
+    stripe_row = {level_next_stripe[level], 2'b00};
     rows_left = geom_rows - stripe_row;
     stripe_present = stripe_row < geom_rows;
     found.pass = pass;
     found.level = level;
     found.orient = orient;
-    found.stripe = next_stripe[level][7:0];
+    found.stripe = level_next_stripe[level][7:0];
     found.column = column;
     found.col_start = 9'(block_left - geom_u0);
     found.width = 8'(block_right - block_left);
@@ -161,7 +170,7 @@ module block_order (
 
   always_comb begin
     chain_doubled = {chain_row, 1'b0} - 14'd4;
-    chain_limit = {2'b00, rows_low[chain_level - 3'd1]} - 13'd1;
+    chain_limit = {2'b00, level_rows_low[chain_level - 3'd1]} - 13'd1;
     if (chain_doubled[13]) begin
       chain_next = '0;
     end else if (chain_doubled[12:0] > chain_limit) begin
@@ -176,8 +185,8 @@ module block_order (
   logic [10:0] level_stripe_row;
 
   always_comb begin
-    level_stripe_row = {next_stripe[level], 2'b00};
-    level_active = (first_pass[level] == pass) && (level_stripe_row < rows_low[level]);
+    level_stripe_row = {level_next_stripe[level], 2'b00};
+    level_active = (level_first_pass[level] == pass) && (level_stripe_row < level_rows_low[level]);
   end
 
   // query against the current block
@@ -303,8 +312,10 @@ module block_order (
 
         NEXT_ORIENT: begin
           if (orient == ORIENT_HH) begin
-            next_stripe[level] <= next_stripe[level] + 9'd1;
-            chain_row <= {2'b00, next_stripe[level] + 9'd1, 2'b00};
+            for (int j = 1; j <= 5; j++) begin
+              if (level == 3'(j)) next_stripe[j] <= next_stripe[j] + 9'd1;
+            end
+            chain_row <= {2'b00, level_next_stripe[level] + 9'd1, 2'b00};
             chain_level <= level;
             state <= STRIPE_PASS;
           end else begin
@@ -320,7 +331,9 @@ module block_order (
             chain_row <= chain_next;
             chain_level <= chain_level - 3'd1;
           end else begin
-            first_pass[level] <= chain_row[11:2];
+            for (int j = 1; j <= 5; j++) begin
+              if (level == 3'(j)) first_pass[j] <= chain_row[11:2];
+            end
             state <= NEXT_LEVEL;
           end
         end

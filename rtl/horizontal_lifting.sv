@@ -52,18 +52,18 @@ module horizontal_lifting (
   endfunction
 
   // per op: stage a reads the context and forms the sum, stage b multiplies and subtracts
-  logic        a_present [4];
-  logic        a_valid [4];
-  logic        a_high_row [4];
+  logic [3:0]  a_present;
+  logic [3:0]  a_valid;
+  logic [3:0]  a_high_row;
   logic [4:0]  a_context [4];
   logic [7:0]  a_modes [4];
   logic [15:0] a_y [4];
   logic signed [16:0] a_sum [4];
   logic [15:0] a_pass [4];
 
-  logic        b_present [4];
-  logic        b_valid [4];
-  logic        b_high_row [4];
+  logic [3:0]  b_present;
+  logic [3:0]  b_valid;
+  logic [3:0]  b_high_row;
   logic [4:0]  b_context [4];
   logic [7:0]  b_modes [4];
   logic [15:0] b_x [4];
@@ -71,9 +71,9 @@ module horizontal_lifting (
 
   logic [15:0] context_value [4][CONTEXTS];
 
-  logic        in_op_present [4];
-  logic        in_op_valid [4];
-  logic        in_op_high_row [4];
+  logic [3:0]  in_op_present;
+  logic [3:0]  in_op_valid;
+  logic [3:0]  in_op_high_row;
   logic [4:0]  in_op_context [4];
   logic [7:0]  in_op_modes [4];
   logic [15:0] in_op_y [4];
@@ -119,14 +119,19 @@ module horizontal_lifting (
   always_ff @(posedge clk) begin
     for (int op = 0; op < 4; op++) begin
       logic [15:0] previous;
-      previous = context_value[op][in_op_context[op]];
+      previous = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (in_op_context[op] == 5'(c)) previous = context_value[op][c];
+      end
       a_high_row[op] <= in_op_high_row[op];
       a_context[op] <= in_op_context[op];
       a_modes[op] <= in_op_modes[op];
       a_y[op] <= in_op_y[op];
       a_sum[op] <= operand(previous, in_op_new[op], in_op_modes[op][2 * op +: 2]);
       a_pass[op] <= previous;
-      if (in_op_valid[op]) context_value[op][in_op_context[op]] <= in_op_new[op];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (in_op_valid[op] && in_op_context[op] == 5'(c)) context_value[op][c] <= in_op_new[op];
+      end
 
       b_high_row[op] <= a_high_row[op];
       b_context[op] <= a_context[op];

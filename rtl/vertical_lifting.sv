@@ -75,10 +75,10 @@ module vertical_lifting (
   assign lane_high = lane_index[0] ? held_high[1] : held_high[0];
 
   // op pipeline: stage a picks the previous value of its lane, stage b lifts
-  logic        a_present [4];
-  logic        a_valid [4];
-  logic        a_load [4];
-  logic        a_save [4];
+  logic [3:0]  a_present;
+  logic [3:0]  a_valid;
+  logic [3:0]  a_load;
+  logic [3:0]  a_save;
   logic [1:0]  a_lane [4];
   logic [7:0]  a_modes [4];
   logic [15:0] a_y [4];
@@ -87,10 +87,10 @@ module vertical_lifting (
   logic [47:0] a_state [4];
   logic [47:0] a_saved [4];
 
-  logic        b_present [4];
-  logic        b_valid [4];
-  logic        b_load [4];
-  logic        b_save [4];
+  logic [3:0]  b_present;
+  logic [3:0]  b_valid;
+  logic [3:0]  b_load;
+  logic [3:0]  b_save;
   logic [1:0]  b_lane [4];
   logic [7:0]  b_modes [4];
   logic [15:0] b_x [4];
@@ -100,10 +100,10 @@ module vertical_lifting (
 
   logic [15:0] context_value [4][4];
 
-  logic        in_op_present [4];
-  logic        in_op_valid [4];
-  logic        in_op_load [4];
-  logic        in_op_save [4];
+  logic [3:0]  in_op_present;
+  logic [3:0]  in_op_valid;
+  logic [3:0]  in_op_load;
+  logic [3:0]  in_op_save;
   logic [1:0]  in_op_lane [4];
   logic [7:0]  in_op_modes [4];
   logic [15:0] in_op_y [4];

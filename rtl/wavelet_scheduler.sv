@@ -125,13 +125,13 @@ module wavelet_scheduler
   } phase_t;
   phase_t phase;
 
-  logic [12:0] ll_start [1:5];
-  logic [12:0] ll_end [1:5];
-  logic [11:0] rows_prev [1:5];
-  logic [11:0] rows_low [1:5];
-  logic [11:0] rows_high [1:5];
-  logic signed [12:0] group_first [1:5];
-  logic signed [12:0] group_last [1:5];
+  logic [12:0] ll_start [8];
+  logic [12:0] ll_end [8];
+  logic [11:0] rows_prev [8];
+  logic [11:0] rows_low [8];
+  logic [11:0] rows_high [8];
+  logic signed [12:0] group_first [8];
+  logic signed [12:0] group_last [8];
   logic        odd_x0_word;
 
   for (genvar k = 1; k <= 5; k++) begin : g_geometry
@@ -158,6 +158,19 @@ module wavelet_scheduler
     assign rows_high[k] = high;
     assign group_first[k] = $signed({2'b00, start[12:2]});
     assign group_last[k] = $signed({2'b00, finish[12:2]}) - (finish[1:0] == 2'd0 ? 13'sd1 : 13'sd0);
+  end
+
+  // level codes 0, 6 and 7 have no geometry
+  for (genvar k = 0; k < 8; k++) begin : g_no_level
+    if (k == 0 || k > 5) begin : g_zero
+      assign ll_start[k] = '0;
+      assign ll_end[k] = '0;
+      assign rows_prev[k] = '0;
+      assign rows_low[k] = '0;
+      assign rows_high[k] = '0;
+      assign group_first[k] = '0;
+      assign group_last[k] = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +207,7 @@ module wavelet_scheduler
   logic [10:0] done_step [1:5];
   logic [5:0]  active;
   logic        last_pass;
-  logic [10:0] step_count [1:5];
+  logic [10:0] step_count [8];
   logic [31:0] need_mask;
   logic [15:0] release_mask;
   logic [15:0] release_slot;
@@ -205,18 +218,47 @@ module wavelet_scheduler
   logic [DEPTH-1:0] decided;
   logic        in_flight;
   logic        final_seen;
+  logic signed [12:0] cursor [1:5];
 
-  for (genvar k = 1; k <= 5; k++) begin : g_steps
-    assign step_count[k] = 11'(rows_low[k]) + 11'd2;
+  for (genvar k = 0; k < 8; k++) begin : g_steps
+    if (k >= 1 && k <= 5) begin : g_level
+      assign step_count[k] = 11'(rows_low[k]) + 11'd2;
+    end else begin : g_zero
+      assign step_count[k] = '0;
+    end
   end
+
+  // pass ranges by level code, levels 0, 6 and 7 read as zero
+  logic [10:0] level_lo [8];
+  logic [10:0] level_hi [8];
+  logic [10:0] level_done [8];
+  logic signed [12:0] level_cursor [8];
+  logic [7:0]  level_active;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      level_lo[k] = '0;
+      level_hi[k] = '0;
+      level_done[k] = '0;
+      level_cursor[k] = '0;
+    end
+    for (int k = 1; k <= 5; k++) begin
+      level_lo[k] = lo[k];
+      level_hi[k] = hi[k];
+      level_done[k] = done_step[k];
+      level_cursor[k] = cursor[k];
+    end
+  end
+
+  assign level_active = {2'b00, active};
 
   assign in_flight = |decided;
   assign busy = phase != IDLE;
 
   // stripe of a subband read in the current pass, and whether its last row is read now
-  function automatic logic [10:0] subband_rows(input int k, input int o);
-    if (o == 0 || o == 1) return 11'(rows_low[k]);
-    return 11'(rows_high[k]);
+  function automatic logic [10:0] subband_rows(input logic [10:0] low, input logic [10:0] high, input int o);
+    if (o == 0 || o == 1) return low;
+    return high;
   endfunction
 
   logic [15:0] band_used;
@@ -232,7 +274,7 @@ module wavelet_scheduler
       logic [10:0] stripe_last;
       k = b == 15 ? 5 : b / 3 + 1;
       o = b == 15 ? 0 : b % 3 + 1;
-      rows = subband_rows(k, o);
+      rows = subband_rows(11'(rows_low[k]), 11'(rows_high[k]), o);
       top = hi[k] < rows - 11'd1 ? hi[k] : rows - 11'd1;
       stripe_last = {lo[k][10:2], 2'b11} < rows - 11'd1 ? {lo[k][10:2], 2'b11} : rows - 11'd1;
       band_used[b] = active[k] && lo[k] <= hi[k] && lo[k] < rows;
@@ -254,23 +296,24 @@ module wavelet_scheduler
   logic        level_consumes;
 
   always_comb begin
-    int k;
+    logic [2:0] k;
+    logic [2:0] below;
     logic [10:0] wanted;
-    k = int'(setup_level);
+    k = setup_level;
+    below = setup_level - 3'd1;
     wanted = '0;
-    consumed_top = hi[k - 1] < 11'(rows_low[k - 1]) - 11'd1 ? hi[k - 1] : 11'(rows_low[k - 1]) - 11'd1;
-    level_consumes = active[k - 1] && lo[k - 1] <= consumed_top && lo[k - 1] <= hi[k - 1];
-    next_hi = done_step[k];
+    consumed_top = level_hi[below] < 11'(rows_low[below]) - 11'd1 ? level_hi[below] : 11'(rows_low[below]) - 11'd1;
+    level_consumes = level_active[below] && level_lo[below] <= consumed_top && level_lo[below] <= level_hi[below];
+    next_hi = level_done[k];
     if (level_consumes) begin
       wanted = (consumed_top >> 1) + 11'd2;
       if (wanted > step_count[k] - 11'd1) wanted = step_count[k] - 11'd1;
-      if (wanted > next_hi || done_step[k] == 11'h7FF) next_hi = wanted;
+      if (wanted > next_hi || level_done[k] == 11'h7FF) next_hi = wanted;
     end
   end
 
   // visit selection
 
-  logic signed [12:0] cursor [1:5];
   logic        visit_valid;
   logic [2:0]  visit_level;
   logic signed [12:0] visit_group;
@@ -326,8 +369,12 @@ module wavelet_scheduler
   logic        mirror;
 
   always_comb begin
-    int k;
-    k = visit_level == 3'd0 ? 1 : int'(visit_level);
+    logic [2:0] k;
+    logic [2:0] above;
+    logic [2:0] below;
+    k = visit_level == 3'd0 ? 3'd1 : visit_level;
+    above = k + 3'd1;
+    below = k - 3'd1;
     pair0 = 14'(visit_group) * 14'sd2 + 14'sd2;
     pair1 = pair0 + 14'sd1;
     h_j0 = $signed({1'b0, ll_start[k]}) >>> 1;
@@ -351,8 +398,8 @@ module wavelet_scheduler
       low_source = SOURCE_STORE;
     end else if (pass0) begin
       low_source = SOURCE_AREA;
-    end else if (11'(visit_step >> 1) + 11'd2 >= lo[k + 1] && 11'(visit_step >> 1) + 11'd2 <= hi[k + 1]
-                 && active[k + 1]) begin
+    end else if (11'(visit_step >> 1) + 11'd2 >= level_lo[above] && 11'(visit_step >> 1) + 11'd2 <= level_hi[above]
+                 && level_active[above]) begin
       low_source = SOURCE_BUFFER;
     end else begin
       low_source = SOURCE_WAIT;
@@ -366,8 +413,8 @@ module wavelet_scheduler
       even_sink = SINK_AREA;
       odd_sink = SINK_AREA;
     end else begin
-      even_sink = 11'(even_row) >= lo[k - 1] && 11'(even_row) <= hi[k - 1] ? SINK_BUFFER : SINK_WAIT;
-      odd_sink = 11'(odd_row) >= lo[k - 1] && 11'(odd_row) <= hi[k - 1] ? SINK_BUFFER : SINK_WAIT;
+      even_sink = 11'(even_row) >= level_lo[below] && 11'(even_row) <= level_hi[below] ? SINK_BUFFER : SINK_WAIT;
+      odd_sink = 11'(odd_row) >= level_lo[below] && 11'(odd_row) <= level_hi[below] ? SINK_BUFFER : SINK_WAIT;
     end
 
     fresh_unit = '0;
@@ -391,8 +438,8 @@ module wavelet_scheduler
                            && column < $signed({2'b00, ll_end[k]});
     end
     fresh_unit.vmode = boundary_modes($signed({3'b000, visit_step}), 14'sd0, v_jl, 1'b0, v_rows[0]);
-    fresh_unit.load = visit_step == lo[k] && visit_step != 11'd0;
-    fresh_unit.save = visit_step == hi[k];
+    fresh_unit.load = visit_step == level_lo[k] && visit_step != 11'd0;
+    fresh_unit.save = visit_step == level_hi[k];
     fresh_unit.emit_even = visit_step >= 11'd2 && even_row < v_rows;
     fresh_unit.emit_odd = visit_step >= 11'd2 && odd_row < v_rows;
     fresh_unit.source = low_source;
@@ -480,7 +527,7 @@ module wavelet_scheduler
   logic        memory_ok;
   logic        level5_unit;
 
-  assign level5_unit = value_reads(unit.level);
+  assign level5_unit = value_reads(unit.level, odd_x0_word);
 
   always_comb begin
     claim0 = '0;
@@ -632,7 +679,7 @@ module wavelet_scheduler
 
   // orientation 0 reads LL5, otherwise HL, LH, HH
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [11:0] store_word(input unit_t u, input int o, input int which, output logic [1:0] lane,
+  function automatic logic [11:0] store_word(input unit_t u, input int o, input logic which, output logic [1:0] lane,
                                              output logic present);
     int k;
     logic signed [13:0] pair;
@@ -650,10 +697,10 @@ module wavelet_scheduler
     else first = $signed({1'b0, ll_start[k]}) >>> 1;
     relative = pair - first;
     present = 1'b0;
-    if (o == 0) present = u.item[2 * which] && u.low_present[which];
-    if (o == 1) present = u.item[2 * which] && u.high_present[which];
-    if (o == 2) present = u.item[2 * which + 1] && u.low_present[which];
-    if (o == 3) present = u.item[2 * which + 1] && u.high_present[which];
+    if (o == 0) present = u.item[{which, 1'b0}] && u.low_present[which];
+    if (o == 1) present = u.item[{which, 1'b0}] && u.high_present[which];
+    if (o == 2) present = u.item[{which, 1'b1}] && u.low_present[which];
+    if (o == 3) present = u.item[{which, 1'b1}] && u.high_present[which];
     word = 9'(relative >>> 2);
     lane = relative[1:0];
     // a low input at pair jl + 1 + which is L(jl - which), a high one H(jl - 1 - which)
@@ -680,8 +727,8 @@ module wavelet_scheduler
   /* verilator lint_on UNUSEDSIGNAL */
 
   // levels 4 (when x0 / 16 is odd) and 5 can need two words for a pair of columns
-  function automatic logic value_reads(input logic [2:0] level);
-    return level == 3'd5 || (level == 3'd4 && odd_x0_word);
+  function automatic logic value_reads(input logic [2:0] level, input logic odd_word);
+    return level == 3'd5 || (level == 3'd4 && odd_word);
   endfunction
 
   unit_t      read_ram_unit;
@@ -729,7 +776,7 @@ module wavelet_scheduler
     index = {1'b1, read_phase};
     if (read_here) begin
       here = 1'b1;
-    end else if (value_reads(read0_unit.level)) begin
+    end else if (value_reads(read0_unit.level, odd_x0_word)) begin
       here = 1'b1;
       u = read0_unit;
       index = {1'b0, read0_phase};
@@ -738,7 +785,7 @@ module wavelet_scheduler
     read_ram_unit = u;
     o = -2;
     which = 0;
-    if (here && value_reads(u.level)) begin
+    if (here && value_reads(u.level, odd_x0_word)) begin
       // one value per cycle, each from its own word
       case (index)
         3'd0: begin o = 2; which = 0; end
@@ -769,8 +816,8 @@ module wavelet_scheduler
       read_lane1 = 2'(pair_low(u, 1'b1));
       read_valid = |read_fill;
     end else if (o >= 0 && which == 2) begin
-      located0 = store_word(u, o, 0, lane0, present0);
-      located1 = store_word(u, o, 1, lane1, present1);
+      located0 = store_word(u, o, 1'b0, lane0, present0);
+      located1 = store_word(u, o, 1'b1, lane1, present1);
       read_valid = present0 || present1;
       read_macro = present0 ? located0[11:9] : located1[11:9];
       read_addr = present0 ? located0[8:0] : located1[8:0];
@@ -779,7 +826,7 @@ module wavelet_scheduler
       read_lane0 = lane0;
       read_lane1 = lane1;
     end else if (o >= 0) begin
-      located0 = store_word(u, o, which, lane0, present0);
+      located0 = store_word(u, o, 1'(which), lane0, present0);
       read_valid = present0;
       read_macro = located0[11:9];
       read_addr = located0[8:0];
@@ -1054,10 +1101,10 @@ module wavelet_scheduler
   assign sink_here = present_in(decided, W_SINK, 4);
 
   // word of an LL row kept in memory: pass 0 areas in u_ram0, waiting rows in u_ram1
-  function automatic logic [8:0] row_word(input int produced_level, input logic signed [13:0] group,
-                                          input logic [1:0] row, input logic waiting);
+  function automatic logic [8:0] row_word(input int produced_level, input logic signed [12:0] first,
+                                          input logic signed [13:0] group, input logic [1:0] row, input logic waiting);
     logic [8:0] q;
-    q = 9'(group - 14'(group_first[produced_level]));
+    q = 9'(group - 14'(first));
     if (waiting) return produced_level == 4 ? 9'd480 + q : 9'd500 + q;
     return {q[5:0], produced_level[0] ? 1'b0 : 1'b1, row};
   endfunction
@@ -1097,7 +1144,7 @@ module wavelet_scheduler
     // low values of the L rows
     if (read_ram && read_valid && read_issued) begin
       pair = pair_of(read_ram_unit, !(read_ram_unit.item[0] && read_ram_unit.low_present[0]));
-      address = row_word(int'(read_ram_unit.level) + 1, $signed(pair) >>> 2, read_ram_unit.step[1:0],
+      address = row_word(int'(read_ram_unit.level) + 1, group_first[read_ram_unit.level + 3'd1], $signed(pair) >>> 2, read_ram_unit.step[1:0],
                          read_ram_unit.source == SOURCE_WAIT);
       if (read_ram_unit.source == SOURCE_AREA) begin
         next_ram_en[0] = 1'b1;
@@ -1142,13 +1189,13 @@ module wavelet_scheduler
       if (emit && sink == SINK_AREA) begin
         next_ram_en[0] = 1'b1;
         next_ram_we[0] = 1'b1;
-        next_ram_addr0 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b0);
+        next_ram_addr0 = row_word(int'(sink_unit.level), group_first[sink_unit.level], 14'(sink_unit.group), row, 1'b0);
         next_ram_wsource0 = odd ? 2'd2 : 2'd1;
       end
       if (emit && sink == SINK_WAIT) begin
         next_ram_en[1] = 1'b1;
         next_ram_we[1] = 1'b1;
-        next_ram_addr1 = row_word(int'(sink_unit.level), 14'(sink_unit.group), row, 1'b1);
+        next_ram_addr1 = row_word(int'(sink_unit.level), group_first[sink_unit.level], 14'(sink_unit.group), row, 1'b1);
         next_ram_wsource1 = odd ? 2'd2 : 2'd1;
       end
     end
@@ -1263,9 +1310,13 @@ module wavelet_scheduler
             active[5:2] <= 4'b1111;
             setup_level <= 3'd2;
           end else begin
-            lo[setup_level] <= done_step[setup_level] + 11'd1;
-            hi[setup_level] <= next_hi;
-            done_step[setup_level] <= next_hi;
+            for (int k = 2; k <= 5; k++) begin
+              if (setup_level == 3'(k)) begin
+                lo[k] <= done_step[k] + 11'd1;
+                hi[k] <= next_hi;
+                done_step[k] <= next_hi;
+              end
+            end
             if (setup_level == 3'd5) begin
               phase <= NEED;
               sweep_level <= 3'd5;
@@ -1289,15 +1340,17 @@ module wavelet_scheduler
             if (chosen_valid) begin
               visit_valid <= 1'b1;
               visit_level <= chosen_level;
-              visit_group <= cursor[chosen_level];
-              visit_step <= lo[chosen_level];
+              visit_group <= level_cursor[chosen_level];
+              visit_step <= level_lo[chosen_level];
             end else begin
               phase <= pass0 || last_pass ? DRAIN : PASS_END;
             end
           end else if (unit_issue) begin
-            if (visit_step == hi[visit_level]) begin
+            if (visit_step == level_hi[visit_level]) begin
               visit_valid <= 1'b0;
-              cursor[visit_level] <= cursor[visit_level] + 13'sd1;
+              for (int k = 1; k <= 5; k++) begin
+                if (visit_level == 3'(k)) cursor[k] <= cursor[k] + 13'sd1;
+              end
             end else begin
               visit_step <= visit_step + 11'd1;
             end
