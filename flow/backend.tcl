@@ -102,8 +102,8 @@ proc report_corners {title report} {
     set lines [list "$title"]
     foreach corner $corners {
         lappend lines [format "  %-5s setup wns %8.3f tns %10.3f   hold wns %8.3f tns %10.3f" $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
     set handle [open $report a]
     puts $handle [join $lines "\n"]
@@ -114,9 +114,9 @@ proc report_corners {title report} {
 proc report_paths {report} {
     global corners
     foreach corner $corners {
-        report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+        report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 3 >> $report
-        report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+        report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 3 >> $report
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

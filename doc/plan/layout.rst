@@ -1,0 +1,85 @@
+Layout after placement
+----------------------
+
+The placed block goes through four stages, each of which reads the database of the stage before it and writes
+its own: the clock tree (``6_cts``), routing (``7_route``), a timing ECO on the routed design (``8_eco``) and the
+final views (``9_final``). Timing is repaired in every stage at both sign-off corners at once, with the slow
+Liberty for setup and the fast Liberty for hold, and with ``scan_en`` left free so that shift paths are repaired
+too. Every cell that the stages add comes from the approved cell list.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` and ``reg_clk`` each get a buffer tree of ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with a
+``sg13g2_buf_8`` at the root. A leaf buffer drives at most eight clock pins, the fanout limit of the kit's Liberty,
+and the tree builder balances the branches behind each clock gate against the ungated registers. Before the tree
+is built, every port that switches gets a buffer.
+
+The clock pins of the ten SRAM macros are taken off the register tree and get a branch of their own. Its root is
+a ``sg13g2_buf_8`` beside the ``clk`` port, and the tree builder lays a small balanced tree from it to the macros.
+The branch reaches the macros earlier than the register tree reaches the registers around them, because the
+macros' write data and address need 0.85 to 0.99 ns of hold at the slow corner while the write side has more than
+7 ns of setup margin. The offset that each corner needs is the largest hold requirement of the macros' inputs
+less the shortest clock-to-output of an approved flop, plus a margin of 0.1 ns at the slow corner and 0.05 ns at
+the fast one. ``flow/sram_hold.py`` reads both from the Liberty files of the two macros and of the cells, which
+gives about 0.78 ns at the slow corner and 0.30 ns at the fast one. Where the branch comes out too late, buffers
+are added at the root of the register tree. Where it comes out earlier than needed at both corners, they are
+added at the root of the branch. The branch's delay falls less from the slow to the fast corner than the
+register tree's, so the fast corner's offset binds and the slow corner's comes out near 1 ns. The branch is then
+kept as built through every later repair.
+
+After the tree the constraints are read again, so that the port budgets count from the mean arrival of the built
+tree, and setup and then hold are repaired. The stage report ``6_cts_report.txt`` gives for each corner the spread
+and mean of the register latencies, the offset of the SRAM branch against its target, the latency of each macro
+clock pin and the latencies behind each clock gate.
+
+Routing
+~~~~~~~
+
+Signals and clocks use Metal2 to Metal5. Metal1 serves only inside the cells and for pin access, TopMetal1
+carries the supply straps and TopMetal2 stays empty for the chip. Tracks run at 0.48 um in x and 0.42 um in y on
+Metal1 to Metal5, on the cells' grid. Global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4
+and Metal5, which shortens detailed routing. Where that leaves overflow, the route is tried again with 45%, 35%
+and 10%, then with 30%, 20% and 5%, and last with nothing kept back.
+
+Before global routing, an ``sg13g2_antennanp`` diode is placed beside each input port, because the abstract that
+the chip reads has no antenna values for the block's inputs. After the global route and its timing repair,
+detailed routing starts only if the global route has no overflow and the worst setup and hold slack are above
+-0.1 ns. Antenna violations are then repaired with diodes, the rows are filled with ``sg13g2_fill`` cells (no
+decap cells, which break rule M1.b) and the design is routed in detail.
+
+The ECO stage extracts the routed design, repairs the remaining setup and hold misses with sizing and buffers,
+lets only new and resized cells move, removes the wires of every net whose pins changed and routes those nets
+again. It runs at most two rounds and stops as soon as setup keeps 0.02 ns and hold 0.03 ns in hand.
+
+Extraction uses the kit's rules. The slow corner counts 12% more capacitance and the fast corner 12% less, as the
+sign-off corners do.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The final stage writes the layout and the views that the gateway top reads. Each Liberty view is written in a
+session that has only its own corner loaded, from the block's constraints without the ``set_driving_cell``
+lines, since a driving cell would count into every arc of the view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``final.def``, ``final.v``
+     - routed layout and netlist (the netlist without fill cells)
+   * - ``final.gds``
+     - the routed layout with the kit's cell and SRAM layouts in place of their abstracts, pins on the pin
+       datatype and labels on the text datatype of each metal
+   * - ``views/htj2k_decoder.lef``
+     - abstract with the pins and each used layer blocked over the block
+   * - ``views/htj2k_decoder_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing views, one for each corner
+   * - ``views/htj2k_decoder_slow.spef``, ``_fast.spef``, ``htj2k_decoder.spef``
+     - parasitics at the slow, fast and nominal corner
+   * - ``views/htj2k_decoder.sdc``
+     - constraints of the ``func`` mode as the final session read them, with the built tree
+   * - ``views/htj2k_decoder_pins.csv``
+     - edge, position, name and layer of each pin
