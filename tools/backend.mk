@@ -21,7 +21,6 @@ CELL_DIR ?= $(BUILD)/cells
 LAYOUT_DIR ?= $(BUILD)/layout
 SDC ?= constraints/$(TOP).sdc
 VIEWS_DIR := $(LAYOUT_DIR)/views
-BACKEND_NOTES := $(BUILD)/backend/notes.txt
 SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # settings that laypnr alone takes: a bound on skew, or its tree builder spends skew on timing, and a time limit
@@ -33,9 +32,8 @@ REPAIR_TOOL_ARGS ?=
 # route in detail even from a global route with overflow or missed timing (an early, dirty layout)
 ROUTE_FORCE ?= 0
 ROUTE_WNS_LIMIT ?= -0.1
-ECO_ROUNDS ?= 2
-
 ROUTE_MAX_OVERFLOW ?= 0
+ECO_ROUNDS ?= 2
 
 # settings of every stage, then of each
 BACKEND_SETTINGS := FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_THREADS=$(BACKEND_THREADS) \
