@@ -80,7 +80,17 @@ without fill. A record of each run stands beside this table.
      - 0
      - 80,349
      - 1.31
+   * - F2
+     - 4383d3b
+     - GDS, whole sign-off (every item passes but two stale pending rows)
+     - +0.887
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 79,852
+     - 1.30
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst`` and
-``b2_routed.rst`` and ``f1_clean_signoff.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
+``b2_routed.rst``, ``f1_clean_signoff.rst`` and ``f2_signoff_after_rtl_fix.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
 The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the sign-off tool's, on its own extraction.
