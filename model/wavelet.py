@@ -125,7 +125,7 @@ def _round14(p):
 
 
 def _inverse_1d_int(x, i0, kernel):
-    """Integer inverse lifting with 16-bit wrapping results (contract arithmetic)."""
+    """Integer inverse lifting with 16-bit wrapping results (the arithmetic of the interface specification)."""
     n = x.shape[-1]
     x = wrap16(x)
     even = _positions(n, i0, 0)

@@ -33,7 +33,7 @@ package htj2k_pkg;
     logic [15:0][15:0] step;
   } tile_set_t;
 
-  // buf_id is the contract's buf field, renamed because buf is a keyword
+  // buf_id names the buffer index, since buf is a keyword
   typedef struct packed {
     logic [2:0] level;
     logic [1:0] orient;

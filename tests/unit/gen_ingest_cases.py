@@ -1,4 +1,4 @@
-"""Writes a codestream with every ingest error case and the descriptors the contract's rules expect."""
+"""Writes a codestream with every ingest error case and the descriptors the specification's rules expect."""
 import random
 import sys
 import os

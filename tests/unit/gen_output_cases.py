@@ -1,4 +1,4 @@
-"""Writes wavelet pairs in the contract's order and the output beats they must give."""
+"""Writes wavelet pairs in the order of the specification and the output beats they must give."""
 import os
 import random
 import sys

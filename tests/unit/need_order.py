@@ -1,4 +1,4 @@
-"""Need order and block geometry as the contract text defines them, for unit tests."""
+"""Need order and block geometry as the specification defines them, for unit tests."""
 
 def ceil_div(a, b):
     return -((-a) // b)
