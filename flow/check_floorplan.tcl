@@ -312,10 +312,11 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# scan: every flop is a scan flop on one of nine chains, traced through the buffers and inverter pairs of repair
+# scan: every flop is a scan flop on one of nine chains, traced through the buffers, hold delay cells and inverter
+# pairs of repair
 proc repeater_output {inst} {
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $name]} {
+    if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
         return [list X 0]
     }
     if {[string match sg13g2_inv_* $name]} {
