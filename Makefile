@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test docs unit cases function early signoff pin-order checks latency route-picture clean
+.PHONY: all test docs unit cases function early signoff pin-order checks latency route-picture extra-drc clean
 
 all: backend
 
@@ -42,6 +42,17 @@ signoff: backend pin-order
 	signoff run $(CONFIG) -j $(THREADS) || status=$$?
 	$(MAKE) checks
 	exit $${status:-0}
+
+# the kit's extra DRC rules, left out of the main configuration for their run time, on a copy of a layout
+EXTRA_DRC_LAYOUT ?= $(BUILD)/layout
+extra-drc:
+	mkdir -p $(BUILD)/extra_drc
+	cp $(EXTRA_DRC_LAYOUT)/final.def $(EXTRA_DRC_LAYOUT)/final.gds $(BUILD)/extra_drc/
+	sed -e 's|^extra_rules = false|extra_rules = true|' \
+	  -e 's|^def = .*|def = "$(BUILD)/extra_drc/final.def"|' -e 's|^gds = .*|gds = "$(BUILD)/extra_drc/final.gds"|' \
+	  $(CONFIG) > $(BUILD)/extra_drc/$(TOP)_extra.toml
+	grep -q '^extra_rules = true' $(BUILD)/extra_drc/$(TOP)_extra.toml
+	signoff run $(BUILD)/extra_drc/$(TOP)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc
 
 # the pin order for integration, a generated view that is committed
 pin-order: place
