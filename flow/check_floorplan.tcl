@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 set placed_def $::env(CHECK_PLACED_DEF)
-set utilization_target 0.52
-set utilization_tolerance 0.005
+set frozen_die {3167.64 1583.82}
+set utilization_range {0.50 0.54}
 set macro_halo 20.0
 set main_chains 8
 set faults 0
@@ -36,8 +36,13 @@ set middle [microns [$die xCenter]]
 if {abs($die_width - 2 * $die_height) > 0.005 * $die_width} {
     fault [format "die %.2f x %.2f um is not twice as wide as tall" $die_width $die_height]
 }
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+    fault [format "die %.2f x %.2f um is not the frozen outline %.2f x %.2f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+}
 
-# starting utilization: the synthesized cells of the floorplan over the core
+# utilization of the frozen core by the synthesized netlist and the macros, before scan and repair
 set handle [open $floorplan_def]
 set text [read $handle]
 close $handle
@@ -64,8 +69,10 @@ foreach line [split $components "\n"] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start_utilization [expr {$start_area / $core_area}]
-if {$start_utilization > $utilization_target + 1e-6 || $start_utilization < $utilization_target - $utilization_tolerance} {
-    fault [format "starting utilization %.1f%%, expected %.1f%%" [expr {100 * $start_utilization}] [expr {100 * $utilization_target}]]
+lassign $utilization_range lowest highest
+if {$start_utilization < $lowest || $start_utilization > $highest} {
+    fault [format "utilization of the frozen core %.1f%%, outside %.0f%% to %.0f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -165,6 +172,34 @@ foreach inst [$block getInsts] {
 }
 if {$intruders > 5} {
     fault "[expr {$intruders - 5}] further cells lie within keep-outs"
+}
+
+# soft channels at both ends of each back-to-back pair
+set channel_width 60.0
+set margin [expr {round(0.01 * $units)}]
+foreach pattern {*u_segment_buffer.u_ram *u_lifting_state.u_ram} {
+    set upper [macro "${pattern}0.*"]
+    set lower [macro "${pattern}1.*"]
+    if {$upper eq "" || $lower eq ""} continue
+    set bottom [expr {[[$lower getBBox] yMin] - round($macro_halo * $units)}]
+    set top [expr {[[$upper getBBox] yMax] + round($macro_halo * $units)}]
+    set left [expr {[[$upper getBBox] xMin] - round($macro_halo * $units)}]
+    set right [expr {[[$upper getBBox] xMax] + round($macro_halo * $units)}]
+    set width [expr {round($channel_width * $units)}]
+    foreach {from to} [list [expr {$left - $width}] $left $right [expr {$right + $width}]] {
+        set found 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$blockage isSoft] && [$box xMin] <= $from + $margin && [$box xMax] >= $to - $margin &&
+                    [$box yMin] <= $bottom + $margin && [$box yMax] >= $top - $margin} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            fault [format "no soft channel from x %.2f to %.2f um beside [$upper getName]" \
+                [microns $from] [microns $to]]
+        }
+    }
 }
 
 # pin sides

@@ -10,12 +10,19 @@ check_constraints
 set block [ord::get_db_block]
 set row_height 3.78
 set site_width 0.48
-# margins on the site and row grids, so that the core is not snapped
-set side_margin 10.08
-set edge_margin 11.34
-set utilization 0.52
 
-# area from the netlist
+# outline frozen with the RTL, 413 rows of 6,557 sites
+set die_width 3167.64
+set die_height 1583.82
+set core_left 10.08
+set core_bottom 11.34
+set core_width 3147.36
+set core_height 1561.14
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
+
+# starting utilization of this netlist in the frozen core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,21 +34,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-
-# outline twice as wide as tall, core height a whole number of rows
-set rows [expr {int(ceil((sqrt($needed / 2.0) - 2 * $edge_margin) / $row_height))}]
-while {1} {
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $edge_margin}]
-    set die_width [expr {2 * $die_height}]
-    set core_width [expr {floor(($die_width - 2 * $side_margin) / $site_width) * $site_width}]
-    if {$core_width * $core_height >= $needed} break
-    incr rows
-}
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $side_margin $edge_margin [expr {$side_margin + $core_width}] [expr {$edge_margin + $core_height}]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -140,6 +132,26 @@ foreach inst $placed {
     odb::dbBlockage_create $block \
         [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
         [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+# channels at the ends of the back-to-back pairs
+# The lower macro of a pair faces south, but the logic that it feeds lies north and west of the pair, so its
+# buses climb past the pair's ends on Metal2 and Metal4. Soft blockages keep the placer's cells out of those
+# channels, and repair and clock buffers can still be legalized into them.
+set channel_width 60.0
+foreach pair [list $segment_macros $state_macros] {
+    set top [[lindex $pair 0] getBBox]
+    set bottom [[lindex $pair 1] getBBox]
+    set channel_bottom [expr {[microns [$bottom yMin]] - $macro_halo}]
+    set channel_top [expr {[microns [$top yMax]] + $macro_halo}]
+    set pair_left [expr {[microns [$top xMin]] - $macro_halo}]
+    set pair_right [expr {[microns [$top xMax]] + $macro_halo}]
+    foreach {left right} [list [expr {$pair_left - $channel_width}] $pair_left $pair_right [expr {$pair_right + $channel_width}]] {
+        set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $channel_bottom] [dbu $right] [dbu $channel_top]]
+        $blockage setSoft
+    }
+    puts [format "floorplan: channels of %.1f um at both ends of %s, y %.2f to %.2f" $channel_width \
+        [[lindex $pair 0] getName] $channel_bottom $channel_top]
 }
 
 # tracks on the cells' grid

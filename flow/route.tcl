@@ -1,13 +1,9 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-# layer shares kept back, gentler in each later set
-set adjustment_sets [env_or FLOW_LAYER_ADJUST {
-    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-    {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
-    {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
-    {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-}]
-set max_overflow [env_or FLOW_ROUTE_MAX_OVERFLOW 0]
+# Capacity kept back from global routing for the detailed router. Metal2 and Metal3 carry the cells' pin access,
+# so they keep the most, and a global route that leaves it free takes the detailed router less than half as long.
+set layer_adjustments [env_or FLOW_LAYER_ADJUST {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}]
+set stop_after [env_or FLOW_ROUTE_STOP detailed]
 set repair_args [env_or FLOW_REPAIR_ARGS {}]
 set route_args [env_or FLOW_DROUTE_ARGS {}]
 set setup_margin [env_or FLOW_SETUP_MARGIN 0.0]
@@ -25,12 +21,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-proc adjust_layers {adjustments} {
-    foreach {layer share} $adjustments {
-        set_global_routing_layer_adjustment $layer $share
-    }
+foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
 }
-adjust_layers [lindex $adjustment_sets 0]
 
 # a diode beside each input, since the abstract that the chip reads has no antenna values
 set diodes 0
@@ -85,28 +78,28 @@ connect_supplies
 global_route -end_incremental
 
 # fresh route for the guides
-# The shares kept back only speed up detailed routing, so the last set keeps none.
-foreach adjustments $adjustment_sets {
-    adjust_layers $adjustments
-    set overflow [route_globally $results 7_1_groute]
-    append_report $report "route: overflow $overflow with adjustments $adjustments"
-    if {$overflow <= $max_overflow} break
-}
+set overflow [route_globally $results 7_1_groute]
 estimate_parasitics -global_routing
 report_corners "global route after repair, overflow $overflow" $report
 report_paths $report
 save_stage 7_1_groute
 
-# judge the global route
+# judge the global route; overflow always stops the stage, missed timing unless forced
+if {$overflow > 0} {
+    error "route: global route has overflow $overflow with adjustments $layer_adjustments"
+}
 set wns [worst_slack -max]
 set hold [worst_slack -min]
-if {$overflow > $max_overflow || $wns < $wns_limit || $hold < $wns_limit} {
-    set message [format "route: global route has overflow %d, setup wns %.3f, hold wns %.3f (limit %.3f)" \
-        $overflow $wns $hold $wns_limit]
+if {$wns < $wns_limit || $hold < $wns_limit} {
+    set message [format "route: global route has setup wns %.3f, hold wns %.3f (limit %.3f)" $wns $hold $wns_limit]
     if {!$force} {
         error $message
     }
     append_report $report "$message; routed in detail all the same"
+}
+if {$stop_after eq "global"} {
+    append_report $report "route: stopped after global route"
+    exit
 }
 
 # antenna repair

@@ -7,6 +7,13 @@ set design htj2k_decoder
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 file mkdir $results
 
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 # the views that sign-off reads: the flow platform's, and the kit's for a macro that the platform lacks
 proc macro_view {master folder suffix} {
     global kit platform
