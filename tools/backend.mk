@@ -29,10 +29,9 @@ CTS_TOOL_ARGS ?= -max_skew 0.15
 DROUTE_TOOL_ARGS ?= -droute_time_limit 5400
 REPAIR_TOOL_ARGS ?=
 
-# route in detail even from a global route with overflow or missed timing (an early, dirty layout)
+# route in detail even from a global route with missed timing (an early, dirty layout)
 ROUTE_FORCE ?= 0
 ROUTE_WNS_LIMIT ?= -0.1
-ROUTE_MAX_OVERFLOW ?= 0
 ECO_ROUNDS ?= 2
 
 # settings of every stage, then of each
@@ -40,7 +39,7 @@ BACKEND_SETTINGS := FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$
   FLOW_VIEWS=$(VIEWS_DIR) PYTHON=$(PYTHON)
 CTS_SETTINGS := FLOW_CTS_ARGS='$(CTS_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)'
 ROUTE_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)' \
-  FLOW_ROUTE_FORCE=$(ROUTE_FORCE) FLOW_ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) FLOW_ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
+  FLOW_ROUTE_FORCE=$(ROUTE_FORCE) FLOW_ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT)
 ECO_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)' FLOW_ECO_ROUNDS=$(ECO_ROUNDS)
 BACKEND_LAYPNR := laypnr -threads $(BACKEND_THREADS) -no_splash -exit
 BACKEND_COMMON := flow/setup.tcl flow/backend.tcl $(SDC) $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt \

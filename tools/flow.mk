@@ -93,7 +93,8 @@ floorplan: $(LAYOUT_DIR)/4_pdn.odb
 
 place: $(LAYOUT_DIR)/5_place.odb
 
-# floorplan and scan targets on the placed design; a turned macro must be refused
+# floorplan and scan targets on the placed design; a turned macro, a drifted utilization and missing channels
+# must be refused
 floorplan-check: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(PLACED_DEF) \
 	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
@@ -109,6 +110,24 @@ floorplan-selftest: $(LAYOUT_DIR)/5_place.odb
 	grep check_floorplan $(LAYOUT_DIR)/check_turned_macro.log
 	if [ $$status -eq 0 ] || ! grep -q 'FAULT u_stripe_store.u_ram1.u_macro is turned' $(LAYOUT_DIR)/check_turned_macro.log; then
 	  echo "check_floorplan did not refuse the turned macro"; exit 1
+	fi
+	sed -f tests/cases/floorplan/unplaced_flops.sed $(LAYOUT_DIR)/1_floorplan.def > $(LAYOUT_DIR)/unplaced_flops.def
+	cmp -s $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/unplaced_flops.def && { echo "unplaced_flops.sed changed nothing"; exit 1; }
+	status=0
+	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/unplaced_flops.def CHECK_PLACED_DEF=$(PLACED_DEF) \
+	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_unplaced_flops.log 2>&1 || status=$$?
+	grep check_floorplan $(LAYOUT_DIR)/check_unplaced_flops.log
+	if [ $$status -eq 0 ] || ! grep -q 'FAULT utilization of the frozen core' $(LAYOUT_DIR)/check_unplaced_flops.log; then
+	  echo "check_floorplan did not refuse the drifted utilization"; exit 1
+	fi
+	sed -f tests/cases/floorplan/no_channels.sed $(PLACED_DEF) > $(LAYOUT_DIR)/no_channels.def
+	cmp -s $(PLACED_DEF) $(LAYOUT_DIR)/no_channels.def && { echo "no_channels.sed changed nothing"; exit 1; }
+	status=0
+	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_DIR)/no_channels.def \
+	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_no_channels.log 2>&1 || status=$$?
+	grep check_floorplan $(LAYOUT_DIR)/check_no_channels.log
+	if [ $$status -eq 0 ] || ! grep -q 'FAULT no soft channel' $(LAYOUT_DIR)/check_no_channels.log; then
+	  echo "check_floorplan did not refuse the missing channels"; exit 1
 	fi
 
 # equivalence of the placed, stitched netlist with the RTL, scan held off
