@@ -43,7 +43,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
 
-# the requirements share the 3% per rail between the levels, since their drops add; the block keeps half
+# the project's own margin below the specification's 3% per rail
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
