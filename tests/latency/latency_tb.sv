@@ -1,10 +1,11 @@
 `timescale 1ns / 1ps
 
+`define SCHEDULER dut.u_inverse_wavelet.u_wavelet_scheduler
+
 module latency_tb;
 
   localparam string CASE_FOLDER = "tests/cases/latency/";
   localparam int CASE_WORDS = 3 + 16 * 32;
-  localparam int WORDS_PER_MACRO = 512;
   localparam logic [31:0] CASE_MAGIC = 32'h4854_4A43;
 
   logic clk = 1'b0;
@@ -81,53 +82,114 @@ module latency_tb;
     $fatal(1, "%s", reason);
   endtask
 
-  // last cycle at which each level-1 stripe-store word was read
+  // unit of every store read, registered as the scheduler registers the read itself
   longint cycle = 0;
-  longint last_read [3][WORDS_PER_MACRO];
+  logic read_tagged = 1'b0;
+  int read_level;
+  int read_step;
+  int read_group;
+  logic scheduler_busy = 1'b0;
+  int read_component = -1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (dut.u_stripe_store.st_rd_valid && dut.u_stripe_store.st_rd_macro < 3)
-      last_read[dut.u_stripe_store.st_rd_macro][dut.u_stripe_store.st_rd_addr] <= cycle;
+    read_tagged <= `SCHEDULER.read_valid && `SCHEDULER.read_issued && !`SCHEDULER.read_ram;
+    read_level <= int'(`SCHEDULER.read_ram_unit.level);
+    read_step <= int'(`SCHEDULER.read_ram_unit.step);
+    read_group <= int'($signed(`SCHEDULER.read_ram_unit.group));
+    scheduler_busy <= `SCHEDULER.busy;
+    if (`SCHEDULER.busy && !scheduler_busy) read_component <= read_component + 1;
   end
 
-  // level-1 rows of the subbands: HL1 gives the L rows, LH1 and HH1 the H rows
+  // a unit is keyed by its tile-component, level-1 step and absolute column group
+  function automatic int unit_key(input int component, input int step, input int group);
+    return (component << 24) | ((step & 'h7FF) << 13) | (group & 'h1FFF);
+  endfunction
+
+  // per unit: the level-1 macros it read (HL, LH, HH) and the cycle of its last read
+  int unit_macros [int];
+  longint unit_last_read [int];
+
+  always @(posedge clk) begin
+    int macro;
+    int address;
+    int relative;
+    int word;
+    int wanted;
+    int key;
+    if (rst_n && dut.u_stripe_store.st_rd_valid !== read_tagged)
+      fail($sformatf("cycle %0d: the store read and the unit that the scheduler read for differ", cycle));
+    if (dut.u_stripe_store.st_rd_valid) begin
+      macro = int'(dut.u_stripe_store.st_rd_macro);
+      address = int'(dut.u_stripe_store.st_rd_addr);
+      if ((macro < 3) != (read_level == 1))
+        fail($sformatf("cycle %0d: read of macro %0d for a unit of level %0d", cycle, macro, read_level));
+      if (read_level == 1) begin
+        // one word serves both pairs, and the last group lifts the mirror of the word before
+        relative = read_group - field(read_component, 2) / 4;
+        word = relative == field(read_component, 0) / 4 - 1 ? relative / 2 : (relative + 1) / 2;
+        wanted = (read_step / 4 % 2) * 256 + (read_step % 4) * 64 + word;
+        if (address != wanted)
+          fail($sformatf("cycle %0d: macro %0d word %0d read for step %0d, group %0d, which needs word %0d",
+                         cycle, macro, address, read_step, read_group, wanted));
+        key = unit_key(read_component, read_step, read_group);
+        if (!unit_macros.exists(key)) unit_macros[key] = 0;
+        if (unit_macros[key][macro])
+          fail($sformatf("cycle %0d: step %0d, group %0d reads macro %0d twice", cycle, read_step, read_group,
+                         macro));
+        unit_macros[key][macro] = 1'b1;
+        unit_last_read[key] = cycle;
+      end
+    end
+  end
+
+  // classes: 0 every beat, 1 groups before the last of a line above the last step, 2 last group of a line,
+  // 3 last step before the flush
+  localparam int CLASSES = 4;
+  localparam string CLASS_NAME [CLASSES] = '{"", "_inner", "_last_group", "_last_step"};
+  localparam string CLASS_TEXT [CLASSES] = '{"every beat", "groups before the last", "last group of a line",
+                                             "last step before the flush"};
+  localparam int COMPONENTS = 16;
+
   int component = -1;
   int width;
   int height;
   int x0;
-  int worst = -1;
-  int worst_inner = -1;
-  int worst_line;
-  int worst_column;
-  int measured = 0;
+  int worst [COMPONENTS + 1][CLASSES];
+  int worst_line [COMPONENTS + 1][CLASSES];
+  int worst_column [COMPONENTS + 1][CLASSES];
+  int worst_component [COMPONENTS + 1][CLASSES];
+  int measured [COMPONENTS + 1][CLASSES];
+  int flush_beats [COMPONENTS + 1];
+  int beats [COMPONENTS + 1];
   int over = 0;
-  int unmeasured = 0;
   int wrong_samples = 0;
   int components_done = 0;
 
-  function automatic longint latest_read(input int macro, input int row, input int first, input int last,
-                                         input int columns);
-    longint latest;
-    int address;
-    latest = -1;
-    if (first < 0) first = 0;
-    if (last > columns - 1) last = columns - 1;
-    for (int column = first; column <= last; column++) begin
-      address = ((row / 4) % 2) * 256 + (row % 4) * 64 + column / 4;
-      if (last_read[macro][address] > latest) latest = last_read[macro][address];
+  task automatic record(input int scope, input int which, input int latency, input int line, input int column);
+    measured[scope][which]++;
+    if (latency > worst[scope][which]) begin
+      worst[scope][which] = latency;
+      worst_line[scope][which] = line;
+      worst_column[scope][which] = column;
+      worst_component[scope][which] = component;
     end
-    return latest;
-  endfunction
+  endtask
+
+  task automatic note(input int which, input int latency, input int line, input int column);
+    record(component, which, latency, line, column);
+    record(COMPONENTS, which, latency, line, column);
+  endtask
 
   always @(posedge clk) begin
     int line;
+    int column;
     int group;
     int step;
-    int columns;
-    longint latest;
-    longint high;
-    longint load;
+    int key;
+    int needs;
+    int latency;
+    int rows_low;
     logic [39:0] expected;
     if (rst_n && m_axis_tvalid) begin
       if (component < 0) begin
@@ -137,50 +199,61 @@ module latency_tb;
         x0 = field(component, 2);
       end
       line = int'(m_axis_tuser[23:12]);
-      group = (int'(m_axis_tuser[11:0]) - x0) / 4;
-      expected = expected_beats[field(component, 22) + line * (width / 4) + group];
+      column = int'(m_axis_tuser[11:0]);
+      expected = expected_beats[field(component, 22) + line * (width / 4) + (column - x0) / 4];
       for (int lane = 0; lane < 4; lane++)
         if (m_axis_tdata[16 * lane +: 10] !== expected[10 * lane +: 10]) wrong_samples++;
+      beats[component]++;
 
-      // the beat became visible after the previous edge, which loaded it
-      load = cycle - 1;
+      // step m emits lines 2m - 4 and 2m - 3, and its L row needs HL, its H row LH and HH
+      group = column / 4;
       step = line / 2 + 2;
-      columns = width / 2;
-      // a 9/7 sample at frame column X needs row positions X-3 to X+4 of its level-1 row, so the beat of group g
-      // needs relative columns 2g-2 to 2g+3 of HL1 and HH1 and 2g-1 to 2g+3 of LH1
-      latest = -1;
-      if (step < (height + 1) / 2) latest = latest_read(0, step, 2 * group - 2, 2 * group + 3, columns);
-      if (step < height / 2) begin
-        high = latest_read(1, step, 2 * group - 1, 2 * group + 3, columns);
-        if (high > latest) latest = high;
-        high = latest_read(2, step, 2 * group - 2, 2 * group + 3, columns);
-        if (high > latest) latest = high;
-      end
-      if (step >= (height + 1) / 2) begin
-        unmeasured++;
-      end else if (latest < 0) begin
-        fail($sformatf("line %0d, column group %0d: no stripe-store read of its words was seen", line, group));
+      key = unit_key(component, step, group);
+      rows_low = (height + 1) / 2;
+      needs = step >= rows_low ? 0 : (step < height / 2 ? 7 : 1);
+      if (needs == 0) begin
+        if (unit_macros.exists(key))
+          fail($sformatf("line %0d, column %0d: its flush step %0d read the store", line, column, step));
+        flush_beats[component]++;
+      end else if (!unit_macros.exists(key)) begin
+        fail($sformatf("line %0d, column %0d: no store read of its own unit (step %0d, group %0d) was seen", line,
+                       column, step, group));
+      end else if (unit_macros[key] != needs) begin
+        fail($sformatf("line %0d, column %0d: its unit read macros %03b, its rows need %03b", line, column,
+                       unit_macros[key][2:0], 3'(needs)));
       end else begin
-        measured++;
-        if (int'(load - latest) > threshold) begin
+        // the beat became visible after the previous edge, which loaded it
+        latency = int'(cycle - 1 - unit_last_read[key]);
+        if (latency > threshold) begin
           over++;
           if (over <= 20)
-            $display("line %0d, column %0d of component %0d: %0d cycles from the read at cycle %0d to the load at %0d",
-                     line, x0 + 4 * group, component, load - latest, latest, load);
+            $display("line %0d, column %0d of component %0d: %0d cycles from the read at cycle %0d to the load",
+                     line, column, component, latency, unit_last_read[key]);
         end
-        if (group < width / 4 - 1 && int'(load - latest) > worst_inner) worst_inner = int'(load - latest);
-        if (int'(load - latest) > worst) begin
-          worst = int'(load - latest);
-          worst_line = line;
-          worst_column = x0 + 4 * group;
-        end
+        note(0, latency, line, column);
+        if (group == (x0 + width) / 4 - 1) note(2, latency, line, column);
+        if (step == rows_low - 1) note(3, latency, line, column);
+        if (group != (x0 + width) / 4 - 1 && step != rows_low - 1) note(1, latency, line, column);
       end
+
       if (m_axis_tlast) begin
         components_done++;
         component = -1;
       end
     end
   end
+
+  task automatic report(input int scope, input string prefix, input logic figure);
+    for (int which = 0; which < CLASSES; which++) begin
+      if (figure)
+        $display("%s%s %0d (line %0d, column %0d, component %0d, %0d beats)", prefix, CLASS_NAME[which],
+                 worst[scope][which], worst_line[scope][which], worst_column[scope][which],
+                 worst_component[scope][which], measured[scope][which]);
+      else
+        $display("%s%s: %0d cycles (line %0d, column %0d, %0d beats)", prefix, CLASS_TEXT[which],
+                 worst[scope][which], worst_line[scope][which], worst_column[scope][which], measured[scope][which]);
+    end
+  endtask
 
   task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] data);
     @(posedge reg_clk);
@@ -197,8 +270,8 @@ module latency_tb;
   initial begin
     int taken;
     void'($value$plusargs("threshold=%d", threshold));
-    for (int macro = 0; macro < 3; macro++)
-      for (int address = 0; address < WORDS_PER_MACRO; address++) last_read[macro][address] = -1;
+    for (int scope = 0; scope <= COMPONENTS; scope++)
+      for (int which = 0; which < CLASSES; which++) worst[scope][which] = -1;
     case_words[0] = '0;
     $readmemh({CASE_FOLDER, "case.hex"}, case_words);
     $readmemh({CASE_FOLDER, "input.hex"}, input_beats);
@@ -227,12 +300,24 @@ module latency_tb;
     wait (components_done == int'(case_words[1]));
     s_axis_tvalid <= 1'b0;
 
-    $display("%0d beats measured, %0d beats of steps that read no level-1 row", measured, unmeasured);
-    $display("FIGURE latency_worst_cycles %0d (line %0d, column %0d)", worst, worst_line, worst_column);
-    $display("worst case away from the last column group: %0d cycles", worst_inner);
+    for (int c = 0; c < int'(case_words[1]); c++) begin
+      $display("component %0d, %0d x %0d at x0 %0d: %0d beats measured, %0d beats of flush steps", c, field(c, 0),
+               field(c, 1), field(c, 2), measured[c][0], flush_beats[c]);
+      report(c, "  ", 1'b0);
+    end
+    $display("%0d beats measured, %0d beats of flush steps, which read no level-1 row", measured[COMPONENTS][0],
+             flush_beats.sum());
+    report(COMPONENTS, "FIGURE latency_worst_cycles", 1'b1);
+    if (over != 0)
+      fail($sformatf("%0d beats take more than %0d cycles after the last store read of their own unit, worst %0d",
+                     over, threshold, worst[COMPONENTS][0]));
     if (wrong_samples != 0) fail($sformatf("%0d samples differ from the model", wrong_samples));
-    if (measured == 0) fail("no beat was measured");
-    if (worst > threshold) fail($sformatf("%0d beats take more than %0d cycles, worst %0d", over, threshold, worst));
+    for (int c = 0; c < int'(case_words[1]); c++) begin
+      if (beats[c] != field(c, 0) * field(c, 1) / 4)
+        fail($sformatf("component %0d sent %0d beats instead of %0d", c, beats[c], field(c, 0) * field(c, 1) / 4));
+      for (int which = 0; which < CLASSES; which++)
+        if (measured[c][which] == 0) fail($sformatf("component %0d measured no beat of the %s", c, CLASS_TEXT[which]));
+    end
     $display("LATENCY PASS");
     $finish(0);
   end
