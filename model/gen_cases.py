@@ -409,7 +409,9 @@ def case_components():
 
 def case_latency():
     write_case("latency", [clean(encode(128, 64, 0, 0, 0, 901, WORKLOAD_SCALE)),
-                           clean(encode(96, 72, 240, 0, 1, 902, WORKLOAD_SCALE))], root=LATENCY_ROOT)
+                           clean(encode(96, 72, 240, 0, 1, 902, WORKLOAD_SCALE)),
+                           clean(encode(240, 67, 720, 0, 2, 903, WORKLOAD_SCALE), note="clean, odd height"),
+                           clean(encode(480, 36, 1440, 0, 0, 904, WORKLOAD_SCALE))], root=LATENCY_ROOT)
 
 
 CASES = {
