@@ -77,3 +77,23 @@ workload = "test=workload"
 # the kit's extra rules run on one core for hours at this size; a release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+
+# the latency test against a wrong pairing and a longer sample path; its limit sits two cycles above the measured 24,
+# so one added stage is shown against a limit of 24 and three against the specification's 26
+[[fault]]
+name = "latency_pairing_group_before"
+patch = "tests/faults/latency_pairing_group_before.patch"
+command = "tests/latency/run.sh"
+says = "beats take more than 26 cycles after the last store read of their own unit"
+
+[[fault]]
+name = "latency_three_output_registers"
+patch = "tests/faults/latency_three_output_registers.patch"
+command = "tests/latency/run.sh"
+says = "beats take more than 26 cycles after the last store read of their own unit"
+
+[[fault]]
+name = "latency_one_output_register"
+patch = "tests/faults/latency_one_output_register.patch"
+command = "tests/latency/run.sh +threshold=24"
+says = "beats take more than 24 cycles after the last store read of their own unit"
