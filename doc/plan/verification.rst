@@ -128,15 +128,69 @@ injected fault changes the expected image.
 Latency test
 ------------
 
-``tests/latency/run.sh`` builds a separate testbench of the same top, which observes the stripe-store read port and
-the sample port while it decodes two 9/7 tile-components without stalls (128 x 64 at ``x0`` = 0 and 96 x 72 at
-``x0`` = 240, from ``tests/cases/latency/``). It records the last cycle at which each level-1 word was read. For every
-beat it takes the latest read of the words that its four columns need in their level-1 row (columns 2 *g* - 2 to
-2 *g* + 3 of HL1 and HH1 and 2 *g* - 1 to 2 *g* + 3 of LH1 for group *g*) and counts the cycles from that read to the
-clock edge that loads the beat into the output register. Beats of the flush steps, which read no level-1 row, are
-counted but not measured. The test fails when any beat takes more than 26 cycles (``+threshold`` changes the limit)
-or any sample differs from the model. It prints the worst case over all beats and the worst case away from the last
-column group of a line.
+``tests/latency/run.sh`` (``make latency``) builds a separate testbench of the same top with the kit's SRAM models.
+It decodes the four 9/7 tile-components of ``tests/cases/latency/`` in turn, with the codestream offered without
+gaps and ``m_axis_tready`` always high, so the wavelet is never stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - tile-component
+     - ``x0``
+     - reason
+   * - 128 x 64
+     - 0
+     - first tile column
+   * - 96 x 72
+     - 240
+     - chroma tile column 1, odd first column at level 5
+   * - 240 x 67
+     - 720
+     - chroma tile column 3, odd height, so the last step before the flush reads the L row alone
+   * - 480 x 36
+     - 1440
+     - luma tile column 3
+
+Every stripe-store read is tagged with the unit that issued it. The testbench registers the scheduler's read
+descriptor (level, vertical step and column group of the unit in its read window) in the cycle in which the
+scheduler registers the read command, so tag and command reach the store port together. The test fails on a read
+without a tag, on a level-1 tag at a macro other than HL1, LH1 and HH1 or the reverse, on a word other than the
+unit's own (the row of its step and the word of its group, or the word of the group before for the last group of a
+line, which lifts the mirror), and on a macro read twice by one unit.
+
+The unit of a beat follows from ``m_axis_tuser``: step *m* = *y* / 2 + 2 and group *x* / 4. That unit must have
+read exactly the words of its rows, HL1 for the L row and LH1 and HH1 for the H row where the step has one, or the
+test fails. The beat is measured from the last read of its own unit to the clock edge that loads it into the output
+register, which is the edge before its first cycle at the port, so the packing of four columns into a beat
+and the wait of the odd line's beat behind the even one are included. The two flush steps at the bottom of a
+tile-component read no level-1 row, because their lines are lifted from rows read by earlier steps. Their beats
+are counted but not measured, and the test fails if a flush unit reads the store.
+
+The test fails when a measured beat takes more than 26 cycles (``+threshold`` sets another limit), when a sample
+differs from the model, when a tile-component sends other than *W* x *H* / 4 beats, or when one of the classes
+below has no beat in some tile-component. It prints the worst case of each class for each tile-component and
+for the whole run, the latter as ``FIGURE latency_worst_cycles``, ``_inner``, ``_last_group`` and ``_last_step``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - class
+     - beats
+   * - every beat
+     - every measured beat
+   * - groups before the last
+     - beats of every group but the last of a line, in every step but the last before the flush
+   * - last group of a line
+     - beats of the group that lifts the mirrored inputs, in every step
+   * - last step before the flush
+     - beats of step ceil(*H* / 2) - 1, in every group
+
+The sign-off configuration plants three faults in copies of the project (``tests/faults/``), and the test catches
+each. Pairing every beat with the unit of the group before gives up to 79 cycles. Three register stages added
+between the wavelet and the output stage give 27 cycles. A single added stage gives 25 cycles, which is within the
+limit of 26, so that fault runs the test with ``+threshold=24``.
 
 Results
 -------
@@ -151,10 +205,10 @@ Results
    * - the eight testbench runs, in the bench group of sign-off
      - passes
      - workload run 1.1665 output samples per cycle over 444,394 cycles
-   * - latency test
+   * - latency test (``make latency``)
      - passes
-     - 3,552 beats measured and 224 beats of flush steps, worst case 24 cycles, the same as away from the last
-       column group
+     - 11,232 beats measured and 884 beats of flush steps, worst case 24 cycles in every class and every
+       tile-component (23 on the even line of a step, 24 on the odd line)
 
 Coverage and mutants have not been run on the present RTL.
 
