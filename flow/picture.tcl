@@ -5,7 +5,8 @@ read_def $::env(FLOW_PICTURE_DEF)
 set stem $::env(FLOW_PICTURE)
 file mkdir [file dirname $stem]
 
-# cells, macros and pins without the supply grid, then the grid alone over the macros
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} ${stem}_place.png
+# cells, macros and pins without any wiring, then the grid alone over the macros
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} ${stem}_place.png
 save_image -width 1200 -display_option {Nets/Power true} -display_option {Nets/Ground true} \
     -display_option {Instances/StdCells/* false} ${stem}_grid.png
