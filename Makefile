@@ -38,8 +38,9 @@ early: place
 	signoff run $(CONFIG) --early $(BUILD)/layout/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # the full sign-off run on the routed design, then the project's own checks
+SIGNOFF_FLAGS ?=
 signoff: backend pin-order
-	signoff run $(CONFIG) -j $(THREADS) || status=$$?
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?
 	$(MAKE) checks
 	exit $${status:-0}
 
