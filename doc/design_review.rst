@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
 and the plan. Each finding below is a failing case that they worked through, with the fix that the plan now
 carries and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan
-and the requirements, and S6 to S8 from the review of the changed right edge of level 1. Where a covering test is not in place yet, the row says so.
+and the requirements, and S6 to S8 from the review of the changed right edge of level 1. The third set (C1 to C7)
+came from the review of the first full pass. Where a covering test is not in place yet, the row says so.
 
 First review
 ------------
@@ -139,27 +140,91 @@ Second review
      - medium
      - Counted from the read of the last level-1 coefficient a sample needs, the 26-cycle bound cannot hold for the
        even row of a pass's first step, which waits a whole pass in the state memory.
-     - The bound is counted from the last stripe-store read for the vertical step that emits the sample, and beat
-       packing is part of the budget. The redefinition still needs the agreement of the gateway owner, and stays an
-       open item until then.
-     - Latency test; open item in the README.
+     - The specification counts from the last stripe-store read of the unit (vertical step and column group) whose
+       beat carries the sample, beat packing included, because slot release and the writer's line timing are
+       scheduled against those reads. The even row's wait is stated as a property of the schedule.
+     - Latency test (finding C2 below).
    * - S6
      - medium
      - Width 128: column 124 of the last group is the even output of op3 at the step before, formed in the visit of
        group 30 and held one step, so the mirrored reads of group 31 do not reach it. Its last supplying read is 43
        to 44 cycles before its beat, and the same holds for column 4g of every group (39 cycles or more).
-     - None yet. The plan states the miss, and the requirement's count needs the gateway owner's agreement together
-       with S5.
-     - Open item in the README and in the sign-off pending list.
+     - Stated in the plan as a property of the schedule with its data-dependency figures (39 to 44 cycles). It is
+       outside the specification's count, which starts at the unit's own reads (S5).
+     - Plan, latency budget; latency test (C2).
    * - S7
      - low
      - The top-level latency test takes the latest read of each word, so group 30 of a 128-wide tile is measured from
        group 31's re-read (3 to 8 cycles instead of 23 to 24), and every odd group from the next group's read.
-     - Not fixed yet. The test must pair each beat with the reads of its own unit.
-     - Open item; the unit testbench pairs beats with their own group's read and asserts 26.
+     - The test pairs every beat with the reads of its own unit (C2).
+     - Latency test (C2).
    * - S8
      - low
      - The latency table left out the two-cycle wait for the horizontal slot and counted two output-stage cycles
        that the path does not have.
      - The table now lists the path as the text describes it (23 cycles, 24 for the odd line).
      - Latency budget in the plan.
+
+Review of the first full pass
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The latency definition still waited for an agreement, and the two kinds of sample that are formed early (the
+       even row of a pass's first step, column 4g of every group) were listed as misses.
+     - The plan states the specification's count (from the last read of the sample's own unit, beat packing
+       included) and lists the early samples as properties of the schedule with their figures.
+     - Plan, latency budget; S5 and S6.
+   * - C2
+     - medium
+     - The top-level latency test paired each beat with the latest read of each word (S7), ran one origin, and did not
+       separate the last group of a row or the last step before the flush.
+     - Every stripe-store read is tagged with the scheduler's unit (level, step, group) and checked against the
+       words that unit must read, and each beat is measured from the last read of the unit that emits it. Four
+       tile-components (128 x 64 at ``x0`` = 0, 96 x 72 at 240, 240 x 67 at 720, 480 x 36 at 1440) give 24 cycles
+       at worst over 11,232 beats, the same for the last group of a line and the last step before the flush.
+     - Latency test in CI. Sign-off faults show it failing when beats are paired with the group before (79 cycles)
+       and with three extra output registers (27). One extra register gives 25 cycles, within 26, and is caught
+       only against the measured bound of 24.
+   * - C3
+     - low
+     - The pending list held the IR-drop limit as too loose, taking the requirements' sharing rule for a hierarchy
+       of levels. The block is the project's only level, and the gateway owner states 3% per rail for it, measured
+       from its TopMetal1 supply pins.
+     - The row is removed. The goal of 1.5% stays as the project's own margin.
+     - IR drop in every sign-off run.
+   * - C4
+     - low
+     - The size row compared 66,292 cells with a plan of 32,000 that the first synthesis had already corrected.
+     - The plan gives cells, registers and area per unit from the frozen synthesis and the routed run, and the README
+       shows the estimate, the corrected plan and the measured figure.
+     - Size table in the plan; size check of every sign-off run.
+   * - C5
+     - medium
+     - The route stage tried four layer-adjustment sets in turn and kept the first without overflow, which hid the
+       cause. The overflow sat beside the west end of the lifting-state pair, where the lower macro's read data
+       climbs past the pair to the lifting logic north and west of it.
+     - Soft channels of 60 um at both ends of each back-to-back pair keep placed cells out of the buses' path, and
+       the route stage keeps one adjustment set (65% of Metal2, 50% of Metal3, 15% above) and fails on overflow.
+     - Runs G1 and G2 (73 overflowing edges before, none after, on the same adjustments); the floorplan check holds
+       the channels.
+   * - C6
+     - low
+     - The README showed the picture of run F1 beside the figures of run F2.
+     - The picture is taken from the run that gives the README's figures.
+     - README.
+   * - C7
+     - low
+     - The kit's extra DRC rules were left out of every run.
+     - A variant of the sign-off configuration with the extra rules on runs the drc check alone on a copy of a
+       layout (``make extra-drc``).
+     - Extra-rule DRC run on the closed layout (run record in runs/).

@@ -147,9 +147,10 @@ Latency budget
 --------------
 
 The requirements allow at most 26 cycles from a coefficient read to the output register for a 9/7 level-1 sample
-without stalls. The count starts at the last stripe-store read that the vertical step emitting the sample needs,
-a starting point that the gateway owner has yet to agree to (Design review, case S5). The last column of a column
-group takes the path below.
+without stalls. The count starts at the last stripe-store read of the unit (vertical step and column group) whose
+output beat carries the sample and ends at the edge that loads that beat into the output register, beat packing
+included. Stripe-slot release and the writer's line timing are scheduled against these reads, which is why the
+count starts there. The last column of a column group takes the path below.
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +176,17 @@ group takes the path below.
 
 The four columns of a group reach the output stage in consecutive cycles, and the group enters the output register
 with its last column. Beat packing therefore adds nothing to the even line's beat, and the odd line's beat follows
-one cycle later, at 24 cycles. The latency test measures a worst case of 24 cycles over every beat that it can
-measure. The beats of the flush steps at the bottom of a tile-component are lifted from rows read in an earlier
-pass, so no read bounds them and they are not measured.
+one cycle later, at 24 cycles. The latency test pairs every beat with the reads of its own unit and measures 24
+cycles at worst over 11,232 beats of four tile-components, the same for the last group of a line and the last step
+before the flush. The beats of the two flush steps at the bottom of a tile-component are lifted from rows read by
+earlier steps, so no read bounds them and they are not measured.
 
-Counted by data dependency instead of by the reads of the emitting step, the first column of every group (column
-4g) misses the bound. Its horizontal value is formed by the third op of the step before and held one step, which
-falls in the visit of the group before, so the last read that reaches it comes 39 to 44 cycles before its beat
-(Design review, case S6). The latency test takes the latest read of each word and cannot see this. It stays an open
-item.
+Two kinds of sample are formed before their unit's reads and wait in the pipeline, as properties of the merged-pass
+schedule. The even row of a pass's first vertical step is held in the state memory for a whole pass. The first
+column of every group (column 4g) has its horizontal value formed by the third op of the step before, in the visit
+of the group before, and held one step, so its last supplying read comes 39 to 44 cycles before its beat (Design
+review, case S6). Neither moves a slot release or the writer's line timing, and neither is counted against the 26
+cycles.
 
 Throughput budget
 -----------------

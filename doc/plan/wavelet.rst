@@ -184,18 +184,17 @@ before them reads the last L row (and the last H row for an even height) and is 
    * - testbench
      - worst case
      - notes
-   * - latency test of the top (128 x 64 and 96 x 72)
+   * - latency test of the top (128 x 64 at ``x0`` = 0, 96 x 72 at 240, 240 x 67 at 720, 480 x 36 at 1440)
      - 24 cycles
-     - 3,552 beats, the same at the last column group and at the last measured step; 44 cycles at the last column
-       group before its steps read mirrored inputs
+     - 11,232 beats, each paired with the reads of its own unit; 23 cycles on every even line and 24 on every odd
+       line, the same at the last column group and at the last step before the flush
    * - unit testbench, every 9/7 vector set
      - 26 cycles
      - counts two cycles for the output stage, so it runs two cycles above the top; the same at the last column
        group
 
-The latency test of the top takes the latest read of each word before a beat, so a word that the next group reads
-again before the beat leaves gives a shorter figure. The unit testbench pairs every beat with the read of its own
-group, and its assertion covers every level-1 sample of the 9/7 sets except the bottom flush steps.
+Both testbenches pair every beat with the reads of its own unit, and their assertions cover every level-1 sample of
+the 9/7 sets except the bottom flush steps.
 
 Level work per output sample is 1 + 1/4 + 1/16 + 1/64 + 1/256 = 1.33 unit slots, so at one slot per cycle the unit
 reaches at most 1.50 samples per cycle. Lead-in visits, the spacing of level-4 and level-5 units, memory conflicts
