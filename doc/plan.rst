@@ -203,55 +203,33 @@ Size and floorplan
 Cell count
 ----------
 
-The first synthesis at ``LANES`` = 2 gives 66,029 cells, of which ten are macros, with about 1.04 mm\ :sup:`2` of
-standard-cell area. The planned size was 32,000 cells. Two lanes are the smallest setting that the requirements
-accept and the only one the wavelet implements, so the count stands at about 66,000 and the size target is missed by
-a factor of two. The size check of sign-off allows up to 96,000 cells, 1.5 times its configured 64,000.
+The requirements estimate about 32,000 standard cells. The first synthesis at ``LANES`` = 2 gave 65,480 cells and
+the frozen RTL gives 66,292, with the ten macros on top. Two lanes are the smallest setting that the requirements
+accept and the only one the wavelet implements, so the planned size is corrected to the measured one: about 66,300
+cells after synthesis and about 80,000 after placement, clock tree and repair. The block is about twice the
+estimate, and no setting of the design reaches the estimate without removing function. The size check of sign-off
+allows up to 96,000 cells, 1.5 times the specification's 64,000.
 
-The cause is the number of flops. Synthesis keeps 11,018 registers, which take 539,822 um\ :sup:`2`, 52% of the cell
-area. Most of those in the wavelet hold lifting context: 18 row contexts of 16 bits for each of the four ops of the
-horizontal stage, 64 LL row-buffer entries of 16 bits in ``lifting_state`` and a ring of eight unit descriptors in
-the scheduler. The approved list has no latch, so none of these stores can be a latch array. The figures rest on
-synthesis alone and are estimates of the routed design, which adds clock, repair and hold buffers.
+The cause is the register count. Synthesis keeps 11,037 registers, and every flop of the approved list has an
+asynchronous reset pin, so they take 52% of the standard-cell area. More than half of them are in the inverse
+wavelet, mostly the horizontal row contexts, the LL row buffer of the lifting state and the scheduler's ring of unit
+descriptors. The output queue and the two committed register sets come next. The approved list has no latch, so
+none of these stores can be a latch array.
 
-.. list-table:: Registers after the first synthesis
-   :header-rows: 1
-
-   * - unit
-     - registers
-   * - inverse wavelet
-     - 6,020
-   * - cleanup decoder
-     - 1,699
-   * - output stage
-     - 1,031
-   * - segment ingest
-     - 678
-   * - register file
-     - 678
-   * - stripe store
-     - 422
-   * - coefficient writer
-     - 170
-   * - segment buffer
-     - 141
-   * - register bridge and front end
-     - 175
-   * - reset synchronizers
-     - 4
-   * - total
-     - 11,018
+.. include:: plan/sizes.rst
 
 Die
 ---
 
-The floorplan script sizes the core from the synthesized netlist, so that standard cells and macros fill 52% of it, and
-makes the die twice as wide as tall. The eight 1P macros are 784.48 x 191.34 um and the two 2P macros 685.49 x 219.77
-um, 1,502,120 um\ :sup:`2` together. With the 1,037,768 um\ :sup:`2` of cells of the first synthesis the core needs
-(1,037,768 + 1,502,120) / 0.52 = 4,884,400 um\ :sup:`2`. The script rounds the core height up to whole rows of 3.78 um
-and the width down to whole sites of 0.48 um, and adds margins of 10.08 um at the sides and 11.34 um at the top and
-bottom. This gives a core of 3,139.68 x 1,557.36 um (412 rows) in a die of about 3,160 x 1,580 um, at 51.9% utilization.
-The script recomputes these figures from every synthesized netlist.
+The outline is frozen with the RTL. It was derived from the frozen netlist so that standard cells and macros fill
+52% of the core, with the die twice as wide as tall. The eight 1P macros are 784.48 x 191.34 um and the two 2P macros
+685.49 x 219.77 um, 1,502,120 um\ :sup:`2` together. With 1,040,075 um\ :sup:`2` of synthesized cells the core needs
+(1,040,075 + 1,502,120) / 0.52 = 4,888,837 um\ :sup:`2`. The core height was rounded up to whole rows of 3.78 um and
+the width down to whole sites of 0.48 um, with margins of 10.08 um at the sides and 11.34 um at the top and bottom.
+This gives a core of 3,147.36 x 1,561.14 um (413 rows of 6,557 sites) in a die of 3,167.64 x 1,583.82 um, which the
+specification's limits hold as a goal on the die area (5,000,000 to 5,030,000 um\ :sup:`2`). The floorplan script now
+takes these figures as they stand, and the floorplan check fails when a netlist fills less than 50% or more than 54%
+of the frozen core (51.7% for the frozen netlist).
 
 Macro placement
 ---------------
@@ -278,7 +256,12 @@ Metal4 supply pins would then run parallel to the Metal5 straps.
        width
 
 The standard cells are placed by timing-driven global placement at a target density of 0.6, without regions. Every
-macro has a keep-out of 20 um. The channels below follow from the floorplan run of the first synthesis.
+macro has a keep-out of 20 um. The lower macro of each back-to-back pair faces south, while the logic that it feeds
+lies north and west of the pair, so its buses climb past the pair's ends. A soft placement blockage 60 um wide
+beside each end of each pair, from the lower macro's keep-out to the upper macro's, keeps the placer's cells out of
+that path. Clock and repair buffers can still be legalized there. Without these channels the global route
+overflowed at the west end of the lifting-state pair (runs G1 and G2). The channels below follow from the frozen
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -286,13 +269,15 @@ macro has a keep-out of 20 um. The channels below follow from the floorplan run 
    * - channel
      - size
    * - band between the macro rows
-     - about 1,170 um tall
+     - 1,177 um tall
    * - gaps between the stripe-store macros of a row
-     - about 390 um wide, two in each row
+     - 397 um wide, two in each row
    * - above and below the segment pair (446.57 um tall)
-     - about 360 um each
+     - 370 um above, 361 um below
    * - above and below the lifting-state pair (387.90 um tall)
-     - about 390 um each
+     - 398 um above, 391 um below
+   * - beside each end of each pair
+     - a soft channel of 60 um outside the 20 um keep-out
 
 The keep-outs take 40 um of each channel from the cells. Every sample crosses the band from west to east through
 these channels. Outside the macros the grid has only the Metal1 rails and the TopMetal1 straps with their via

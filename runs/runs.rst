@@ -90,7 +90,27 @@ without fill. A record of each run stands beside this table.
      - 0
      - 79,852
      - 1.30
+   * - G1
+     - 4383d3b (F2's clock tree)
+     - global route, first adjustment set alone
+     - +0.815
+     - 0
+     - +0.067
+     - 63 edges, 73 tracks
+     -
+     -
+     -
+   * - G2
+     - 4383d3b, floorplan of 41dfb60
+     - global route with soft channels beside the macro pairs
+     - +0.741
+     - 0
+     - +0.071
+     - 0
+     -
+     -
+     -
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst`` and
-``b2_routed.rst``, ``f1_clean_signoff.rst`` and ``f2_signoff_after_rtl_fix.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
+``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst`` and ``g1_g2_route_channels.rst``. Run B1 differs from B2 only in the views it was placed with, as ``b2_routed.rst`` explains.
 The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the sign-off tool's, on its own extraction.

@@ -39,14 +39,15 @@ Routing
 Signals and clocks use Metal2 to Metal5. Metal1 serves only inside the cells and for pin access, TopMetal1
 carries the supply straps and TopMetal2 stays empty for the chip. Tracks run at 0.48 um in x and 0.42 um in y on
 Metal1 to Metal5, on the cells' grid. Global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4
-and Metal5, which shortens detailed routing. Where that leaves overflow, the route is tried again with 45%, 35%
-and 10%, then with 30%, 20% and 5%, and last with nothing kept back.
+and Metal5 for pin access, which shortens detailed routing, and the stage stops on any overflow. The soft channels
+beside the macro pairs leave room for the buses that pass the pairs' ends.
 
 Before global routing, an ``sg13g2_antennanp`` diode is placed beside each input port, because the abstract that
 the chip reads has no antenna values for the block's inputs. After the global route and its timing repair,
 detailed routing starts only if the global route has no overflow and the worst setup and hold slack are above
--0.1 ns. Antenna violations are then repaired with diodes, the rows are filled with ``sg13g2_fill`` cells (no
-decap cells, which break rule M1.b) and the design is routed in detail.
+-0.1 ns (``ROUTE_FORCE=1`` routes a layout with missed timing all the same). Antenna violations are then repaired
+with diodes, the rows are filled with ``sg13g2_fill`` cells (no decap cells, which break rule M1.b) and the design
+is routed in detail.
 
 The ECO stage extracts the routed design, repairs the remaining setup and hold misses with sizing and buffers,
 lets only new and resized cells move, removes the wires of every net whose pins changed and routes those nets
