@@ -3,7 +3,7 @@
 Cells by unit
 -------------
 
-The table gives the cells, registers and cell area of each unit in run F2, from the synthesized netlist and the
+The table gives the cells, registers and cell area of each unit in run C1, from the synthesized netlist and the
 routed netlist of the same RTL. Both netlists are flat. A register keeps the instance path of its unit in its name,
 and so do the SRAM macros and the clock gates. A cell without such a name is counted with the unit that most of the
 pins it drives belong to, traced back from the registers, macros and output ports through the logic. Logic that
@@ -18,14 +18,14 @@ A register is a flop or a scan flop. Clock gates count as cells but not as regis
 and the read registers behind the SRAM macros count as registers of the wrapper rows. Every flop of the approved
 list has an asynchronous reset pin, which makes the flops large. In the synthesis netlist the 11,037 registers take
 540,766 um\ :sup:`2`, 52% of the standard-cell area, and most are ``sg13g2_dfrbpq_1`` of 49.0 um\ :sup:`2`. In the
-routed netlist the 11,037 registers take 704,659 um\ :sup:`2`, 54% of the standard-cell area, and most are
+routed netlist the 11,037 registers take 703,606 um\ :sup:`2`, 54% of the standard-cell area, and most are
 ``sg13g2_sdfrbpq_1`` of 63.5 um\ :sup:`2`.
 
 The rows added by the layout are found by cell name and master. In the routed columns each scan flop counts in its
 unit at the area of the plain flop of the same drive, and the difference is in the scan flop swap row. The scan
 buffers drive the scan-enable nets and the scan outputs. The layout removes the buffers of synthesis and buffers the
 nets again, so the repair buffers, which include those of the reset and tie nets, take the place of buffers that the
-synthesis columns count within the units. The routed layout holds 172,099 fill cells of 1,860,406 um\ :sup:`2`
+synthesis columns count within the units. The routed layout holds 170,813 fill cells of 1,861,228 um\ :sup:`2`
 beside the cells of its netlist, and they are left out.
 
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
@@ -33,51 +33,51 @@ beside the cells of its netlist, and they are left out.
 |                         |                             +--------+-----------+-----------+--------+-----------+-----------+
 |                         |                             | cells  | registers | area um2  | cells  | registers | area um2  |
 +=========================+=============================+========+===========+===========+========+===========+===========+
-| ingest                  | segment ingest              |  1,297 |       286 |    22,754 |  1,195 |       286 |    21,822 |
+| ingest                  | segment ingest              |  1,297 |       286 |    22,754 |  1,195 |       286 |    21,829 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | block order                 |  2,807 |       392 |    40,725 |  2,651 |       392 |    39,373 |
+|                         | block order                 |  2,807 |       392 |    40,725 |  2,658 |       392 |    39,435 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | segment buffer              |    138 |        13 |     1,708 |    129 |        13 |     1,699 |
+|                         | segment buffer              |    138 |        13 |     1,708 |    125 |        13 |     1,663 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| stream readers          | MagSgn reader               |  3,180 |       302 |    40,600 |  2,827 |       302 |    37,534 |
+| stream readers          | MagSgn reader               |  3,180 |       302 |    40,600 |  2,813 |       302 |    37,400 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | MEL reader                  |  1,782 |       162 |    22,418 |  1,635 |       162 |    21,123 |
+|                         | MEL reader                  |  1,782 |       162 |    22,418 |  1,627 |       162 |    21,083 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | VLC reader                  |  1,778 |       210 |    24,354 |  1,607 |       210 |    22,889 |
+|                         | VLC reader                  |  1,778 |       210 |    24,354 |  1,615 |       210 |    22,942 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| cleanup decoder         | control and queues          |  1,245 |       192 |    18,521 |  1,164 |       192 |    17,859 |
+| cleanup decoder         | control and queues          |  1,245 |       192 |    18,521 |  1,168 |       192 |    17,881 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | MEL decoder                 |    183 |        22 |     2,494 |    179 |        22 |     2,461 |
+|                         | MEL decoder                 |    183 |        22 |     2,494 |    178 |        22 |     2,456 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | VLC decoder and code tables |  1,033 |        59 |    11,677 |    968 |        59 |    11,116 |
+|                         | VLC decoder and code tables |  1,033 |        59 |    11,677 |    967 |        59 |    11,111 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | quad context                |    644 |       132 |    10,891 |    599 |       132 |    10,486 |
+|                         | quad context                |    644 |       132 |    10,891 |    597 |       132 |    10,475 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | MagSgn decoder              |  4,316 |       620 |    62,564 |  4,003 |       620 |    59,913 |
+|                         | MagSgn decoder              |  4,316 |       620 |    62,564 |  4,008 |       620 |    59,995 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| writer and stripe store | coefficient writer          |    748 |       170 |    13,307 |    620 |       170 |    12,392 |
+| writer and stripe store | coefficient writer          |    748 |       170 |    13,307 |    624 |       170 |    12,408 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | stripe store                |    383 |        38 |     4,739 |    399 |        38 |     4,841 |
+|                         | stripe store                |    383 |        38 |     4,739 |    400 |        38 |     5,026 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| inverse wavelet         | wavelet scheduler           | 14,184 |     1,862 |   204,215 | 13,144 |     1,862 |   195,667 |
+| inverse wavelet         | wavelet scheduler           | 14,184 |     1,862 |   204,215 | 13,113 |     1,862 |   195,520 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | dequantizer                 |  5,102 |       295 |    60,810 |  4,851 |       295 |    60,542 |
+|                         | dequantizer                 |  5,102 |       295 |    60,810 |  4,758 |       295 |    58,785 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | horizontal lifting          |  7,753 |     1,554 |   131,843 |  7,054 |     1,554 |   125,945 |
+|                         | horizontal lifting          |  7,753 |     1,554 |   131,843 |  7,073 |     1,554 |   126,068 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | vertical lifting            |  4,419 |     1,060 |    82,884 |  4,211 |     1,060 |    81,057 |
+|                         | vertical lifting            |  4,419 |     1,060 |    82,884 |  4,232 |     1,060 |    81,199 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | lifting state               |  6,119 |     1,140 |   100,784 |  5,099 |     1,140 |    91,173 |
+|                         | lifting state               |  6,119 |     1,140 |   100,784 |  5,091 |     1,140 |    91,106 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| output                  | output stage                |  4,756 |     1,031 |    83,265 |  4,137 |     1,031 |    78,158 |
+| output                  | output stage                |  4,756 |     1,031 |    83,265 |  4,138 |     1,031 |    78,172 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| register access         | register port               |    223 |        66 |     4,548 |    203 |        66 |     4,352 |
+| register access         | register port               |    223 |        66 |     4,548 |    204 |        66 |     4,361 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | register bridge             |  1,051 |       101 |    14,126 |    993 |       101 |    13,585 |
+|                         | register bridge             |  1,051 |       101 |    14,126 |    997 |       101 |    13,607 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | register file               |  2,456 |       678 |    48,478 |  2,216 |       678 |    46,191 |
+|                         | register file               |  2,456 |       678 |    48,478 |  2,212 |       678 |    46,163 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| wrappers                | SRAM read registers         |    640 |       640 |    31,353 |    640 |       640 |    31,937 |
+| wrappers                | SRAM read registers         |    640 |       640 |    31,353 |    640 |       640 |    31,767 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 |                         | clock gates                 |      3 |         0 |        93 |      3 |         0 |        93 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
@@ -85,33 +85,33 @@ beside the cells of its netlist, and they are left out.
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 |                         | two-flop synchronizers      |      4 |         4 |       196 |      4 |         4 |       196 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| units                   | all units                   | 66,257 |    11,037 | 1,039,821 | 60,544 |    11,037 |   992,879 |
+| units                   | all units                   | 66,257 |    11,037 | 1,039,821 | 60,453 |    11,037 |   991,215 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 | macros                  | SRAM macros                 |     10 |         0 | 1,502,120 |     10 |         0 | 1,502,120 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| ties                    | tie cells                   |     35 |         0 |       254 |  2,127 |         0 |    15,437 |
+| ties                    | tie cells                   |     35 |         0 |       254 |  2,126 |         0 |    15,430 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| added by the layout     | scan flop swap              |      0 |         0 |         0 |      0 |         0 |   163,216 |
+| added by the layout     | scan flop swap              |      0 |         0 |         0 |      0 |         0 |   162,374 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | scan buffers                |      0 |         0 |         0 |  2,257 |         0 |    15,800 |
+|                         | scan buffers                |      0 |         0 |         0 |  2,089 |         0 |    14,526 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | clock-tree buffers          |      0 |         0 |         0 |  3,122 |         0 |    34,541 |
+|                         | clock-tree buffers          |      0 |         0 |         0 |  2,149 |         0 |    31,681 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | repair buffers              |      0 |         0 |         0 | 11,322 |         0 |    78,749 |
+|                         | repair buffers              |      0 |         0 |         0 | 11,841 |         0 |    83,960 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | port buffers                |      0 |         0 |         0 |    218 |         0 |     1,615 |
+|                         | port buffers                |      0 |         0 |         0 |    218 |         0 |     1,635 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | hold buffers                |      0 |         0 |         0 |    119 |         0 |       885 |
+|                         | hold buffers                |      0 |         0 |         0 |     81 |         0 |       648 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 |                         | port diodes                 |      0 |         0 |         0 |    140 |         0 |       762 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | antenna diodes              |      0 |         0 |         0 |      3 |         0 |        16 |
+|                         | antenna diodes              |      0 |         0 |         0 |      1 |         0 |         5 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 |                         | decap cells                 |      0 |         0 |         0 |      1 |         0 |         7 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| total                   | netlist                     | 66,302 |    11,037 | 2,542,195 | 79,863 |    11,037 | 2,806,027 |
+| total                   | netlist                     | 66,302 |    11,037 | 2,542,195 | 79,109 |    11,037 | 2,804,363 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | standard cells              | 66,292 |    11,037 | 1,040,075 | 79,852 |    11,037 | 1,303,900 |
+|                         | standard cells              | 66,292 |    11,037 | 1,040,075 | 79,098 |    11,037 | 1,302,236 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 
 The largest register arrays of the synthesis netlist are these.
