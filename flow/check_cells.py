@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--approved", required=True, help="file with one approved cell a line")
     parser.add_argument("--allow", action="append", default=[], help="pattern of further allowed masters (macros)")
     parser.add_argument("--report", help="file for the cell count")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=PATTERN,...",
+                        help="instances whose names match one of the patterns, counted apart (clock tree, hold buffers)")
     parser.add_argument("design", help="structural Verilog or DEF, plain or gzip")
     args = parser.parse_args()
 
@@ -80,6 +82,20 @@ def main():
         return CANNOT_RUN
 
     counts = collections.Counter(master for master, _ in instances)
+    groups = {}
+    for group in args.group:
+        name, _, patterns = group.partition("=")
+        if not name or not patterns:
+            parser.error(f"--group {group}: expected NAME=PATTERN,...")
+        groups[name] = []
+        for master, instance in instances:
+            if any(fnmatch.fnmatchcase(instance.lstrip("\\"), pattern) for pattern in patterns.split(",")):
+                groups[name].append((master, instance))
+    claimed = collections.Counter(instance for members in groups.values() for _, instance in members)
+    twice = [instance for instance, count in claimed.items() if count > 1]
+    if twice:
+        print(f"check_cells: {twice[0]} falls in more than one group", file=sys.stderr)
+        return CANNOT_RUN
     off_list = {}
     for master, instance in instances:
         allowed = master in approved or any(fnmatch.fnmatchcase(master, pattern) for pattern in args.allow)
@@ -88,20 +104,29 @@ def main():
 
     lines = [f"{master:<36} {counts[master]:>8}{'  OFF LIST' if master in off_list else ''}" for master in sorted(counts)]
     lines.append(f"{'total':<36} {sum(counts.values()):>8}")
-    if args.report:
-        with open(args.report, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
-    else:
-        print("\n".join(lines))
+    if groups:
+        lines += ["", f"{'inserted as':<24} {'master':<28} {'count':>8}"]
+        for name, members in groups.items():
+            by_master = collections.Counter(master for master, _ in members)
+            lines += [f"{name:<24} {master:<28} {count:>8}" for master, count in sorted(by_master.items())]
+            lines.append(f"{name:<24} {'total':<28} {len(members):>8}")
+        rest = len(instances) - sum(len(members) for members in groups.values())
+        lines.append(f"{'synthesis and scan':<24} {'total':<28} {rest:>8}")
 
     if off_list:
         for master, names in sorted(off_list.items()):
             shown = ", ".join(names[:5]) + (" ..." if len(names) > 5 else "")
             print(f"check_cells: off-list cell {master} x{len(names)}: {shown}", file=sys.stderr)
-        print(f"check_cells: FAIL, {sum(len(names) for names in off_list.values())} off-list instances in {args.design}")
-        return OFF_LIST
-    print(f"check_cells: PASS, {sum(counts.values())} instances of {len(counts)} masters in {args.design}")
-    return 0
+        verdict = f"check_cells: FAIL, {sum(len(names) for names in off_list.values())} off-list instances in {args.design}"
+    else:
+        verdict = f"check_cells: PASS, 0 off-list instances, {sum(counts.values())} instances of {len(counts)} masters in {args.design}"
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(lines + ["", verdict]) + "\n")
+    else:
+        print("\n".join(lines))
+    print(verdict)
+    return OFF_LIST if off_list else 0
 
 
 if __name__ == "__main__":
