@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set step [env_or FLOW_FINISH_STEP final]
 set views [env_or FLOW_VIEWS $results/views]
-file mkdir $views
 set ::clock_tree_built 1
 
 if {$step eq "final"} {
@@ -29,8 +28,22 @@ if {$step eq "final"} {
     write_verilog -remove_cells $fill_cells $results/final.v
     save_stage 9_final
 
+    # parasitics and final timing
+    extract_corners $results/final
+    report_corners "final, extracted" $report
+    report_paths $report
+    report_clock_skew -digits 3 >> $report
+    report_clock_latency -digits 3 >> $report
+
+} elseif {$step eq "abstract"} {
+    file mkdir $views
+    read_db $results/9_final.odb
+    set block [ord::get_db_block]
+
+    # abstract and netlists
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_sdc -digits 4 $views/$design.sdc
+    write_verilog -remove_cells $fill_cells $views/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${design}_power.v
 
     # pin order for integration
     set die [$block getDieArea]
@@ -54,13 +67,6 @@ if {$step eq "final"} {
     }
     close $handle
 
-    # parasitics and final timing
-    extract_corners $views/$design
-    report_corners "final, extracted" $report
-    report_paths $report
-    report_clock_skew -digits 3 >> $report
-    report_clock_latency -digits 3 >> $report
-
 } elseif {$step eq "liberty"} {
     # one corner alone in the session, so that no view takes another corner's delays
     set corner [env_or FLOW_FINISH_CORNER slow]
@@ -73,9 +79,9 @@ if {$step eq "final"} {
     }
 
     # the driving cells name the slow library and would count into every arc of the view
-    set spef $views/$design.spef
+    set spef $results/final.spef
     if {$corner ne "typ"} {
-        set spef $views/${design}_$corner.spef
+        set spef $results/final_$corner.spef
     }
     read_spef $spef
 
@@ -83,7 +89,7 @@ if {$step eq "final"} {
     set text [regsub -all {\\\n} [read $handle] " "]
     close $handle
     set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\s}]
-    set view_sdc $views/${design}_liberty.sdc
+    set view_sdc $results/${design}_liberty.sdc
     set handle [open $view_sdc w]
     puts $handle [join $kept "\n"]
     close $handle
@@ -98,6 +104,19 @@ if {$step eq "final"} {
     write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
     puts [format "finish: %s view, setup wns %.3f, hold wns %.3f" $corner [worst_slack -max] [worst_slack -min]]
 
+} elseif {$step eq "sdc"} {
+    # one mode a session, since the constraints take the mode when they are read
+    set mode [env_or FLOW_FINISH_MODE func]
+    set ::env(SIGNOFF_MODE) $mode
+    read_db $results/9_final.odb
+    read_corner_views
+    foreach corner $corners {
+        read_spef -corner $corner $results/final_$corner.spef
+    }
+    read_constraints
+    write_sdc -no_timestamp -digits 4 $views/${design}_$mode.sdc
+    puts [format "finish: %s constraints, setup wns %.3f, hold wns %.3f" $mode [worst_slack -max] [worst_slack -min]]
+
 } else {
-    error "finish: unknown step '$step', expected final or liberty"
+    error "finish: unknown step '$step', expected final, abstract, liberty or sdc"
 }

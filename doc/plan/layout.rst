@@ -3,7 +3,7 @@ Layout after placement
 
 The placed block goes through four stages, each of which reads the database of the stage before it and writes
 its own: the clock tree (``6_cts``), routing (``7_route``), a timing ECO on the routed design (``8_eco``) and the
-final views (``9_final``). Timing is repaired in every stage at both sign-off corners at once, with the slow
+final layout with its parasitics (``9_final``). The hand-off views are written from that last database. Timing is repaired in every stage at both sign-off corners at once, with the slow
 Liberty for setup and the fast Liberty for hold, and with ``scan_en`` left free so that shift paths are repaired
 too. Every cell that the stages add comes from the approved cell list.
 
@@ -58,28 +58,11 @@ sign-off corners do.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The final stage writes the layout and the views that the gateway top reads. Each Liberty view is written in a
-session that has only its own corner loaded, from the block's constraints without the ``set_driving_cell``
-lines, since a driving cell would count into every arc of the view.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - file
-     - contents
-   * - ``final.def``, ``final.v``
-     - routed layout and netlist (the netlist without fill cells)
-   * - ``final.gds``
-     - the routed layout with the kit's cell and SRAM layouts in place of their abstracts, pins on the pin
-       datatype and labels on the text datatype of each metal
-   * - ``views/htj2k_decoder.lef``
-     - abstract with the pins and each used layer blocked over the block
-   * - ``views/htj2k_decoder_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
-     - timing views, one for each corner
-   * - ``views/htj2k_decoder_slow.spef``, ``_fast.spef``, ``htj2k_decoder.spef``
-     - parasitics at the slow, fast and nominal corner
-   * - ``views/htj2k_decoder.sdc``
-     - constraints of the ``func`` mode as the final session read them, with the built tree
-   * - ``views/htj2k_decoder_pins.csv``
-     - edge, position, name and layer of each pin
+The final stage writes ``final.def``, ``final.v`` (without fill cells) and the extracted parasitics into
+``build/layout``, and the GDS merge puts the kit's cell and SRAM layouts in place of their abstracts in
+``final.gds``, with pins on the pin datatype and labels on the text datatype of each metal. ``make views`` then
+writes the views that the gateway top reads into ``build/views``, each from the routed database in a session of its
+own. Each Liberty view is written with only its own corner loaded, from the block's constraints without the
+``set_driving_cell`` lines, since a driving cell would count into every arc of the view. Each mode's constraints are
+written in a session that reads them with that mode set. The files are listed in the integration notes, section
+Hand-off views.
