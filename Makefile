@@ -8,7 +8,8 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test docs unit cases function early signoff pin-order checks latency route-picture extra-drc clean
+.PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency route-picture \
+  extra-drc clean
 
 all: backend
 
@@ -54,9 +55,23 @@ extra-drc:
 	grep -q '^extra_rules = true' $(BUILD)/extra_drc/$(TOP)_extra.toml
 	signoff run $(BUILD)/extra_drc/$(TOP)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc
 
-# the pin order for integration, a generated view that is committed
-pin-order: place
-	cp $(BUILD)/layout/$(TOP)_pins.csv views/$(TOP)_pins.csv
+# the pin order for integration, a generated view that is committed, held to the abstract
+pin-order: views
+	cp $(VIEWS_DIR)/$(TOP)_pins.csv views/$(TOP)_pins.csv
+	$(PYTHON) flow/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef views/$(TOP)_pins.csv
+
+# the pin check must refuse a pin order with one pin moved, on another edge or layer, or renamed
+pin-order-selftest: views
+	mkdir -p $(BUILD)/pin_order
+	for case in tests/cases/pin_order/*.sed; do
+	  name=$$(basename $$case .sed)
+	  sed -f $$case $(VIEWS_DIR)/$(TOP)_pins.csv > $(BUILD)/pin_order/$$name.csv
+	  if cmp -s $(VIEWS_DIR)/$(TOP)_pins.csv $(BUILD)/pin_order/$$name.csv; then echo "$$case changed nothing"; exit 1; fi
+	  status=0
+	  $(PYTHON) flow/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef $(BUILD)/pin_order/$$name.csv || status=$$?
+	  if [ $$status -ne 1 ]; then echo "check_pins did not refuse $$name.csv (exit $$status)"; exit 1; fi
+	done
+	echo "check_pins refused every pin order of tests/cases/pin_order"
 
 # own checks of the routed design: approved cells, scan shift, reset run, latency
 checks: backend-cells scan-shift xprop latency
@@ -77,4 +92,5 @@ route-picture: $(BUILD)/layout/final.def
 	convert $(BUILD)/pictures/$(TOP)_route_place.png -resize 800x -colors 64 runs/$(TOP)_route.png
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells $(BUILD)/views \
+	  $(BUILD)/views_compare $(BUILD)/pin_order

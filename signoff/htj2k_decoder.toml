@@ -70,6 +70,11 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test the reset synchronizers pass the pin through, so scan controls the resets"
 
+# the pin order for integration is a byte copy of the one written from the routed database
+[[rebuilt]]
+committed = "views/htj2k_decoder_pins.csv"
+built = "build/views/htj2k_decoder_pins.csv"
+
 [power]
 mode = "func"
 workload = "test=workload"
