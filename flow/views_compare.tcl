@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set side [env_or FLOW_COMPARE_SIDE block]
+set corner [env_or FLOW_COMPARE_CORNER slow]
+set views [env_or FLOW_VIEWS $results/views]
+set compare [env_or FLOW_COMPARE_DIR $results/views_compare]
+set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set ::clock_tree_built 1
+
+# the routed block at one corner, or its timing model of that corner as the one cell of a wrapper
+if {$side eq "block"} {
+    read_db $results/9_final.odb
+    read_liberty $cell_dir/sg13g2_stdcell_$suffix.lib
+    foreach master $macro_masters {
+        read_liberty [macro_view $master lib _$sram.lib]
+    }
+} elseif {$side eq "model"} {
+    read_liberty $views/${design}_$suffix.lib
+    read_verilog $compare/wrapper.v
+    link_design ${design}_wrapper
+} else {
+    error "views_compare: unknown side '$side', expected block or model"
+}
+with_output_to_variable messages { read_sdc $compare/compare.sdc }
+puts -nonewline $messages
+if {[regexp {WARNING|ERROR} $messages]} {
+    error "views_compare: $compare/compare.sdc does not read cleanly"
+}
+# the loads of the constraints count once the parasitics are read after them
+if {$side eq "block"} {
+    read_spef $views/${design}_$corner.spef
+}
+
+# clock arrival at the register of a path end, midway between early and late
+proc register_latency {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other is_register_clock]} {
+            return [format %.4f [expr {([get_property $other arrival_max_rise] + [get_property $other arrival_min_rise]) / 2}]]
+        }
+    }
+    return none
+}
+
+proc figure {ends value_property pin_of} {
+    if {![llength $ends]} {
+        return {none none}
+    }
+    set end [lindex $ends 0]
+    set latency none
+    if {$::side eq "block"} {
+        set latency [register_latency [{*}$pin_of $end]]
+    }
+    return [list [format %.4f [get_property $end $value_property]] $latency]
+}
+
+proc first_pin {end} {
+    return [get_property [lindex [get_property $end points] 0] pin]
+}
+
+proc end_pin {end} {
+    return [get_property $end endpoint]
+}
+
+# worst setup and hold slack from each input, and latest and earliest arrival at each output
+set handle [open $compare/arcs.tsv]
+set arcs [split [string trim [read $handle]] "\n"]
+close $handle
+set rows {}
+foreach arc $arcs {
+    lassign [split $arc "\t"] port direction clock
+    set period [get_property [get_clocks $clock] period]
+    if {$direction eq "input"} {
+        foreach {check delay} {setup max hold min} {
+            set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay]
+            lappend rows [list $port $clock $check {*}[figure $ends slack end_pin] $period]
+        }
+    } else {
+        foreach {check delay} {late max early min} {
+            set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay]
+            lappend rows [list $port $clock $check {*}[figure $ends arrival first_pin] $period]
+        }
+    }
+}
+
+set handle [open $compare/${side}_$corner.tsv w]
+foreach row $rows {
+    lassign $row port clock check value latency period
+    puts $handle [join [list $port $clock $check $value $period $latency] "\t"]
+}
+close $handle
+puts "views_compare: $side at $corner, [llength $rows] figures"
