@@ -132,7 +132,17 @@ def report(args):
                       f"model - block {signed(min(pairs)[0])} to {signed(max(pairs)[0])} ns"
                       + (f", most at {worst[1][0]}" if round(abs(worst[0]), 3) else ""))
 
-        # clock arrival at the registers behind the ports
+        # clock arrival at every register and at the registers behind the ports
+        try:
+            with open(folder / f"clocks_{corner}.tsv", newline="") as handle:
+                rows = list(csv.reader(handle, delimiter="\t"))
+        except OSError as error:
+            print(f"views_compare: {error}", file=sys.stderr)
+            failed = True
+            rows = []
+        print(f"{corner:<5} {'clocks':<13} " + ", ".join(
+            f"{clock} {int(count):,} registers {float(low):.3f} to {float(high):.3f} ns, mean {float(mean):.3f} ns"
+            for clock, count, low, mean, high in rows))
         latencies = collections.defaultdict(list)
         for (port, clock, check), (_, _, latency) in block.items():
             if latency is not None:

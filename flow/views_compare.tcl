@@ -89,4 +89,20 @@ foreach row $rows {
     puts $handle [join [list $port $clock $check $value $period $latency] "\t"]
 }
 close $handle
+
+# clock arrival at every register of each clock, the macros left out
+if {$side eq "block"} {
+    set handle [open $compare/clocks_$corner.tsv w]
+    foreach clock [all_clocks] {
+        set latencies {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        }
+        set latencies [lsort -real $latencies]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        puts $handle [join [list [get_name $clock] [llength $latencies] [lindex $latencies 0] $mean [lindex $latencies end]] "\t"]
+    }
+    close $handle
+}
 puts "views_compare: $side at $corner, [llength $rows] figures"
