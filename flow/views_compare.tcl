@@ -96,7 +96,8 @@ if {$side eq "block"} {
     foreach clock [all_clocks] {
         set latencies {}
         foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[[$inst getMaster] isBlock]} continue
             lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
         }
         set latencies [lsort -real $latencies]
