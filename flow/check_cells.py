@@ -117,9 +117,11 @@ def main():
         for master, names in sorted(off_list.items()):
             shown = ", ".join(names[:5]) + (" ..." if len(names) > 5 else "")
             print(f"check_cells: off-list cell {master} x{len(names)}: {shown}", file=sys.stderr)
-        verdict = f"check_cells: FAIL, {sum(len(names) for names in off_list.values())} off-list instances in {args.design}"
+        off_count = sum(len(names) for names in off_list.values())
+        verdict = f"check_cells: FAIL, {off_count} off-list instances in {args.design}"
     else:
-        verdict = f"check_cells: PASS, 0 off-list instances, {sum(counts.values())} instances of {len(counts)} masters in {args.design}"
+        verdict = (f"check_cells: PASS, 0 off-list instances, {sum(counts.values())} instances of {len(counts)} masters "
+                   f"in {args.design}")
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines + ["", verdict]) + "\n")

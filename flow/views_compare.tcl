@@ -36,7 +36,9 @@ if {$side eq "block"} {
 proc register_latency {pin} {
     foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
         if {[get_property $other is_register_clock]} {
-            return [format %.4f [expr {([get_property $other arrival_max_rise] + [get_property $other arrival_min_rise]) / 2}]]
+            set late [get_property $other arrival_max_rise]
+            set early [get_property $other arrival_min_rise]
+            return [format %.4f [expr {($late + $early) / 2}]]
         }
     }
     return none
@@ -102,7 +104,8 @@ if {$side eq "block"} {
         }
         set latencies [lsort -real $latencies]
         set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-        puts $handle [join [list [get_name $clock] [llength $latencies] [lindex $latencies 0] $mean [lindex $latencies end]] "\t"]
+        set row [list [get_name $clock] [llength $latencies] [lindex $latencies 0] $mean [lindex $latencies end]]
+        puts $handle [join $row "\t"]
     }
     close $handle
 }
