@@ -1,136 +1,424 @@
 Integration notes
 =================
 
-``htj2k_decoder`` is handed to the gateway top as a routed partition on IHP SG13G2, one instance for each received
-stream. It is a rectangle twice as wide as tall, with the codestream port on the west edge, the sample port on the
-east edge and everything else on the south edge. Its ports, registers and stream formats are specified in the
-Interface specification, and its design in HTJ2K block decoder: plan and specification. The block is not signed off
-yet (see Open items).
+``htj2k_decoder`` is handed to the gateway top as a hardened partition on IHP SG13G2, one instance for each
+received stream. It is a rectangle twice as wide as tall. The codestream port is on the west edge, the sample port
+on the east edge and every other port on the south edge. Signals are routed on Metal1 to Metal5, the supply pins
+are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
+specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
+
+The figures below name the run that made them. Run F2 is recorded in ``runs/f2_signoff_after_rtl_fix.rst`` and
+``runs/signoff.csv``. Figures marked "F2, views" were measured by ``make views-compare`` on the routed database of
+run F2. The block is not signed off until a whole sign-off run passes with no open item, and the open items stand
+in ``signoff/pending``.
 
 Hand-off views
 --------------
 
-The views are built by make with the installed tools. ``make place`` runs the cell list, synthesis and
-the layout stages up to placement. The later stages are in ``tools/backend.mk``, which is run from the repository
-root as ``make -f tools/backend.mk TARGET``. Its ``backend`` target builds the clock tree, routing, the ECO, the
-views and the GDS, and then checks every cell of the routed netlist and layout against the approved list. Each stage
-starts from the database of the stage before it.
+``make views`` writes every view from the routed database into ``build/views``, each timing view and each mode in a
+session of its own. ``make backend`` and ``make signoff`` build them on the way. Only the pin order is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 34 66
 
-   * - view
-     - file
-     - make target
-   * - GDS
-     - ``build/layout/final.gds``, the routed layout with the kit's cell and SRAM layouts merged in
-     - ``gds`` in ``tools/backend.mk``
-   * - LEF abstract
-     - ``build/layout/views/htj2k_decoder.lef``
-     - ``views`` in ``tools/backend.mk``
-   * - Liberty
-     - ``build/layout/views/htj2k_decoder_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
-     - ``views``
-   * - netlist
-     - ``build/layout/final.v``, without fill cells
-     - ``views``
-   * - DEF
-     - ``build/layout/final.def``
-     - ``views``
-   * - SPEF
-     - ``build/layout/views/htj2k_decoder_slow.spef``, ``_fast.spef``, and ``htj2k_decoder.spef`` at the nominal
-       extraction
-     - ``views``
-   * - SDC, ``func``
-     - ``build/layout/views/htj2k_decoder.sdc``, as the final session read it, with propagated clocks
-     - ``views``
-   * - SDC, every mode
-     - ``constraints/htj2k_decoder.sdc``, with ``SIGNOFF_MODE`` set to ``func``, ``shift`` or ``capture``
-     - source file
-   * - pin order
-     - ``views/htj2k_decoder_pins.csv``
-     - ``floorplan``
-   * - cell list
-     - ``build/cells/approved.txt``, ``dont_use.txt``, the filtered Liberty of each corner and
-       ``cell_list_report.rst``
-     - ``cells``
-   * - cell check
-     - ``build/layout/final_cells.txt`` and ``final_def_cells.txt``
-     - ``backend-cells`` in ``tools/backend.mk``
-
-Each Liberty view is written in a session that has only its own corner loaded. The fast view pairs the cells'
-``fast_1p32V_m40C`` Liberty with the macros' ``fast_1p32V_m55C`` Liberty, which is the only fast view of the macros
-in the kit. The corner SPEF files are copies of one extraction with the kit's rules, with the capacitance scaled by
-1.12 for the slow corner and 0.88 for the fast one, so their parasitics are estimates. The LEF blocks every layer
-that the block uses over its whole area, up to TopMetal1, and leaves TopMetal2 free. The layout views are written
-against the technology LEF of the flow platform for IHP SG13G2, which sign-off also reads. The chip should read the
-same technology LEF, because the kit's own technology LEF has different via rules.
-
-``constraints/htj2k_decoder.sdc`` takes the port budgets from the mean arrival of the built clock tree through a
-procedure of the sign-off installation, so it reads only where that installation is present. The written ``func`` view
-holds the resolved values. No written view exists for ``shift`` and ``capture``.
-
-Supply pins
------------
-
-VDD and VSS are the block's only supplies, and the macros' supply pins join them inside the block. Their pins are the
-vertical TopMetal1 straps of the grid, 4.0 um wide and running the height of the core. The straps of the two nets
-alternate 50.4 um apart, so each net has 31 straps at a pitch of 100.8 um. TopMetal2 carries nothing over the block,
-so the chip's TopMetal2 grid can cross it and connect to the straps with vias.
-
-Pins
-----
+   * - file in ``build/views``
+     - contents
+   * - ``htj2k_decoder.odb``
+     - the routed database in the router's own format, which OpenROAD cannot read
+   * - ``htj2k_decoder.def``
+     - the routed layout, for OpenROAD and other tools
+   * - ``htj2k_decoder.gds``
+     - the routed layout with the kit's cell and SRAM layouts merged in, without metal fill, pins on the pin
+       datatype and labels on the text datatype of each metal
+   * - ``htj2k_decoder.lef``
+     - the abstract: outline, every signal pin with its layer and shape, the TopMetal1 supply pins and obstructions
+       over the whole outline on Metal1 to Metal5 and TopMetal1
+   * - ``htj2k_decoder_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing models, one for each corner, each written with only its own corner loaded
+   * - ``htj2k_decoder.v``
+     - the gate-level netlist without fill cells
+   * - ``htj2k_decoder_power.v``
+     - the same netlist with the ``VDD`` and ``VSS`` pins and the supply connection of every cell, for the top's
+       LVS
+   * - ``htj2k_decoder_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the routed layout at each corner
+   * - ``htj2k_decoder_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the block's constraints of each mode, as read on the routed database with propagated clocks
+   * - ``htj2k_decoder_cells.txt``
+     - the cell report of the routed netlist (see Cell list)
+   * - ``htj2k_decoder_pins.csv``
+     - the pin order, committed as ``views/htj2k_decoder_pins.csv``
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 60 18
+   :widths: 24 76
+
+   * - make target
+     - what it does
+   * - ``views``
+     - writes the views above from the routed database, and checks the cell list of the routed netlist
+   * - ``pin-order``
+     - copies the pin order into ``views/`` and fails where it differs from the LEF abstract in a pin's name,
+       edge, layer or position
+   * - ``pin-order-selftest``
+     - runs the pin check on copies of the pin order with one pin moved, put on another edge or layer, or renamed
+       (``tests/cases/pin_order``), each of which it must refuse
+   * - ``views-compare``
+     - times the ports through each Liberty view and through the routed block at the same corner, and prints a
+       few lines a corner (see Timing views)
+
+``make views`` took 1 minute 16 seconds on four cores on the routed database of run F2, and 11 seconds when
+nothing had changed.
+
+The Liberty views are written from the block's ``func`` constraints without their ``set_driving_cell`` lines,
+since a driving cell would count into every arc of the view. The fast view pairs the cells'
+``fast_1p32V_m40C`` Liberty with the macros' ``fast_1p32V_m55C`` Liberty, the only fast view of the macros in the
+kit. The corner SPEF files hold one extraction with the kit's rules, its capacitance scaled by 1.12 for the slow
+corner and 0.88 for the fast one, so their parasitics are estimates. The constraint files give each port budget
+against a named register's clock pin, which exists only in the block's netlist, so they describe the block and do
+not serve as constraints of the top. The views are written against the technology LEF of the flow platform for IHP
+SG13G2, which sign-off also reads. The chip must read the same technology LEF, because the kit's own technology LEF
+has different via rules.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - run
+   * - die (outline of the abstract)
+     - 3,167.64 x 1,583.82 um
+     - F2
+   * - core, inside the die
+     - 3,147.36 x 1,561.14 um at (10.08, 11.34) um
+     - F2
+   * - signal pins on the south edge, Metal2
+     - 107
+     - F2
+   * - signal pins on the east edge, Metal3
+     - 91
+     - F2
+   * - signal pins on the west edge, Metal3
+     - 75
+     - F2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
    * - edge
      - pins
-     - layer
-   * - west, within the band between the macro rows
-     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-     - Metal3
-   * - east, within the band
-     - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-     - Metal3
-   * - south, west gap
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` [7:0], ``scan_out`` [7:0]
-     - Metal2
-   * - south, east gap
-     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
-       ``reg_rdata``, ``scan_in`` [8], ``scan_out`` [8]
-     - Metal2
-   * - south, the end of a gap nearest the middle
-     - ``clk``
-     - Metal2
+   * - west, in the band between the macro rows
+     - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``, then ``s_axis_tdata``
+   * - east, in the band between the macro rows
+     - ``m_axis_tdata``, then ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+   * - south, west gap of the stripe-store row
+     - ``scan_en``, ``scan_in`` [7:0] and ``scan_out`` [7:0] in pairs, ``rst_n``, ``test_mode``
+   * - south, east gap of the stripe-store row
+     - ``clk`` at the end nearest the middle of the die, then ``reg_wdata``, ``reg_rdata``, ``reg_addr``,
+       ``reg_clk``, ``reg_write``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``scan_in`` [8], ``scan_out`` [8]
+   * - north
+     - none
 
-The north edge has no pins. The gaps are those between the stripe-store macros of the south row. The pin order file
-``views/htj2k_decoder_pins.csv`` is a generated view. ``flow/pins.tcl`` writes it into ``build/layout/`` in the
-pin stage, ``make signoff`` copies it into ``views/``, and its first line names that script. Buses keep their bit
-order within their regions, but the pin placer chooses the positions, so a change of the netlist can move pins along
-an edge. It has one line for each signal pin, sorted by edge
-(south, east, north, west) and then by position, with the columns below. The final stage writes the same table from
-the routed database into ``build/layout/views/``.
+The pin order file gives every signal pin with its edge, its position along the edge (the centre of the pin in um
+from the die origin, x on the south and north edges, y on the west and east edges), its name and its layer, sorted
+by edge (south, east, north, west) and position. It is written from the routed database by ``flow/finish.tcl``,
+and ``make pin-order`` holds it to the LEF. Buses keep their bit order, but the pin placer chooses the positions
+within each region, so a change of the netlist can move pins along an edge. The top must take positions from the
+pin order file or the LEF of the delivered run, never from an older copy.
+
+Supplies and power grid
+-----------------------
+
+``VDD`` and ``VSS`` are the block's only supplies, and the SRAM supplies join them inside the block. Their pins are
+the vertical TopMetal1 straps of the block's grid, which is designed in ``flow/pdn.tcl``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 44 56
 
-   * - column
-     - contents
-   * - ``edge``
-     - ``south``, ``east``, ``north`` or ``west``
-   * - ``position_um``
-     - centre of the pin along its edge in um from the die origin, x on the south and north edges, y on the west and
-       east edges
-   * - ``pin``
-     - port name with its bit index
-   * - ``layer``
-     - pin layer
+   * - grid element
+     - value
+   * - supply pins, TopMetal1 straps, vertical
+     - 4.0 um wide, over the height of the core
+   * - strap pitch of each net
+     - 100.8 um, 31 straps of each net
+   * - first ``VDD`` strap, centre
+     - x = 35.28 um (offset 25.2 um from the core)
+   * - distance between a ``VDD`` and the next ``VSS`` strap
+     - 50.4 um
+   * - cell rails, Metal1
+     - 0.44 um, joined to the straps by via stacks
+   * - SRAM supply straps, Metal5, horizontal over each macro
+     - 2.0 um wide at a pitch of 20.0 um, joined to the macro's Metal4 pins and to the TopMetal1 straps
 
-Clocks and resets
------------------
+The chip connects each rail on TopMetal2. Its straps must cross the block horizontally, at a pitch of the chip's
+choosing, with a TopVia2 to every TopMetal1 strap of their net. The block's drop was measured with the whole length
+of its straps held at the supply, so the drop along the straps between the chip's TopMetal2 straps counts in the
+chip's share. The abstract blocks TopMetal1 over the whole outline, so the chip must place no TopMetal1 wire over
+the block and must reach the pins from TopMetal2 only.
+
+IR drop
+-------
+
+The gateway top allots 3% of each rail to this partition. The block's drop is measured from its TopMetal1 supply
+pins with the pins held at the supply, and the chip's drop down to those pins adds to it, so the two share the 3%.
+The block holds itself to half with a goal of its sign-off configuration, which leaves the chip at least 1.5% per
+rail whatever a later layout of the block gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - figure
+     - value
+     - source
+   * - block's static drop on the workload, worst rail, from its pins
+     - 0.066%
+     - run F2
+   * - bound that the block's sign-off holds
+     - 1.5% per rail
+     - sign-off goal
+   * - share left to the chip's grid above the pins, against the bound
+     - 1.5% per rail
+     - sign-off goal
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - figure
+     - value
+     - run
+   * - power on the workload run of the testbench at 118 MHz, ``func``, extracted parasitics
+     - 94.02 mW
+     - F2
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - port
+     - period
+     - use
+   * - ``clk``
+     - 8.474 ns (118 MHz) in ``func``, 40 ns in ``shift`` and ``capture``
+     - the main clock of the stream ports and the decoder
+   * - ``reg_clk``
+     - 20 ns (50 MHz) in ``func``, asynchronous to ``clk``, 40 ns in ``shift`` and ``capture``
+     - the clock of the register port and its requester, in phase with ``clk`` in the test modes
+
+The tables below give the clock arrival at the registers, from the clock pin of the block, midway between the early
+and late arrival with the block's 5% OCV. The macros are left out, since their clock is taken early on purpose
+(the plan, section Clock tree). The port registers are those that the worst path of each port starts or ends at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - clock
+     - corner
+     - every register: range, mean (F2, views)
+     - port registers: range (F2, views)
+   * - ``clk``
+     - slow
+     - 1.955 to 2.142 ns, mean 2.034 ns
+     - 1.993 to 2.120 ns
+   * - ``clk``
+     - typ
+     - 1.187 to 1.296 ns, mean 1.238 ns
+     - 1.212 to 1.284 ns
+   * - ``clk``
+     - fast
+     - 0.748 to 0.813 ns, mean 0.783 ns
+     - 0.767 to 0.813 ns
+   * - ``reg_clk``
+     - slow
+     - 0.371 to 0.378 ns, mean 0.374 ns
+     - 0.371 to 0.379 ns
+   * - ``reg_clk``
+     - typ
+     - 0.233 to 0.238 ns, mean 0.235 ns
+     - 0.234 to 0.237 ns
+   * - ``reg_clk``
+     - fast
+     - 0.158 to 0.160 ns, mean 0.159 ns
+     - 0.158 to 0.160 ns
+
+The sign-off command reported a skew of 0.181 ns and a latency of 2.099 ns for ``clk`` in run F2. Those figures
+count the registers of this level only. The chip's tree in front of the ``clk`` pin adds to every arrival, and the
+chip's own registers that talk to the block are not among them.
+
+The port budgets assume that the chip's registers at the other end of each interface are clocked at the mean arrival
+of the block's registers. The chip must therefore feed the ``clk`` pin ahead of its own registers by about the
+block's insertion delay, rather than meet the inputs' hold with delay cells.
+
+Timing views
+------------
+
+Each Liberty view relates every arc to the rising edge at the block's clock pin and includes the block's clock
+tree. Its setup and hold checks include the block's 5% OCV, and its clock-to-output arcs do not. The chip must
+therefore derate the block's cell like its own cells, and must add no derate to the block's checks nor any clock
+latency at its clock pins.
+
+``make views-compare`` times each port through the view and through the routed netlist with its parasitics, at
+one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
+uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
+resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
+block's own timing within 0.008 ns (F2, views).
+
+The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
+pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion
+delay is longest. An output's clock to output is measured with the loads of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - inputs (F2, views)
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - codestream, ``clk``
+     - 0.959 ns
+     - 0.358 ns
+     - 1.585 ns
+     - 0.619 ns
+   * - ``m_axis_tready``, ``clk``
+     - -0.169 ns
+     - -0.118 ns
+     - 1.308 ns
+     - 0.521 ns
+   * - register port, ``reg_clk``
+     - 2.752 ns
+     - 1.078 ns
+     - -0.099 ns
+     - -0.033 ns
+   * - ``scan_in``
+     - 0.130 ns
+     - 0.036 ns
+     - 1.692 ns
+     - 0.637 ns
+   * - ``rst_n``, ``reg_rst_n`` (recovery)
+     - 0.833 ns
+     - 0.312 ns
+     - not checked
+     - not checked
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - outputs (F2, views)
+     - latest, slow
+     - latest, fast
+     - earliest, slow
+     - earliest, fast
+   * - ``s_axis_tready``, ``clk``
+     - 4.455 ns
+     - 1.689 ns
+     - 3.358 ns
+     - 1.274 ns
+   * - samples, ``clk``
+     - 4.568 ns
+     - 1.746 ns
+     - 2.503 ns
+     - 0.978 ns
+   * - register port, ``reg_clk``
+     - 1.025 ns
+     - 0.416 ns
+     - 0.847 ns
+     - 0.350 ns
+   * - ``scan_out``
+     - 5.385 ns
+     - 1.993 ns
+     - 0.988 ns
+     - 0.403 ns
+
+For flat timing across the hierarchy the chip reads ``htj2k_decoder.v`` and the corner's SPEF for each instance
+(``read_spef -path``).
+
+Port budgets
+------------
+
+The budgets of ``constraints/htj2k_decoder.sdc`` are the time that the chip takes of each interface, given as the
+same input and output delay. Each is counted from the mean clock arrival at the block's registers, with a minimum
+of 0 ns for hold. ``SIGNOFF_MODE`` selects the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 10 15 15
+
+   * - interface
+     - ports
+     - clock
+     - delay, ``func``
+     - delay, ``shift`` and ``capture``
+   * - codestream
+     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid`` in, ``s_axis_tready`` out
+     - ``clk``
+     - 3.4 ns
+     - 10 ns
+   * - samples
+     - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid`` out
+     - ``clk``
+     - 4.2 ns
+     - 10 ns
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 9.0 ns
+     - 10 ns
+   * - main resets and test
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` [7:0], ``scan_out`` [7:0]
+     - ``clk``
+     - 2.1185 ns
+     - 10 ns
+   * - register reset and scan
+     - ``reg_rst_n``, ``scan_in`` [8], ``scan_out`` [8]
+     - ``reg_clk``
+     - 5.0 ns
+     - 10 ns
+
+The resets and test ports get a quarter of their clock's period. The paths from both resets are also bounded by one
+``clk`` period, and those through the scan ports by one period of their chain's clock, without clock latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - port
+     - driver or load that the constraints assume
+   * - ``clk``, ``reg_clk``
+     - driven as by an ``sg13g2_buf_8``
+   * - every other input
+     - driven as by an ``sg13g2_buf_4``
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - 20 fF
+   * - every other output
+     - 10 fF
+
+The register port is synchronous to ``reg_clk``. ``reg_req`` goes to the state flop of the front end without a
+synchronizer, and ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured on the edge at which ``reg_req`` is
+first seen high. The requester must therefore drive all four from ``reg_clk`` within the budget and hold them
+stable while ``reg_req`` is high. No input reaches an output without passing a flop. ``s_axis_tkeep``,
+``reg_addr`` [1:0] and ``reg_wdata`` [31:16] are not read, and the top six bits of each 16-bit lane of
+``m_axis_tdata`` are constant 0.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
@@ -138,108 +426,116 @@ Clocks and resets
 
    * - port
      - what the top provides
-   * - ``clk``
-     - 118 MHz (8.474 ns) in ``func``, 25 MHz (40 ns) in ``shift`` and ``capture``
-   * - ``reg_clk``
-     - 50 MHz (20 ns) in ``func``, asynchronous to ``clk``, and 40 ns in ``shift`` and ``capture``, where the scan
-       shift run drives it in phase with ``clk``
    * - ``rst_n``
      - active low, asserted and released asynchronously, low for at least 16 ``reg_clk`` cycles (320 ns) with both
        clocks running
    * - ``reg_rst_n``
      - as ``rst_n``, alone or together with it
+
+Each reset is released through two-stage synchronizers inside the block, so the top needs no reset synchronizer
+of its own. The effect of each reset and the first access after it are specified in the Interface specification,
+section Resets.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - port
+     - ``func``
+     - ``shift``
+     - ``capture``
    * - ``test_mode``
-     - 0 in ``func``, 1 in ``shift`` and ``capture``, held static
+     - 0
+     - 1
+     - 1
    * - ``scan_en``
-     - 1 in ``shift``, 0 otherwise
+     - 0
+     - 1
+     - 0
 
-The block releases each reset through its own synchronizers, so the top needs no reset synchronizer of its own. The
-constraints assume that ``clk`` and ``reg_clk`` are driven as by an ``sg13g2_buf_8`` and every other input as by an
-``sg13g2_buf_4``. No input reaches an output without passing a flop.
-
-Port timing
------------
-
-The budgets below apply in ``func`` against the clock at the block's pin, with a minimum of 0 ns for hold.
+``test_mode`` is held static in each mode. With it high, the reset synchronizers pass their reset inputs straight
+through and every clock gate is enabled. The chains are shifted at up to 25 MHz, and the scan shift run drives both
+clocks in phase at 40 ns. Each chain stays in one clock domain, because the approved list has no latch for a
+lockup.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 10 12 12 8
-
-   * - interface
-     - ports
-     - clock
-     - input delay
-     - output delay
-     - load
-   * - codestream
-     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid`` in, ``s_axis_tready`` out
-     - ``clk``
-     - 3.4 ns
-     - 3.4 ns
-     - 10 fF
-   * - samples
-     - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid`` out
-     - ``clk``
-     - 4.2 ns
-     - 4.2 ns
-     - 20 fF
-   * - register port
-     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
-     - ``reg_clk``
-     - 9.0 ns
-     - 9.0 ns
-     - 10 fF
-
-The register port is synchronous to ``reg_clk``. ``reg_req`` goes to the state flop of the front end without a
-synchronizer, and ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured on the edge at which ``reg_req`` is
-first seen high. The requester must therefore drive all four from ``reg_clk`` within the 9 ns budget and hold them
-stable while ``reg_req`` is high. ``reg_ack`` and ``reg_rdata`` come from flops.
-
-In ``shift`` and ``capture`` every interface port has a budget of 10 ns. The resets, ``test_mode``, ``scan_en`` and
-the scan ports have a budget of a quarter of their clock's period in every mode. The paths from both resets are also
-bounded by one ``clk`` period, and those through the scan ports by one period of their chain's clock.
-
-Scan chains
------------
-
-.. list-table::
-   :header-rows: 1
+   :widths: 14 14 22 50
 
    * - chain
      - clock
-     - flops in the placement run
-     - pins
+     - flops (F2)
+     - ports
    * - 0 to 7
      - ``clk``
-     - 1,363 or 1,364 each
-     - ``scan_in`` [7:0] and ``scan_out`` [7:0], south edge, west gap
+     - 1,366 each
+     - ``scan_in`` [*i*] and ``scan_out`` [*i*], south edge, west gap
    * - 8
      - ``reg_clk``
      - 109
      - ``scan_in`` [8] and ``scan_out`` [8], south edge, east gap
 
-Each chain stays in one clock domain, because the approved list has no latch for a lockup. The chains are shifted
-with ``test_mode`` and ``scan_en`` at 1, at up to 25 MHz. Stitching writes the order of every chain to
-``build/layout/scan_chains.txt`` (chain, clock, position and flop name), which is not among the views. The SRAM macros
-are not on the chains, and their BIST inputs are tied inactive inside the block.
+Stitching writes the order of every chain to ``build/layout/scan_chains.txt`` (chain, clock, position and flop
+name), which the chip's pattern generation needs. The ten SRAM macros are outside the chains. Their BIST ports
+(``A_BIST_*`` and ``B_BIST_*``) are tied inactive inside the block and reach no port, so the chip can neither run
+the macros' BIST nor reach the memories from the scan chains. The memories can be tested only through the
+function of the block, by decoding codestreams from the chip's test program, which is not part of this delivery.
 
-IR drop
--------
+Cell list
+---------
 
-In a hierarchy the drops of the levels add, so the requirement's static drop of 3% per rail is shared between the
-block and the top. The block is signed off to the limit of its sign-off configuration, measured from its TopMetal1
-pins with those pins held at the supply. That limit is at present the full 3% per rail, which leaves no share for
-the top. The block's share must be set below 3% in its sign-off configuration, and the top keeps the rest of the 3%
-for its own grid.
+Every cell comes from the yield-approved list, which ``flow/cell_list.py`` writes from the installed kit into
+``build/cells`` (``approved.txt``, ``dont_use.txt`` and the filtered Liberty of each corner). ``make views`` runs
+``flow/check_cells.py`` on the routed netlist and on the routed DEF. Its report, ``htj2k_decoder_cells.txt`` in
+``build/views``, gives every master with its count, then the cells that the layout stages inserted, named by the
+stage (the clock tree, hold buffers, repair buffers and remapped gates, port buffers, antenna diodes and the scan
+output buffers), and ends with the line that gives the number of off-list cells.
 
-Open items
-----------
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
 
-No full sign-off run has passed, so the block is not signed off. The hand-off views come from the best routed
-database, and no timing, power or IR-drop figure of the routed partition is given here. These items are open:
+   * - figure
+     - value
+     - run
+   * - off-list cells in the routed netlist and layout
+     - 0
+     - F2
+   * - placed cells without fill
+     - 79,852
+     - F2
+   * - instances of the routed layout with fill
+     - 251,962
+     - F2
 
-* the full sign-off run of the routed design, with DRC and LVS,
-* the block's share of the IR-drop limit (see IR drop),
-* the size target of 32,000 cells, which is missed at about 66,000 (see Size and floorplan in the plan),
-* written SDC views of the ``shift`` and ``capture`` modes.
+Fill and density
+----------------
+
+The block is delivered without metal fill. Its rows are filled with the kit's filler cells. Metal fill on every
+layer and the kit's density rules are the chip's, and the block's own DRC runs without the density rules. The chip
+fills the whole die after merging the block's GDS, and its fill must keep the kit's spacing to the block's shapes.
+
+What the top must do
+--------------------
+
+* read the abstract with the flow platform's technology LEF, and place the pins from the delivered pin order,
+* feed both rails on TopMetal2 across every TopMetal1 strap, within 1.5% per rail down to the pins,
+* time the block with its Liberty view of each corner, derating the block's cell like its own cells,
+* feed ``clk`` ahead of the registers that talk to the block by about the block's insertion delay,
+* drive ``test_mode`` and ``scan_en`` as the mode asks, and hold each reset for at least 320 ns with both clocks
+  running,
+* run metal fill and the density rules over the block, and run LVS with ``htj2k_decoder_power.v``.
+
+What the top must not assume
+----------------------------
+
+* that a pin keeps its position from one delivered run to the next,
+* that any routing layer up to TopMetal1 is free over the block,
+* that the Liberty views leave out the block's clock tree, or that their clock-to-output arcs include OCV,
+* that the block's drop stays at the figure of one run rather than within its 1.5% bound,
+* that the SRAM macros are covered by the scan chains or reachable by their BIST,
+* that the block's constraint files can be read in the chip's design,
+* that the routed database opens in OpenROAD (the DEF does).
