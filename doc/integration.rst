@@ -159,17 +159,17 @@ the vertical TopMetal1 straps of the block's grid, which is designed in ``flow/p
 
 The chip connects each rail on TopMetal2. Its straps must cross the block horizontally, at a pitch of the chip's
 choosing, with a TopVia2 to every TopMetal1 strap of their net. The block's drop was measured with the whole length
-of its straps held at the supply, so the drop along the straps between the chip's TopMetal2 straps counts in the
-chip's share. The abstract blocks TopMetal1 over the whole outline, so the chip must place no TopMetal1 wire over
+of its straps held at the supply, so the drop along the straps between the chip's TopMetal2 straps is on the
+chip's side of the pins. The abstract blocks TopMetal1 over the whole outline, so the chip must place no TopMetal1 wire over
 the block and must reach the pins from TopMetal2 only.
 
 IR drop
 -------
 
-The gateway top allots 3% of each rail to this partition. The block's drop is measured from its TopMetal1 supply
-pins with the pins held at the supply, and the chip's drop down to those pins adds to it, so the two share the 3%.
-The block holds itself to half with a goal of its sign-off configuration, which leaves the chip at least 1.5% per
-rail whatever a later layout of the block gives.
+The gateway owner states 3% per rail for this partition, measured from its TopMetal1 supply pins. The block is the
+project's only level, so the 3% is the block's own figure, and the chip's grid above the pins is the chip's, with a
+budget of its own. The sign-off feeds each rail at the block's TopMetal1 pin shapes, over their whole length. The
+block keeps a margin of its own with a goal of 1.5% per rail in its sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +178,16 @@ rail whatever a later layout of the block gives.
    * - figure
      - value
      - source
-   * - block's static drop on the workload, worst rail, from its pins
-     - 0.066%
-     - run F2
-   * - bound that the block's sign-off holds
-     - 1.5% per rail
-     - sign-off goal
-   * - share left to the chip's grid above the pins, against the bound
+   * - block's static drop on the workload, ``VDD``, from its pins
+     - 0.0765% (0.918 mV)
+     - run C1
+   * - block's static drop on the workload, ``VSS``, from its pins
+     - 0.0459% (0.551 mV)
+     - run C1
+   * - specification's limit for the block
+     - 3% per rail
+     - specification
+   * - project's own goal
      - 1.5% per rail
      - sign-off goal
 
@@ -522,7 +525,8 @@ What the top must do
 --------------------
 
 * read the abstract with the flow platform's technology LEF, and place the pins from the delivered pin order,
-* feed both rails on TopMetal2 across every TopMetal1 strap, within 1.5% per rail down to the pins,
+* feed both rails on TopMetal2 across every TopMetal1 strap, with the drop of its own grid down to the pins in
+  its own budget,
 * time the block with its Liberty view of each corner, derating the block's cell like its own cells,
 * feed ``clk`` ahead of the registers that talk to the block by about the block's insertion delay,
 * drive ``test_mode`` and ``scan_en`` as the mode asks, and hold each reset for at least 320 ns with both clocks
@@ -535,7 +539,7 @@ What the top must not assume
 * that a pin keeps its position from one delivered run to the next,
 * that any routing layer up to TopMetal1 is free over the block,
 * that the Liberty views leave out the block's clock tree, or that their clock-to-output arcs include OCV,
-* that the block's drop stays at the figure of one run rather than within its 1.5% bound,
+* that the block's drop stays at the figure of one run rather than within the specification's 3% per rail,
 * that the SRAM macros are covered by the scan chains or reachable by their BIST,
 * that the block's constraint files can be read in the chip's design,
 * that the routed database opens in OpenROAD (the DEF does).

@@ -1,0 +1,30 @@
+Extra DRC rules
+===============
+
+The main sign-off configuration sets ``[decks] extra_rules = false``, because the kit's extra rules run for over an
+hour on a die of this size. ``make extra-drc`` copies a routed layout (``final.def`` and ``final.gds``), writes a
+variant of the configuration with ``extra_rules = true`` whose files point at the copy, and runs the sign-off's
+``drc`` check alone with its own output folder. The copy keeps the run apart from later layouts in ``build/layout``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - command
+     - run time
+     - markers
+     - verdict line
+   * - run F2 (4383d3b)
+     - ``make extra-drc THREADS=4``
+     - 77 min
+     - 0
+     - ``PASS  drc  3 of 3 items passed, 4591 s``
+
+On the layout of run F2 the deck ran its main tables and six parts of the extra rules on four cores. Every part
+reported ``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells
+and the six extra parts) is empty. The longest part took 4,144 s on one core. The SRAM macros are the kit's and are
+checked at their edges only, and density was not checked, since the block is delivered unfilled and fill and the
+density rules are the chip's.
