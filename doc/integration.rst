@@ -7,10 +7,10 @@ on the east edge and every other port on the south edge. Signals are routed on M
 are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
 specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
 
-The figures below name the run that made them. Run F2 is recorded in ``runs/f2_signoff_after_rtl_fix.rst`` and
-``runs/signoff.csv``. Figures marked "F2, views" were measured by ``make views-compare`` on the routed database of
-run F2. The block is not signed off until a whole sign-off run passes with no open item, and the open items stand
-in ``signoff/pending``.
+The figures below name the run that made them. Run C1, the whole sign-off of commit 5d2aad2 with the verdict SIGNOFF
+PASS, is recorded in ``runs/c1_closure_signoff.rst`` and ``runs/signoff.csv``. Figures marked "C1, views" were
+measured by ``make views-compare`` on the same routed database (identical ``final.def`` and ``final.v``), rebuilt
+with the views scripts of commit 2131410.
 
 Hand-off views
 --------------
@@ -68,7 +68,7 @@ session of its own. ``make backend`` and ``make signoff`` build them on the way.
      - times the ports through each Liberty view and through the routed block at the same corner, and prints a
        few lines a corner (see Timing views)
 
-``make views`` took 1 minute 16 seconds on four cores on the routed database of run F2, and 11 seconds when
+``make views`` took 1 minute 16 seconds on four cores on a routed database of the size of run C1, and 11 seconds when
 nothing had changed.
 
 The Liberty views are written from the block's ``func`` constraints without their ``set_driving_cell`` lines,
@@ -93,19 +93,19 @@ Outline and pins
      - run
    * - die (outline of the abstract)
      - 3,167.64 x 1,583.82 um
-     - F2
+     - C1
    * - core, inside the die
      - 3,147.36 x 1,561.14 um at (10.08, 11.34) um
-     - F2
+     - C1
    * - signal pins on the south edge, Metal2
      - 107
-     - F2
+     - C1
    * - signal pins on the east edge, Metal3
      - 91
-     - F2
+     - C1
    * - signal pins on the west edge, Metal3
      - 75
-     - F2
+     - C1
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +202,8 @@ Power
      - value
      - run
    * - power on the workload run of the testbench at 118 MHz, ``func``, extracted parasitics
-     - 94.02 mW
-     - F2
+     - 93.86 mW
+     - C1
 
 Clocks
 ------
@@ -232,34 +232,34 @@ and late arrival with the block's 5% OCV. The macros are left out, since their c
 
    * - clock
      - corner
-     - every register: range, mean (F2, views)
-     - port registers: range (F2, views)
+     - every register: range, mean (C1, views)
+     - port registers: range (C1, views)
    * - ``clk``
      - slow
-     - 1.955 to 2.142 ns, mean 2.034 ns
-     - 1.993 to 2.120 ns
+     - 2.103 to 2.287 ns, mean 2.198 ns
+     - 2.182 to 2.239 ns
    * - ``clk``
      - typ
-     - 1.187 to 1.296 ns, mean 1.238 ns
-     - 1.212 to 1.284 ns
+     - 1.273 to 1.375 ns, mean 1.332 ns
+     - 1.317 to 1.358 ns
    * - ``clk``
      - fast
-     - 0.748 to 0.813 ns, mean 0.783 ns
-     - 0.767 to 0.813 ns
+     - 0.799 to 0.864 ns, mean 0.835 ns
+     - 0.817 to 0.864 ns
    * - ``reg_clk``
      - slow
-     - 0.371 to 0.378 ns, mean 0.374 ns
-     - 0.371 to 0.379 ns
+     - 0.405 to 0.419 ns, mean 0.411 ns
+     - 0.405 to 0.414 ns
    * - ``reg_clk``
      - typ
-     - 0.233 to 0.238 ns, mean 0.235 ns
-     - 0.234 to 0.237 ns
+     - 0.251 to 0.261 ns, mean 0.256 ns
+     - 0.251 to 0.257 ns
    * - ``reg_clk``
      - fast
-     - 0.158 to 0.160 ns, mean 0.159 ns
-     - 0.158 to 0.160 ns
+     - 0.167 to 0.174 ns, mean 0.170 ns
+     - 0.167 to 0.170 ns
 
-The sign-off command reported a skew of 0.181 ns and a latency of 2.099 ns for ``clk`` in run F2. Those figures
+The sign-off command reported a skew of 0.178 ns and a latency of 2.258 ns for ``clk`` in run C1. Those figures
 count the registers of this level only. The chip's tree in front of the ``clk`` pin adds to every arrival, and the
 chip's own registers that talk to the block are not among them.
 
@@ -279,7 +279,7 @@ latency at its clock pins.
 one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
 uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
 resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
-block's own timing within 0.008 ns (F2, views).
+block's own timing within 0.003 ns (C1, views).
 
 The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
 pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion
@@ -289,34 +289,34 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - inputs (F2, views)
+   * - inputs (C1, views)
      - setup, slow
      - setup, fast
      - hold, slow
      - hold, fast
    * - codestream, ``clk``
-     - 0.959 ns
-     - 0.358 ns
-     - 1.585 ns
-     - 0.619 ns
+     - 0.865 ns
+     - 0.354 ns
+     - 1.698 ns
+     - 0.652 ns
    * - ``m_axis_tready``, ``clk``
-     - -0.169 ns
-     - -0.118 ns
-     - 1.308 ns
-     - 0.521 ns
+     - -0.143 ns
+     - -0.125 ns
+     - 1.401 ns
+     - 0.573 ns
    * - register port, ``reg_clk``
-     - 2.752 ns
-     - 1.078 ns
-     - -0.099 ns
-     - -0.033 ns
+     - 1.226 ns
+     - 0.463 ns
+     - -0.046 ns
+     - -0.017 ns
    * - ``scan_in``
-     - 0.130 ns
-     - 0.036 ns
-     - 1.692 ns
-     - 0.637 ns
+     - 0.075 ns
+     - 0.021 ns
+     - 1.827 ns
+     - 0.696 ns
    * - ``rst_n``, ``reg_rst_n`` (recovery)
-     - 0.833 ns
-     - 0.312 ns
+     - 0.537 ns
+     - 0.210 ns
      - not checked
      - not checked
 
@@ -324,30 +324,30 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - outputs (F2, views)
+   * - outputs (C1, views)
      - latest, slow
      - latest, fast
      - earliest, slow
      - earliest, fast
    * - ``s_axis_tready``, ``clk``
-     - 4.455 ns
-     - 1.689 ns
-     - 3.358 ns
-     - 1.274 ns
+     - 4.171 ns
+     - 1.580 ns
+     - 3.345 ns
+     - 1.271 ns
    * - samples, ``clk``
-     - 4.568 ns
-     - 1.746 ns
-     - 2.503 ns
-     - 0.978 ns
+     - 4.618 ns
+     - 1.770 ns
+     - 2.646 ns
+     - 1.039 ns
    * - register port, ``reg_clk``
-     - 1.025 ns
-     - 0.416 ns
-     - 0.847 ns
-     - 0.350 ns
+     - 1.155 ns
+     - 0.458 ns
+     - 0.892 ns
+     - 0.363 ns
    * - ``scan_out``
-     - 5.385 ns
-     - 1.993 ns
-     - 0.988 ns
+     - 4.762 ns
+     - 1.739 ns
+     - 0.993 ns
      - 0.403 ns
 
 For flat timing across the hierarchy the chip reads ``htj2k_decoder.v`` and the corner's SPEF for each instance
@@ -470,7 +470,7 @@ lockup.
 
    * - chain
      - clock
-     - flops (F2)
+     - flops (C1)
      - ports
    * - 0 to 7
      - ``clk``
@@ -506,13 +506,13 @@ output buffers), and ends with the line that gives the number of off-list cells.
      - run
    * - off-list cells in the routed netlist and layout
      - 0
-     - F2
+     - C1
    * - placed cells without fill
-     - 79,852
-     - F2
+     - 79,098
+     - C1
    * - instances of the routed layout with fill
-     - 251,962
-     - F2
+     - 249,922
+     - C1
 
 Fill and density
 ----------------
