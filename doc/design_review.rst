@@ -48,14 +48,14 @@ First review
        turned macro puts its Metal4 supply pins parallel to the Metal5 straps.
      - No macro is turned. Stripe macros in north and south rows, segment macros back to back in the west half of
        the band and state macros back to back in the east half, clock pin in the south gap nearest the middle.
-     - Floorplan check in CI (orientation, pin sides, keep-outs); global-route overflow 0 in run F1.
+     - Floorplan check in CI (orientation, pin sides, keep-outs); global-route overflow 0 in runs F1 and C1.
    * - R5
      - medium
      - SRAM clock-to-output of 6.5 to 6.6 ns at the slow corner leaves about 1 ns of the period, and the write inputs
        need 0.85 to 0.99 ns of hold, which a balanced tree meets only with about 2,200 delay cells.
      - A capture flop at every SRAM output with all muxing after it, and the ten macro clock pins on an early branch
        of the tree.
-     - Setup and hold at both corners in run F1 (+0.632 and +0.073 ns), with the SRAM clock pins on their own branch.
+     - Setup and hold at both corners in run C1 (+0.569 and +0.051 ns), with the SRAM clock pins on their own branch.
    * - R6
      - medium
      - The workload left out one chroma component, and a goal of 1.05 passes a design that falls behind a 1.0544
@@ -92,7 +92,7 @@ First review
      - The specification names no crossing schemes, so the register bridge could be listed as "other".
      - Not changed. The crossing schemes stand in the sign-off configuration, where the register bridge and both
        resets use the synchronizer, qualified and reset schemes.
-     - Crossings check of run F1 (8 of 8 items).
+     - Crossings check of runs F1 and C1 (8 of 8 items).
 
 Second review
 -------------
@@ -227,4 +227,4 @@ Review of the first full pass
      - The kit's extra DRC rules were left out of every run.
      - A variant of the sign-off configuration with the extra rules on runs the drc check alone on a copy of a
        layout (``make extra-drc``).
-     - Extra-rule DRC run on the closed layout (run record in runs/).
+     - Extra-rule DRC runs on the layouts of runs F2 and C1 (``runs/extra_drc.rst``).
