@@ -10,7 +10,8 @@ specified in the Interface specification, and its design in HTJ2K block decoder:
 The figures below name the run that made them. Run C1, the whole sign-off of commit 5d2aad2 with the verdict SIGNOFF
 PASS, is recorded in ``runs/c1_closure_signoff.rst`` and ``runs/signoff.csv``. Figures marked "C1, views" were
 measured by ``make views-compare`` on the same routed database (identical ``final.def`` and ``final.v``), rebuilt
-with the views scripts of commit 2131410.
+with the views scripts of commit 2131410. The release run R1 of 1.0 (tag ``v1.0``, ``runs/r1_release.rst``) wrote
+the delivered views from a routed layout identical to C1's and gave the same comparison.
 
 Hand-off views
 --------------

@@ -22,9 +22,14 @@ Runs
      - 77 min
      - 0
      - ``PASS  drc  3 of 3 items passed, 4591 s``
+   * - run C1 (5d2aad2), the released layout
+     - ``make extra-drc EXTRA_DRC_LAYOUT=...`` (C1's ``final.def`` and ``final.gds``)
+     - 81 min
+     - 0
+     - ``PASS  drc  3 of 3 items passed, 4879 s``
 
-On the layout of run F2 the deck ran its main tables and six parts of the extra rules on four cores. Every part
+On each layout the deck ran its main tables and six parts of the extra rules on four cores. Every part
 reported ``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells
-and the six extra parts) is empty. The longest part took 4,144 s on one core. The SRAM macros are the kit's and are
+and the six extra parts) is empty. The longest part took 4,144 s (F2) and 4,447 s (C1) on one core, the C1 run beside the release run. The SRAM macros are the kit's and are
 checked at their edges only, and density was not checked, since the block is delivered unfilled and fill and the
 density rules are the chip's.
