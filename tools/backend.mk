@@ -36,7 +36,7 @@ ROUTE_WNS_LIMIT ?= -0.1
 ECO_ROUNDS ?= 2
 
 # settings of every stage, then of each
-BACKEND_SETTINGS := FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_THREADS=$(BACKEND_THREADS) \
+BACKEND_SETTINGS := FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_THREADS=$(BACKEND_THREADS) \
   PYTHON=$(PYTHON)
 CTS_SETTINGS := FLOW_CTS_ARGS='$(CTS_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)'
 ROUTE_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)' \
@@ -45,7 +45,7 @@ ECO_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAI
 VIEWS_SETTINGS := FLOW_VIEWS=$(VIEWS_DIR)
 COMPARE_SETTINGS := $(VIEWS_SETTINGS) FLOW_COMPARE_DIR=$(COMPARE_DIR)
 BACKEND_LAYPNR := laypnr -threads $(BACKEND_THREADS) -no_splash -exit
-BACKEND_COMMON := flow/setup.tcl flow/backend.tcl $(SDC) $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt \
+BACKEND_COMMON := flow/setup.tcl flow/backend.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt \
   $(wildcard $(CELL_DIR)/*.lib)
 
 # $(1) script, $(2) log name, $(3) settings of the stage

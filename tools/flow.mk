@@ -55,9 +55,9 @@ synth: $(NETLIST)
 
 # layout stages, each from the database of the one before
 LAYPNR := laypnr -threads $(FLOW_THREADS) -no_splash -exit
-LAYOUT_ENV := FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) \
+LAYOUT_ENV := FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) \
   FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_ORDER=$(PIN_ORDER)
-LAYOUT_COMMON := flow/setup.tcl $(SDC) $(CELL_DIR)/approved.txt
+LAYOUT_COMMON := flow/setup.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/approved.txt
 # $(1) script, $(2) log name, $(3) further settings
 run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(3) $(LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
   || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
@@ -137,7 +137,7 @@ equiv: $(LAYOUT_DIR)/5_place.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/lib
 	cp $(SLOW_LIBS) $(EQUIV_DIR)/lib/
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/hints
 	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -161,7 +161,8 @@ equiv: $(LAYOUT_DIR)/5_place.odb
 	  echo "constants: {scan_en: 0, test_mode: 0}"
 	  echo "reset: {rst_n: 0, reg_rst_n: 0}"
 	  echo "reset_cycles: 4"
-	  echo "hints: ['stages']"
+	  echo "hints: ['hints']"
+	  sed -n 's/^# the job needs //p' $(EQUIV_DIR)/hints/hints.lec
 	  echo "threads: $(FLOW_THREADS)"
 	  echo "budget_wall_s: 3600"
 	  echo "report_json: 'report.json'"

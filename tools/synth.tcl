@@ -48,11 +48,18 @@ set_design_rules -same_polarity
 # ties
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-# func mode constraints
+# func mode constraints, with the synthesis variant of the reset bound and the gate lead
 set SIGNOFF_MODE func
+set ::synthesis 1
 read_sdc -read_dir /opt/signoff constraints/htj2k_decoder.sdc
 
+# bank gates on the timed enables, with test enable; the register bridge's crossing registers and the
+# register port's words stay on enables, and enables from the other clock keep their multiplexer by the
+# crossing exceptions
+set_clock_gating -cells sg13g2_slgcp_1 -except {u_reg_bridge.* u_reg_port.*}
+
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_results
 report_estimate -path_count 4 > $out_dir/estimate.txt
