@@ -26,6 +26,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# clock gates
+# A gate's clock pin fires ahead of its registers by the gate and the buffers behind it, about 0.6 ns at the
+# slow corner. Until the tree is built, every enable is timed against that early edge.
+set clock_gate_lead 0.6
+if {[info exists ::synthesis]} {
+    set_clock_gating_check -setup $clock_gate_lead
+} else {
+    set clock_gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] \
+        -filter "name == CLK"]
+    if {[llength $clock_gate_pins] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        # a session that placed the design drops the early edge once the tree is there
+        unset_clock_latency $clock_gate_pins
+    } elseif {[llength $clock_gate_pins] > 0} {
+        set_clock_latency -$clock_gate_lead $clock_gate_pins
+    }
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -106,7 +123,11 @@ set_output_delay {*}$register -min 0.0 $register_scan_outputs
 
 # reset inputs
 # rst_n and reg_rst_n assert asynchronously and reach both domains, so their paths keep a bound of the main period instead of a capture clock.
-set_max_delay -ignore_clock_latency $clk_period -from [concat $main_reset $register_reset]
+# Synthesis leaves every enable behind a reset that carries an exception without a clock gate, so there the
+# reset pins keep only their input budget.
+if {![info exists ::synthesis]} {
+    set_max_delay -ignore_clock_latency $clk_period -from [concat $main_reset $register_reset]
+}
 # reset release is taken up by the reset synchronizers, so removal from the pins is not checked.
 set_false_path -hold -from [concat $main_reset $register_reset]
 

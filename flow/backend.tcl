@@ -33,6 +33,7 @@ proc open_backend_stage {name} {
     read_db $results/$name.odb
     read_corner_views
     read_dont_use
+    read_tool_settings
 }
 
 # scan_en is left free so that shift paths are timed and repaired too

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 set placed_def $::env(CHECK_PLACED_DEF)
 set frozen_die {3167.64 1583.82}
-set utilization_range {0.50 0.54}
+# the clock gates of release 1.1 replace the enable multiplexers, so its netlist fills the frozen core to
+# about 50%, against 52% in release 1.0
+set utilization_range {0.47 0.54}
 set macro_halo 20.0
 set main_chains 8
 set faults 0

@@ -117,20 +117,66 @@ set ::clock_tree_built 1
 read_backend_constraints
 estimate_parasitics -placement
 
-# neighbour registers of each group
-set neighbours {}
-dict for {net_name iterms} $groups {
+# registers wired to each macro's pins, followed through gates
+# The reference of a branch is the clock of the registers that launch into its macros and capture from them,
+# wherever these sit in the tree, so that a register moved behind a gate moves the reference with it.
+proc pin_inst {pin} {
+    set name [get_full_name $pin]
+    return [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+}
+
+proc register_clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property $pin is_register_clock] && ![[[pin_inst $pin] getMaster] isBlock]} {
+            lappend found [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc macro_pins {inst direction} {
     set pins {}
-    foreach iterm [tree_sinks [$block findNet $net_name]] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![$master isBlock] && [$master getName] ni {sg13g2_lgcp_1 sg13g2_slgcp_1}} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} continue
+        if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
             lappend pins [iterm_name $iterm]
         }
     }
-    if {[llength $pins] == 0} {
-        error "cts: $net_name reaches no register beside its sram clock pins"
+    return $pins
+}
+
+set macro_launch {}
+set macro_capture {}
+set neighbours {}
+dict for {net_name iterms} $groups {
+    set pins {}
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $macro_launch $name]} continue
+        set launch [register_clock_pins [get_fanin -to [get_pins [macro_pins $inst input]] -flat -startpoints_only]]
+        set capture {}
+        foreach end [get_fanout -from [get_pins [macro_pins $inst output]] -flat -endpoints_only] {
+            set end_inst [pin_inst $end]
+            if {[[$end_inst getMaster] isSequential] && ![[$end_inst getMaster] isBlock]} {
+                foreach end_iterm [$end_inst getITerms] {
+                    if {[$end_iterm isClocked]} {
+                        lappend capture [iterm_name $end_iterm]
+                    }
+                }
+            }
+        }
+        set capture [lsort -unique $capture]
+        if {[llength $launch] == 0 || [llength $capture] == 0} {
+            error "cts: $name has [llength $launch] launching and [llength $capture] capturing registers"
+        }
+        dict set macro_launch $name $launch
+        dict set macro_capture $name $capture
+        lappend pins {*}$launch {*}$capture
     }
-    dict set neighbours $net_name $pins
+    dict set neighbours $net_name [lsort -unique $pins]
 }
 
 # offset of each group
@@ -232,6 +278,29 @@ connect_supplies
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "after repair" $report
+report_clock_gating "clock tree" $report
+
+# macro pins against the hold margin, both corners
+set macro_inputs {}
+dict for {name launch} $macro_launch {
+    lappend macro_inputs {*}[macro_pins [$block findInst $name] input]
+}
+set short {}
+foreach pin $macro_inputs {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {$slack ne "" && $slack < $hold_margin - 0.0005} {
+        lappend short [format "%s %.3f" $pin $slack]
+    }
+}
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay min -to [get_pins $macro_inputs] -group_path_count 3 -digits 3 \
+        -format end >> $report
+}
+if {[llength $short]} {
+    append_report $report "cts: [llength $short] macro pins below the hold margin of $hold_margin ns:\n  [join [lrange $short 0 19] "\n  "]"
+    error "cts: [llength $short] macro pins below the hold margin"
+}
+append_report $report "cts: every macro input pin meets the hold margin of $hold_margin ns at both corners"
 
 # registers below a net
 proc register_sinks {net} {
@@ -272,6 +341,14 @@ proc report_tree {groups target report} {
             foreach iterm $iterms {
                 puts $handle [format "    %-56s %.3f ns" [iterm_name $iterm] [pin_latency [iterm_name $iterm] $corner]]
             }
+        }
+        dict for {name launch} $::macro_launch {
+            set launch_latencies [lmap pin $launch {pin_latency $pin $corner}]
+            set capture_latencies [lmap pin [dict get $::macro_capture $name] {pin_latency $pin $corner}]
+            puts $handle [format "  macro %-48s launch %4d registers %.3f to %.3f ns, capture %4d registers %.3f to %.3f ns" \
+                $name [llength $launch_latencies] [tcl::mathfunc::min {*}$launch_latencies] \
+                [tcl::mathfunc::max {*}$launch_latencies] [llength $capture_latencies] \
+                [tcl::mathfunc::min {*}$capture_latencies] [tcl::mathfunc::max {*}$capture_latencies]]
         }
         foreach inst [[ord::get_db_block] getInsts] {
             if {[[$inst getMaster] getName] ni {sg13g2_lgcp_1 sg13g2_slgcp_1}} continue

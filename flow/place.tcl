@@ -1,13 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set step $::env(FLOW_PLACE_STEP)
-set density 0.6
+set density 0.55
 
 if {$step eq "global"} {
     # a first timing-driven placement, which also drops the synthesis buffers, gives the scan chains their order
     open_stage 4_pdn
     read_constraints
-    global_placement -timing_driven -density $density
+    global_placement -timing_driven -routability_driven -density $density
     save_stage 5_1_global
 
 } elseif {$step eq "final"} {
@@ -19,7 +19,7 @@ if {$step eq "global"} {
     unset_case_analysis [get_ports scan_en]
     check_constraints
 
-    global_placement -incremental -timing_driven -density $density
+    global_placement -incremental -timing_driven -routability_driven -density $density
     estimate_parasitics -placement
     repair_design
     detailed_placement
@@ -57,6 +57,7 @@ if {$step eq "global"} {
     report_tns -digits 3 >> $report
     report_design_area >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_gating placement $report
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_design_area

@@ -62,10 +62,19 @@ proc check_constraints {} {
     }
 }
 
+# settings that only the layout tool in use takes, from its own file
+proc read_tool_settings {} {
+    set file [env_or FLOW_TOOL_SETTINGS ""]
+    if {$file ne ""} {
+        uplevel #0 [list source $file]
+    }
+}
+
 proc open_stage {name} {
     global results
     read_db $results/$name.odb
     read_timing_views
+    read_tool_settings
 }
 
 proc save_stage {name} {
@@ -92,3 +101,29 @@ proc dbu {value} {
 }
 
 set_thread_count $::env(FLOW_THREADS)
+
+# setup of the enables at the clock gates
+proc report_clock_gating {title report} {
+    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
+    if {[llength $gates] == 0} {
+        error "$title: no clock gate in the design"
+    }
+    set pins [get_pins -of_objects $gates -filter "name == GATE"]
+    set worst 1e9
+    set negative 0
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack > 1e29} continue
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            incr negative
+        }
+    }
+    set line [format "clock gating %s: %d gates, worst enable setup slack %.3f ns, %d below zero" $title \
+        [llength $gates] $worst $negative]
+    puts $line
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+    report_checks -path_delay max -to $pins -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+}
