@@ -5,6 +5,10 @@ read_timing_views
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
 read_constraints
+
+# enables of the synthesized netlist against the early gate clock, before any wire is placed
+file delete $results/1_floorplan_gating.txt
+report_clock_gating synthesis $results/1_floorplan_gating.txt
 check_constraints
 
 set block [ord::get_db_block]
