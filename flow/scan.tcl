@@ -80,6 +80,55 @@ if {$step eq "swap"} {
         incr swapped
     }
     puts "scan: $swapped flops swapped for scan flops"
+
+    # clock gates on scan_en
+    # synthesis ties the test pin of the gates that it infers, and a tie cell that is left without loads is removed.
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set freed {}
+    foreach gate $gates {
+        set iterm [$gate findITerm SCE]
+        set net [net_of $iterm]
+        if {$net eq $scan_enable} continue
+        if {$net ne ""} {
+            $iterm disconnect
+            dict set freed [$net getName] $net
+        }
+        $iterm connect $scan_enable
+    }
+    set ties_removed 0
+    foreach net [dict values $freed] {
+        if {[llength [$net getBTerms]]} continue
+        set tie ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tie [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$tie ne "" && $loads == 0} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr ties_removed
+        }
+    }
+    set off_scan_enable 0
+    foreach gate $gates {
+        if {[net_of [$gate findITerm SCE]] ne $scan_enable} {
+            puts "scan: [$gate getName] has its test enable off scan_en"
+            incr off_scan_enable
+        }
+    }
+    if {$off_scan_enable} {
+        error "scan: $off_scan_enable clock gates not on scan_en"
+    }
+    puts "scan: [llength $gates] clock gates on scan_en, $ties_removed tie cells removed"
     save_stage 3_scan
 
 } elseif {$step eq "stitch"} {
