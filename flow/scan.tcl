@@ -43,9 +43,41 @@ proc is_scan_flop {inst} {
     return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
 
+# the gate behind a flop's clock pin, through buffers and inverters, or none for a flop on the root clock
+proc clock_gate {inst} {
+    set net [net_of [$inst findITerm CLK]]
+    while {$net ne ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            if {[llength [$net getBTerms]]} {
+                return ""
+            }
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            error "scan: the clock of [$inst getName] comes from $master [$driver getName]"
+        }
+        set net [net_of [$driver findITerm A]]
+    }
+    error "scan: the clock of [$inst getName] has no driver"
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
 if {$step eq "swap"} {
@@ -176,7 +208,11 @@ if {$step eq "swap"} {
         dict set followed [[lindex $next 0] getName] 1
     }
 
-    # units of the chains: single flops, or a first stage with its second
+    # units of the chains: single flops, or a first stage with its second, each with the gate of its clock
+    set gate_of {}
+    foreach inst $flops {
+        dict set gate_of [$inst getName] [clock_gate $inst]
+    }
     set units {main {} register {}}
     foreach inst $flops {
         if {[dict exists $followed [$inst getName]]} continue
@@ -186,7 +222,7 @@ if {$step eq "swap"} {
         }
         lassign [location $inst] x y
         set group [expr {[dict get $domain [$inst getName]] eq "clk" ? "main" : "register"}]
-        dict lappend units $group [list $x $y $members]
+        dict lappend units $group [list $x $y $members [dict get $gate_of [$inst getName]]]
     }
 
     # up the west half in bands and down the east half, so that both ends lie near the south edge
@@ -223,27 +259,66 @@ if {$step eq "swap"} {
         return $ordered
     }
 
+    # a run of units at the mean of their locations
+    proc piece {units} {
+        set x 0.0
+        set y 0.0
+        foreach unit $units {
+            set x [expr {$x + [lindex $unit 0]}]
+            set y [expr {$y + [lindex $unit 1]}]
+        }
+        set count [llength $units]
+        return [list [expr {$x / $count}] [expr {$y / $count}] $units]
+    }
+
+    # the units behind one gate stay together, in their own snake order, and ungated units stay single
+    proc gate_groups {units band_height} {
+        set gated {}
+        set groups {}
+        foreach unit $units {
+            set gate [lindex $unit 3]
+            if {$gate eq ""} {
+                lappend groups [piece [list $unit]]
+            } else {
+                dict lappend gated $gate $unit
+            }
+        }
+        dict for {gate members} $gated {
+            lappend groups [piece [snake $members $band_height]]
+        }
+        return $groups
+    }
+
     # eight chains on clk in strips of equal length from west to east, one on reg_clk
+    # a gate group is cut only where a chain ends, and the groups of a chain are ordered by their centres.
     set chains {}
-    set main_units [lsort -real -index 0 [dict get $units main]]
+    set main_groups [lsort -real -index 0 [gate_groups [dict get $units main] $band_height]]
     set total 0
-    foreach unit $main_units {
+    foreach unit [dict get $units main] {
         incr total [llength [lindex $unit 2]]
     }
-    set strip {}
+    set pieces {}
     set counted 0
     set chain 0
-    foreach unit $main_units {
-        lappend strip $unit
-        incr counted [llength [lindex $unit 2]]
-        if {$counted >= ($chain + 1) * double($total) / $main_chains && $chain < $main_chains - 1} {
-            lappend chains [snake $strip $band_height]
-            set strip {}
-            incr chain
+    foreach group $main_groups {
+        set run {}
+        foreach unit [lindex $group 2] {
+            lappend run $unit
+            incr counted [llength [lindex $unit 2]]
+            if {$counted >= ($chain + 1) * double($total) / $main_chains && $chain < $main_chains - 1} {
+                lappend pieces [piece $run]
+                lappend chains [snake $pieces $band_height]
+                set run {}
+                set pieces {}
+                incr chain
+            }
+        }
+        if {[llength $run]} {
+            lappend pieces [piece $run]
         }
     }
-    lappend chains [snake $strip $band_height]
-    lappend chains [snake [dict get $units register] $band_height]
+    lappend chains [snake $pieces $band_height]
+    lappend chains [snake [gate_groups [dict get $units register] $band_height] $band_height]
     if {[llength $chains] != $main_chains + 1} {
         error "scan: [llength $chains] chains made, expected [expr {$main_chains + 1}]"
     }
@@ -257,12 +332,34 @@ if {$step eq "swap"} {
         set previous [port_net "scan_in\[$index\]"]
         set position 0
         set clock [expr {$index < $main_chains ? "clk" : "reg_clk"}]
-        foreach unit $chain {
-            foreach inst [lindex $unit 2] {
-                [$inst findITerm SCD] connect $previous
-                set previous [output_net $inst Q]
-                puts $handle "$index\t$clock\t$position\t[$inst getName]"
-                incr position
+        set hops 0
+        set previous_gate ""
+        set span 0.0
+        set previous_location {}
+        foreach run $chain {
+            # a run enters at whichever end lies nearer the flop before it
+            set run_units [lindex $run 2]
+            if {[llength $previous_location] && [distance [lindex $run_units end] $previous_location] <
+                [distance [lindex $run_units 0] $previous_location]} {
+                set run_units [lreverse $run_units]
+            }
+            foreach unit $run_units {
+                foreach inst [lindex $unit 2] {
+                    set gate [dict get $gate_of [$inst getName]]
+                    if {$position > 0 && $gate ne $previous_gate} {
+                        incr hops
+                    }
+                    set previous_gate $gate
+                    set here [location $inst]
+                    if {[llength $previous_location]} {
+                        set span [expr {$span + [distance $here $previous_location]}]
+                    }
+                    set previous_location $here
+                    [$inst findITerm SCD] connect $previous
+                    set previous [output_net $inst Q]
+                    puts $handle "$index\t$clock\t$position\t[$inst getName]"
+                    incr position
+                }
             }
         }
 
@@ -280,10 +377,12 @@ if {$step eq "swap"} {
         set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
         [$out_buffer findITerm A] connect $previous
         [$out_buffer findITerm X] connect $out_net
-        puts "scan: chain $index on $clock with $position flops"
+        puts [format "scan: chain %d on %s with %d flops, %d hops between gates, %.0f um between flops" \
+            $index $clock $position $hops $span]
         incr index
     }
     close $handle
+    write_verilog $results/5_2_scan.v
     save_stage 5_2_scan
 
 } else {
