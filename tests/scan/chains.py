@@ -148,6 +148,10 @@ def is_inverter(cell):
     return re.match(r"sg13g2_inv_\d+$", cell) is not None
 
 
+def is_clock_gate(cell):
+    return re.match(r"sg13g2_s?lgcp_\d+$", cell) is not None
+
+
 def plain_name(name):
     return name[1:] if name.startswith("\\") else name
 
@@ -199,11 +203,45 @@ class Design:
             elif is_inverter(cell) and pin == "Y":
                 net = connections["A"]
                 inverted = not inverted
-            elif re.match(r"sg13g2_s?lgcp_\d+$", cell) and pin == "GCLK":
+            elif is_clock_gate(cell) and pin == "GCLK":
                 net = connections["CLK"]
             else:
                 raise NetlistError(f"reaches {cell} {name} pin {pin}")
         raise NetlistError("no port after 1000 cells")
+
+    # the port behind buffers and inverters alone, and whether it arrives inverted
+    def repeated_port(self, net):
+        inverted = False
+        for _ in range(1000):
+            net, found = self.driver(net)
+            if found is None:
+                return net, inverted
+            name, pin = found
+            cell, connections = self.instances[name]
+            if is_buffer(cell) and pin == "X":
+                net = connections["A"]
+            elif is_inverter(cell) and pin == "Y":
+                net = connections["A"]
+                inverted = not inverted
+            else:
+                raise NetlistError(f"comes from {cell} {plain_name(name)} pin {pin}")
+        raise NetlistError("no port after 1000 cells")
+
+    # the nearest clock gate behind buffers and inverters, or None on the root clock
+    def clock_gate(self, net):
+        for _ in range(1000):
+            net, found = self.driver(net)
+            if found is None:
+                return None
+            name, pin = found
+            cell, connections = self.instances[name]
+            if is_clock_gate(cell) and pin == "GCLK":
+                return name
+            if is_buffer(cell) and pin == "X" or is_inverter(cell) and pin == "Y":
+                net = connections["A"]
+            else:
+                raise NetlistError(f"clock comes from {cell} {plain_name(name)} pin {pin}")
+        raise NetlistError("no clock gate or port after 1000 cells")
 
     # flops of one chain from scan_in to scan_out, and whether scan_out is inverted
     def trace(self, index):
@@ -268,9 +306,14 @@ def main():
             if not flops:
                 faults.append(f"chain {index} holds no flop")
             clocks = set()
-            for name in flops:
+            hops = 0
+            previous_gate = None
+            for position, name in enumerate(flops):
                 cell, connections = design.instances[name]
                 clocks.add(design.source(connections["CLK"], ("clk", "reg_clk"))[0])
+                gate = design.clock_gate(connections["CLK"])
+                hops += position > 0 and gate != previous_gate
+                previous_gate = gate
                 enable, enable_inverted = design.source(connections["SCE"], ("scan_en",))
                 if enable_inverted:
                     faults.append(f"{plain_name(name)} takes scan_en inverted")
@@ -294,7 +337,8 @@ def main():
                 faults.append(f"chain {index} shares {len(shared)} flops with an earlier chain")
             on_chain.update(flops)
             rows.append((index, expected_clock, len(flops), int(inverted)))
-            print(f"chain {index} on {expected_clock}: {len(flops)} flops{', inverted' if inverted else ''}")
+            print(f"chain {index} on {expected_clock}: {len(flops)} flops, {hops} hops between gates"
+                  f"{', inverted' if inverted else ''}")
         if listed is not None and set(listed) - set(range(CHAINS)):
             faults.append(f"the chain list names chains {sorted(set(listed) - set(range(CHAINS)))}")
         unchained = [name for name, (cell, _) in design.instances.items() if is_scan_flop(cell)
@@ -303,6 +347,24 @@ def main():
               + ("" if listed is not None else f", no chain list at {chain_list}"))
         if unchained:
             faults.append(f"scan flops on no chain: {len(unchained)}, the first {plain_name(unchained[0])}")
+
+        # every clock gate opens on scan_en, which reaches its test pin through buffers and inverter pairs alone
+        gates = sorted(name for name, (cell, _) in design.instances.items() if is_clock_gate(cell))
+        on_scan_enable = 0
+        for name in gates:
+            try:
+                port, port_inverted = design.repeated_port(design.instances[name][1].get("SCE", ""))
+            except NetlistError as error:
+                faults.append(f"clock gate {plain_name(name)}: test enable {error}")
+                continue
+            if port != "scan_en":
+                faults.append(f"clock gate {plain_name(name)}: test enable comes from port {port}")
+            elif port_inverted:
+                faults.append(f"clock gate {plain_name(name)}: test enable takes scan_en inverted")
+            else:
+                on_scan_enable += 1
+        gated = sum(design.clock_gate(design.instances[name][1]["CLK"]) is not None for name in on_chain)
+        print(f"clock gates: {len(gates)}, {on_scan_enable} with the test enable on scan_en, {gated} flops behind them")
     except (NetlistError, OSError, KeyError, ValueError, IndexError) as error:
         faults.append(f"{type(error).__name__}: {error}")
     if faults:
