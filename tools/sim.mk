@@ -75,12 +75,14 @@ xprop-selftest:
 	done
 	echo "xprop-selftest: PASS"
 
-# scan shift through every chain of the stitched netlist
+# scan shift through every chain of the stitched netlist, and capture against the netlist as stitched
 # the routed netlist where there is one, else the last stage written
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/layout/final.v) $(lastword $(sort $(wildcard $(BUILD)/layout/[0-9]*.v))))
+SCAN_REFERENCE ?= $(BUILD)/layout/5_2_scan.v
 SCAN_CHAIN_LIST ?= $(BUILD)/layout/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan
 SCAN_SEED ?= 1
+CAPTURE_PATTERNS ?= 8
 
 # $(1) netlist, $(2) output folder
 scan_files = mkdir -p $(2) && printf '%s\n' tests/scan/scan_tb.sv $(1) $(SIM_MODEL_LINES) > $(2)/files.f
@@ -89,8 +91,21 @@ scan_files = mkdir -p $(2) && printf '%s\n' tests/scan/scan_tb.sv $(1) $(SIM_MOD
 scan_run = $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/files.f --top scan_tb --seed $(SCAN_SEED) +chains=$(2) \
   +seed=$(SCAN_SEED) > $(1)/shift.log 2>&1
 
+# $(1) netlist, $(2) output folder
+capture_files = mkdir -p $(2) && printf '%s\n' tests/scan/capture_tb.sv $(1) $(SIM_MODEL_LINES) > $(2)/capture.f
+
+# $(1) output folder, $(2) chain table; the responses go to $(1)/responses.txt
+capture_run = $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/capture.f --top capture_tb --seed $(SCAN_SEED) +chains=$(2) \
+  +seed=$(SCAN_SEED) +patterns=$(CAPTURE_PATTERNS) +responses=$(1)/responses.txt > $(1)/capture.log 2>&1 \
+  && grep -q '^CAPTURE DONE' $(1)/capture.log \
+  || { tail -n 30 $(1)/capture.log; echo "capture: FAIL in $(1)/capture.log"; exit 1; }
+
 scan-shift:
 	test -f "$(SCAN_NETLIST)" || { echo "scan-shift: FAIL, no stitched netlist '$(SCAN_NETLIST)'"; exit 1; }
+	test -f "$(SCAN_REFERENCE)" || { echo "scan-shift: FAIL, no capture reference '$(SCAN_REFERENCE)'"; exit 1; }
+	if [ "$$(realpath $(SCAN_NETLIST))" = "$$(realpath $(SCAN_REFERENCE))" ]; then \
+	  echo "scan-shift: FAIL, $(SCAN_NETLIST) would be its own capture reference"; exit 1; \
+	fi
 	echo "scan-shift: $(SCAN_NETLIST)"
 	mkdir -p $(SCAN_OUT)
 	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) $(SCAN_OUT)/chains.txt
@@ -98,9 +113,27 @@ scan-shift:
 	$(call scan_run,$(SCAN_OUT),$(SCAN_OUT)/chains.txt) && grep -q '^SCAN PASS' $(SCAN_OUT)/shift.log \
 	  || { tail -n 30 $(SCAN_OUT)/shift.log; echo "scan-shift: FAIL in $(SCAN_OUT)/shift.log"; exit 1; }
 	grep -E '^(chain|SCAN)' $(SCAN_OUT)/shift.log
+	echo "scan-shift: capture reference $(SCAN_REFERENCE)"
+	mkdir -p $(SCAN_OUT)/reference
+	$(PYTHON) tests/scan/chains.py $(SCAN_REFERENCE) $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) $(SCAN_OUT)/reference/chains.txt \
+	  > $(SCAN_OUT)/reference/trace.log || { cat $(SCAN_OUT)/reference/trace.log; exit 1; }
+	$(call capture_files,$(SCAN_REFERENCE),$(SCAN_OUT)/reference)
+	$(call capture_run,$(SCAN_OUT)/reference,$(SCAN_OUT)/reference/chains.txt)
+	$(call capture_files,$(SCAN_NETLIST),$(SCAN_OUT))
+	$(call capture_run,$(SCAN_OUT),$(SCAN_OUT)/chains.txt)
+	grep '^CAPTURE' $(SCAN_OUT)/capture.log
+	$(PYTHON) tests/scan/compare_responses.py $(SCAN_OUT)/reference/responses.txt $(SCAN_OUT)/responses.txt \
+	  $(SCAN_CHAIN_LIST)
 
-# a copy of the netlist with one flop off scan enable, and one with a flop bypassed
+# copies of the netlist with one flop off scan enable, a flop bypassed, the largest bank's gate shut, and every gate
+# on test_mode as the test enable
 scan-selftest:
+	$(PYTHON) tests/scan/compare_responses.py tests/cases/scan/reference.txt tests/cases/scan/known.txt none
+	for case in flipped unknown malformed; do \
+	  if $(PYTHON) tests/scan/compare_responses.py tests/cases/scan/reference.txt tests/cases/scan/$$case.txt none; then \
+	    echo "scan-selftest: FAIL, the response comparison passed $$case.txt"; exit 1; \
+	  fi; \
+	done
 	test -f "$(SCAN_NETLIST)" || { echo "scan-selftest: FAIL, no stitched netlist '$(SCAN_NETLIST)'"; exit 1; }
 	mkdir -p $(SCAN_OUT)/selftest
 	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) $(SCAN_OUT)/selftest/chains.txt
@@ -123,4 +156,26 @@ scan-selftest:
 	else \
 	  echo "scan-selftest: no chain list, so the bypass was checked by the shift alone"; \
 	fi
+	$(call capture_files,$(SCAN_NETLIST),$(SCAN_OUT)/selftest/capture)
+	$(call capture_run,$(SCAN_OUT)/selftest/capture,$(SCAN_OUT)/selftest/chains.txt)
+	for mode in gate_off test_mode; do \
+	  $(PYTHON) tests/scan/break_netlist.py $$mode $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_OUT)/selftest/$$mode.v \
+	    || exit 1; \
+	  $(call capture_files,$(SCAN_OUT)/selftest/$$mode.v,$(SCAN_OUT)/selftest/$$mode) || exit 1; \
+	  $(call capture_run,$(SCAN_OUT)/selftest/$$mode,$(SCAN_OUT)/selftest/chains.txt); \
+	  if $(PYTHON) tests/scan/compare_responses.py $(SCAN_OUT)/selftest/capture/responses.txt \
+	    $(SCAN_OUT)/selftest/$$mode/responses.txt $(SCAN_CHAIN_LIST) > $(SCAN_OUT)/selftest/$$mode/compare.log; then \
+	    echo "scan-selftest: FAIL, the capture passed on the $$mode fault"; exit 1; \
+	  fi; \
+	  grep -q 'CAPTURE FAIL: [0-9]* of [0-9]* bits differ' $(SCAN_OUT)/selftest/$$mode/compare.log \
+	    || { cat $(SCAN_OUT)/selftest/$$mode/compare.log; echo "scan-selftest: FAIL, the $$mode fault did not end in differing bits"; exit 1; }; \
+	  grep -m 2 '^CAPTURE FAIL' $(SCAN_OUT)/selftest/$$mode/compare.log; \
+	  grep '^CAPTURE FAIL: [0-9]* of' $(SCAN_OUT)/selftest/$$mode/compare.log; \
+	done
+	if $(PYTHON) tests/scan/chains.py $(SCAN_OUT)/selftest/test_mode.v $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) \
+	  $(SCAN_OUT)/selftest/test_mode_chains.txt > $(SCAN_OUT)/selftest/test_mode/trace.log; then \
+	  echo "scan-selftest: FAIL, the trace passed clock gates on test_mode"; exit 1; \
+	fi
+	grep -m 2 'SCAN FAIL: clock gate .*test enable' $(SCAN_OUT)/selftest/test_mode/trace.log \
+	  || { echo "scan-selftest: FAIL, the trace did not report a test enable off scan_en"; exit 1; }
 	echo "scan-selftest: PASS"
