@@ -353,5 +353,6 @@ Test
 ----
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` high, the reset synchronizers pass
-their reset inputs straight through and every clock gate is enabled, so the scan chains see every flop. The chains
+their reset inputs straight through. Every clock gate is open while ``scan_en`` is high, so the scan chains see every
+flop, and follows its enable in capture. The chains
 are shifted with ``scan_en`` high at up to 25 MHz (40 ns). Chain 8 holds the flops of the ``reg_clk`` domain.

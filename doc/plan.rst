@@ -307,8 +307,18 @@ Scan
 Scan uses the kit's scan flops in nine chains, eight in the ``clk`` domain and one in the ``reg_clk`` domain, because
 the approved list has no latch for a lockup between the domains. No chain ends on a synchronizer's first stage. The
 flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. In
-``test_mode`` the reset synchronizers pass their inputs through and every clock gate is enabled, as described under
-Resets and Clock gating.
+``test_mode`` the reset synchronizers pass their inputs through, as described under Resets.
+
+Every clock gate takes ``scan_en`` as its test enable, whether it is instantiated in the RTL or inferred by
+synthesis. The swap step connects the test pin of every gate to ``scan_en`` and fails if one is left elsewhere. A
+gate is then open in shift, so every flop shifts, and follows its own enable in the capture cycle, so the patterns
+reach the enable logic.
+
+Stitching keeps the flops behind one clock gate together in a chain. A shift from a flop under one gate to a flop
+under another has both gate paths outside the common clock path, and their derate takes hold margin at the fast
+corner. The flops of a gate are ordered by location among themselves, the groups of a chain by their centres, and
+a group is split only where a chain ends, so that the chains stay equal in length. Flops on the root clock are
+ordered by location alone. The stitch log gives the number of hops between gates for every chain.
 
 Cell list
 ---------

@@ -3,7 +3,8 @@ Four-state and scan shift runs
 
 Two short simulations cover what the two-state testbench cannot see. The four-state run shows that no control
 output of ``htj2k_decoder`` is unknown after reset. The scan shift run shows that every chain of the stitched
-netlist loads and unloads at the shift clock. Both use the kit's models of the SRAM macros and standard cells in
+netlist loads and unloads at the shift clock, and its capture part that every clock gate follows its enable in the
+capture cycle. Both use the kit's models of the SRAM macros and standard cells in
 their functional form, without timing.
 
 .. list-table::
@@ -19,9 +20,9 @@ their functional form, without timing.
    * - ``xprop-selftest``
      - the four-state run on copies of the RTL with one reset removed, which must fail
    * - ``scan-shift``
-     - chain trace and shift simulation of the stitched netlist
+     - chain and clock gate trace, shift simulation and capture simulation of the stitched netlist
    * - ``scan-selftest``
-     - the same on copies of the netlist with one scan fault, which must fail
+     - the same on copies of the netlist with one scan or clock gate fault, which must fail
 
 Four-state reset run
 --------------------
@@ -103,6 +104,11 @@ buffers, inverters and clock gates, where a flop's scan enable does not come fro
 flop is on no chain. Where the chain list exists, every chain must hold the same flops in the same order. The trace
 writes each chain's length and whether its output is inverted.
 
+The same script traces the test enable (``SCE``) of every clock gate, instantiated or inferred. It must come from
+``scan_en`` through buffers and inverter pairs alone, since placement builds the ``scan_en`` tree from both. A tie,
+``test_mode``, an odd number of inverters or any logic fails the trace. For each chain it also gives the number of
+hops between flops whose clocks come from different gates, the root clock counting as one gate.
+
 ``tests/scan/scan_tb.sv`` then simulates the netlist in four states with ``test_mode`` and ``scan_en`` at 1,
 ``rst_n`` and ``reg_rst_n`` high and every functional input unknown. Every flop starts unknown. ``clk`` and
 ``reg_clk`` run in phase at the 40 ns shift period. Each chain gets its own pseudo-random sequence of 2 *L* + 16
@@ -122,17 +128,56 @@ change on the falling edge and ``scan_out`` is sampled there.
        bypassed in test mode, and no functional input disturbs the shift
 
 The run passes when it ends with ``SCAN PASS``. A missing netlist, a trace fault or an unreadable chain table fails
-it. The self-test makes two copies of the netlist. In the first, the middle flop of chain 0 has its scan enable
-tied to 0, so it captures its functional input. In the second, the flop after it takes its scan data from before
-it, so the chain is one flop shorter. The shift run must report wrong bits for both, and the trace must disagree
-with the chain list for the second.
+it.
 
-Limits of the shift run
+Capture
+~~~~~~~
+
+``tests/scan/capture_tb.sv`` loads a pseudo-random pattern into every chain with ``scan_en`` at 1, gives one edge of
+both clocks with ``scan_en`` at 0, and unloads the chains while the next pattern goes in. ``test_mode`` stays at 1,
+as in the ``capture`` mode of the constraints, and both resets stay high. The functional inputs are unknown in shift
+and take pseudo-random values for the capture edge. Eight patterns are applied (``CAPTURE_PATTERNS``). The patterns
+depend on the seed alone, so two netlists with the same chains receive the same stimulus.
+
+The responses of the netlist under test are compared by ``tests/scan/compare_responses.py`` with those of a
+reference netlist, by default the netlist written by the stitch step before placement repair
+(``build/layout/5_2_scan.v``). The run thus shows that repair, the clock tree and routing leave capture as it was
+stitched. A bit that is unknown in the reference is not compared, which covers the reads of the SRAM macros, whose
+contents are unknown. An unknown bit in the netlist under test where the reference is known counts as a
+difference. The run fails on any difference, on a reference without a known bit, and when the netlist under test is
+the reference itself.
+
+Self-tests
+~~~~~~~~~~
+
+The self-test makes four copies of the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - must give
+   * - the middle flop of chain 0 has its scan enable tied to 0
+     - wrong bits in the shift run
+   * - the flop after it takes its scan data from before it, so chain 0 is one flop shorter
+     - wrong bits in the shift run, and a trace that disagrees with the chain list
+   * - the enable of the clock gate with the most flops behind it is tied to 0
+     - differences in the capture run against the unchanged netlist
+   * - the test enable of every clock gate is ``test_mode``, as before gates took ``scan_en``
+     - differences in the capture run, and a trace fault for every gate
+
+The response comparison is also run on the small response files of ``tests/cases/scan``. It must pass
+``known.txt``, which differs from ``reference.txt`` only where the reference is unknown, and fail
+``flipped.txt`` (one bit changed), ``unknown.txt`` (one known bit unknown) and ``malformed.txt``.
+
+Limits of the scan runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The simulation is zero-delay, so hold in shift mode and the 40 ns period are left to the timing sign-off in the
-``shift`` mode. Capture is not simulated and there are no test patterns for the logic, so the run proves the
-chains, not the coverage. The macros are not tested. Chains that end on a synchronizer's first stage are found by
+``shift`` mode. The capture patterns are random, not generated for faults, so the capture run proves the chains and
+the gates' test enable, not the coverage. An enable that needs a particular address, such as a write enable of the
+register file, is rarely raised by a random pattern, and a fault on it can pass. The macros are not tested. Chains that end on a synchronizer's first stage are found by
 the floorplan check, not here. The trace reads flat netlists only.
 
 Results
@@ -161,3 +206,12 @@ Results
    * - ``scan-selftest`` on the same netlist
      - passes
      - both copies give wrong bits on chain 0, and the trace of the second disagrees with the chain list
+   * - ``scan-shift`` on the placed netlist of a trial synthesis with inferred gates
+     - passes
+     - 11,037 scan flops, 1,800 clock gates with their test enable on ``scan_en`` and 7,901 flops behind them,
+       chains 0 to 7 of 1,366 flops and chain 8 of 109, 2,748 shift cycles, capture of 85,151 known bits equal to
+       the stitched netlist (3,145 unknown in it)
+   * - ``scan-selftest`` on the same netlist
+     - passes
+     - the shut gate (26 flops behind it) gives 293 differing bits, the gates on ``test_mode`` give 29,828 and a
+       trace fault for each of the 1,800 gates
