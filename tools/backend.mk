@@ -188,3 +188,7 @@ views-compare: views
 	  done
 	done
 	$(PYTHON) flow/views_compare.py report --dir $(COMPARE_DIR) | tee $(COMPARE_DIR)/report.txt
+
+# cells and nets of one stage database for the buffer report, and the repair messages of the layout logs
+BUFFER_DUMP := laypnr -threads 4 -no_splash -exit flow/buffer_dump.tcl
+REPAIR_MESSAGES := tools/repair_messages.txt
