@@ -9,7 +9,7 @@ PYTHON := /usr/bin/python3
 THREADS ?= 8
 
 .PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency route-picture \
-  extra-drc sizes clean
+  extra-drc sizes buffer-report buffer-report-selftest clean
 
 all: backend
 
@@ -82,7 +82,7 @@ latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: docs unit cells-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
+test: docs unit cells-selftest buffer-report-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
 
 # picture of the routed block for the README and the run records
 route-picture: $(BUILD)/layout/final.def
@@ -97,6 +97,66 @@ SIZES_RUN ?= F2
 sizes: $(NETLIST) $(LAYOUT_DIR)/final.v $(CELL_DIR)/approved.txt
 	$(PYTHON) flow/unit_sizes.py $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --synth $(NETLIST) \
 	  --routed $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def --run $(SIZES_RUN) --out doc/plan/sizes.rst
+
+# repair and hold buffers of one layout stage by cause, then the table of every summary
+LAYOUT ?= $(LAYOUT_DIR)
+STAGE ?= 9_final
+RUN ?=
+BUFFER_SUMMARIES ?= runs/buffers
+BUFFER_TABLE ?= doc/plan/buffers.rst
+BUFFER_LIMITS := --liberty $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --wire-model $(PLATFORM)/setRC.tcl \
+  --messages $(REPAIR_MESSAGES)
+buffer-report: $(CELL_DIR)/approved.txt
+	if [ -z "$(RUN)" ]; then echo "buffer-report: give RUN, the name of the layout in the table"; exit 1; fi
+	mkdir -p $(BUILD)/buffers/$(RUN) $(BUFFER_SUMMARIES)
+	dump=$(BUILD)/buffers/$(RUN)/$(STAGE).txt
+	FLOW_BUFFER_DB=$(LAYOUT)/$(STAGE).odb FLOW_BUFFER_DUMP=$$dump $(BUFFER_DUMP) > $$dump.log 2>&1 \
+	  || { tail -20 $$dump.log; exit 1; }
+	$(PYTHON) flow/buffer_report.py summary --layout $(LAYOUT) --stage $(STAGE) --dump $$dump $(BUFFER_LIMITS) \
+	  --run $(RUN) --out $(BUFFER_SUMMARIES)/$(RUN).json
+	$(PYTHON) flow/buffer_report.py table --out $(BUFFER_TABLE) $(BUFFER_SUMMARIES)/*.json
+
+# the buffer report must refuse an unknown repair message, an unparsed dump line, a dump cut short and a log
+# left from another run
+buffer-report-selftest: $(CELL_DIR)/approved.txt
+	cases=tests/cases/buffer_report
+	work=$(BUILD)/buffer_report_selftest
+	prepare() {
+	  rm -rf $$work && mkdir -p $$work/layout
+	  cp $$cases/5_1_global.log $$work/layout/
+	  sleep 0.05
+	  touch $$work/layout/5_place.odb
+	  sleep 0.05
+	  cp $$cases/5_place.log $$work/layout/
+	  cp $$cases/design.txt $$work/design.txt
+	}
+	summary() {
+	  $(PYTHON) flow/buffer_report.py summary --layout $$work/layout --stage 5_place --dump $$work/design.txt \
+	    $(BUFFER_LIMITS) --run selftest --out $$work/selftest.json
+	}
+	prepare
+	summary
+	for case in $$cases/*.sed; do
+	  name=$$(basename $$case .sed)
+	  prepare
+	  target=$$work/design.txt
+	  case $$name in log_*) target=$$work/layout/5_place.log;; esac
+	  sed -i -f $$case $$target
+	  status=0
+	  summary || status=$$?
+	  if [ $$status -ne 1 ]; then echo "buffer_report did not refuse $$name (exit $$status)"; exit 1; fi
+	done
+	prepare
+	rm $$work/layout/5_1_global.log
+	status=0
+	summary || status=$$?
+	if [ $$status -ne 1 ]; then echo "buffer_report did not refuse a missing log"; exit 1; fi
+	prepare
+	touch -d '1 hour ago' $$work/layout/5_place.log
+	status=0
+	summary || status=$$?
+	if [ $$status -ne 1 ]; then echo "buffer_report did not refuse a log older than the one before it"; exit 1; fi
+	echo "buffer_report refused every bad input of $$cases"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells $(BUILD)/views \

@@ -1,0 +1,1 @@
+s/^pin logic Y OUTPUT$/pin logic Y INPUT/

@@ -1,0 +1,1 @@
+s/^pin second SCD INPUT$/pin second SCD/

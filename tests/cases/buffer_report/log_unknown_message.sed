@@ -1,0 +1,1 @@
+$a [INFO RSZ-0999] Inserted 3 buffers of a new kind.

@@ -1,0 +1,1 @@
+s/Found 2 slew/Found two slew/
