@@ -298,6 +298,8 @@ because a Metal5 strap beside a rail blocks that rail's via stack. The grid uses
 
 .. include:: plan/layout.rst
 
+.. include:: plan/buffers.rst
+
 Test and cell list
 ==================
 
