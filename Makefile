@@ -9,7 +9,12 @@ PYTHON := /usr/bin/python3
 THREADS ?= 8
 
 .PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency route-picture \
-  extra-drc sizes clean
+  extra-drc sizes clean power-idle power-workload power-groups power-signoff power-selftest
+
+# layout whose power is measured, and where the power runs write
+POWER_LAYOUT ?= $(BUILD)/layout
+POWER_DIR ?= $(BUILD)/power
+POWER_SIGNOFF ?= $(BUILD)/signoff/power
 
 all: backend
 
@@ -82,7 +87,7 @@ latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: docs unit cells-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
+test: docs unit cells-selftest power-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
 
 # picture of the routed block for the README and the run records
 route-picture: $(BUILD)/layout/final.def
@@ -98,6 +103,56 @@ sizes: $(NETLIST) $(LAYOUT_DIR)/final.v $(CELL_DIR)/approved.txt
 	$(PYTHON) flow/unit_sizes.py $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --synth $(NETLIST) \
 	  --routed $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def --run $(SIZES_RUN) --out doc/plan/sizes.rst
 
+# power at the typical corner of one layout: its own parasitics and port loads, then the activity of a run
+POWER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(call macro_lib,$(master),typ_1p20V_25C))
+POWER_SETTINGS := FLOW_RESULTS=$(POWER_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_THREADS=4 \
+  FLOW_POWER_LAYOUT=$(POWER_DIR)/layout FLOW_POWER_DEF=$(POWER_LAYOUT)/final.def
+POWER_GROUPS := PYTHONPATH=flow $(PYTHON) flow/power_groups.py $(foreach lib,$(POWER_LIBS),--liberty $(lib))
+
+# $(1) run name, $(2) activity file, $(3) further settings
+power_run = mkdir -p $(POWER_DIR)/$(1) && $(POWER_SETTINGS) FLOW_POWER_STEP=power FLOW_POWER_DIR=$(POWER_DIR)/$(1) \
+  FLOW_POWER_ACTIVITY=$(2) $(3) openroad -no_splash -exit flow/power.tcl > $(POWER_DIR)/$(1)/power.log 2>&1 \
+  || { tail -20 $(POWER_DIR)/$(1)/power.log; exit 1; }; grep '^power:' $(POWER_DIR)/$(1)/power.log
+
+$(POWER_DIR)/layout/ports.sdc: $(POWER_LAYOUT)/final.def flow/power.tcl flow/setup.tcl $(SDC)
+	mkdir -p $(POWER_DIR)/layout
+	$(POWER_SETTINGS) FLOW_POWER_STEP=layout FLOW_POWER_DIR=$(POWER_DIR)/layout openroad -no_splash -exit flow/power.tcl \
+	  > $(POWER_DIR)/layout/layout.log 2>&1 || { tail -20 $(POWER_DIR)/layout/layout.log; exit 1; }
+	grep -q '^\*C_UNIT 1 PF' $(POWER_DIR)/layout/typ.spef
+	awk '/^\*D_NET/ {nets++; total += $$3} END {printf "power: typical parasitics of %d nets, %.3f pF\n", nets, total}' \
+	  $(POWER_DIR)/layout/typ.spef
+
+# idle power of the layout, from the idle testbench
+power-idle: $(POWER_DIR)/layout/ports.sdc $(POWER_DIR)/idle/idle.vcd
+	$(call power_run,idle,$(POWER_DIR)/idle/idle.vcd,FLOW_POWER_SCOPE=idle_tb/dut)
+	$(POWER_GROUPS) --netlist $(POWER_LAYOUT)/final.v --power $(POWER_DIR)/idle/instances.tsv \
+	  --total $(POWER_DIR)/idle/total.txt --title "Idle power" --out $(POWER_DIR)/idle/groups.rst
+
+# the method on the workload: the activity of a sign-off power run on the same layout, held to its total
+power-workload: $(POWER_DIR)/layout/ports.sdc
+	test -f $(POWER_SIGNOFF)/activity/activity.tcl || { echo "power-workload: FAIL, no activity in $(POWER_SIGNOFF)"; exit 1; }
+	mkdir -p $(POWER_DIR)/workload
+	printf 'namespace eval ::so {}\nsource %s\n' $(abspath $(POWER_SIGNOFF)/activity/activity.tcl) \
+	  > $(POWER_DIR)/workload/activity.tcl
+	$(call power_run,workload,$(POWER_DIR)/workload/activity.tcl)
+	$(POWER_GROUPS) --netlist $(POWER_LAYOUT)/final.v --power $(POWER_DIR)/workload/instances.tsv \
+	  --total $(POWER_DIR)/workload/total.txt --reference $(POWER_SIGNOFF)/report.json --title "Workload power" \
+	  --out $(POWER_DIR)/workload/groups.rst
+
+# workload power by group and unit from the table of a sign-off power run, on the netlist that it exported
+power-groups:
+	$(POWER_GROUPS) --netlist $(POWER_SIGNOFF)/layout/final.v --power $(POWER_SIGNOFF)/power/instances.tsv \
+	  --total $(POWER_SIGNOFF)/report.json --title "Workload power by sign-off" --out $(POWER_DIR)/signoff_groups.rst
+
+# sign-off's power check alone on the routed design
+power-signoff:
+	signoff run $(CONFIG) --only power -j 4 --out $(POWER_SIGNOFF)
+
+# the group script must pass its case and refuse each broken copy of it
+power-selftest:
+	PYTHON=$(PYTHON) tests/power/selftest.sh $(POWER_DIR)/selftest
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells $(BUILD)/views \
-	  $(BUILD)/views_compare $(BUILD)/pin_order
+	  $(BUILD)/views_compare $(BUILD)/pin_order $(BUILD)/power
