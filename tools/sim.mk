@@ -23,7 +23,7 @@ POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threa
   --build-threads $(SIM_THREADS)
 SIM_TIMEOUT := timeout 1800
 
-.PHONY: xprop xprop-netlist xprop-selftest scan-shift scan-selftest
+.PHONY: xprop xprop-netlist xprop-selftest scan-shift scan-selftest power-activity
 
 # four-state run after reset, and the same run from random start states
 XPROP_RTL ?= rtl
@@ -124,3 +124,21 @@ scan-selftest:
 	  echo "scan-selftest: no chain list, so the bypass was checked by the shift alone"; \
 	fi
 	echo "scan-selftest: PASS"
+
+# idle activity of the routed netlist for power: both clocks, resets released, one tile set committed, no codestream
+# the VCD holds the idle window alone, from a random start state as sign-off's workload run has
+POWER_LAYOUT ?= $(BUILD)/layout
+POWER_DIR ?= $(BUILD)/power
+POWER_SEED ?= 1
+
+$(POWER_DIR)/idle/idle.vcd: $(POWER_LAYOUT)/final.v tests/power/idle_tb.sv
+	mkdir -p $(POWER_DIR)/idle
+	printf '%s\n' tests/power/idle_tb.sv $(POWER_LAYOUT)/final.v $(SIM_MODEL_LINES) > $(POWER_DIR)/idle/files.f
+	$(SIM_TIMEOUT) $(POPPY_SIM) -f $(POWER_DIR)/idle/files.f --top idle_tb --seed $(POWER_SEED) \
+	  --two-state=random:$(POWER_SEED) --two-state-module htj2k_decoder +vcd=$@.partial > $(POWER_DIR)/idle/sim.log 2>&1 \
+	  && grep -q '^IDLE PASS$$' $(POWER_DIR)/idle/sim.log \
+	  || { tail -n 20 $(POWER_DIR)/idle/sim.log; echo "power-activity: FAIL in $(POWER_DIR)/idle/sim.log"; exit 1; }
+	mv $@.partial $@
+	grep '^window' $(POWER_DIR)/idle/sim.log
+
+power-activity: $(POWER_DIR)/idle/idle.vcd
