@@ -130,9 +130,20 @@ without fill. A record of each run stands beside this table.
      - 0
      - 79,098
      - 1.30
+   * - W0
+     - d64cee1 (v1.0), R1's layout
+     - power at the typical corner: 93.86 mW on the workload, 68.36 mW at idle
+     -
+     -
+     -
+     -
+     -
+     - 79,098
+     - 1.30
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
-``c1_closure_signoff.rst``, the release run is in ``r1_release.rst``, and ``extra_drc.rst`` records the runs of the kit's extra DRC rules. Run B1 differs
-from B2 only in the views it was placed with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record
-(setup 0.389 ns, hold 0.069 ns) are the sign-off tool's, on its own extraction.
+``c1_closure_signoff.rst``, the release run is in ``r1_release.rst``, ``extra_drc.rst`` records the runs of the
+kit's extra DRC rules, and ``w0_power_baseline.rst`` the power baseline of 1.0. Run B1 differs from B2 only in the
+views it was placed with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold
+0.069 ns) are the sign-off tool's, on its own extraction.
