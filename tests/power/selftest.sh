@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# power_groups.py on the case of tests/cases/power, which must pass, and on each broken copy of it, which must fail
 set -eu -o pipefail
 
 cases=tests/cases/power
