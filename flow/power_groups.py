@@ -158,6 +158,40 @@ def gate_of_registers(design, groups, gates):
     return found
 
 
+def place_inferred_gates(design, gates):
+    """A copy of the design in which each clock gate without a unit in its name (as synthesis names an inferred
+    gate) stands in the unit of most of the registers it clocks, and the map from the new names to the old."""
+    netlist, masters = design.netlist, design.masters
+    entries = unit_sizes.build_unit_index()
+    renamed = {}
+    for name, (cell, pins) in list(netlist.instances.items()):
+        if cell not in gates or unit_sizes.unit_of_cell(name.replace("\\", ""), entries)[0] is not None:
+            continue
+        prefixes = collections.Counter()
+        nets = [netlist.net(bit) for pin in masters[cell].outputs for bit in pins.get(pin, []) if bit is not None]
+        while nets:
+            for load, pin in design.loads.get(nets.pop(), []):
+                if not load:
+                    continue
+                load_cell = netlist.instances[load][0]
+                if is_buffer(masters[load_cell]):
+                    nets += [netlist.net(bit) for output in masters[load_cell].outputs
+                             for bit in netlist.instances[load][1].get(output, []) if bit is not None]
+                elif masters[load_cell].sequential and pin in masters[load_cell].clock_pins:
+                    parts = unit_sizes.path_parts(load.replace("\\", ""))[:-1]
+                    length = unit_sizes.unit_of_path(parts, entries)[1]
+                    if length:
+                        prefixes[".".join(parts[:length])] += 1
+        if not prefixes:
+            raise Failure(f"clock gate {name} has no unit in its name and clocks no register of a unit")
+        renamed[f"{prefixes.most_common(1)[0][0]}.{name.replace(chr(92), '')}"] = name
+    if not renamed:
+        return design, {}
+    old_to_new = {old: new for new, old in renamed.items()}
+    netlist.instances = {old_to_new.get(name, name): value for name, value in netlist.instances.items()}
+    return unit_sizes.Design(netlist, masters), renamed
+
+
 def table(header, rows):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -190,8 +224,9 @@ def main():
         rows = read_table(args.power)
         total_mw = read_total(args.total)
         design = unit_sizes.Design(unit_sizes.read_verilog(args.netlist), masters)
+        design, renamed = place_inferred_gates(design, gates)
         netlist = design.netlist
-        names = {name.replace("\\", ""): name for name in netlist.instances}
+        names = {renamed.get(name, name).replace("\\", ""): name for name in netlist.instances}
 
         # every instance of the table is in the netlist, or is a fill or antenna cell that only the layout holds
         for name, (cell, figures) in rows.items():
@@ -253,7 +288,7 @@ def main():
         registers[row[name]] += 1
         if source:
             gated[row[name]] += 1
-            per_gate[source.replace("\\", "")] += 1
+            per_gate[renamed.get(source, source).replace("\\", "")] += 1
 
     # report
     lines = [f".. written by flow/power_groups.py from {args.power}", "", args.title, "=" * len(args.title), "",
