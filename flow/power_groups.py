@@ -5,7 +5,6 @@ import collections
 import fnmatch
 import json
 import math
-import re
 import sys
 
 import unit_sizes
