@@ -35,7 +35,7 @@ set_timing_derate -late 1.05 -net_delay
 # test controls
 set test_mode_value [expr {$mode eq "func" ? 0 : 1}]
 set scan_en_value [expr {$mode eq "shift" ? 1 : 0}]
-# test_mode bypasses the reset synchronizers and turns the clock gates on, and is held in each mode.
+# test_mode bypasses the reset synchronizers and is held in each mode. The clock gates take scan_en as test enable.
 set_case_analysis $test_mode_value [get_ports test_mode]
 # scan_en selects the scan inputs of every flop in shift alone.
 set_case_analysis $scan_en_value [get_ports scan_en]

@@ -461,9 +461,9 @@ Test
      - 0
 
 ``test_mode`` is held static in each mode. With it high, the reset synchronizers pass their reset inputs straight
-through and every clock gate is enabled. The chains are shifted at up to 25 MHz, and the scan shift run drives both
-clocks in phase at 40 ns. Each chain stays in one clock domain, because the approved list has no latch for a
-lockup.
+through. ``scan_en`` opens every clock gate while the chains shift. The chains are shifted at up to 25 MHz, and the
+scan shift run drives both clocks in phase at 40 ns. Each chain stays in one clock domain, because the approved list
+has no latch for a lockup.
 
 .. list-table::
    :header-rows: 1

@@ -353,5 +353,6 @@ Test
 ----
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` high, the reset synchronizers pass
-their reset inputs straight through and every clock gate is enabled, so the scan chains see every flop. The chains
-are shifted with ``scan_en`` high at up to 25 MHz (40 ns). Chain 8 holds the flops of the ``reg_clk`` domain.
+their reset inputs straight through. ``scan_en`` is the test enable of every clock gate, so every gate is open while
+the chains shift and every flop is on a running clock. In capture each gate follows its own enable. The chains are
+shifted with ``scan_en`` high at up to 25 MHz (40 ns). Chain 8 holds the flops of the ``reg_clk`` domain.

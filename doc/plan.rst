@@ -307,8 +307,9 @@ Scan
 Scan uses the kit's scan flops in nine chains, eight in the ``clk`` domain and one in the ``reg_clk`` domain, because
 the approved list has no latch for a lockup between the domains. No chain ends on a synchronizer's first stage. The
 flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. In
-``test_mode`` the reset synchronizers pass their inputs through and every clock gate is enabled, as described under
-Resets and Clock gating.
+``test_mode`` the reset synchronizers pass their inputs through. Every clock gate takes ``scan_en`` as its test
+enable, so it is open in shift and follows its functional enable in capture, as described under Resets and Clock
+gating.
 
 Cell list
 ---------

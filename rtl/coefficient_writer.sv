@@ -1,7 +1,7 @@
 module coefficient_writer (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   cw_valid,
   output logic                   cw_ready,
   input  logic                   cw_qrow,
@@ -94,7 +94,7 @@ module coefficient_writer (
   clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

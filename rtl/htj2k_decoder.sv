@@ -22,8 +22,8 @@ module htj2k_decoder #(
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]  scan_out
@@ -156,7 +156,7 @@ module htj2k_decoder #(
   segment_ingest u_segment_ingest (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tlast(s_axis_tlast),
@@ -243,7 +243,7 @@ module htj2k_decoder #(
   coefficient_writer u_coefficient_writer (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .cw_valid(cw_valid),
     .cw_ready(cw_ready),
     .cw_qrow(cw_qrow),
@@ -316,7 +316,7 @@ module htj2k_decoder #(
   output_stage u_output_stage (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .tile_x0(set_wavelet.x0),
     .tile_width(set_wavelet.width),
     .wo_valid(wo_valid),

@@ -3,7 +3,7 @@ module output_stage
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [11:0] tile_x0,
   input  logic [9:0]  tile_width,
   input  logic        wo_valid,
@@ -99,7 +99,7 @@ module output_stage
   clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

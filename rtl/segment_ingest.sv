@@ -1,7 +1,7 @@
 module segment_ingest (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic [63:0]              s_axis_tdata,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]               s_axis_tkeep,
@@ -116,7 +116,7 @@ module segment_ingest (
   clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

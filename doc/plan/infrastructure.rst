@@ -199,7 +199,9 @@ safe even when the reset was shorter. In ``test_mode`` each ``reset_sync`` passe
 Clock gating
 ------------
 
-Each ``clock_gate`` wraps the kit's gate with test enable, and ``test_mode`` enables it in shift and capture.
+Each ``clock_gate`` wraps the kit's gate with test enable, and ``scan_en`` drives the test enable of every gate.
+Every gate is therefore open in shift, and in capture each gate follows its own enable, so that a wrong enable shows
+in the captured state.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ module output_stage_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [11:0] tile_x0;
   logic [9:0] tile_width;
   logic wo_valid = 1'b0;

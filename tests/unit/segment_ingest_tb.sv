@@ -4,7 +4,7 @@ module segment_ingest_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [63:0] s_axis_tdata;
   logic [7:0] s_axis_tkeep = 8'hFF;
   logic s_axis_tlast;
