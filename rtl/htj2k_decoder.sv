@@ -267,6 +267,7 @@ module htj2k_decoder #(
   stripe_store u_stripe_store (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .sw_valid(sw_valid),
     .sw_ready(sw_ready),
     .sw_macro(sw_macro),

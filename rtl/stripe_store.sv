@@ -1,6 +1,7 @@
 module stripe_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sw_valid,
   output logic        sw_ready,
   input  logic [2:0]  sw_macro,
@@ -26,6 +27,25 @@ module stripe_store (
   logic [5:0][63:0] ram_rdata;
   logic [2:0] read_macro_1;
   logic [2:0] read_macro_2;
+  logic gated_clk;
+  logic clock_enable;
+
+  // the read select follows st_rd_macro in every cycle, valid or not, so the clock runs until the two agree
+  assign clock_enable = slot_fill || slot_release || (st_rd_macro != read_macro_1) || (read_macro_1 != read_macro_2);
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // a slot flag or a new read select must find the clock running
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   clock_enable || !(slot_fill | slot_release | (st_rd_macro != read_macro_1)))
+    else $error("stripe_store: input event with the clock stopped");
+  /* verilator lint_on SYNCASYNCNET */
 
   // the wavelet always wins the port
   assign sw_ready = !(st_rd_valid && (st_rd_macro == sw_macro));
@@ -100,7 +120,7 @@ module stripe_store (
   );
 
   // six-way read select after the capture flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_macro_1 <= '0;
       read_macro_2 <= '0;
@@ -122,7 +142,7 @@ module stripe_store (
   end
 
   // slot flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= '0;
     end else begin
