@@ -3,6 +3,7 @@ module cleanup_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         desc_valid,
   output logic         desc_ready,
   input  block_desc_t  desc,
@@ -35,6 +36,14 @@ module cleanup_decoder
   output logic         error,
   output logic         busy
 );
+
+  localparam logic [3:0] SETTLE_CYCLES = 4'd15;
+
+  logic gated_clk;
+  logic clock_enable;
+  logic activity;
+  logic magsgn_busy;
+  logic [3:0] settle;
 
   // block of the significance loop
   logic running;
@@ -87,7 +96,7 @@ module cleanup_decoder
   logic vlc_take;
 
   mel_reader u_mel_reader (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .start(streams_start),
     .stop(streams_stop),
@@ -107,7 +116,7 @@ module cleanup_decoder
   );
 
   vlc_reader u_vlc_reader (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .start(streams_start),
     .stop(streams_stop),
@@ -158,7 +167,7 @@ module cleanup_decoder
   assign pair_end = advance & (phase == 2'd2);
 
   mel_decoder u_mel_decoder (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .clear(accept),
     .window(mel_window),
@@ -172,7 +181,7 @@ module cleanup_decoder
   );
 
   quad_context u_quad_context (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .clear(accept),
     .advance(advance),
@@ -185,7 +194,7 @@ module cleanup_decoder
   );
 
   vlc_decoder u_vlc_decoder (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .clear(accept),
     .advance(advance),
@@ -204,7 +213,7 @@ module cleanup_decoder
     .overrun(vlc_overrun)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       zero_mode <= 1'b0;
@@ -300,7 +309,7 @@ module cleanup_decoder
   assign record_head = record_queue[0];
   assign record_pop = (record_count != 2'd0) & record_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= 2'd0;
     end else begin
@@ -308,7 +317,7 @@ module cleanup_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (record_pop) begin
       record_queue[0] <= (record_push && record_count == 2'd1) ? record_in : record_queue[1];
       if (record_push && record_count == 2'd2) begin
@@ -335,7 +344,7 @@ module cleanup_decoder
   assign block_head = block_queue[0];
   assign block_pop = block_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_count <= 2'd0;
     end else begin
@@ -343,7 +352,7 @@ module cleanup_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (block_pop) begin
       block_queue[0] <= (accept && block_count == 2'd1) ? desc : block_queue[1];
       if (accept && block_count == 2'd2) begin
@@ -361,7 +370,7 @@ module cleanup_decoder
   // the MagSgn stream of a block starts once the previous block has left the stage
   assign magsgn_start = (block_count != 2'd0) & ~stream_started & ~block_head.zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_started <= 1'b0;
     end else if (block_end) begin
@@ -377,7 +386,7 @@ module cleanup_decoder
   logic [6:0] magsgn_consume;
 
   magsgn_reader u_magsgn_reader (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .start(magsgn_start),
     .stop(block_end),
@@ -395,7 +404,7 @@ module cleanup_decoder
   );
 
   magsgn_decoder u_magsgn_decoder (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .record_valid(record_count != 2'd0),
     .record_ready(record_ready),
@@ -423,11 +432,12 @@ module cleanup_decoder
     .cw_pair(cw_pair),
     .cw_data(cw_data),
     .cw_last(cw_last),
-    .cw_desc(cw_desc)
+    .cw_desc(cw_desc),
+    .busy(magsgn_busy)
   );
 
   // block results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_release <= 1'b0;
       buf_release_id <= 1'b0;
@@ -442,5 +452,34 @@ module cleanup_decoder
   end
 
   assign busy = running | (block_count != 2'd0) | cw_valid;
+
+  // unit clock
+  assign activity = desc_valid | busy | magsgn_busy | buf_release | error;
+  assign clock_enable = activity | (settle != 4'd0);
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // the readers run on after a block, so the clock is held for a while after the last activity
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= SETTLE_CYCLES;
+    end else if (activity) begin
+      settle <= SETTLE_CYCLES;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  // a descriptor or a read return must find the unit clock running
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   clock_enable || !(desc_valid | mel_rd_valid | vlc_rd_valid | magsgn_rd_valid))
+    else $error("cleanup_decoder: input event with the unit clock stopped");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

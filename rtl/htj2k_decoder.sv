@@ -207,6 +207,7 @@ module htj2k_decoder #(
   cleanup_decoder u_cleanup_decoder (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),

@@ -29,7 +29,8 @@ module magsgn_decoder
   output logic [5:0]   cw_pair,
   output logic [127:0] cw_data,
   output logic         cw_last,
-  output block_desc_t  cw_desc
+  output block_desc_t  cw_desc,
+  output logic         busy
 );
 
   // exponent bounds of quad row 1, one entry per quad of quad row 0
@@ -186,6 +187,7 @@ module magsgn_decoder
   assign go = pair_valid & stream_ready & (count >= need) & (~half | out_free);
   assign consume = go ? need : 7'd0;
   assign pair_done = go & half;
+  assign busy = pair_valid | update_pending;
 
   logic [1:0] rank [4];
 

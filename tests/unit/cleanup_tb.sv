@@ -63,6 +63,7 @@ module cleanup_tb;
   cleanup_decoder dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),

@@ -6,14 +6,15 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BUILD = os.path.join(ROOT, "build", "cleanup")
-SOURCES = ["htj2k_pkg.sv", "vlc_table.sv", "mel_reader.sv", "vlc_reader.sv", "magsgn_reader.sv", "mel_decoder.sv",
-           "vlc_decoder.sv", "quad_context.sv", "magsgn_decoder.sv", "cleanup_decoder.sv"]
+SOURCES = ["htj2k_pkg.sv", "clock_gate.sv", "vlc_table.sv", "mel_reader.sv", "vlc_reader.sv", "magsgn_reader.sv",
+           "mel_decoder.sv", "vlc_decoder.sv", "quad_context.sv", "magsgn_decoder.sv", "cleanup_decoder.sv"]
 
 
 @pytest.fixture(scope="module")
 def bench():
     os.makedirs(BUILD, exist_ok=True)
     files = [os.path.join(ROOT, "rtl", name) for name in SOURCES]
+    files.append(os.path.join(ROOT, "tests", "unit", "models", "sg13g2_slgcp_1.sv"))
     files.append(os.path.join(ROOT, "tests", "unit", "cleanup_tb.sv"))
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "cleanup_tb", "-Mdir", os.path.join(BUILD, "obj"), "-o", "cleanup_tb"] + files
