@@ -152,6 +152,7 @@ module htj2k_decoder #(
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
+  logic register_write;
 
   segment_ingest u_segment_ingest (
     .clk(clk),
@@ -292,9 +293,11 @@ module htj2k_decoder #(
   ) u_inverse_wavelet (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
+    .register_write(register_write),
     .busy(wavelet_busy),
     .st_rd_valid(st_rd_valid),
     .st_rd_macro(st_rd_macro),
@@ -376,6 +379,8 @@ module htj2k_decoder #(
     .access_wdata(access_wdata),
     .access_rdata(access_rdata)
   );
+
+  assign register_write = access_valid && access_write;
 
   reg_file u_reg_file (
     .clk(clk),

@@ -5,10 +5,12 @@ module inverse_wavelet
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  tile_set_t   set_wavelet,
   input  logic        set_wavelet_valid,
   input  logic        set_release,
+  input  logic        register_write,
   output logic        busy,
 
   output logic        st_rd_valid,
@@ -35,6 +37,13 @@ module inverse_wavelet
   if (LANES != 2) begin : g_lanes
     $error("inverse_wavelet supports LANES = 2 only");
   end
+
+  localparam logic [4:0] SETTLE_CYCLES = 5'd31;
+
+  logic        gated_clk;
+  logic        clock_enable;
+  logic        activity;
+  logic [4:0]  settle;
 
   logic        kernel;
 
@@ -106,8 +115,38 @@ module inverse_wavelet
   logic [15:0] row_even;
   logic [15:0] row_odd;
 
-  wavelet_scheduler u_wavelet_scheduler (
+  // unit clock
+  assign activity = set_wavelet_valid | busy | set_release | wo_credit | register_write;
+  assign clock_enable = activity | (settle != 5'd0);
+
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // the pipelines load in every cycle and the scheduler follows the parameter set while idle, so the clock is
+  // held until they have settled after the last activity
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= SETTLE_CYCLES;
+    end else if (activity) begin
+      settle <= SETTLE_CYCLES;
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
+    end
+  end
+
+  // a parameter set, a release, a credit or a register write must find the unit clock running
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   clock_enable || !(set_wavelet_valid | set_release | wo_credit | register_write))
+    else $error("inverse_wavelet: input event with the unit clock stopped");
+  /* verilator lint_on SYNCASYNCNET */
+
+  wavelet_scheduler u_wavelet_scheduler (
+    .clk(gated_clk),
     .rst_n(rst_n),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
@@ -168,7 +207,7 @@ module inverse_wavelet
   );
 
   dequantizer u_dequantizer (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .kernel(kernel),
     .route_valid(route_valid),
@@ -201,7 +240,7 @@ module inverse_wavelet
   );
 
   horizontal_lifting u_horizontal_lifting (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .kernel(kernel),
     .in_present(lift_present),
@@ -219,7 +258,7 @@ module inverse_wavelet
   );
 
   vertical_lifting u_vertical_lifting (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
     .kernel(kernel),
     .row_present(row_present),
@@ -241,6 +280,7 @@ module inverse_wavelet
 
   lifting_state u_lifting_state (
     .clk(clk),
+    .gated_clk(gated_clk),
     .rst_n(rst_n),
     .ram_en(ram_en),
     .ram_we(ram_we),

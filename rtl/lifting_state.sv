@@ -1,5 +1,6 @@
 module lifting_state (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
 
   input  logic [1:0]  ram_en,
@@ -31,7 +32,7 @@ module lifting_state (
   // rows passed between levels within a pass: LL1 4 x 8, LL2 2 x 8, LL3 and LL4 1 x 8
   logic [15:0] buffer [64];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (out_even_write) buffer[out_even_index] <= out_even;
     if (out_odd_write) buffer[out_odd_index] <= out_odd;
   end
@@ -42,7 +43,7 @@ module lifting_state (
   logic [15:0] pack_even [3];
   logic [15:0] pack_odd [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (out_pack) begin
       if (out_lane != 2'd3) pack_even[out_lane] <= out_even;
       pack_odd[out_lane] <= out_odd;
@@ -93,7 +94,7 @@ module lifting_state (
   logic ll_select_1;
   logic ll_select_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_select_1 <= 1'b0;
       state_select_2 <= 1'b0;

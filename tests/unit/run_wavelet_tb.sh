@@ -11,7 +11,8 @@ fi
 python3 "$root/tests/unit/gen_wavelet_vectors.py" --out "$work" $cases
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED -j 4 --top-module wavelet_tb -Mdir "$work/obj" \
-  "$root/rtl/htj2k_pkg.sv" "$root/rtl/sram_1p_512x64.sv" \
+  "$root/rtl/htj2k_pkg.sv" "$root/rtl/clock_gate.sv" "$root/tests/unit/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/sram_1p_512x64.sv" \
   "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$root/rtl/wavelet_scheduler.sv" "$root/rtl/dequantizer.sv" "$root/rtl/horizontal_lifting.sv" \
   "$root/rtl/vertical_lifting.sv" "$root/rtl/lifting_state.sv" "$root/rtl/inverse_wavelet.sv" \

@@ -40,9 +40,11 @@ module wavelet_tb;
   inverse_wavelet #(.LANES(2)) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
+    .register_write(1'b0),
     .busy(busy),
     .st_rd_valid(st_rd_valid),
     .st_rd_macro(st_rd_macro),
