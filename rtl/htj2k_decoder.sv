@@ -22,8 +22,8 @@ module htj2k_decoder #(
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]  scan_out
@@ -152,11 +152,12 @@ module htj2k_decoder #(
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
+  logic register_write;
 
   segment_ingest u_segment_ingest (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tlast(s_axis_tlast),
@@ -207,6 +208,7 @@ module htj2k_decoder #(
   cleanup_decoder u_cleanup_decoder (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),
@@ -243,7 +245,7 @@ module htj2k_decoder #(
   coefficient_writer u_coefficient_writer (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .cw_valid(cw_valid),
     .cw_ready(cw_ready),
     .cw_qrow(cw_qrow),
@@ -267,6 +269,7 @@ module htj2k_decoder #(
   stripe_store u_stripe_store (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .sw_valid(sw_valid),
     .sw_ready(sw_ready),
     .sw_macro(sw_macro),
@@ -290,9 +293,11 @@ module htj2k_decoder #(
   ) u_inverse_wavelet (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
+    .register_write(register_write),
     .busy(wavelet_busy),
     .st_rd_valid(st_rd_valid),
     .st_rd_macro(st_rd_macro),
@@ -316,7 +321,7 @@ module htj2k_decoder #(
   output_stage u_output_stage (
     .clk(clk),
     .rst_n(main_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .tile_x0(set_wavelet.x0),
     .tile_width(set_wavelet.width),
     .wo_valid(wo_valid),
@@ -374,6 +379,8 @@ module htj2k_decoder #(
     .access_wdata(access_wdata),
     .access_rdata(access_rdata)
   );
+
+  assign register_write = access_valid && access_write;
 
   reg_file u_reg_file (
     .clk(clk),
