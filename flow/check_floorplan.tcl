@@ -177,7 +177,7 @@ if {$intruders > 5} {
 }
 
 # soft channels at both ends of each back-to-back pair
-set channel_width 60.0
+set channel_width 80.0
 set margin [expr {round(0.01 * $units)}]
 foreach pattern {*u_segment_buffer.u_ram *u_lifting_state.u_ram} {
     set upper [macro "${pattern}0.*"]

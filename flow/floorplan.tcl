@@ -142,7 +142,8 @@ foreach inst $placed {
 # The lower macro of a pair faces south, but the logic that it feeds lies north and west of the pair, so its
 # buses climb past the pair's ends on Metal2 and Metal4. Soft blockages keep the placer's cells out of those
 # channels, and repair and clock buffers can still be legalized into them.
-set channel_width 60.0
+set channel_width 80.0
+set pin_strip_height 20.0
 foreach pair [list $segment_macros $state_macros] {
     set top [[lindex $pair 0] getBBox]
     set bottom [[lindex $pair 1] getBBox]
@@ -156,6 +157,12 @@ foreach pair [list $segment_macros $state_macros] {
     }
     puts [format "floorplan: channels of %.1f um at both ends of %s, y %.2f to %.2f" $channel_width \
         [[lindex $pair 0] getName] $channel_bottom $channel_top]
+
+    # the lower macro's buses turn west and east right in front of its pins, so cells keep off a strip there too
+    set strip [odb::dbBlockage_create $block [dbu [expr {$pair_left - $channel_width}]] \
+        [dbu [expr {$channel_bottom - $pin_strip_height}]] [dbu [expr {$pair_right + $channel_width}]] [dbu $channel_bottom]]
+    $strip setSoft
+    puts [format "floorplan: strip of %.1f um in front of the pins of %s" $pin_strip_height [[lindex $pair 1] getName]]
 }
 
 # tracks on the cells' grid
