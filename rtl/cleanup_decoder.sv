@@ -453,9 +453,9 @@ module cleanup_decoder
 
   assign busy = running | (block_count != 2'd0) | cw_valid;
 
-  // unit clock
+  // unit clock, also on in reset, because a simulator applies a reset that is low from time zero only at an edge
   assign activity = desc_valid | busy | magsgn_busy | buf_release | error;
-  assign clock_enable = activity | (settle != 4'd0);
+  assign clock_enable = !rst_n | activity | (settle != 4'd0);
 
   clock_gate u_clock_gate (
     .clk(clk),

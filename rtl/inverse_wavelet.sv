@@ -115,9 +115,9 @@ module inverse_wavelet
   logic [15:0] row_even;
   logic [15:0] row_odd;
 
-  // unit clock
+  // unit clock, also on in reset, because a simulator applies a reset that is low from time zero only at an edge
   assign activity = set_wavelet_valid | busy | set_release | wo_credit | register_write;
-  assign clock_enable = activity | (settle != 5'd0);
+  assign clock_enable = !rst_n | activity | (settle != 5'd0);
 
   clock_gate u_clock_gate (
     .clk(clk),

@@ -30,8 +30,10 @@ module stripe_store (
   logic gated_clk;
   logic clock_enable;
 
-  // the read select follows st_rd_macro in every cycle, valid or not, so the clock runs until the two agree
-  assign clock_enable = slot_fill || slot_release || (st_rd_macro != read_macro_1) || (read_macro_1 != read_macro_2);
+  // the read select follows st_rd_macro in every cycle, valid or not, so the clock runs until the two agree; it
+  // also runs in reset, because a simulator applies a reset that is low from time zero only at an edge
+  assign clock_enable = !rst_n || slot_fill || slot_release || (st_rd_macro != read_macro_1) ||
+                        (read_macro_1 != read_macro_2);
 
   clock_gate u_clock_gate (
     .clk(clk),
