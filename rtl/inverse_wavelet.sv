@@ -133,8 +133,8 @@ module inverse_wavelet
       settle <= SETTLE_CYCLES;
     end else if (activity) begin
       settle <= SETTLE_CYCLES;
-    end else if (settle != 5'd0) begin
-      settle <= settle - 5'd1;
+    end else begin
+      settle <= settle - 5'(settle != 5'd0);
     end
   end
 
@@ -143,6 +143,14 @@ module inverse_wavelet
   assert property (@(posedge clk) disable iff (!rst_n)
                    clock_enable || !(set_wavelet_valid | set_release | wo_credit | register_write))
     else $error("inverse_wavelet: input event with the unit clock stopped");
+
+  // the scheduler follows the parameter set while idle, so the set may change only while the clock runs
+  assert property (@(posedge clk) disable iff (!rst_n) clock_enable || $stable(set_wavelet))
+    else $error("inverse_wavelet: parameter set changed with the unit clock stopped");
+
+  // an idle unit stops its clock once the hold has run out
+  assert property (@(posedge clk) disable iff (!rst_n) !clock_enable || activity || (settle != 5'd0))
+    else $error("inverse_wavelet: unit clock running while idle");
   /* verilator lint_on SYNCASYNCNET */
 
   wavelet_scheduler u_wavelet_scheduler (
