@@ -8,7 +8,8 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency route-picture \
+.PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency gating \
+  gating-selftest route-picture \
   extra-drc sizes clean
 
 all: backend
@@ -77,12 +78,36 @@ pin-order-selftest: views
 # own checks of the routed design: approved cells, scan shift, reset run, latency
 checks: backend-cells scan-shift xprop latency
 
+# the testbench's runs with every RTL clock gate open, failing on a register behind a gate that moves while its
+# enable is low
+gating:
+	tests/gating/run.sh
+
+# the same run must refuse a cleanup decoder whose clock stops before its stream readers have settled
+gating-selftest:
+	mkdir -p $(BUILD)/gating_selftest
+	rm -rf $(BUILD)/gating_selftest/rtl
+	cp -r rtl $(BUILD)/gating_selftest/rtl
+	sed -i -f tests/cases/gating/short_settle.sed $(BUILD)/gating_selftest/rtl/cleanup_decoder.sv
+	cmp -s rtl/cleanup_decoder.sv $(BUILD)/gating_selftest/rtl/cleanup_decoder.sv \
+	  && { echo "short_settle.sed changed nothing"; exit 1; }
+	status=0
+	GATING_RTL=$(BUILD)/gating_selftest/rtl GATING_OUT=$(BUILD)/gating_selftest/out GATING_TESTS=+test=errors \
+	  tests/gating/run.sh > $(BUILD)/gating_selftest/run.log 2>&1 || status=$$?
+	if [ $$status -eq 0 ] || ! grep -q 'GATING FAULT.*u_cleanup_decoder.u_clock_gate.enable was low' \
+	  $(BUILD)/gating_selftest/out/test-errors.log; then
+	  echo "gating-selftest: FAIL, the short settle of the cleanup decoder was not refused"; exit 1
+	fi
+	grep -m 1 'GATING FAULT' $(BUILD)/gating_selftest/out/test-errors.log
+	echo "gating-selftest: PASS"
+
 # read-to-output latency of every level-1 sample, 9/7, no stalls
 latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: docs unit cells-selftest function xprop latency place equiv early floorplan-check floorplan-selftest scan-shift
+test: docs unit cells-selftest function xprop latency gating gating-selftest place equiv early floorplan-check \
+  floorplan-selftest scan-shift
 
 # picture of the routed block for the README and the run records
 route-picture: $(BUILD)/layout/final.def
