@@ -102,3 +102,19 @@ name = "latency_one_output_register"
 patch = "tests/faults/latency_one_output_register.patch"
 command = "tests/latency/run.sh +threshold=24"
 says = "beats take more than 24 cycles after the last store read of their own unit"
+
+# unit clock gates whose enable misses an input event; the unit's assertion on its enable stops the bench
+[[fault]]
+name = "gating_cleanup_descriptor"
+patch = "tests/faults/gating_cleanup_descriptor.patch"
+fails = "bench"
+
+[[fault]]
+name = "gating_wavelet_register_write"
+patch = "tests/faults/gating_wavelet_register_write.patch"
+fails = "bench"
+
+[[fault]]
+name = "gating_stripe_release"
+patch = "tests/faults/gating_stripe_release.patch"
+fails = "bench"
