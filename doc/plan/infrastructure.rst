@@ -217,7 +217,73 @@ in the captured state.
        pulse is high
    * - ``output_stage``
      - ``wo_valid``, a group is held, or a ``wo_credit``, ``set_release`` or ``line_done`` pulse is high
+   * - ``cleanup_decoder`` with its readers, decoders and quad context
+     - reset, ``desc_valid``, the loop runs, a block is queued or in the MagSgn stage, ``cw_valid``, a pair is
+       loaded or a bound update is pending, a ``buf_release`` or ``error`` pulse is high, and 15 cycles after all of
+       these
+   * - ``inverse_wavelet`` with the scheduler, dequantizer, lifting stages and lifting state
+     - reset, ``set_wavelet_valid``, the scheduler is not idle, a ``set_release`` or ``wo_credit`` pulse, a
+       register write, and 31 cycles after all of these
+   * - ``stripe_store``
+     - reset, ``slot_fill`` or ``slot_release``, or ``st_rd_macro`` differs from the first or second read select
+       register
 
 Every pulse that a gated unit raises is either combinational or cleared in a cycle in which its enable is still
-high. The cleanup decoder, the inverse wavelet, the stripe store, the segment buffer and the register units have no
-clock gate.
+high. The enables come from registers through a few gates, because the gate's clock pin fires about 0.6 ns ahead
+of the registers behind it at the slow corner. The three gates of release 1.1 are also open while ``main_rst_n`` is
+low. A simulator applies an asynchronous reset that is low from time zero only at a clock edge, and without it a
+wavelet whose registers started idle with a closed gate was never reset.
+
+The stream readers keep filling their bit buffers past a segment's end for a few cycles after the block has left,
+and the wavelet's pipeline registers load in every cycle while the scheduler follows the parameter set at the
+register file. The decoder and the wavelet therefore hold their clock for 15 and 31 cycles after the last event, so
+that every register behind the gate has settled before the clock stops. The longest such chain in the wavelet runs
+from a step register through the dequantizer and the four horizontal lifting operations, about 13 cycles. The
+stripe store's read select registers follow ``st_rd_macro`` in every cycle, valid or not, so its gate is open
+exactly while they would change.
+
+The SRAM macros, the wrappers' read registers, which capture the macro outputs in every cycle, the segment buffer,
+the synchronizers, the reset synchronizers and the register units stay on the free clock. The lifting state
+therefore takes the free clock for its two macros and the gated clock for its own registers.
+
+Each gated unit of release 1.1 asserts that an input event it must see (a descriptor or read return in the
+decoder, a parameter set, release, credit or register write in the wavelet, a slot flag or a new read select in the
+stripe store) never meets a closed gate, and that the gate closes once the unit is idle and its hold has run out.
+The wavelet also asserts that the parameter set at its input changes only while its clock runs. The testbench stops
+on any of them. Three planted faults, each leaving one term out of an enable, are caught this way
+(``tests/faults/gating_*.patch``).
+
+Transparency of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gating`` runs every run of the testbench with the gates held open (``tests/gating/open_gate.sv``) under a
+monitor that ``tests/gating/monitor.py`` writes from the elaborated RTL. The monitor lists every register and array
+clocked from each gate and fails on any of them that changes across an edge whose enable was low, because the
+gated design would have lost that change. Cycles around a reset assertion are not compared. Because the gates are
+open, the run cannot show what a closed gate does to the simulation itself, such as the reset from time zero above,
+so the testbench with the gates in place is still needed.
+``make gating-selftest`` shortens the decoder's hold to 2 cycles (``tests/cases/gating/short_settle.sed``), which the
+monitor must refuse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - gate
+     - registers behind it
+     - shortest hold that passed the monitor
+   * - ``u_cleanup_decoder.u_clock_gate``
+     - 1,703 of 1,703
+     - 3 cycles (2 fail after reset and after blocks)
+   * - ``u_inverse_wavelet.u_clock_gate``
+     - 5,916 of 6,044
+     - 11 cycles (7 fail in the horizontal lifting)
+   * - ``u_stripe_store.u_clock_gate``
+     - 38 of 422
+     - no hold
+
+The register counts are those of synthesis (``build/synth/registers.tsv``). The registers of the wavelet and the
+stripe store that stay on the free clock are the read registers of their SRAM wrappers. With the 170, 678 and
+1,031 registers behind the gates of release 1.0, 9,536 of the 11,046 registers are behind a unit gate. The monitor
+covers the sequences that the testbench runs, so the holds are set at about twice the longest chain found by reading
+the RTL.
