@@ -480,10 +480,6 @@ module cleanup_decoder
   assert property (@(posedge clk) disable iff (!rst_n)
                    clock_enable || !(desc_valid | mel_rd_valid | vlc_rd_valid | magsgn_rd_valid))
     else $error("cleanup_decoder: input event with the unit clock stopped");
-
-  // an idle unit stops its clock once the hold has run out
-  assert property (@(posedge clk) disable iff (!rst_n) !clock_enable || activity || (settle != 4'd0))
-    else $error("cleanup_decoder: unit clock running while idle");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

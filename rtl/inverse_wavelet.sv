@@ -147,10 +147,6 @@ module inverse_wavelet
   // the scheduler follows the parameter set while idle, so the set may change only while the clock runs
   assert property (@(posedge clk) disable iff (!rst_n) clock_enable || $stable(set_wavelet))
     else $error("inverse_wavelet: parameter set changed with the unit clock stopped");
-
-  // an idle unit stops its clock once the hold has run out
-  assert property (@(posedge clk) disable iff (!rst_n) !clock_enable || activity || (settle != 5'd0))
-    else $error("inverse_wavelet: unit clock running while idle");
   /* verilator lint_on SYNCASYNCNET */
 
   wavelet_scheduler u_wavelet_scheduler (

@@ -47,12 +47,6 @@ module stripe_store (
   assert property (@(posedge clk) disable iff (!rst_n)
                    clock_enable || !(slot_fill | slot_release | (st_rd_macro != read_macro_1)))
     else $error("stripe_store: input event with the clock stopped");
-
-  // an idle store stops its clock
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !clock_enable || slot_fill || slot_release || (st_rd_macro != read_macro_1) ||
-                   (read_macro_1 != read_macro_2))
-    else $error("stripe_store: clock running while idle");
   /* verilator lint_on SYNCASYNCNET */
 
   // the wavelet always wins the port

@@ -248,8 +248,7 @@ therefore takes the free clock for its two macros and the gated clock for its ow
 
 Each gated unit of release 1.1 asserts that an input event it must see (a descriptor or read return in the
 decoder, a parameter set, release, credit or register write in the wavelet, a slot flag or a new read select in the
-stripe store) never meets a closed gate, and that the gate closes once the unit is idle and its hold has run out.
-The wavelet also asserts that the parameter set at its input changes only while its clock runs. The testbench stops
+stripe store) never meets a closed gate. The wavelet also asserts that the parameter set at its input changes only while its clock runs. The testbench stops
 on any of them. Three planted faults, each leaving one term out of an enable, are caught this way
 (``tests/faults/gating_*.patch``).
 
