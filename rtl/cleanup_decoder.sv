@@ -453,9 +453,9 @@ module cleanup_decoder
 
   assign busy = running | (block_count != 2'd0) | cw_valid;
 
-  // unit clock, also on in reset, because a simulator applies a reset that is low from time zero only at an edge
+  // unit clock
   assign activity = desc_valid | busy | magsgn_busy | buf_release | error;
-  assign clock_enable = !rst_n | activity | (settle != 4'd0);
+  assign clock_enable = activity | (settle != 4'd0);
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -464,8 +464,9 @@ module cleanup_decoder
     .gated_clk(gated_clk)
   );
 
-  // the readers run on after a block, so the clock is held for a while after the last activity
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // the readers run on after a block, so the clock is held for a while after the last activity; the count is on
+  // the free clock, so that it also opens the gate in a reset that a simulator holds from time zero
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= SETTLE_CYCLES;
     end else if (activity) begin

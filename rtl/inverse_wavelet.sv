@@ -115,9 +115,9 @@ module inverse_wavelet
   logic [15:0] row_even;
   logic [15:0] row_odd;
 
-  // unit clock, also on in reset, because a simulator applies a reset that is low from time zero only at an edge
+  // unit clock
   assign activity = set_wavelet_valid | busy | set_release | wo_credit | register_write;
-  assign clock_enable = !rst_n | activity | (settle != 5'd0);
+  assign clock_enable = activity | (settle != 5'd0);
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -127,8 +127,9 @@ module inverse_wavelet
   );
 
   // the pipelines load in every cycle and the scheduler follows the parameter set while idle, so the clock is
-  // held until they have settled after the last activity
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // held until they have settled after the last activity; the count is on the free clock, so that it also opens
+  // the gate in a reset that a simulator holds from time zero
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= SETTLE_CYCLES;
     end else if (activity) begin

@@ -29,10 +29,20 @@ module stripe_store (
   logic [2:0] read_macro_2;
   logic gated_clk;
   logic clock_enable;
+  logic in_reset;
 
-  // the read select follows st_rd_macro in every cycle, valid or not, so the clock runs until the two agree; it
-  // also runs in reset, because a simulator applies a reset that is low from time zero only at an edge
-  assign clock_enable = !rst_n || slot_fill || slot_release || (st_rd_macro != read_macro_1) ||
+  // a simulator applies a reset that is low from time zero only at a clock edge, so a free-running flag opens the
+  // gate in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // the read select follows st_rd_macro in every cycle, valid or not, so the clock runs until the two agree
+  assign clock_enable = in_reset || slot_fill || slot_release || (st_rd_macro != read_macro_1) ||
                         (read_macro_1 != read_macro_2);
 
   clock_gate u_clock_gate (

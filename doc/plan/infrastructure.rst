@@ -218,21 +218,23 @@ in the captured state.
    * - ``output_stage``
      - ``wo_valid``, a group is held, or a ``wo_credit``, ``set_release`` or ``line_done`` pulse is high
    * - ``cleanup_decoder`` with its readers, decoders and quad context
-     - reset, ``desc_valid``, the loop runs, a block is queued or in the MagSgn stage, ``cw_valid``, a pair is
+     - ``desc_valid``, the loop runs, a block is queued or in the MagSgn stage, ``cw_valid``, a pair is
        loaded or a bound update is pending, a ``buf_release`` or ``error`` pulse is high, and 15 cycles after all of
-       these
+       these or after reset
    * - ``inverse_wavelet`` with the scheduler, dequantizer, lifting stages and lifting state
-     - reset, ``set_wavelet_valid``, the scheduler is not idle, a ``set_release`` or ``wo_credit`` pulse, a
-       register write, and 31 cycles after all of these
+     - ``set_wavelet_valid``, the scheduler is not idle, a ``set_release`` or ``wo_credit`` pulse, a
+       register write, and 31 cycles after all of these or after reset
    * - ``stripe_store``
      - reset, ``slot_fill`` or ``slot_release``, or ``st_rd_macro`` differs from the first or second read select
        register
 
 Every pulse that a gated unit raises is either combinational or cleared in a cycle in which its enable is still
 high. The enables come from registers through a few gates, because the gate's clock pin fires about 0.6 ns ahead
-of the registers behind it at the slow corner. The three gates of release 1.1 are also open while ``main_rst_n`` is
-low. A simulator applies an asynchronous reset that is low from time zero only at a clock edge, and without it a
-wavelet whose registers started idle with a closed gate was never reset.
+of the registers behind it at the slow corner. A simulator applies an asynchronous reset that is low from time zero
+only at a clock edge, so a gate that started closed would leave its registers unreset. The hold counts of the
+decoder and the wavelet therefore run on the free clock and are reset to their full value, and the stripe store
+keeps a free-running flag that is set in reset, so that all three gates open in reset. Taking ``main_rst_n`` into
+the enable instead put the whole reset tree on the gates' setup path.
 
 The stream readers keep filling their bit buffers past a segment's end for a few cycles after the block has left,
 and the wavelet's pipeline registers load in every cycle while the scheduler follows the parameter set at the
@@ -272,17 +274,17 @@ monitor must refuse.
      - registers behind it
      - shortest hold that passed the monitor
    * - ``u_cleanup_decoder.u_clock_gate``
-     - 1,703 of 1,703
+     - 1,699 of 1,703
      - 3 cycles (2 fail after reset and after blocks)
    * - ``u_inverse_wavelet.u_clock_gate``
-     - 5,916 of 6,044
+     - 5,911 of 6,044
      - 11 cycles (7 fail in the horizontal lifting)
    * - ``u_stripe_store.u_clock_gate``
-     - 38 of 422
+     - 38 of 423
      - no hold
 
-The register counts are those of synthesis (``build/synth/registers.tsv``). The registers of the wavelet and the
-stripe store that stay on the free clock are the read registers of their SRAM wrappers. With the 170, 678 and
-1,031 registers behind the gates of release 1.0, 9,536 of the 11,046 registers are behind a unit gate. The monitor
+The register counts are those of synthesis (``build/synth/registers.tsv``). The registers that stay on the free
+clock are the read registers of the SRAM wrappers, the hold counts and the stripe store's reset flag. With the 170,
+678 and 1,031 registers behind the gates of release 1.0, 9,527 of the 11,047 registers are behind a unit gate. The monitor
 covers the sequences that the testbench runs, so the holds are set at about twice the longest chain found by reading
 the RTL.
