@@ -464,14 +464,15 @@ module cleanup_decoder
     .gated_clk(gated_clk)
   );
 
-  // the readers run on after a block, so the clock is held for a while after the last activity
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // the readers run on after a block, so the clock is held for a while after the last activity; the count is on
+  // the free clock, so that it also opens the gate in a reset that a simulator holds from time zero
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= SETTLE_CYCLES;
     end else if (activity) begin
       settle <= SETTLE_CYCLES;
-    end else if (settle != 4'd0) begin
-      settle <= settle - 4'd1;
+    end else begin
+      settle <= settle - 4'(settle != 4'd0);
     end
   end
 

@@ -127,14 +127,15 @@ module inverse_wavelet
   );
 
   // the pipelines load in every cycle and the scheduler follows the parameter set while idle, so the clock is
-  // held until they have settled after the last activity
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // held until they have settled after the last activity; the count is on the free clock, so that it also opens
+  // the gate in a reset that a simulator holds from time zero
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= SETTLE_CYCLES;
     end else if (activity) begin
       settle <= SETTLE_CYCLES;
-    end else if (settle != 5'd0) begin
-      settle <= settle - 5'd1;
+    end else begin
+      settle <= settle - 5'(settle != 5'd0);
     end
   end
 
@@ -143,6 +144,10 @@ module inverse_wavelet
   assert property (@(posedge clk) disable iff (!rst_n)
                    clock_enable || !(set_wavelet_valid | set_release | wo_credit | register_write))
     else $error("inverse_wavelet: input event with the unit clock stopped");
+
+  // the scheduler follows the parameter set while idle, so the set may change only while the clock runs
+  assert property (@(posedge clk) disable iff (!rst_n) clock_enable || $stable(set_wavelet))
+    else $error("inverse_wavelet: parameter set changed with the unit clock stopped");
   /* verilator lint_on SYNCASYNCNET */
 
   wavelet_scheduler u_wavelet_scheduler (
