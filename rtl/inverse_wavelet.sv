@@ -43,6 +43,7 @@ module inverse_wavelet
   logic        gated_clk;
   logic        clock_enable;
   logic        activity;
+  logic        waiting;
   logic [4:0]  settle;
 
   logic        kernel;
@@ -116,7 +117,8 @@ module inverse_wavelet
   logic [15:0] row_odd;
 
   // unit clock
-  assign activity = set_wavelet_valid | busy | set_release | wo_credit | register_write;
+  // a scheduler that waits for its stripes changes nothing until a slot fills, so the unit clock stops there too
+  assign activity = (set_wavelet_valid & !busy) | (busy & !waiting) | set_release | wo_credit | register_write;
   assign clock_enable = activity | (settle != 5'd0);
 
   clock_gate u_clock_gate (
@@ -139,10 +141,10 @@ module inverse_wavelet
     end
   end
 
-  // a parameter set, a release, a credit or a register write must find the unit clock running
+  // a parameter set for an idle scheduler, a release, a credit or a register write must find the unit clock running
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
-                   clock_enable || !(set_wavelet_valid | set_release | wo_credit | register_write))
+                   clock_enable || !((set_wavelet_valid & !busy) | set_release | wo_credit | register_write))
     else $error("inverse_wavelet: input event with the unit clock stopped");
 
   // the scheduler follows the parameter set while idle, so the set may change only while the clock runs
@@ -157,6 +159,7 @@ module inverse_wavelet
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
     .busy(busy),
+    .waiting(waiting),
     .st_rd_valid(st_rd_valid),
     .st_rd_macro(st_rd_macro),
     .st_rd_addr(st_rd_addr),

@@ -10,6 +10,7 @@ module wavelet_scheduler
   input  logic        set_wavelet_valid,
   input  logic        set_release,
   output logic        busy,
+  output logic        waiting,
 
   output logic        st_rd_valid,
   output logic [2:0]  st_rd_macro,
@@ -254,6 +255,7 @@ module wavelet_scheduler
 
   assign in_flight = |decided;
   assign busy = phase != IDLE;
+  assign waiting = phase == NEED && (slot_full & need_mask) != need_mask;
 
   // stripe of a subband read in the current pass, and whether its last row is read now
   function automatic logic [10:0] subband_rows(input logic [10:0] low, input logic [10:0] high, input int o);
