@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 and the plan. Each finding below is a failing case that they worked through, with the fix that the plan now
 carries and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan
 and the requirements, and S6 to S8 from the review of the changed right edge of level 1. The third set (C1 to C7)
-came from the review of the first full pass. Where a covering test is not in place yet, the row says so.
+came from the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for
+clock gating against the requirements and release 1.0. Where a covering test is not in place yet, the row says so.
 
 First review
 ------------
@@ -228,3 +229,61 @@ Review of the first full pass
      - A variant of the sign-off configuration with the extra rules on runs the drc check alone on a copy of a
        layout (``make extra-drc``).
      - Extra-rule DRC runs on the layouts of runs F2 and C1 (``runs/extra_drc.rst``).
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A bank gate's clock pin fires 0.5 to 0.6 ns ahead of its flops at the slow corner, while the constraints keep
+       ideal clocks until the tree is built. An enable such as the quad-context loop's meets at synthesis and
+       placement, misses at the clock-tree stage, or synthesis drops the gate.
+     - Until the tree is built the constraints give every gate's clock pin a latency of -0.6 ns, so placement and
+       its repair time each enable against the early edge; synthesis models the tree behind each gate. Gating slack
+       is reported after synthesis, placement and the tree.
+     - Gating slack in the floorplan, placement and clock-tree reports of run C2; sign-off's gating checks in every
+       mode (slack check of runs C2 and R2).
+   * - P2
+     - high
+     - The clock-tree stage took the SRAM branch's reference from the registers found by following buffers alone. A
+       launching register moved behind a gate drops out of it, lands early at the fast corner and fails write hold
+       at the macro pins, which repair then lines with delay cells.
+     - Each macro's reference is the set of registers that launch into its pins or capture from them, wherever they
+       sit in the tree. The stage fails when a macro input pin is below the 0.05 ns hold margin at either corner, and
+       reports launch and capture latency per macro at both corners. The SRAM read registers have no enable and stay
+       ungated.
+     - Clock-tree report of run C2; hold at both corners in runs C2 and R2.
+   * - P3
+     - high
+     - With ``test_mode`` as the test enable, every gate is open in capture, so a register-file write enable stuck at
+       0 or 1 passes every pattern, and an inferred gate whose test pin is tied low stops the shift.
+     - ``scan_en`` is the test enable of every gate, instantiated or inferred. The scan swap step connects every
+       gate's test pin to it and fails otherwise.
+     - ``make scan-shift`` (trace of every test pin to ``scan_en``, shift of all nine chains, capture run against the
+       stitched netlist); ``make scan-selftest`` (a shut gate and gates on ``test_mode`` are refused).
+   * - P4
+     - medium
+     - No idle figure of release 1.0 existed, and pipelines without RTL enables keep clocking at idle, so bank gates
+       alone could not reach a quarter of 1.0's idle power.
+     - Idle power of 1.0 was measured first on its layout with the sign-off's method (run W0). Unit gates were added
+       on the cleanup decoder with its readers, the inverse wavelet and the stripe store, and the target is a third
+       of 1.0's idle power.
+     - Runs W0 and W1 (``make power-idle``); ``make gating`` holds every gate's enable against the registers behind
+       it.
+   * - P5
+     - medium
+     - A shift hop between flops under different gates loses about 0.03 ns to derate on the unshared gate paths at
+       the fast corner, against 1.0's margin of 0.051 ns.
+     - Stitching keeps each gate's flops together in a chain; the hold margin stays 0.05 ns, and only repair buffers
+       that no limit asks for (the crosstalk cures) are removed, counted from 1.1's own logs.
+     - Stitch log of run C2 (hops between gates per chain); hold buffers by cause and path kind in the plan's buffer
+       table (``make buffer-report``).
