@@ -140,10 +140,31 @@ without fill. A record of each run stands beside this table.
      -
      - 79,098
      - 1.30
+   * - G3
+     - 7891f4f to 2ce235a
+     - global route of the gated netlist: 1 to 12 tracks over, none with 80 um channels and pin strips
+     -
+     -
+     -
+     - 0 after the fix
+     -
+     -
+     -
+   * - R2
+     - 612bd9b (v1.1)
+     - GDS, whole sign-off and the release bars; power 64.99 mW on the workload, 9.47 mW at idle (W1)
+     - +0.637
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 67,884
+     - 1.27
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
 ``c1_closure_signoff.rst``, the release run is in ``r1_release.rst``, ``extra_drc.rst`` records the runs of the
-kit's extra DRC rules, and ``w0_power_baseline.rst`` the power baseline of 1.0. Run B1 differs from B2 only in the
+kit's extra DRC rules, ``w0_power_baseline.rst`` the power baseline of 1.0, ``g3_gated_route.rst`` the routing channels of the gated
+netlist, and ``r2_release.rst`` the release run of 1.1 with its power (W1). Run B1 differs from B2 only in the
 views it was placed with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold
 0.069 ns) are the sign-off tool's, on its own extraction.
