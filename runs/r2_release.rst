@@ -74,7 +74,7 @@ coefficient writer, output stage           1,201      1,201
 stripe store without SRAM read regs        39         38
 SRAM read registers                        640        0
 register port and bridge                   167        0
-synchronizers, segment buffer, glue       30         0
+synchronizers, segment buffer, glue        30         0
 all                                        11,047     10,132
 =========================================  =========  =============
 
