@@ -197,6 +197,71 @@ levels, so two lanes give at most 2 / 1.332 = 1.50 output samples per cycle. Pas
 this. The workload run of the testbench, which decodes Y, Cb and Cr of one tile column of a 1080i field, measures
 1.1665 output samples per cycle, 10.6% above the need of one stream.
 
+Power budget
+------------
+
+Power is taken at the typical corner (1.20 V, 25 C) with the extracted parasitics, by the sign-off's power check on
+the workload run of the testbench and by ``make power-idle`` at idle. The idle run holds both clocks running and
+both resets released, with the registers set up and one parameter set committed, and offers no codestream for
+1,200 ``clk`` cycles (10.17 us). Release 1.1 must draw at most 75 mW on the workload, 20% below release 1.0, and at
+most a third of the idle power of 1.0, which is 22.79 mW. The SRAM figures rest on the macros' typical Liberty and
+are estimates.
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - group
+     - workload, 1.0 (W0)
+     - workload, 1.1 (R2)
+     - idle, 1.0 (W0)
+     - idle, 1.1 (W1)
+   * - clock tree
+     - 20.86
+     - 15.98
+     - 18.91
+     - 4.82
+   * - clock gates
+     - 0.02
+     - 3.85
+     - 0.01
+     - 0.52
+   * - registers
+     - 51.75
+     - 24.37
+     - 48.94
+     - 3.63
+   * - SRAM macros
+     - 13.08
+     - 13.08
+     - 0.49
+     - 0.49
+   * - repair, hold and port buffers
+     - 3.17
+     - 2.94
+     - 0.00
+     - 0.00
+   * - other cells
+     - 4.99
+     - 4.76
+     - 0.01
+     - 0.00
+   * - total
+     - 93.86
+     - 64.99
+     - 68.36
+     - 9.47
+   * - target
+     -
+     - 75
+     -
+     - 22.79
+
+Run W0 measured 1.0 on the layout of run R1, and run W1 measured 1.1 on the layout of run R2 with the same script.
+Workload power falls by 31% and idle power by 86%. At idle the tree still runs up to the gates and to the registers
+on the free clock. Of the 9.47 mW, the tree draws 4.82 mW, the gates' clock pins 0.52 mW, the 640 SRAM read
+registers 2.42 mW and the register port and bridge 0.55 mW. Segment ingest keeps its gate open while it waits for a
+header. The registers behind a gate in each unit are given under Clock gating.
+
 Size and floorplan
 ==================
 
@@ -210,11 +275,16 @@ cells after synthesis and about 80,000 after placement, clock tree and repair. T
 estimate, and no setting of the design reaches the estimate without removing function. The size check of sign-off
 allows up to 96,000 cells, 1.5 times the specification's 64,000.
 
-The cause is the register count. Synthesis keeps 11,037 registers, and every flop of the approved list has an
-asynchronous reset pin, so they take 52% of the standard-cell area. More than half of them are in the inverse
+The cause is the register count. Synthesis of release 1.0 keeps 11,037 registers, and every flop of the approved list
+has an asynchronous reset pin, so they take 52% of the standard-cell area. More than half of them are in the inverse
 wavelet, mostly the horizontal row contexts, the LL row buffer of the lifting state and the scheduler's ring of unit
-descriptors. The output queue and the two committed register sets come next. The approved list has no latch, so
-none of these stores can be a latch array.
+descriptors. The output queue and the two committed register sets come next. The approved list has no latch, so none
+of these stores can be a latch array.
+
+Release 1.1 moves the enables of the register banks into clock gates, which removes their enable multiplexers.
+Synthesis then gives 51,496 standard cells with 11,047 registers and 1,782 clock gates, and the routed block holds
+67,884 placed cells (run R2). The table below is that of release 1.0, because the size script does not yet assign
+the gates that synthesis inferred to a unit.
 
 .. include:: plan/sizes.rst
 
@@ -228,8 +298,8 @@ The outline is frozen with the RTL. It was derived from the frozen netlist so th
 the width down to whole sites of 0.48 um, with margins of 10.08 um at the sides and 11.34 um at the top and bottom.
 This gives a core of 3,147.36 x 1,561.14 um (413 rows of 6,557 sites) in a die of 3,167.64 x 1,583.82 um, which the
 specification's limits hold as a goal on the die area (5,000,000 to 5,030,000 um\ :sup:`2`). The floorplan script now
-takes these figures as they stand, and the floorplan check fails when a netlist fills less than 50% or more than 54%
-of the frozen core (51.7% for the frozen netlist).
+takes these figures as they stand, and the floorplan check fails when a netlist fills less than 47% or more than 54%
+of the frozen core. The netlist of release 1.0 filled 51.7%, and the gated netlist of release 1.1 fills 50.0%.
 
 Macro placement
 ---------------
@@ -255,13 +325,15 @@ Metal4 supply pins would then run parallel to the Metal5 straps.
      - the two lifting-state macros back to back, pins facing north and south, centred at three quarters of the core
        width
 
-The standard cells are placed by timing-driven global placement at a target density of 0.6, without regions. Every
-macro has a keep-out of 20 um. The lower macro of each back-to-back pair faces south, while the logic that it feeds
-lies north and west of the pair, so its buses climb past the pair's ends. A soft placement blockage 60 um wide
-beside each end of each pair, from the lower macro's keep-out to the upper macro's, keeps the placer's cells out of
-that path. Clock and repair buffers can still be legalized there. Without these channels the global route
-overflowed at the west end of the lifting-state pair (runs G1 and G2). The channels below follow from the frozen
-outline.
+The standard cells are placed by timing-driven and routability-driven global placement at a target density of
+0.55, without regions. Every macro has a keep-out of 20 um. The lower macro of each back-to-back pair faces south,
+while the logic that it feeds lies north and west of the pair, so its buses climb past the pair's ends and turn west
+and east right in front of its pins. A soft placement blockage 80 um wide beside each end of each pair, from the
+lower macro's keep-out to the upper macro's, and a soft strip 20 um high in front of the lower macro's keep-out,
+across the pair and both channels, keep the placer's cells out of that path. Clock and repair buffers can still be
+legalized there. Without the channels the global route overflowed at the west end of the lifting-state pair (runs
+G1 and G2). Channels of 60 um were enough for release 1.0, but the gated netlist overflowed by 1 to 12 tracks there
+and at the pin corners of the lower macros (run G3). The channels below follow from the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +349,9 @@ outline.
    * - above and below the lifting-state pair (387.90 um tall)
      - 398 um above, 391 um below
    * - beside each end of each pair
-     - a soft channel of 60 um outside the 20 um keep-out
+     - a soft channel of 80 um outside the 20 um keep-out
+   * - in front of the lower macro's pins
+     - a soft strip of 20 um outside the 20 um keep-out
 
 The keep-outs take 40 um of each channel from the cells. Every sample crosses the band from west to east through
 these channels. Outside the macros the grid has only the Metal1 rails and the TopMetal1 straps with their via
@@ -320,7 +394,8 @@ Stitching keeps the flops behind one clock gate together in a chain. A shift fro
 under another has both gate paths outside the common clock path, and their derate takes hold margin at the fast
 corner. The flops of a gate are ordered by location among themselves, the groups of a chain by their centres, and
 a group is split only where a chain ends, so that the chains stay equal in length. Flops on the root clock are
-ordered by location alone. The stitch log gives the number of hops between gates for every chain.
+ordered by location alone. The stitch log gives the number of hops between gates for every chain, 1,912 over the
+eight ``clk`` chains in run R2.
 
 Cell list
 ---------
