@@ -199,11 +199,13 @@ safe even when the reset was shorter. In ``test_mode`` each ``reset_sync`` passe
 Clock gating
 ------------
 
-Each ``clock_gate`` wraps the kit's gate with test enable, and ``scan_en`` drives the test enable of every gate.
-Every gate is therefore open in shift, and in capture each gate follows its own enable, so that a wrong enable shows
-in the captured state.
+The clock is gated at two levels, both with the kit's gate with test enable (``sg13g2_slgcp_1``). Six unit gates
+are written in the RTL, each a ``clock_gate`` wrapper, and stop a whole unit while it is idle. Synthesis turns the
+enables of register banks into bank gates (1,776 gates over 7,767 registers in run R2), behind the unit gates as
+well, but not in the register port and the register bridge, whose registers carry the clock crossing. The test
+enable of every gate is ``scan_en``, as described under Scan.
 
-.. list-table::
+.. list-table:: Unit gates
    :header-rows: 1
    :widths: 25 75
 
@@ -244,15 +246,120 @@ from a step register through the dequantizer and the four horizontal lifting ope
 stripe store's read select registers follow ``st_rd_macro`` in every cycle, valid or not, so its gate is open
 exactly while they would change.
 
-The SRAM macros, the wrappers' read registers, which capture the macro outputs in every cycle, the segment buffer,
-the synchronizers, the reset synchronizers and the register units stay on the free clock. The lifting state
-therefore takes the free clock for its two macros and the gated clock for its own registers.
+No unit gate covers the SRAM macros, the wrappers' read registers, which capture the macro outputs in every cycle,
+the segment buffer, the synchronizers, the reset synchronizers or the register units. The lifting state therefore
+takes the free clock for its two macros and the gated clock for its own registers.
 
-Each gated unit of release 1.1 asserts that an input event it must see (a descriptor or read return in the
-decoder, a parameter set, release, credit or register write in the wavelet, a slot flag or a new read select in the
-stripe store) never meets a closed gate. The wavelet also asserts that the parameter set at its input changes only while its clock runs. The testbench stops
-on any of them. Three planted faults, each leaving one term out of an enable, are caught this way
-(``tests/faults/gating_*.patch``).
+Each gated unit of release 1.1 asserts that an input event it must see (a descriptor or read return in the decoder, a
+parameter set, release, credit or register write in the wavelet, a slot flag or a new read select in the stripe
+store) never meets a closed gate. The wavelet also asserts that the parameter set at its input changes only while its
+clock runs. The testbench stops on any of them. Three planted faults, each leaving one term out of an enable, are
+caught this way (``tests/faults/gating_*.patch``).
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's clock pin fires ahead of the registers behind it by the gate and its buffer, about 0.6 ns at the slow
+corner. Until the clock tree is built, the constraints therefore time every enable against an edge 0.6 ns early
+(a gating check in synthesis, a clock latency of -0.6 ns on the gates' clock pins in placement), and from the tree on
+against the propagated clock. The gating report of each stage gives the worst enable setup slack over all 1,782 gates.
+
+.. list-table:: Worst enable setup slack (run R2)
+   :header-rows: 1
+
+   * - stage
+     - slack
+   * - synthesis, reported at the floorplan
+     - 2.924 ns
+   * - placement
+     - 1.328 ns
+   * - clock tree
+     - 0.790 ns
+
+No enable had negative slack at any stage. After routing the enables are timed with the other paths by the sign-off.
+
+Registers behind a gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A register counts as gated when its clock pin is reached from a gate output through buffers and inverters alone.
+The units are those of the size table. Of the 11,047 registers, 10,132 (92%) are behind a gate, against 1,879 of
+11,037 (17%) in release 1.0.
+
+.. list-table:: Registers behind a gate by unit (run R2)
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - unit
+     - registers
+     - behind a gate
+     - registers on the free clock
+   * - segment ingest
+     - 286
+     - 286
+     -
+   * - block order
+     - 392
+     - 392
+     -
+   * - segment buffer
+     - 13
+     - 0
+     - read arbitration flags in sets of one and two bits, too small for a bank gate
+   * - MagSgn, MEL and VLC readers
+     - 674
+     - 674
+     -
+   * - cleanup control and queues
+     - 196
+     - 192
+     - the decoder's hold count (4), which opens the gate in reset
+   * - MEL decoder, VLC decoder, quad context, MagSgn decoder
+     - 833
+     - 833
+     -
+   * - coefficient writer
+     - 170
+     - 170
+     -
+   * - stripe store
+     - 39
+     - 38
+     - the flag that opens the gate in reset (1)
+   * - wavelet scheduler, dequantizer, horizontal and vertical lifting, lifting state
+     - 5,911
+     - 5,911
+     -
+   * - inverse wavelet, top level
+     - 5
+     - 0
+     - the wavelet's hold count (5), which opens the gate in reset
+   * - output stage
+     - 1,031
+     - 1,031
+     -
+   * - register port and register bridge
+     - 167
+     - 0
+     - the ``reg_clk`` front end and the clock crossing, excepted from gating in synthesis
+   * - register file
+     - 678
+     - 605
+     - block and line counters (64) and nine status flags and set pointers, which synthesis left on enable
+       multiplexers
+   * - SRAM read registers
+     - 640
+     - 0
+     - load in every cycle and have no enable
+   * - reset and two-flop synchronizers
+     - 12
+     - 0
+     - synchronizer stages are never gated
+   * - total
+     - 11,047
+     - 10,132
+     - 915
+
+The counts are those of the netlist that the sign-off's power check exported, as ``make power-groups`` reports them.
 
 Transparency of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +390,8 @@ monitor must refuse.
      - 38 of 423
      - no hold
 
-The register counts are those of synthesis (``build/synth/registers.tsv``). The registers that stay on the free
-clock are the read registers of the SRAM wrappers, the hold counts and the stripe store's reset flag. With the 170,
-678 and 1,031 registers behind the gates of release 1.0, 9,527 of the 11,047 registers are behind a unit gate. The monitor
-covers the sequences that the testbench runs, so the holds are set at about twice the longest chain found by reading
-the RTL.
+The register counts are those of synthesis (``build/synth/registers.tsv``). The registers of these units that stay
+on the free clock are the read registers of the SRAM wrappers, the hold counts and the stripe store's reset flag.
+With the 170, 678 and 1,031 registers behind the gates of release 1.0, 9,527 of the 11,047 registers are behind a
+unit gate. The monitor covers the sequences that the testbench runs, so the holds are set at about twice the longest
+chain found by reading the RTL.
