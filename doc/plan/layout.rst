@@ -1,11 +1,12 @@
 Layout after placement
 ----------------------
 
-The placed block goes through four stages, each of which reads the database of the stage before it and writes
-its own: the clock tree (``6_cts``), routing (``7_route``), a timing ECO on the routed design (``8_eco``) and the
-final layout with its parasitics (``9_final``). The hand-off views are written from that last database. Timing is repaired in every stage at both sign-off corners at once, with the slow
-Liberty for setup and the fast Liberty for hold, and with ``scan_en`` left free so that shift paths are repaired
-too. Every cell that the stages add comes from the approved cell list.
+The placed block goes through four stages, each of which reads the database of the stage before it and writes its
+own: the clock tree (``6_cts``), routing (``7_route``), a timing ECO on the routed design (``8_eco``) and the final
+layout with its parasitics (``9_final``). The hand-off views are written from that last database. Timing is repaired
+in every stage at both sign-off corners at once, with the slow Liberty for setup and the fast Liberty for hold, and
+with ``scan_en`` left free so that shift paths are repaired too. Every cell that the stages add comes from the
+approved cell list.
 
 Clock tree
 ~~~~~~~~~~
@@ -27,6 +28,34 @@ are added at the root of the register tree. Where it comes out earlier than need
 added at the root of the branch. The branch's delay falls less from the slow to the fast corner than the
 register tree's, so the fast corner's offset binds and the slow corner's comes out near 1 ns. The branch is then
 kept as built through every later repair.
+
+The branch's offset is taken against the registers wired to each macro (those that launch its address, data and
+controls and the read registers that capture its outputs), wherever they sit in the tree. A register that synthesis
+moved behind a gate therefore stays in the reference. The stage fails when any macro input pin keeps less than the
+0.05 ns hold margin at either corner.
+
+.. list-table:: Clock insertion delay after the tree (run R2)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - ``clk``, 10,938 registers
+     - 2.210 to 2.340 ns, mean 2.277 ns
+     - 0.950 to 1.055 ns, mean 1.010 ns
+   * - ``reg_clk``, 109 registers
+     - 0.440 ns
+     - 0.190 to 0.195 ns
+   * - registers wired to the macros
+     - 2.215 to 2.335 ns
+     - 0.955 to 1.055 ns
+   * - SRAM branch ahead of the mean of its registers
+     - 1.012 ns (target 0.784 ns)
+     - 0.379 ns (target 0.295 ns)
+
+After routing, the sign-off measured a mean ``clk`` arrival of 2.282 ns at the slow corner, a skew of 0.274 ns over
+all registers and of 0.095 ns over the 249 ``clk`` port registers. The 66 ``reg_clk`` port registers are within
+0.007 ns of each other at every corner.
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival of the built
 tree, and setup and then hold are repaired. The stage report ``6_cts_report.txt`` gives for each corner the spread
@@ -64,6 +93,8 @@ The final stage writes ``final.def``, ``final.v`` (without fill cells) and the e
 ``final.gds``, with pins on the pin datatype and labels on the text datatype of each metal. ``make views`` then
 writes the views that the gateway top reads into ``build/views``, each from the routed database in a session of its
 own. Each Liberty view is written with only its own corner loaded, from the block's constraints without the
-``set_driving_cell`` lines, since a driving cell would count into every arc of the view. Each mode's constraints are
-written in a session that reads them with that mode set. The files are listed in the integration notes, section
-Hand-off views.
+``set_driving_cell`` lines, since a driving cell would count into every arc of the view. The views are written from
+the built tree, so the early gate clock of placement is no longer in the constraints, and the arcs of a port register
+behind a gate include that gate. The gating checks stay inside the block and have no arc in the views. Each mode's
+constraints are written in a session that reads them with that mode set. The files are listed in the integration
+notes, section Hand-off views.
