@@ -177,8 +177,9 @@ Limits of the scan runs
 The simulation is zero-delay, so hold in shift mode and the 40 ns period are left to the timing sign-off in the
 ``shift`` mode. The capture patterns are random, not generated for faults, so the capture run proves the chains and
 the gates' test enable, not the coverage. An enable that needs a particular address, such as a write enable of the
-register file, is rarely raised by a random pattern, and a fault on it can pass. The macros are not tested. Chains that end on a synchronizer's first stage are found by
-the floorplan check, not here. The trace reads flat netlists only.
+register file, is rarely raised by a random pattern, and a fault on it can pass. The macros are not tested. Chains
+that end on a synchronizer's first stage are found by the floorplan check, not here. The trace reads flat netlists
+only.
 
 Results
 -------
@@ -215,3 +216,8 @@ Results
      - passes
      - the shut gate (26 flops behind it) gives 293 differing bits, the gates on ``test_mode`` give 29,828 and a
        trace fault for each of the 1,800 gates
+   * - ``scan-shift`` on the routed netlist of run R2
+     - passes
+     - 11,047 scan flops, the test enable of all 1,782 gates traced to ``scan_en``, chains 0 to 7 of 1,367 or 1,368
+       flops and chain 8 of 109, 2,752 shift cycles, capture of 85,600 known bits equal to the stitched netlist
+       (2,776 unknown in it)
