@@ -7,11 +7,11 @@ on the east edge and every other port on the south edge. Signals are routed on M
 are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
 specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
 
-The figures below name the run that made them. Run C1, the whole sign-off of commit 5d2aad2 with the verdict SIGNOFF
-PASS, is recorded in ``runs/c1_closure_signoff.rst`` and ``runs/signoff.csv``. Figures marked "C1, views" were
-measured by ``make views-compare`` on the same routed database (identical ``final.def`` and ``final.v``), rebuilt
-with the views scripts of commit 2131410. The release run R1 of 1.0 (tag ``v1.0``, ``runs/r1_release.rst``) wrote
-the delivered views from a routed layout identical to C1's and gave the same comparison.
+The figures below name the run that made them. Run R2, the release run of 1.1 (commit 612bd9b) with the verdict
+SIGNOFF PASS, is recorded in ``runs/r2_release.rst`` and ``runs/signoff.csv``. Figures marked "R2, views" were
+measured by the steps of ``make views-compare`` on a routed database of the same commit whose ``final.def``,
+``final.v`` and views are byte for byte those of R2. The idle power is run W1, on the same layout. The figures of
+release 1.0 are those of runs C1 and R1 (``runs/r1_release.rst``).
 
 Hand-off views
 --------------
@@ -94,19 +94,19 @@ Outline and pins
      - run
    * - die (outline of the abstract)
      - 3,167.64 x 1,583.82 um
-     - C1
+     - R2
    * - core, inside the die
      - 3,147.36 x 1,561.14 um at (10.08, 11.34) um
-     - C1
+     - R2
    * - signal pins on the south edge, Metal2
      - 107
-     - C1
+     - R2
    * - signal pins on the east edge, Metal3
      - 91
-     - C1
+     - R2
    * - signal pins on the west edge, Metal3
      - 75
-     - C1
+     - R2
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +160,8 @@ the vertical TopMetal1 straps of the block's grid, which is designed in ``flow/p
 
 The chip connects each rail on TopMetal2. Its straps must cross the block horizontally, at a pitch of the chip's
 choosing, with a TopVia2 to every TopMetal1 strap of their net. The block's drop was measured with the whole length
-of its straps held at the supply, so the drop along the straps between the chip's TopMetal2 straps is on the
-chip's side of the pins. The abstract blocks TopMetal1 over the whole outline, so the chip must place no TopMetal1 wire over
+of its straps held at the supply, so the drop along the straps between the chip's TopMetal2 straps is on the chip's
+side of the pins. The abstract blocks TopMetal1 over the whole outline, so the chip must place no TopMetal1 wire over
 the block and must reach the pins from TopMetal2 only.
 
 IR drop
@@ -180,11 +180,11 @@ block keeps a margin of its own with a goal of 1.5% per rail in its sign-off con
      - value
      - source
    * - block's static drop on the workload, ``VDD``, from its pins
-     - 0.0765% (0.918 mV)
-     - run C1
+     - 0.0871% (1.045 mV)
+     - run R2
    * - block's static drop on the workload, ``VSS``, from its pins
-     - 0.0459% (0.551 mV)
-     - run C1
+     - 0.0539% (0.647 mV)
+     - run R2
    * - specification's limit for the block
      - 3% per rail
      - specification
@@ -203,8 +203,15 @@ Power
      - value
      - run
    * - power on the workload run of the testbench at 118 MHz, ``func``, extracted parasitics
-     - 93.86 mW
-     - C1
+     - 64.99 mW
+     - R2
+   * - power at idle, both clocks running, resets released, registers set up, no codestream
+     - 9.47 mW
+     - W1
+
+Both figures are at the typical corner (1.20 V, 25 C). The SRAM share rests on the macros' typical Liberty and is an
+estimate. At idle nearly all of the power is clock power in the tree up to the gates and in the registers on the
+free clock (the SRAM read registers, the register port and bridge). Release 1.0 drew 93.86 mW and 68.36 mW.
 
 Clocks
 ------
@@ -233,36 +240,37 @@ and late arrival with the block's 5% OCV. The macros are left out, since their c
 
    * - clock
      - corner
-     - every register: range, mean (C1, views)
-     - port registers: range (C1, views)
+     - every register: range, mean (R2, views)
+     - port registers: range (R2, views)
    * - ``clk``
      - slow
-     - 2.103 to 2.287 ns, mean 2.198 ns
-     - 2.182 to 2.239 ns
+     - 2.013 to 2.292 ns, mean 2.146 ns
+     - 2.067 to 2.221 ns
    * - ``clk``
      - typ
-     - 1.273 to 1.375 ns, mean 1.332 ns
-     - 1.317 to 1.358 ns
+     - 1.233 to 1.386 ns, mean 1.321 ns
+     - 1.269 to 1.368 ns
    * - ``clk``
      - fast
-     - 0.799 to 0.864 ns, mean 0.835 ns
-     - 0.817 to 0.864 ns
+     - 0.786 to 0.893 ns, mean 0.853 ns
+     - 0.810 to 0.881 ns
    * - ``reg_clk``
      - slow
-     - 0.405 to 0.419 ns, mean 0.411 ns
-     - 0.405 to 0.414 ns
+     - 0.392 to 0.397 ns, mean 0.395 ns
+     - 0.392 to 0.397 ns
    * - ``reg_clk``
      - typ
-     - 0.251 to 0.261 ns, mean 0.256 ns
-     - 0.251 to 0.257 ns
+     - 0.246 to 0.249 ns, mean 0.247 ns
+     - 0.246 to 0.249 ns
    * - ``reg_clk``
      - fast
-     - 0.167 to 0.174 ns, mean 0.170 ns
-     - 0.167 to 0.170 ns
+     - 0.164 to 0.167 ns, mean 0.166 ns
+     - 0.164 to 0.167 ns
 
-The sign-off command reported a skew of 0.178 ns and a latency of 2.258 ns for ``clk`` in run C1. Those figures
-count the registers of this level only. The chip's tree in front of the ``clk`` pin adds to every arrival, and the
-chip's own registers that talk to the block are not among them.
+The sign-off command reported a skew of 0.274 ns and a latency of 2.282 ns for ``clk`` in run R2. Those figures count
+the registers of this level only. Most registers sit behind a clock gate, so their arrivals include the gate's delay,
+and the gates and their enable checks are inside the block. The chip's tree in front of the ``clk`` pin adds to every
+arrival, and the chip's own registers that talk to the block are not among them.
 
 The port budgets assume that the chip's registers at the other end of each interface are clocked at the mean arrival
 of the block's registers. The chip must therefore feed the ``clk`` pin ahead of its own registers by about the
@@ -280,7 +288,7 @@ latency at its clock pins.
 one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
 uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
 resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
-block's own timing within 0.003 ns (C1, views).
+block's own timing within 0.007 ns (R2, views).
 
 The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
 pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion
@@ -290,34 +298,34 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - inputs (C1, views)
+   * - inputs (R2, views)
      - setup, slow
      - setup, fast
      - hold, slow
      - hold, fast
    * - codestream, ``clk``
-     - 0.865 ns
-     - 0.354 ns
-     - 1.698 ns
-     - 0.652 ns
+     - 0.440 ns
+     - 0.122 ns
+     - 1.570 ns
+     - 0.649 ns
    * - ``m_axis_tready``, ``clk``
-     - -0.143 ns
-     - -0.125 ns
-     - 1.401 ns
-     - 0.573 ns
+     - -0.312 ns
+     - -0.163 ns
+     - 1.404 ns
+     - 0.582 ns
    * - register port, ``reg_clk``
-     - 1.226 ns
-     - 0.463 ns
-     - -0.046 ns
-     - -0.017 ns
+     - 2.149 ns
+     - 0.801 ns
+     - -0.094 ns
+     - -0.030 ns
    * - ``scan_in``
-     - 0.075 ns
-     - 0.021 ns
-     - 1.827 ns
-     - 0.696 ns
+     - 0.085 ns
+     - 0.022 ns
+     - 1.636 ns
+     - 0.633 ns
    * - ``rst_n``, ``reg_rst_n`` (recovery)
-     - 0.537 ns
-     - 0.210 ns
+     - 0.738 ns
+     - 0.273 ns
      - not checked
      - not checked
 
@@ -325,31 +333,31 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - outputs (C1, views)
+   * - outputs (R2, views)
      - latest, slow
      - latest, fast
      - earliest, slow
      - earliest, fast
    * - ``s_axis_tready``, ``clk``
-     - 4.171 ns
-     - 1.580 ns
-     - 3.345 ns
-     - 1.271 ns
+     - 4.713 ns
+     - 1.808 ns
+     - 3.425 ns
+     - 1.313 ns
    * - samples, ``clk``
-     - 4.618 ns
-     - 1.770 ns
-     - 2.646 ns
-     - 1.039 ns
+     - 4.281 ns
+     - 1.672 ns
+     - 2.674 ns
+     - 1.076 ns
    * - register port, ``reg_clk``
-     - 1.155 ns
-     - 0.458 ns
-     - 0.892 ns
-     - 0.363 ns
+     - 1.137 ns
+     - 0.452 ns
+     - 0.869 ns
+     - 0.357 ns
    * - ``scan_out``
-     - 4.762 ns
-     - 1.739 ns
-     - 0.993 ns
-     - 0.403 ns
+     - 4.509 ns
+     - 1.703 ns
+     - 1.023 ns
+     - 0.415 ns
 
 For flat timing across the hierarchy the chip reads ``htj2k_decoder.v`` and the corner's SPEF for each instance
 (``read_spef -path``).
@@ -508,13 +516,16 @@ output buffers), and ends with the line that gives the number of off-list cells.
      - run
    * - off-list cells in the routed netlist and layout
      - 0
-     - C1
+     - R2
    * - placed cells without fill
-     - 79,098
-     - C1
+     - 67,884
+     - R2
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 1,782
+     - R2
    * - instances of the routed layout with fill
-     - 249,922
-     - C1
+     - 235,482
+     - R2
 
 Fill and density
 ----------------
