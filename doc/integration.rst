@@ -469,10 +469,10 @@ Test
      - 0
 
 ``test_mode`` is held static in each mode. With it high, the reset synchronizers pass their reset inputs straight
-through. Every clock gate takes ``scan_en`` as its test enable, so it is open in shift and follows its own enable in
-capture. The chains are shifted at up to 25 MHz, and the scan shift run drives both
-clocks in phase at 40 ns. Each chain stays in one clock domain, because the approved list has no latch for a
-lockup.
+through. Each of the 1,782 clock gates (six unit gates and 1,776 inferred by synthesis, R2) takes ``scan_en`` as its
+test enable, so it is open in shift and follows its own enable in capture, where the chip's patterns therefore reach
+the enable logic. The chains are shifted at up to 25 MHz, and the scan shift run drives both clocks in phase at 40
+ns. Each chain stays in one clock domain, because the approved list has no latch for a lockup.
 
 .. list-table::
    :header-rows: 1
@@ -480,22 +480,23 @@ lockup.
 
    * - chain
      - clock
-     - flops (C1)
+     - flops (R2)
      - ports
    * - 0 to 7
      - ``clk``
-     - 1,366 each
+     - 1,368 in chains 0 and 4, 1,367 in the others
      - ``scan_in`` [*i*] and ``scan_out`` [*i*], south edge, west gap
    * - 8
      - ``reg_clk``
      - 109
      - ``scan_in`` [8] and ``scan_out`` [8], south edge, east gap
 
-Stitching writes the order of every chain to ``build/layout/scan_chains.txt`` (chain, clock, position and flop
-name), which the chip's pattern generation needs. The ten SRAM macros are outside the chains. Their BIST ports
-(``A_BIST_*`` and ``B_BIST_*``) are tied inactive inside the block and reach no port, so the chip can neither run
-the macros' BIST nor reach the memories from the scan chains. The memories can be tested only through the
-function of the block, by decoding codestreams from the chip's test program, which is not part of this delivery.
+Stitching writes the order of every chain to ``build/layout/scan_chains.txt`` (chain, clock, position and flop name),
+which the chip's pattern generation needs. The flops behind one clock gate are kept together in a chain. The ten SRAM
+macros are outside the chains and on the free clock. Their BIST ports (``A_BIST_*`` and ``B_BIST_*``) stay tied
+inactive inside the block in release 1.1 and reach no port, so the chip can neither run the macros' BIST nor reach
+the memories from the scan chains. The memories can be tested only through the function of the block, by decoding
+codestreams from the chip's test program, which is not part of this delivery.
 
 Cell list
 ---------
