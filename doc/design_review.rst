@@ -250,8 +250,8 @@ Release 1.1 review
      - Until the tree is built the constraints give every gate's clock pin a latency of -0.6 ns, so placement and
        its repair time each enable against the early edge; synthesis models the tree behind each gate. Gating slack
        is reported after synthesis, placement and the tree.
-     - Gating slack in the floorplan, placement and clock-tree reports of run C2; sign-off's gating checks in every
-       mode (slack check of runs C2 and R2).
+     - Gating slack in the floorplan, placement and clock-tree reports of run R2 (2.924, 1.328 and 0.790 ns);
+       sign-off's gating checks in every mode (slack check of run R2).
    * - P2
      - high
      - The clock-tree stage took the SRAM branch's reference from the registers found by following buffers alone. A
@@ -261,7 +261,7 @@ Release 1.1 review
        sit in the tree. The stage fails when a macro input pin is below the 0.05 ns hold margin at either corner, and
        reports launch and capture latency per macro at both corners. The SRAM read registers have no enable and stay
        ungated.
-     - Clock-tree report of run C2; hold at both corners in runs C2 and R2.
+     - Clock-tree report of run R2; hold at both corners in run R2.
    * - P3
      - high
      - With ``test_mode`` as the test enable, every gate is open in capture, so a register-file write enable stuck at
@@ -285,5 +285,5 @@ Release 1.1 review
        the fast corner, against 1.0's margin of 0.051 ns.
      - Stitching keeps each gate's flops together in a chain; the hold margin stays 0.05 ns, and only repair buffers
        that no limit asks for (the crosstalk cures) are removed, counted from 1.1's own logs.
-     - Stitch log of run C2 (hops between gates per chain); hold buffers by cause and path kind in the plan's buffer
+     - Stitch log of run R2 (hops between gates per chain); hold buffers by cause and path kind in the plan's buffer
        table (``make buffer-report``).
