@@ -283,8 +283,7 @@ of these stores can be a latch array.
 
 Release 1.1 moves the enables of the register banks into clock gates, which removes their enable multiplexers.
 Synthesis then gives 51,496 standard cells with 11,047 registers and 1,782 clock gates, and the routed block holds
-67,884 placed cells (run R2). The table below is that of release 1.0, because the size script does not yet assign
-the gates that synthesis inferred to a unit.
+67,884 placed cells (run R2). A gate that synthesis inferred counts with the unit of the registers that it clocks.
 
 .. include:: plan/sizes.rst
 

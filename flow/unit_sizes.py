@@ -70,7 +70,7 @@ ADDED = [
 ]
 
 # logic without a name of its own: synthesis and the layout's remapping
-ANONYMOUS = re.compile(r"_\d+_|remap\d+|net\d+|clone\d+")
+ANONYMOUS = re.compile(r"_\d+_|remap\d+|net\d+|clone\d+|clockgate\$_\d+")
 
 ADDITIONS = ["scan flop swap", "scan buffers", "clock-tree buffers", "repair buffers", "port buffers", "hold buffers",
              "port diodes", "antenna diodes", "decap cells"]

@@ -3,7 +3,7 @@
 Cells by unit
 -------------
 
-The table gives the cells, registers and cell area of each unit in run C1, from the synthesized netlist and the
+The table gives the cells, registers and cell area of each unit in run R2, from the synthesized netlist and the
 routed netlist of the same RTL. Both netlists are flat. A register keeps the instance path of its unit in its name,
 and so do the SRAM macros and the clock gates. A cell without such a name is counted with the unit that most of the
 pins it drives belong to, traced back from the registers, macros and output ports through the logic. Logic that
@@ -16,16 +16,16 @@ so they count with the VLC decoder.
 
 A register is a flop or a scan flop. Clock gates count as cells but not as registers. The flops of the synchronizers
 and the read registers behind the SRAM macros count as registers of the wrapper rows. Every flop of the approved
-list has an asynchronous reset pin, which makes the flops large. In the synthesis netlist the 11,037 registers take
-540,766 um\ :sup:`2`, 52% of the standard-cell area, and most are ``sg13g2_dfrbpq_1`` of 49.0 um\ :sup:`2`. In the
-routed netlist the 11,037 registers take 703,606 um\ :sup:`2`, 54% of the standard-cell area, and most are
+list has an asynchronous reset pin, which makes the flops large. In the synthesis netlist the 11,047 registers take
+541,217 um\ :sup:`2`, 57% of the standard-cell area, and most are ``sg13g2_dfrbpq_1`` of 49.0 um\ :sup:`2`. In the
+routed netlist the 11,047 registers take 704,187 um\ :sup:`2`, 55% of the standard-cell area, and most are
 ``sg13g2_sdfrbpq_1`` of 63.5 um\ :sup:`2`.
 
 The rows added by the layout are found by cell name and master. In the routed columns each scan flop counts in its
 unit at the area of the plain flop of the same drive, and the difference is in the scan flop swap row. The scan
 buffers drive the scan-enable nets and the scan outputs. The layout removes the buffers of synthesis and buffers the
 nets again, so the repair buffers, which include those of the reset and tie nets, take the place of buffers that the
-synthesis columns count within the units. The routed layout holds 170,813 fill cells of 1,861,228 um\ :sup:`2`
+synthesis columns count within the units. The routed layout holds 167,586 fill cells of 1,893,047 um\ :sup:`2`
 beside the cells of its netlist, and they are left out.
 
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
@@ -33,85 +33,87 @@ beside the cells of its netlist, and they are left out.
 |                         |                             +--------+-----------+-----------+--------+-----------+-----------+
 |                         |                             | cells  | registers | area um2  | cells  | registers | area um2  |
 +=========================+=============================+========+===========+===========+========+===========+===========+
-| ingest                  | segment ingest              |  1,297 |       286 |    22,754 |  1,195 |       286 |    21,829 |
+| ingest                  | segment ingest              |    728 |       286 |    18,006 |    793 |       286 |    20,611 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | block order                 |  2,807 |       392 |    40,725 |  2,658 |       392 |    39,435 |
+|                         | block order                 |  2,013 |       392 |    34,247 |  2,022 |       392 |    36,078 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | segment buffer              |    138 |        13 |     1,708 |    125 |        13 |     1,663 |
+|                         | segment buffer              |    147 |        13 |     1,885 |    145 |        13 |     2,084 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| stream readers          | MagSgn reader               |  3,180 |       302 |    40,600 |  2,813 |       302 |    37,400 |
+| stream readers          | MagSgn reader               |  2,966 |       302 |    38,705 |  2,725 |       302 |    38,023 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | MEL reader                  |  1,782 |       162 |    22,418 |  1,627 |       162 |    21,083 |
+|                         | MEL reader                  |  1,618 |       162 |    21,008 |  1,499 |       162 |    20,465 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | VLC reader                  |  1,778 |       210 |    24,354 |  1,615 |       210 |    22,942 |
+|                         | VLC reader                  |  1,523 |       210 |    22,062 |  1,435 |       210 |    21,967 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| cleanup decoder         | control and queues          |  1,245 |       192 |    18,521 |  1,168 |       192 |    17,881 |
+| cleanup decoder         | control and queues          |    905 |       196 |    15,823 |    939 |       196 |    17,275 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | MEL decoder                 |    183 |        22 |     2,494 |    178 |        22 |     2,456 |
+|                         | MEL decoder                 |    146 |        22 |     2,191 |    142 |        22 |     2,155 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | VLC decoder and code tables |  1,033 |        59 |    11,677 |    967 |        59 |    11,111 |
+|                         | VLC decoder and code tables |  1,051 |        59 |    11,929 |    968 |        59 |    11,289 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | quad context                |    644 |       132 |    10,891 |    597 |       132 |    10,475 |
+|                         | quad context                |    349 |       132 |     8,847 |    303 |       132 |     8,451 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | MagSgn decoder              |  4,316 |       620 |    62,564 |  4,008 |       620 |    59,995 |
+|                         | MagSgn decoder              |  3,047 |       620 |    52,367 |  2,992 |       620 |    54,617 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| writer and stripe store | coefficient writer          |    748 |       170 |    13,307 |    624 |       170 |    12,408 |
+| writer and stripe store | coefficient writer          |    468 |       170 |    10,964 |    496 |       170 |    12,441 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | stripe store                |    383 |        38 |     4,739 |    400 |        38 |     5,026 |
+|                         | stripe store                |    382 |        39 |     4,849 |    362 |        39 |     4,755 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| inverse wavelet         | wavelet scheduler           | 14,184 |     1,862 |   204,215 | 13,113 |     1,862 |   195,520 |
+| inverse wavelet         | glue                        |    275 |         5 |     3,043 |    283 |         5 |     3,288 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | dequantizer                 |  5,102 |       295 |    60,810 |  4,758 |       295 |    58,785 |
+|                         | wavelet scheduler           | 11,459 |     1,862 |   181,081 | 11,381 |     1,862 |   193,511 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | horizontal lifting          |  7,753 |     1,554 |   131,843 |  7,073 |     1,554 |   126,068 |
+|                         | dequantizer                 |  4,719 |       295 |    57,369 |  4,519 |       295 |    59,258 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | vertical lifting            |  4,419 |     1,060 |    82,884 |  4,232 |     1,060 |    81,199 |
+|                         | horizontal lifting          |  4,691 |     1,554 |   106,938 |  4,779 |     1,554 |   112,971 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | lifting state               |  6,119 |     1,140 |   100,784 |  5,091 |     1,140 |    91,106 |
+|                         | vertical lifting            |  3,619 |     1,060 |    76,381 |  3,555 |     1,060 |    77,018 |
+|                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
+|                         | lifting state               |  4,448 |     1,140 |    83,986 |  3,719 |     1,140 |    77,238 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| output                  | output stage                |  4,756 |     1,031 |    83,265 |  4,138 |     1,031 |    78,172 |
+| output                  | output stage                |  2,246 |     1,031 |    62,535 |  2,291 |     1,031 |    67,623 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| register access         | register port               |    223 |        66 |     4,548 |    204 |        66 |     4,361 |
+| register access         | register port               |    226 |        66 |     4,555 |    205 |        66 |     4,370 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | register bridge             |  1,051 |       101 |    14,126 |    997 |       101 |    13,607 |
+|                         | register bridge             |  1,237 |       101 |    19,017 |  1,140 |       101 |    17,641 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | register file               |  2,456 |       678 |    48,478 |  2,212 |       678 |    46,163 |
+|                         | register file               |    909 |       678 |    35,660 |    907 |       678 |    35,662 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| wrappers                | SRAM read registers         |    640 |       640 |    31,353 |    640 |       640 |    31,767 |
+| wrappers                | SRAM read registers         |    640 |       640 |    31,353 |    640 |       640 |    31,730 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | clock gates                 |      3 |         0 |        93 |      3 |         0 |        93 |
+|                         | clock gates                 |  1,632 |         0 |    50,339 |      6 |         0 |       185 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | reset synchronizers         |     13 |         8 |       474 |     13 |         8 |       475 |
+|                         | reset synchronizers         |     13 |         8 |       474 |     13 |         8 |       477 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 |                         | two-flop synchronizers      |      4 |         4 |       196 |      4 |         4 |       196 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| units                   | all units                   | 66,257 |    11,037 | 1,039,821 | 60,453 |    11,037 |   991,215 |
+| units                   | all units                   | 51,461 |    11,047 |   955,810 | 48,263 |    11,047 |   931,381 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 | macros                  | SRAM macros                 |     10 |         0 | 1,502,120 |     10 |         0 | 1,502,120 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 | ties                    | tie cells                   |     35 |         0 |       254 |  2,126 |         0 |    15,430 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| added by the layout     | scan flop swap              |      0 |         0 |         0 |      0 |         0 |   162,374 |
+| added by the layout     | scan flop swap              |      0 |         0 |         0 |      0 |         0 |   162,476 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | scan buffers                |      0 |         0 |         0 |  2,089 |         0 |    14,526 |
+|                         | scan buffers                |      0 |         0 |         0 |  2,735 |         0 |    19,193 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | clock-tree buffers          |      0 |         0 |         0 |  2,149 |         0 |    31,681 |
+|                         | clock-tree buffers          |      0 |         0 |         0 |  3,808 |         0 |    64,645 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | repair buffers              |      0 |         0 |         0 | 11,841 |         0 |    83,960 |
+|                         | repair buffers              |      0 |         0 |         0 | 10,294 |         0 |    72,825 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | port buffers                |      0 |         0 |         0 |    218 |         0 |     1,635 |
+|                         | port buffers                |      0 |         0 |         0 |    220 |         0 |     1,626 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | hold buffers                |      0 |         0 |         0 |     81 |         0 |       648 |
+|                         | hold buffers                |      0 |         0 |         0 |    294 |         0 |     2,201 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 |                         | port diodes                 |      0 |         0 |         0 |    140 |         0 |       762 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | antenna diodes              |      0 |         0 |         0 |      1 |         0 |         5 |
+|                         | antenna diodes              |      0 |         0 |         0 |      4 |         0 |        22 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | decap cells                 |      0 |         0 |         0 |      1 |         0 |         7 |
+|                         | decap cells                 |      0 |         0 |         0 |      2 |         0 |        15 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-| total                   | netlist                     | 66,302 |    11,037 | 2,542,195 | 79,109 |    11,037 | 2,804,363 |
+| total                   | netlist                     | 51,506 |    11,047 | 2,458,183 | 67,896 |    11,047 | 2,772,693 |
 |                         +-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
-|                         | standard cells              | 66,292 |    11,037 | 1,040,075 | 79,098 |    11,037 | 1,302,236 |
+|                         | standard cells              | 51,496 |    11,047 |   956,064 | 67,884 |    11,047 | 1,270,559 |
 +-------------------------+-----------------------------+--------+-----------+-----------+--------+-----------+-----------+
 
 The largest register arrays of the synthesis netlist are these.
