@@ -81,6 +81,17 @@ all                                        11,047     10,132
 The SRAM read registers load every cycle and have no enable. The register port and the bridge hold the clock
 crossing and are left to their enables in synthesis. Synchronizers and reset synchronizers are never gated.
 
+Buffers
+-------
+
+``make buffer-report`` on a sequential rebuild of R2's layout (byte-identical DEF) counts 13,023 repair cells
+(1.0: 13,925) and 294 hold cells (1.0: 81). The plan's buffer table gives every cause. The fanout limit of 8 accounts
+for most repair cells: 5,075 on register and logic nets, 2,665 on ``scan_en``, 1,522 behind tie cells and 649 on the
+resets, then 929 for long wires, 914 for setup, 609 at macro outputs, 420 at macro inputs and 239 on gate enables.
+No crosstalk cure ran. Of the hold cells, 139 pad shift hops between flops of different gates, 9 hops under one gate,
+6 the scan ports, 65 register paths, 55 input ports and 20 macro pins. The figure of 11,841 repair buffers for 1.0
+in the release plan counts fewer names than the report, which finds 13,925 repair-named cells in R1's layout.
+
 Power (W1)
 ----------
 
