@@ -25,7 +25,11 @@ Sign-off
     PASS  faults       6 of 6 items passed, 73 s
     SIGNOFF PASS htj2k_decoder: 31 passed; not applicable: frozen, levels, record
 
-The release bars: see the last lines of ``build/signoff/release``, quoted at the end of this record.
+The run under the release bars on the same checkout (29 minutes) ended::
+
+    PASS  faults       6 of 6 items passed, 99 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS htj2k_decoder: 32 passed; not applicable: frozen, levels
 
 =====================================  ==========================  ==========================
 figure                                 R1 (1.0)                    R2 (1.1)
