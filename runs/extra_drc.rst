@@ -27,6 +27,11 @@ Runs
      - 81 min
      - 0
      - ``PASS  drc  3 of 3 items passed, 4879 s``
+   * - run R2 (612bd9b), the layout of release 1.1
+     - ``make extra-drc EXTRA_DRC_LAYOUT=...`` (R2's ``final.def`` and ``final.gds``)
+     - 53 min
+     - 0
+     - ``PASS  drc  3 of 3 items passed, 3181 s``
 
 On each layout the deck ran its main tables and six parts of the extra rules on four cores. Every part
 reported ``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells

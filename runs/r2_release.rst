@@ -116,4 +116,5 @@ total          93.86           64.99           68.36       9.47
 The 1.0 columns are run W0 on R1's layout. At idle what runs is the tree up to the gates, the 640 SRAM read
 registers with their branch, the register port and bridge, and the gates' own clock pins.
 
-Not run: the kit's extra DRC rules on this layout at the time of this record.
+The kit's extra DRC rules found no marker on this layout (``runs/extra_drc.rst``, 53 minutes beside the release
+run).
