@@ -45,8 +45,14 @@ ECO_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAI
 VIEWS_SETTINGS := FLOW_VIEWS=$(VIEWS_DIR)
 COMPARE_SETTINGS := $(VIEWS_SETTINGS) FLOW_COMPARE_DIR=$(COMPARE_DIR)
 BACKEND_LAYPNR := laypnr -threads $(BACKEND_THREADS) -no_splash -exit
+# the filtered Liberty files that the cell list writes, named, so that a clean checkout hashes the same list in
+# every make call
+CELL_LIBS := $(foreach corner,fast_1p32V_m40C slow_1p08V_125C typ_1p20V_25C,$(CELL_DIR)/sg13g2_stdcell_$(corner).lib)
+$(CELL_LIBS): $(CELL_DIR)/approved.txt
+	test -f $@
+
 BACKEND_COMMON := flow/setup.tcl flow/backend.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt \
-  $(wildcard $(CELL_DIR)/*.lib)
+  $(CELL_LIBS)
 
 # $(1) script, $(2) log name, $(3) settings of the stage
 backend_stage = $(BACKEND_SETTINGS) $(3) $(BACKEND_LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
