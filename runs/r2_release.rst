@@ -53,6 +53,9 @@ off-list instances in 67,896 netlist instances), the scan shift of all nine chai
 of all 1,782 gates' test enables to ``scan_en``, the capture run (8 patterns, 85,600 bits compared, 2,776 unknown in
 the reference, mostly SRAM reads), the four-state reset run with two random starts, and the latency test (24 cycles,
 11,232 beats). ``make views-compare`` gave the views within 0.007 ns of the routed block at every corner.
+Inside ``make signoff``, ``make checks`` ran the layout stages from the clock tree on a second time, because the
+first make call of the clean checkout had hashed an empty list of Liberty files (fixed after this run in commit
+2638f2d). The second layout was byte-identical to the first, and the release bars read it.
 
 Clock gating
 ------------
