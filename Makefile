@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency gating \
+.PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest
 
@@ -62,9 +62,9 @@ extra-drc:
 	grep -q '^extra_rules = true' $(BUILD)/extra_drc/$(TOP)_extra.toml
 	signoff run $(BUILD)/extra_drc/$(TOP)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc
 
-# the pin order for integration, a generated view that is committed, held to the abstract
+# the pin contract, which pin placement reads, against the order written from the routed views and the abstract
 pin-order: views
-	cp $(VIEWS_DIR)/$(TOP)_pins.csv views/$(TOP)_pins.csv
+	cmp views/$(TOP)_pins.csv $(VIEWS_DIR)/$(TOP)_pins.csv || { echo "pin-order: the routed pins differ from the contract"; exit 1; }
 	$(PYTHON) flow/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef views/$(TOP)_pins.csv
 
 # the pin check must refuse a pin order with one pin moved, on another edge or layer, or renamed
@@ -111,7 +111,7 @@ latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: docs unit cells-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
+test: docs unit cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
   place equiv early floorplan-check floorplan-selftest scan-shift
 
 # picture of the routed block for the README and the run records

@@ -4,127 +4,141 @@ open_stage 1_floorplan
 read_constraints
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set pin_inset 5.0
+set contract $::env(FLOW_PIN_CONTRACT)
 
-# south gaps between the stripe-store macros of the south row
-set south_macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
-        lappend south_macros $inst
-    }
-}
-set south_macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $south_macros]
-if {[llength $south_macros] != 3} {
-    error "pins: expected three macros along the south edge"
-}
-set gaps {}
-foreach left [lrange $south_macros 0 1] right [lrange $south_macros 1 2] {
-    lappend gaps [list [expr {[microns [[$left getBBox] xMax]] + $pin_inset}] [expr {[microns [[$right getBBox] xMin]] - $pin_inset}]]
-}
-lassign $gaps west_gap east_gap
+# pin shape of release 1.1: minimum width, 0.72 um into the die
+set pin_depth 0.72
+set edges {south east north west}
+set edge_direction {south VERTICAL north VERTICAL east HORIZONTAL west HORIZONTAL}
 
-# west and east pins stay within the band between the macro rows
-set band_bottom 0
-set band_top [microns [$die yMax]]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin]} {
-        set band_bottom [expr {max($band_bottom, [microns [$box yMax]] + $pin_inset)}]
-    } elseif {[$box yMax] >= [$core yMax] - [dbu 3.78]} {
-        set band_top [expr {min($band_top, [microns [$box yMin]] - $pin_inset)}]
-    }
-}
-set band "[format %.2f $band_bottom]-[format %.2f $band_top]"
-
-proc bits {name width} {
-    set names {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend names "$name\[$bit\]"
-    }
-    return $names
+# ports of the netlist
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    dict set ports [$bterm getName] $bterm
 }
 
-# codestream on the west
-set_io_pin_constraint -region left:$band -pin_names [concat [bits s_axis_tdata 64] [bits s_axis_tkeep 8] \
-    s_axis_tlast s_axis_tvalid s_axis_tready]
-set_io_pin_constraint -group -order -pin_names [bits s_axis_tdata 64]
-set_io_pin_constraint -group -order -pin_names [concat [bits s_axis_tkeep 8] s_axis_tlast s_axis_tvalid s_axis_tready]
-
-# samples on the east
-set_io_pin_constraint -region right:$band -pin_names [concat [bits m_axis_tdata 64] [bits m_axis_tuser 24] \
-    m_axis_tlast m_axis_tvalid m_axis_tready]
-set_io_pin_constraint -group -order -pin_names [bits m_axis_tdata 64]
-set_io_pin_constraint -group -order -pin_names [concat [bits m_axis_tuser 24] m_axis_tlast m_axis_tvalid m_axis_tready]
-
-# main clock, reset and scan in the west gap of the south edge
-set main_scan {}
-for {set chain 0} {$chain < 8} {incr chain} {
-    lappend main_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -region bottom:[format %.2f-%.2f {*}$west_gap] -pin_names [concat rst_n test_mode scan_en $main_scan]
-set_io_pin_constraint -group -order -pin_names $main_scan
-
-# register port in the east gap of the south edge
-set_io_pin_constraint -region bottom:[format %.2f-%.2f {*}$east_gap] -pin_names [concat reg_clk reg_rst_n reg_req reg_write \
-    [bits reg_addr 16] [bits reg_wdata 32] reg_ack [bits reg_rdata 32] {scan_in[8]} {scan_out[8]}]
-set_io_pin_constraint -group -order -pin_names [bits reg_addr 16]
-set_io_pin_constraint -group -order -pin_names [bits reg_wdata 32]
-set_io_pin_constraint -group -order -pin_names [bits reg_rdata 32]
-
-# the clock at the end of its gap nearest the middle of the die
-set middle [expr {[microns [$die xMax]] / 2}]
-set clock_x [lindex $west_gap 1]
-foreach gap $gaps {
-    foreach end $gap {
-        if {abs($end - $middle) < abs($clock_x - $middle)} {
-            set clock_x $end
+# rows of the pin contract
+set faults {}
+set rows {}
+set handle [open $contract]
+set line_number 0
+set header_seen 0
+while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {!$header_seen} {
+        if {$line ne "edge,position_um,pin,layer"} {
+            lappend faults "line $line_number: header '$line', expected edge,position_um,pin,layer"
         }
+        set header_seen 1
+        continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 4} {
+        lappend faults "line $line_number: '$line' does not have four fields"
+        continue
+    }
+    lassign $fields edge position name layer_name
+    set layer [$tech findLayer $layer_name]
+    if {$edge ni $edges} {
+        lappend faults "line $line_number: $name is on edge '$edge'"
+        continue
+    }
+    if {![string is double -strict $position]} {
+        lappend faults "line $line_number: $name has position '$position'"
+        continue
+    }
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+        lappend faults "line $line_number: $name is on '$layer_name', which is no routing layer"
+        continue
+    }
+    if {[$layer getDirection] ne [dict get $edge_direction $edge]} {
+        lappend faults "line $line_number: $name on the $edge edge is on $layer_name, which runs [$layer getDirection]"
+        continue
+    }
+    if {![dict exists $ports $name]} {
+        lappend faults "line $line_number: $name is no port of the netlist"
+        continue
+    }
+    if {[dict exists $rows $name]} {
+        lappend faults "line $line_number: $name has a second row"
+        continue
+    }
+
+    # the pin's centre must lie on a track of its layer
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$edge in {south north} ? [$grid getGridX] : [$grid getGridY]}]
+    if {[lsearch -exact -integer -sorted $tracks [dbu $position]] < 0} {
+        lappend faults "line $line_number: $name at $position um is off the $layer_name track grid"
+        continue
+    }
+    dict set rows $name [list $edge $position $layer_name]
+}
+close $handle
+if {!$header_seen} {
+    lappend faults "$contract has no header"
+}
+foreach name [dict keys $ports] {
+    if {![dict exists $rows $name]} {
+        lappend faults "port $name has no row"
     }
 }
-place_pin -pin_name clk -layer Metal2 -location [list $clock_x 0] -force_to_die_boundary
-
-place_pins -hor_layers Metal3 -ver_layers Metal2
-
-# pin order for integration
-proc edge_of {box die} {
-    set distances [list \
-        south [expr {[$box yMin] - [$die yMin]}] \
-        east [expr {[$die xMax] - [$box xMax]}] \
-        north [expr {[$die yMax] - [$box yMax]}] \
-        west [expr {[$box xMin] - [$die xMin]}]]
-    set edge south
-    set least [lindex $distances 1]
-    foreach {name distance} $distances {
-        if {$distance < $least} {
-            set edge $name
-            set least $distance
-        }
+if {[llength $faults]} {
+    foreach fault $faults {
+        puts "pins: FAULT $fault"
     }
-    return $edge
+    error "pins: $contract refused with [llength $faults] faults"
 }
+
+# every pin at its row's edge, position and layer
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+dict for {name row} $rows {
+    lassign $row edge position layer_name
+    set width [microns [[$tech findLayer $layer_name] getWidth]]
+    switch $edge {
+        south { set location [list $position [expr {$pin_depth / 2}]] }
+        north { set location [list $position [expr {$die_height - $pin_depth / 2}]] }
+        west  { set location [list [expr {$pin_depth / 2}] $position] }
+        east  { set location [list [expr {$die_width - $pin_depth / 2}] $position] }
+    }
+    set size [expr {$edge in {south north} ? [list $width $pin_depth] : [list $pin_depth $width]}]
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+}
+
+# pin order read back from the database, which must give the contract's rows
 set order {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set bpins [$bterm getBPins]
-    if {![llength $bpins]} {
-        error "pins: [$bterm getName] has no pin shape"
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+        error "pins: [$bterm getName] has no single pin shape"
     }
-    set box [[lindex [[lindex $bpins 0] getBoxes] 0] getBox]
-    set edge [edge_of $box $die]
-    set position [expr {$edge in {south north} ? [microns [$box xCenter]] : [microns [$box yCenter]]}]
-    set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
-    lappend order [list [lsearch {south east north west} $edge] $position $edge [$bterm getName] $layer]
+    set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+    set box [$shape getBox]
+    set distances [list south [expr {[$box yMin] - [$die yMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        north [expr {[$die yMax] - [$box yMax]}] west [expr {[$box xMin] - [$die xMin]}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    set position [microns [expr {$edge in {south north} ? [$box xCenter] : [$box yCenter]}]]
+    set layer_name [[$shape getTechLayer] getName]
+    if {[list $edge [format %.3f $position] $layer_name] ne \
+        [list [lindex [dict get $rows [$bterm getName]] 0] [format %.3f [lindex [dict get $rows [$bterm getName]] 1]] \
+         [lindex [dict get $rows [$bterm getName]] 2]]} {
+        error "pins: [$bterm getName] was placed at $edge $position $layer_name, not at its row"
+    }
+    lappend order [list [lsearch $edges $edge] $position $edge [$bterm getName] $layer_name]
 }
 set handle [open $::env(FLOW_PIN_ORDER) w]
 puts $handle "# generated by flow/pins.tcl"
 puts $handle "edge,position_um,pin,layer"
 foreach entry [lsort -integer -index 0 [lsort -real -index 1 $order]] {
-    lassign $entry rank position edge name layer
-    puts $handle [format "%s,%.3f,%s,%s" $edge $position $name $layer]
+    lassign $entry rank position edge name layer_name
+    puts $handle [format "%s,%.3f,%s,%s" $edge $position $name $layer_name]
 }
 close $handle
+puts "pins: [dict size $rows] pins placed from $contract"
 
 save_stage 2_pins
