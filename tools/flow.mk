@@ -21,6 +21,8 @@ SDC := constraints/$(TOP).sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
 PIN_ORDER ?= $(LAYOUT_DIR)/$(TOP)_pins.csv
+# the block's pin contract, which pin placement reads
+PIN_CONTRACT := views/$(TOP)_pins.csv
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 # a macro's view from the flow platform where it has one, as sign-off reads it, else from the kit
@@ -56,7 +58,7 @@ synth: $(NETLIST)
 # layout stages, each from the database of the one before
 LAYPNR := laypnr -threads $(FLOW_THREADS) -no_splash -exit
 LAYOUT_ENV := FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) \
-  FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_ORDER=$(PIN_ORDER)
+  FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_ORDER=$(PIN_ORDER) FLOW_PIN_CONTRACT=$(PIN_CONTRACT)
 LAYOUT_COMMON := flow/setup.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/approved.txt
 # $(1) script, $(2) log name, $(3) further settings
 run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(3) $(LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
@@ -66,9 +68,29 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 	grep '^floorplan:' $(LAYOUT_DIR)/1_floorplan.log
 
-$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pins.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pins.tcl $(PIN_CONTRACT) $(LAYOUT_COMMON)
 	mkdir -p $(dir $(PIN_ORDER))
 	$(call run_stage,flow/pins.tcl,2_pins)
+	grep '^pins:' $(LAYOUT_DIR)/2_pins.log
+
+# pin placement must refuse a contract with one pin missing and one off the track grid
+PINS_SELFTEST := $(BUILD)/pins_selftest
+pins-selftest: $(LAYOUT_DIR)/1_floorplan.odb
+	rm -rf $(PINS_SELFTEST)
+	mkdir -p $(PINS_SELFTEST)
+	cp $(LAYOUT_DIR)/1_floorplan.odb $(PINS_SELFTEST)/
+	sed -f tests/cases/pins/missing_and_off_grid.sed $(PIN_CONTRACT) > $(PINS_SELFTEST)/contract.csv
+	cmp -s $(PIN_CONTRACT) $(PINS_SELFTEST)/contract.csv && { echo "missing_and_off_grid.sed changed nothing"; exit 1; }
+	status=0
+	$(LAYOUT_ENV) FLOW_RESULTS=$(PINS_SELFTEST) FLOW_PIN_ORDER=$(PINS_SELFTEST)/pins.csv \
+	  FLOW_PIN_CONTRACT=$(PINS_SELFTEST)/contract.csv $(LAYPNR) flow/pins.tcl > $(PINS_SELFTEST)/pins.log 2>&1 || status=$$?
+	grep '^pins:' $(PINS_SELFTEST)/pins.log || true
+	if [ $$status -eq 0 ] || ! grep -q 'FAULT port test_mode has no row' $(PINS_SELFTEST)/pins.log \
+	  || ! grep -q 'FAULT line .*: clk at 1981.000 um is off the Metal2 track grid' $(PINS_SELFTEST)/pins.log \
+	  || [ -f $(PINS_SELFTEST)/2_pins.odb ]; then
+	  echo "pins-selftest: FAIL, pin placement did not refuse the contract"; exit 1
+	fi
+	echo "pins-selftest: PASS"
 
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pins.odb flow/scan.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/scan.tcl,3_scan,FLOW_SCAN_STEP=swap)
