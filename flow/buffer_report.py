@@ -51,6 +51,8 @@ CLOCK_PORTS = {"clk", "reg_clk"}
 RESET_PORTS = {"rst_n", "reg_rst_n"}
 SCAN_PORT = re.compile(r"scan_(in|out)(\[\d+\])?")
 RESET_SYNC = re.compile(r"(^|\.)u_\w*reset_sync\.")
+# spare cells have tied inputs and open outputs, and are no buffers of any net
+SPARE = re.compile(r"spare_\d+_\w+")
 
 # causes of repair buffers in table order, with the limit that asks for them
 CAUSES = [
@@ -217,7 +219,8 @@ class Design:
         return self.insts[inst][0]
 
     def is_buffer(self, inst):
-        return inst != "port" and BUFFER_MASTER.fullmatch(self.master(inst)) is not None
+        return (inst != "port" and BUFFER_MASTER.fullmatch(self.master(inst)) is not None
+                and SPARE.fullmatch(inst) is None)
 
     def output_net(self, inst):
         nets = [net for pin, net in self.pins[inst].items() if pin in BUFFER_OUTPUTS]

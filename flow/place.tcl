@@ -13,6 +13,7 @@ if {$step eq "global"} {
 } elseif {$step eq "final"} {
     open_stage 5_2_scan
     read_constraints
+    source [file join [file dirname [info script]] spares.tcl]
     connect_supplies
 
     # scan_en is left free here so that it gets a buffer tree and its paths are timed

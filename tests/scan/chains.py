@@ -136,6 +136,10 @@ def read_netlist(path):
     return ports, instances, aliases
 
 
+# spare flops for metal-only changes stay off the chains until a change uses them
+SPARE_FLOP = re.compile(r"spare_\d+_flop\d")
+
+
 def is_scan_flop(cell):
     return re.match(r"sg13g2_sdf\w+$", cell) is not None
 
@@ -341,9 +345,11 @@ def main():
                   f"{', inverted' if inverted else ''}")
         if listed is not None and set(listed) - set(range(CHAINS)):
             faults.append(f"the chain list names chains {sorted(set(listed) - set(range(CHAINS)))}")
+        spares = [name for name, (cell, _) in design.instances.items() if is_scan_flop(cell)
+                  and SPARE_FLOP.fullmatch(plain_name(name)) and name not in on_chain]
         unchained = [name for name, (cell, _) in design.instances.items() if is_scan_flop(cell)
-                     and name not in on_chain]
-        print(f"scan flops on the chains: {len(on_chain)}, on none: {len(unchained)}"
+                     and name not in on_chain and name not in spares]
+        print(f"scan flops on the chains: {len(on_chain)}, on none: {len(unchained)}, spare flops on none: {len(spares)}"
               + ("" if listed is not None else f", no chain list at {chain_list}"))
         if unchained:
             faults.append(f"scan flops on no chain: {len(unchained)}, the first {plain_name(unchained[0])}")
