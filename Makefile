@@ -114,13 +114,19 @@ latency:
 test: docs unit cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
   place equiv early floorplan-check floorplan-selftest scan-shift
 
-# picture of the routed block for the README and the run records
+# pictures of the routed block for the README and the run records, one with a ring around each spare cluster
 route-picture: $(BUILD)/layout/final.def
 	mkdir -p $(BUILD)/pictures
 	FLOW_RESULTS=$(BUILD)/layout FLOW_CELLS=$(BUILD)/cells FLOW_SDC=constraints/$(TOP).sdc FLOW_THREADS=4 \
 	  FLOW_PICTURE_DEF=$(BUILD)/layout/final.def FLOW_PICTURE=$(BUILD)/pictures/$(TOP)_route QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/route.log 2>&1
 	convert $(BUILD)/pictures/$(TOP)_route_place.png -resize 800x -colors 64 runs/$(TOP)_route.png
+	grep '^picture:' $(BUILD)/pictures/route.log
+	marks=()
+	while read -r shape points; do marks+=(-draw "$$shape $$points"); done < <(grep '^circle' $(BUILD)/pictures/$(TOP)_route_spares.mvg)
+	test $${#marks[@]} -gt 0 || { echo "route-picture: no spare cluster to mark"; exit 1; }
+	convert $(BUILD)/pictures/$(TOP)_route_die.png -fill none -stroke red -strokewidth 2 "$${marks[@]}" -resize 800x -colors 64 \
+	  runs/$(TOP)_spares.png
 
 # cells, registers and area by unit from the synthesized and the routed netlist, for the plan
 SIZES_RUN ?= F2

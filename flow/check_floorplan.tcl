@@ -393,11 +393,17 @@ foreach clock {clk reg_clk} {
         dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
     }
 }
+# spare flops for metal-only changes stay off the chains until a change uses them
 set on_chain {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
+    if {[regexp {^spare_[0-9]+_flop[0-9]$} [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {[$master findMTerm SCD] eq "NULL"} {
         fault "[$inst getName] is not a scan flop"
@@ -440,6 +446,7 @@ for {set chain 0} {$chain <= $main_chains} {incr chain} {
     }
     note "chain $chain on $clock: $length flops"
 }
+note "$spare_flops spare flops on no chain"
 if {[dict size $on_chain] != $flops} {
     fault "[expr {$flops - [dict size $on_chain]}] of $flops flops are on no chain"
 }

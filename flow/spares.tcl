@@ -323,10 +323,10 @@ foreach point $points {
         incr row
     }
 
-    # ties, at most eight inputs each
+    # ties, at most eight inputs each, on nets named apart from the tie cells
     foreach {tie loads} $ties {
         set tie_inst [$block findInst ${prefix}_$tie]
-        set net [odb::dbNet_create $block ${prefix}_$tie]
+        set net [odb::dbNet_create $block ${prefix}_[string map {tielo low tiehi high} $tie]]
         [$tie_inst findITerm [dict get $tie_output [[$tie_inst getMaster] getName]]] connect $net
         foreach load $loads {
             lassign [split $load /] name pin
@@ -354,7 +354,7 @@ foreach inst $spare_cells {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [string match "spare_*_tie*" [$net getName]]} {
+        if {$net ne "NULL" && [regexp {^spare_[0-9]+_(low|high)[0-9]$} [$net getName]]} {
             $net setDoNotTouch 1
         }
     }
