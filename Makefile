@@ -10,7 +10,7 @@ THREADS ?= 8
 
 .PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
-  power-groups power-signoff power-selftest
+  power-groups power-signoff power-selftest spare-report spare-report-selftest
 
 # layout whose power is measured, and where the power runs write
 POWER_LAYOUT ?= $(BUILD)/layout
@@ -187,6 +187,35 @@ buffer-report-selftest: $(CELL_DIR)/approved.txt
 	summary || status=$$?
 	if [ $$status -ne 1 ]; then echo "buffer_report did not refuse a log older than the one before it"; exit 1; fi
 	echo "buffer_report refused every bad input of $$cases"
+
+# spare clusters of the routed layout: cells and area, grid, reach from the registers and connections
+SPARE_REPORT := $(PYTHON) flow/spare_report.py --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+spare-report:
+	$(SPARE_REPORT) --def $(LAYOUT_DIR)/final.def --grid $(LAYOUT_DIR)/spares_grid.txt --out $(LAYOUT_DIR)/spare_report.txt
+
+# the spare report passes the placed layout and must refuse each broken copy of it with the message that the
+# case expects
+spare-report-selftest:
+	work=$(BUILD)/spare_report_selftest
+	rm -rf $$work && mkdir -p $$work
+	$(SPARE_REPORT) --def $(PLACED_DEF) --grid $(LAYOUT_DIR)/spares_grid.txt --out $$work/placed.txt > /dev/null \
+	  || { grep '^SPARES FAIL' $$work/placed.txt; echo "spare_report did not pass $(PLACED_DEF)"; exit 1; }
+	tail -1 $$work/placed.txt
+	for case in tests/cases/spares/*.sed; do
+	  name=$$(basename $$case .sed)
+	  expected=$$(sed -n 's/^# expect: //p' $$case)
+	  if [ -z "$$expected" ]; then echo "$$case names no expected message"; exit 1; fi
+	  sed -f $$case $(PLACED_DEF) > $$work/$$name.def
+	  if cmp -s $(PLACED_DEF) $$work/$$name.def; then echo "$$case changed nothing"; exit 1; fi
+	  status=0
+	  $(SPARE_REPORT) --def $$work/$$name.def --grid $(LAYOUT_DIR)/spares_grid.txt --out $$work/$$name.txt > /dev/null \
+	    || status=$$?
+	  rm $$work/$$name.def
+	  if [ $$status -ne 1 ] || ! grep '^SPARES FAIL' $$work/$$name.txt | grep -F -- "$$expected"; then
+	    echo "spare_report did not refuse $$name with '$$expected' (exit $$status)"; exit 1
+	  fi
+	done
+	echo "spare_report refused every case of tests/cases/spares"
 
 # power at the typical corner of one layout: its own parasitics and port loads, then the activity of a run
 POWER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
