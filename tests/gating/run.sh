@@ -30,7 +30,7 @@ while read -r arguments; do
     echo "$arguments: FAIL (see $work/$name.log)"
     grep -m 5 -E '^(BENCH FAIL|GATING)' "$work/$name.log" || tail -5 "$work/$name.log"
   fi
-  grep '^gating:' "$work/$name.log" | sed 's/^/  /'
+  grep '^gating:' "$work/$name.log" | sed 's/^/  /' || true
 done < <(if [ -n "${GATING_TESTS:-}" ]; then echo "$GATING_TESTS"; else
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; fi)
 exit $status
