@@ -81,7 +81,7 @@ pin-order-selftest: views
 	echo "check_pins refused every pin order of tests/cases/pin_order"
 
 # own checks of the routed design: approved cells, scan shift, reset run, latency
-checks: backend-cells scan-shift xprop latency
+checks: backend-cells scan-shift xprop latency spare-report
 
 # the testbench's runs with every RTL clock gate open, failing on a register behind a gate that moves while its
 # enable is low
@@ -112,7 +112,7 @@ latency:
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
 test: docs unit cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
-  place equiv early floorplan-check floorplan-selftest scan-shift
+  place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
 
 # pictures of the routed block for the README and the run records, one with a ring around each spare cluster
 route-picture: $(BUILD)/layout/final.def

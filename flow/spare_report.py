@@ -611,6 +611,17 @@ class Buckets:
             return math.inf, None
         return -best[0][0], best[0][1]
 
+    def within(self, x, y, limit):
+        """The number of points within limit of (x, y)."""
+        column, row = self.index(x, y)
+        reach = int(limit / BUCKET) + 1
+        count = 0
+        for cell_column in range(column - reach, column + reach + 1):
+            for cell_row in range(row - reach, row + reach + 1):
+                for point in self.cells.get((cell_column, cell_row), ()):
+                    count += math.hypot(point[0] - x, point[1] - y) <= limit
+        return count
+
     @staticmethod
     def ring(column, row, ring):
         if ring == 0:
@@ -677,7 +688,53 @@ def measure_distances(spares, clusters, say):
                         f"the farthest {worst[1]} at {worst[0]:.1f} um from {worst[2]}")
         figures.append(worst[0])
     say(f"registers measured: {len(registers)} (flops with CLK, D and Q outside the spares)")
+
+    # clusters within reach of the registers of each unit
+    centres = []
+    for cells in clusters.values():
+        points = [spares.centre(instance) for instance in cells.values() if layout.components[instance].x is not None]
+        if points:
+            centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    buckets = Buckets([(x, y, None) for x, y in centres], *bounds)
+    say()
+    say(f"{'unit':<22} {'registers':>9} {'clusters within 200 um':>24}")
+    totals = {}
+    for unit, kind, prefixes in UNIT_CLASSES:
+        counts = []
+        for x, y, name in registers:
+            if unit_of(name) == unit:
+                counts.append(buckets.within(x, y, DISTANCE_LIMIT))
+        if not counts:
+            spares.fail(f"no register of the {unit}")
+            continue
+        totals.setdefault(kind, []).extend(counts)
+        say(f"{unit:<22} {len(counts):>9} {sum(counts) / len(counts):>16.2f} mean, {min(counts)} least")
+    for kind, counts in totals.items():
+        say(f"{kind:<22} {len(counts):>9} {sum(counts) / len(counts):>16.2f} mean")
     return figures
+
+
+# units whose registers are counted by the clusters within their reach, by the longest matching instance path
+UNIT_CLASSES = [
+    ("register file", "control units", ("u_reg_file", "u_reg_port", "u_reg_bridge")),
+    ("segment ingest", "control units", ("u_segment_ingest",)),
+    ("block order", "control units", ("u_segment_ingest.u_block_order",)),
+    ("wavelet scheduler", "control units", ("u_inverse_wavelet.u_wavelet_scheduler",)),
+    ("output stage", "control units", ("u_output_stage",)),
+    ("lifting datapath", "lifting datapath", ("u_inverse_wavelet.u_horizontal_lifting",
+                                              "u_inverse_wavelet.u_vertical_lifting",
+                                              "u_inverse_wavelet.u_lifting_state")),
+]
+
+
+def unit_of(name):
+    plain = name.replace("\\", "")
+    best = (0, None)
+    for unit, kind, prefixes in UNIT_CLASSES:
+        for prefix in prefixes:
+            if plain.startswith(prefix + ".") and len(prefix) > best[0]:
+                best = (len(prefix), unit)
+    return best[1]
 
 
 def main():
