@@ -17,7 +17,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the routed database into ``build/views``, each timing view and each mode in a
-session of its own. ``make backend`` and ``make signoff`` build them on the way. Only the pin order is committed.
+session of its own. ``make backend`` and ``make signoff`` build them on the way. Only the pin contract is committed.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ session of its own. ``make backend`` and ``make signoff`` build them on the way.
    * - ``htj2k_decoder_cells.txt``
      - the cell report of the routed netlist (see Cell list)
    * - ``htj2k_decoder_pins.csv``
-     - the pin order, committed as ``views/htj2k_decoder_pins.csv``
+     - the pin order of the routed database, equal to the pin contract ``views/htj2k_decoder_pins.csv``
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,8 @@ session of its own. ``make backend`` and ``make signoff`` build them on the way.
    * - ``views``
      - writes the views above from the routed database, and checks the cell list of the routed netlist
    * - ``pin-order``
-     - copies the pin order into ``views/`` and fails where it differs from the LEF abstract in a pin's name,
-       edge, layer or position
+     - fails where the routed pin order differs from the pin contract ``views/htj2k_decoder_pins.csv``, or the
+       contract from the LEF abstract in a pin's name, edge, layer or position
    * - ``pin-order-selftest``
      - runs the pin check on copies of the pin order with one pin moved, put on another edge or layer, or renamed
        (``tests/cases/pin_order``), each of which it must refuse
@@ -117,21 +117,32 @@ Outline and pins
    * - west, in the band between the macro rows
      - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``, then ``s_axis_tdata``
    * - east, in the band between the macro rows
-     - ``m_axis_tdata``, then ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``, then ``m_axis_tdata``
    * - south, west gap of the stripe-store row
-     - ``scan_en``, ``scan_in`` [7:0] and ``scan_out`` [7:0] in pairs, ``rst_n``, ``test_mode``
+     - ``scan_in`` [7:0] and ``scan_out`` [7:0] in pairs, then ``scan_en``, ``rst_n``, ``test_mode``
    * - south, east gap of the stripe-store row
-     - ``clk`` at the end nearest the middle of the die, then ``reg_wdata``, ``reg_rdata``, ``reg_addr``,
-       ``reg_clk``, ``reg_write``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``scan_in`` [8], ``scan_out`` [8]
+     - ``clk`` at the end nearest the middle of the die, then ``reg_wdata``, ``reg_addr``, ``reg_rdata``,
+       ``reg_rst_n``, ``reg_clk``, ``reg_write``, ``reg_req``, ``reg_ack``, ``scan_in`` [8], ``scan_out`` [8]
    * - north
      - none
 
-The pin order file gives every signal pin with its edge, its position along the edge (the centre of the pin in um
-from the die origin, x on the south and north edges, y on the west and east edges), its name and its layer, sorted
-by edge (south, east, north, west) and position. It is written from the routed database by ``flow/finish.tcl``,
-and ``make pin-order`` holds it to the LEF. Buses keep their bit order, but the pin placer chooses the positions
-within each region, so a change of the netlist can move pins along an edge. The top must take positions from the
-pin order file or the LEF of the delivered run, never from an older copy.
+Pin contract
+~~~~~~~~~~~~
+
+From release 1.2 the pin order file ``views/htj2k_decoder_pins.csv`` is the block's pin contract. It gives every
+signal pin with its edge, its position along the edge (the centre of the pin in um from the die origin, x on the
+south and north edges, y on the west and east edges), its name and its layer, sorted by edge (south, east, north,
+west) and position. Pin placement (``flow/pins.tcl``) reads it and places each pin exactly there, 0.20 um wide and
+0.72 um deep, on Metal2 on the south edge and Metal3 on the west and east edges. The step fails if a port of the
+netlist has no row, a row names no port or a second row, or a pin lies off its layer's track grid (0.48 um on
+Metal2, 0.42 um on Metal3), and ``make pins-selftest`` shows it refusing a contract with one pin missing and one off
+the grid. The final stage writes the pin order again from the routed database, ``make pin-order`` compares it with
+the contract byte for byte and with the LEF abstract, and sign-off's rebuilt check holds the contract unchanged.
+
+The contract holds the 273 pins of release 1.1 as laid out in run R2 of commit 612bd9b. In that commit itself the
+file still held the positions of release 1.0, because ``make pin-order`` copied the routed pin order over it before
+the rebuilt check. The positions of R2 were committed with R2's record. A later release that moves a pin changes
+this file and must call the change an interface change.
 
 Supplies and power grid
 -----------------------
@@ -469,8 +480,8 @@ Test
      - 0
 
 ``test_mode`` is held static in each mode. With it high, the reset synchronizers pass their reset inputs straight
-through. Each of the 1,782 clock gates (six unit gates and 1,776 inferred by synthesis, R2) takes ``scan_en`` as its
-test enable, so it is open in shift and follows its own enable in capture, where the chip's patterns therefore reach
+through. Each of the 1,782 clock gates (six unit gates and 1,776 inferred by synthesis, R2) and each of the 62 spare
+gates of release 1.2 takes ``scan_en`` as its test enable, so it is open in shift and follows its own enable in capture, where the chip's patterns therefore reach
 the enable logic. The chains are shifted at up to 25 MHz, and the scan shift run drives both clocks in phase at 40
 ns. Each chain stays in one clock domain, because the approved list has no latch for a lockup.
 
@@ -492,7 +503,8 @@ ns. Each chain stays in one clock domain, because the approved list has no latch
      - ``scan_in`` [8] and ``scan_out`` [8], south edge, east gap
 
 Stitching writes the order of every chain to ``build/layout/scan_chains.txt`` (chain, clock, position and flop name),
-which the chip's pattern generation needs. The flops behind one clock gate are kept together in a chain. The ten SRAM
+which the chip's pattern generation needs. The flops behind one clock gate are kept together in a chain. The 124
+spare flops are on no chain and hold constant inputs, so a pattern generator sees them as untestable. The ten SRAM
 macros are outside the chains and on the free clock. Their BIST ports (``A_BIST_*`` and ``B_BIST_*``) stay tied
 inactive inside the block in release 1.1 and reach no port, so the chip can neither run the macros' BIST nor reach
 the memories from the scan chains. The memories can be tested only through the function of the block, by decoding
@@ -528,6 +540,50 @@ output buffers), and ends with the line that gives the number of off-list cells.
      - 235,482
      - R2
 
+Spare cells
+-----------
+
+From release 1.2 the block holds 62 spare clusters for metal-only changes, 1,364 cells in all (R3). A cluster's
+cells are named ``spare_NN_ROLE``, with ``NN`` from 00 in the south-west, row by row, and its tie nets
+``spare_NN_low0`` to ``low3`` and ``spare_NN_high0``. Its contents, connections and grid are given in the plan
+(Layout after placement, Spare cells), and ``make spare-report`` lists every cluster with its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - role
+     - master
+     - connection in release 1.2
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - clock from ``spare_NN_gclk``, ``RESET_B`` on the tiehi, other inputs on a tielo, ``Q`` open
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - ``CLK`` on the ``clk`` tree, ``SCE`` on ``scan_en``, ``GATE`` on a tielo
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``mux2``, ``xor2``, ``aoi21``, ``oai21``, ``inv0``, ``inv1``, ``buf0``,
+       ``buf1``
+     - the kit's ``_1`` sizes, ``sg13g2_buf_2`` for the buffers
+     - inputs on a tielo, output open
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - unconnected
+   * - ``tielo0`` to ``tielo3``, ``tiehi0``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - at most 8 inputs each
+
+A metal-only change reconnects spare cells and reroutes the nets that it touches, and leaves every other cell where
+it is. It uses a spare flop by driving its cluster's gate enable from the new logic and freeing ``D`` from the tie.
+The flop then clocks only when that enable is high, as every other gated register does, and needs no new sink on the
+tree. A spare flop is on no chain in release 1.2, so a change that uses one puts it on the nearest chain or states
+why not. A net of the change that runs far from its driver takes one of the cluster's diodes. Spare logic is
+``dont_touch`` in the layout database, so repair after a change leaves it alone unless the change uses it.
+
+The views show the spares as follows. The netlists and the SPEF hold every spare cell with its tie nets, the gates'
+clock and ``scan_en`` branches and the ``spare_NN_gclk`` nets. The DEF and GDS hold the clusters at their fixed
+places. The LEF abstract and the Liberty views show none of them, since no spare reaches a port. The spare flops and
+gates add 124 clock pins behind closed gates and 62 on the tree, which the power figures of R3 include.
+
 Fill and density
 ----------------
 
@@ -538,7 +594,7 @@ fills the whole die after merging the block's GDS, and its fill must keep the ki
 What the top must do
 --------------------
 
-* read the abstract with the flow platform's technology LEF, and place the pins from the delivered pin order,
+* read the abstract with the flow platform's technology LEF, and route to the pins of the pin contract,
 * feed both rails on TopMetal2 across every TopMetal1 strap, with the drop of its own grid down to the pins in
   its own budget,
 * time the block with its Liberty view of each corner, derating the block's cell like its own cells,

@@ -73,7 +73,10 @@ ADDED = [
 ANONYMOUS = re.compile(r"_\d+_|remap\d+|net\d+|clone\d+|clockgate\$_\d+")
 
 ADDITIONS = ["scan flop swap", "scan buffers", "clock-tree buffers", "repair buffers", "port buffers", "hold buffers",
-             "port diodes", "antenna diodes", "decap cells"]
+             "port diodes", "antenna diodes", "decap cells", "spare cells"]
+
+# spare clusters for metal-only changes, with their own tie cells and diodes
+SPARE = re.compile(r"spare_\d+_\w+")
 
 KINDS = {"clock", "reset", "scan"}
 
@@ -582,7 +585,9 @@ def attribute(design):
     for name, (master_name, pins) in netlist.instances.items():
         master = masters[master_name]
         added = next((label for pattern, label in ADDED if re.fullmatch(pattern, name)), None)
-        if master.physical:
+        if SPARE.fullmatch(name):
+            row[name] = "spare cells"
+        elif master.physical:
             row[name] = "decap cells"
         elif master.tie:
             row[name] = "tie cells"

@@ -8,6 +8,103 @@ in every stage at both sign-off corners at once, with the slow Liberty for setup
 with ``scan_en`` left free so that shift paths are repaired too. Every cell that the stages add comes from the
 approved cell list.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare clusters, so that a functional change can be made in metal alone. A
+cluster holds 22 cells from the approved list, about 318 um\ :sup:`2`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - cells
+     - master
+     - connection
+   * - 2 flops
+     - ``sg13g2_sdfrbpq_1``
+     - clock from the cluster's gate, ``RESET_B`` high, ``D``, ``SCD`` and ``SCE`` low, ``Q`` open
+   * - 1 clock gate
+     - ``sg13g2_slgcp_1``
+     - clock from the ``clk`` tree as a balanced sink, ``GATE`` low, ``SCE`` on ``scan_en``
+   * - NAND2, NOR2, AND2, OR2, 2:1 mux, XOR2, AOI21, OAI21
+     - ``_nand2_1``, ``_nor2_1``, ``_and2_1``, ``_or2_1``, ``_mux2_1``, ``_xor2_1``, ``_a21oi_1``, ``_o21ai_1``
+     - inputs low, output open
+   * - 2 inverters, 2 buffers
+     - ``sg13g2_inv_1``, ``sg13g2_buf_2``
+     - input low, output open
+   * - 2 antenna diodes
+     - ``sg13g2_antennanp``
+     - unconnected, for the long nets of a change
+   * - 4 + 1 tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - at most 8 inputs each, the fanout limit of the kit's Liberty, because no repair may buffer a spare net
+
+The gate's enable is tied low, so the spare flops see no clock in functional mode and draw no clock power beyond
+the gate's own clock pin. A change that uses the flops drives the gate's enable and puts the flops on the nearest
+chain. Because the gate opens on ``scan_en`` like every other gate, those flops then shift with their chain, and a
+new sink never has to join a full leaf of the tree. The spare flops are on no chain in release 1.2, so the scan
+check counts them apart.
+
+The clusters are placed by ``flow/spares.tcl`` in the placement stage, after the first global placement and the
+scan stitch, and fixed there. The incremental placement, repair and legalization then work around them. The logic
+cells, tie cells, diodes and tie nets are ``dont_touch``. The gates and flops are left free for the tree builder,
+which connects the gates and builds the branch to their flops. The spare report checks after routing that every
+spare input is still on its tie, on the tree or on ``scan_en``.
+
+Every register must have a spare flop and ten spare gates within 200 um (Euclidean, between cell centres). The
+cells of a cluster lie within about 15 um of its centre, so each register must lie within 185 um of a cluster centre.
+The grid is derived from the floorplan as follows:
+
+- Band. The band between the keep-outs of the two stripe-store rows runs from y = 222.68 to 1,359.70 um, 1,137.02 um
+  tall. With *n* rows of points, a cell of the grid is 1,137.02 / *n* tall, and its half diagonal stays within
+  185 um only if the cell is at most 2 (185\ :sup:`2` - (1,137.02 / 2\ *n*)\ :sup:`2`)\ :sup:`1/2` wide. Four rows need
+  14 columns across the core width of 3,147.36 um, five rows 11, six rows 10. Five rows of 11 is the smallest grid,
+  55 points at a pitch of 286.12 x 227.40 um, 182.7 um from a point to the corners of its cell.
+- Keep-outs. A cluster needs 20 um of clearance from the macros, their keep-outs, the soft channels and the pin
+  strips. The 21 points that fall inside the two macro pairs with their channels are dropped.
+- Row gaps. Each of the four gaps between the stripe-store macros is 356.80 um wide and 211.34 um tall between its
+  keep-outs, and takes two clusters at half its height, 178.40 um apart.
+- Cover. The registers that are then beyond 185 um, along the long sides of the two macro pairs, each get a cluster
+  where it reaches most of them, at least 92.5 um from every other cluster: 15 clusters.
+- Control units. The register file, segment ingest, block order, wavelet scheduler and output stage each get one
+  more cluster, nearest the mean position of their registers and at least 92.5 um from every other cluster.
+
+This gives 62 clusters with 1,364 cells and 19,686 um\ :sup:`2`. The plan's estimate of 55 to 60 clusters assumed an
+unbroken grid. The two macro pairs take 21 grid points, and their long sides need 15 clusters of their own. The grid
+file ``build/layout/spares_grid.txt`` gives each cluster's point and the rule that placed it, and
+``make spare-report`` reads the routed layout.
+
+.. list-table:: Spare clusters within 200 um of the registers of each unit (``make spare-report``, run S1)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - clusters within 200 um, mean
+   * - register file (with register port and bridge)
+     - 853
+     - 2.52
+   * - segment ingest
+     - 286
+     - 2.93
+   * - block order
+     - 392
+     - 2.75
+   * - wavelet scheduler
+     - 1,862
+     - 2.29
+   * - output stage
+     - 1,031
+     - 2.30
+   * - all control units
+     - 4,424
+     - 2.42
+   * - lifting datapath (horizontal and vertical lifting, lifting state)
+     - 3,882
+     - 1.88
+
+In run S1 every register has a spare flop within 180.9 um and its tenth nearest spare gate within 187.1 um.
+
 Clock tree
 ~~~~~~~~~~
 
