@@ -6,7 +6,8 @@ and the plan. Each finding below is a failing case that they worked through, wit
 carries and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan
 and the requirements, and S6 to S8 from the review of the changed right edge of level 1. The third set (C1 to C7)
 came from the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for
-clock gating against the requirements and release 1.0. Where a covering test is not in place yet, the row says so.
+clock gating against the requirements and release 1.0. Q1 to Q4 came from the review of the release 1.2 plan for
+spare cells and held pins. Where a covering test is not in place yet, the row says so.
 
 First review
 ------------
@@ -287,3 +288,47 @@ Release 1.1 review
        that no limit asks for (the crosstalk cures) are removed, counted from 1.1's own logs.
      - Stitch log of run R2 (hops between gates per chain); hold buffers by cause and path kind in the plan's buffer
        table (``make buffer-report``).
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - high
+     - A spare gate's test enable tied low. A change that drives the gate's enable with a new register's load enable
+       and puts its flops on a chain then misses shift edges, because in shift that enable comes from flops that are
+       themselves shifting, and every bit behind the gate on the chain is wrong. It also breaks the rule that every
+       gate's test enable is ``scan_en``.
+     - Every spare gate takes ``scan_en`` as its test enable, with its enable tied low. The scan check's trace of
+       every gate's test enable covers the spare gates.
+     - ``make spare-report`` (every spare gate's ``SCE`` traced to ``scan_en``, refused on ``test_mode`` by
+       ``make spare-report-selftest``); ``make scan-shift`` (1,844 gates with the test enable on ``scan_en``,
+       run R3).
+   * - Q2
+     - high
+     - A cluster has 29 to 33 spare inputs. With about three tie cells each drives 10 or more, over the fanout limit
+       of 8, and no repair may touch a spare net, so every cluster fails the fanout check.
+     - Four tielo cells and one tiehi cell in each cluster, with at most 8 inputs each (30 and 2).
+     - Sign-off's electrical check (fanout at every corner, run R3); ``make spare-report`` (tie fanout, refused at 9
+       inputs by ``make spare-report-selftest``).
+   * - Q3
+     - medium
+     - The nets of the planned register change run several hundred um to over 1 mm from the ingest and the cleanup
+       decoder to the register file. A spare NAND2 input allows about 230 um of thin wire before its driver's
+       diffusion joins, and a new diode cell would break the metal-only rule.
+     - Two unconnected ``sg13g2_antennanp`` diodes in every cluster.
+     - ``make spare-report`` (two unconnected diodes in each of the 62 clusters, run R3); the plan's spare table.
+   * - Q4
+     - low
+     - The plan gave 274 pins, while the port table and release 1.1's pin order give 273.
+     - 273 pins, taken from the pin contract.
+     - Pin placement from ``views/htj2k_decoder_pins.csv`` (273 pins, fails on a port without a row or a row without
+       a port, ``make pins-selftest``); sign-off's rebuilt check of the contract (run R3).
