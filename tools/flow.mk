@@ -106,7 +106,7 @@ $(LAYOUT_DIR)/5_2_scan.odb: $(LAYOUT_DIR)/5_1_global.odb flow/scan.tcl $(LAYOUT_
 	$(call run_stage,flow/scan.tcl,5_2_scan,FLOW_SCAN_STEP=stitch)
 	grep '^scan:' $(LAYOUT_DIR)/5_2_scan.log
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_2_scan.odb flow/place.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_2_scan.odb flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/place.tcl,5_place,FLOW_PLACE_STEP=final)
 	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/5_place.log
 	$(CHECK_CELLS) --report $(LAYOUT_DIR)/5_place_cells.txt $(PLACED_DEF)
