@@ -31,7 +31,7 @@ OWN_ROWS = ["clock tree", "hold buffers", "repair buffers", "port buffers", "fil
 REFERENCE_SHARE = 0.001
 
 # rows of the size table that are neither units nor groups here
-OTHER_ROWS = ["tie cells", "scan buffers"]
+OTHER_ROWS = ["tie cells", "scan buffers", "spare cells"]
 
 COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -165,6 +165,8 @@ def place_inferred_gates(design, gates):
     renamed = {}
     for name, (cell, pins) in list(netlist.instances.items()):
         if cell not in gates or unit_sizes.unit_of_cell(name.replace("\\", ""), entries)[0] is not None:
+            continue
+        if unit_sizes.SPARE.fullmatch(name):
             continue
         prefixes = collections.Counter()
         nets = [netlist.net(bit) for pin in masters[cell].outputs for bit in pins.get(pin, []) if bit is not None]

@@ -1,7 +1,7 @@
 R1: release run of 1.0
 ======================
 
-Run R1 is the release run of commit d64cee1 (tag ``v1.0``). A clean checkout of the tag ran ``make signoff
+Run R1 is the release run of commit d64cee1. A clean checkout of that commit ran ``make signoff
 THREADS=8`` (synthesis to GDS, the hand-off views, the whole sign-off and ``make checks``) in 42 minutes 29 seconds,
 and then ``signoff run signoff/htj2k_decoder.toml --release -j 8 --out build/signoff/release`` in 38 minutes 34
 seconds. Both verdicts::

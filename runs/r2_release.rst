@@ -1,11 +1,11 @@
 R2: release 1.1 and its power
 =============================
 
-Run R2 is the release run of commit 612bd9b, tagged ``v1.1``, on a clean checkout with an empty build folder:
+Run R2 is the release run of commit 612bd9b, on a clean checkout with an empty build folder:
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (31 minutes, the project's own checks included), then
 ``signoff run signoff/htj2k_decoder.toml --release -j 8 --out build/signoff/release`` on the same checkout, then
 ``make views-compare`` and ``make route-picture``. The development build of the same commit gave a byte-identical
-routed DEF and netlist, and the power figures of run W1 below were taken on it. Commits after the tag add this
+routed DEF and netlist, and the power figures of run W1 below were taken on it. Commits after 612bd9b add this
 record, the recorded figures, the pin order, the picture and documents only.
 
 Sign-off

@@ -121,7 +121,7 @@ without fill. A record of each run stands beside this table.
      - 79,098
      - 1.30
    * - R1
-     - d64cee1 (v1.0)
+     - d64cee1 (release 1.0)
      - GDS, whole sign-off and the release bars: SIGNOFF PASS twice
      - +0.569
      - 0
@@ -131,7 +131,7 @@ without fill. A record of each run stands beside this table.
      - 79,098
      - 1.30
    * - W0
-     - d64cee1 (v1.0), R1's layout
+     - d64cee1 (release 1.0), R1's layout
      - power at the typical corner: 93.86 mW on the workload, 68.36 mW at idle
      -
      -
@@ -151,7 +151,7 @@ without fill. A record of each run stands beside this table.
      -
      -
    * - R2
-     - 612bd9b (v1.1)
+     - 612bd9b (release 1.1)
      - GDS, whole sign-off and the release bars; power 64.99 mW on the workload, 9.47 mW at idle (W1)
      - +0.637
      - 0

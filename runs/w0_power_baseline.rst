@@ -2,7 +2,7 @@ W0: power baseline of release 1.0
 =================================
 
 Run W0 measures the power of release 1.0 by cell group and by unit, on the workload and at idle, as the baseline
-for the clock gating of release 1.1. It uses the routed layout of commit d64cee1 (tag ``v1.0``), which is identical
+for the clock gating of release 1.1. It uses the routed layout of commit d64cee1 (release 1.0), which is identical
 to the layout rebuilt from main at 2c4cb2c (the same SHA-256 of ``final.def``, ``edb8b1e18701ddfd``). Every figure
 is at the typical corner (1.20 V, 25 C) with the typical Liberty of cells and macros, as sign-off's power check
 computes it. The SRAM figures rest on the kit's typical-only macro Liberty and are estimates.

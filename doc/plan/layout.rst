@@ -75,7 +75,7 @@ unbroken grid. The two macro pairs take 21 grid points, and their long sides nee
 file ``build/layout/spares_grid.txt`` gives each cluster's point and the rule that placed it, and
 ``make spare-report`` reads the routed layout.
 
-.. list-table:: Spare clusters within 200 um of the registers of each unit (``make spare-report``, run S1)
+.. list-table:: Spare clusters within 200 um of the registers of each unit (``make spare-report``, run E1)
    :header-rows: 1
 
    * - unit
@@ -103,7 +103,7 @@ file ``build/layout/spares_grid.txt`` gives each cluster's point and the rule th
      - 3,882
      - 1.88
 
-In run S1 every register has a spare flop within 180.9 um and its tenth nearest spare gate within 187.1 um.
+In run E1 every register has a spare flop within 180.9 um and its tenth nearest spare gate within 187.1 um.
 
 Clock tree
 ~~~~~~~~~~
