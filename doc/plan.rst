@@ -362,7 +362,10 @@ Pins and power grid
 The codestream pins are on the west edge and the sample pins on the east edge, both within the band. The south edge
 holds the rest in the two gaps of its macro row: ``rst_n``, ``test_mode``, ``scan_en`` and scan chains 0 to 7 in the
 west gap, and ``reg_clk``, ``reg_rst_n``, the register port and scan chain 8 in the east gap. ``clk`` is placed at
-the end of a gap nearest the middle of the die. South pins are on Metal2, west and east pins on Metal3.
+the end of a gap nearest the middle of the die. South pins are on Metal2, west and east pins on Metal3. From
+release 1.2 the pins are placed from the pin contract ``views/htj2k_decoder_pins.csv``, which holds the positions that
+the pin placer gave release 1.1, so that the chip's routes to the block stay where they are (integration notes, Pin
+contract).
 
 The grid has Metal1 rails along the rows, joined by via stacks to vertical TopMetal1 straps 4.0 um wide at a pitch
 of 100.8 um, which carry the block's supply pins. Over each macro, horizontal Metal5 straps 2.0 um wide at a pitch of
@@ -394,7 +397,8 @@ under another has both gate paths outside the common clock path, and their derat
 corner. The flops of a gate are ordered by location among themselves, the groups of a chain by their centres, and
 a group is split only where a chain ends, so that the chains stay equal in length. Flops on the root clock are
 ordered by location alone. The stitch log gives the number of hops between gates for every chain, 1,912 over the
-eight ``clk`` chains in run R2.
+eight ``clk`` chains in run R2. The 124 spare flops of release 1.2 are on no chain (Layout after placement, Spare
+cells).
 
 Cell list
 ---------
