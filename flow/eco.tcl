@@ -134,4 +134,8 @@ if {![info exists saved]} {
     append_report $report "eco: the routed database is taken unchanged"
     file copy -force $results/$source_stage.def $results/8_eco.def
     file copy -force $results/$source_stage.odb $results/8_eco.odb
+
+    # a copy keeps the source's date, which would leave the stage older than its inputs
+    file mtime $results/8_eco.def [clock seconds]
+    file mtime $results/8_eco.odb [clock seconds]
 }
