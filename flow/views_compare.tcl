@@ -92,14 +92,15 @@ foreach row $rows {
 }
 close $handle
 
-# clock arrival at every register of each clock, the macros left out
+# clock arrival at every register of each clock, the macros left out, and the spare flops, whose gate has its
+# enable tied low and so passes no clock edge
 if {$side eq "block"} {
     set handle [open $compare/clocks_$corner.tsv w]
     foreach clock [all_clocks] {
         set latencies {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {[[$inst getMaster] isBlock]} continue
+            if {[[$inst getMaster] isBlock] || [regexp {^spare_[0-9]+_flop[0-9]$} [$inst getName]]} continue
             lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
         }
         set latencies [lsort -real $latencies]
