@@ -7,11 +7,11 @@ on the east edge and every other port on the south edge. Signals are routed on M
 are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
 specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
 
-The figures below name the run that made them. Run R2, the release run of 1.1 (commit 612bd9b) with the verdict
-SIGNOFF PASS, is recorded in ``runs/r2_release.rst`` and ``runs/signoff.csv``. Figures marked "R2, views" were
-measured by the steps of ``make views-compare`` on a routed database of the same commit whose ``final.def``,
-``final.v`` and views are byte for byte those of R2. The idle power is run W1, on the same layout. The figures of
-release 1.0 are those of runs C1 and R1 (``runs/r1_release.rst``).
+The figures below name the run that made them. Run R3, the release run of 1.2 (commit 2fe635c) with the verdict
+SIGNOFF PASS, is recorded in ``runs/r3_release.rst`` and ``runs/signoff.csv``. Figures marked "R3, views" were
+measured by the steps of ``make views-compare`` on the development build of the release, whose ``final.def`` and
+views are byte for byte those of R3, with the comparison script of commit c803c92. Where a figure of release 1.1
+(run R2, commit 612bd9b) or 1.0 (runs C1 and R1) is given, the text says so.
 
 Hand-off views
 --------------
@@ -94,19 +94,19 @@ Outline and pins
      - run
    * - die (outline of the abstract)
      - 3,167.64 x 1,583.82 um
-     - R2
+     - R3
    * - core, inside the die
      - 3,147.36 x 1,561.14 um at (10.08, 11.34) um
-     - R2
+     - R3
    * - signal pins on the south edge, Metal2
      - 107
-     - R2
+     - R3
    * - signal pins on the east edge, Metal3
      - 91
-     - R2
+     - R3
    * - signal pins on the west edge, Metal3
      - 75
-     - R2
+     - R3
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +191,11 @@ block keeps a margin of its own with a goal of 1.5% per rail in its sign-off con
      - value
      - source
    * - block's static drop on the workload, ``VDD``, from its pins
-     - 0.0871% (1.045 mV)
-     - run R2
+     - 0.0845% (1.01 mV)
+     - run R3
    * - block's static drop on the workload, ``VSS``, from its pins
-     - 0.0539% (0.647 mV)
-     - run R2
+     - 0.0508% (0.609 mV)
+     - run R3
    * - specification's limit for the block
      - 3% per rail
      - specification
@@ -214,15 +214,16 @@ Power
      - value
      - run
    * - power on the workload run of the testbench at 118 MHz, ``func``, extracted parasitics
-     - 64.99 mW
-     - R2
+     - 64.54 mW
+     - R3
    * - power at idle, both clocks running, resets released, registers set up, no codestream
-     - 9.47 mW
-     - W1
+     - 9.85 mW
+     - R3
 
 Both figures are at the typical corner (1.20 V, 25 C). The SRAM share rests on the macros' typical Liberty and is an
 estimate. At idle nearly all of the power is clock power in the tree up to the gates and in the registers on the
-free clock (the SRAM read registers, the register port and bridge). Release 1.0 drew 93.86 mW and 68.36 mW.
+free clock (the SRAM read registers, the register port and bridge). The spare gates' clock pins draw 0.11 mW of
+both figures. Release 1.1 drew 64.99 mW and 9.47 mW, release 1.0 93.86 mW and 68.36 mW.
 
 Clocks
 ------
@@ -251,34 +252,35 @@ and late arrival with the block's 5% OCV. The macros are left out, since their c
 
    * - clock
      - corner
-     - every register: range, mean (R2, views)
-     - port registers: range (R2, views)
+     - every register: range, mean (R3, views)
+     - port registers: range (R3, views)
    * - ``clk``
      - slow
-     - 2.013 to 2.292 ns, mean 2.146 ns
-     - 2.067 to 2.221 ns
+     - 2.031 to 2.330 ns, mean 2.201 ns
+     - 2.093 to 2.284 ns
    * - ``clk``
      - typ
-     - 1.233 to 1.386 ns, mean 1.321 ns
-     - 1.269 to 1.368 ns
+     - 1.249 to 1.425 ns, mean 1.359 ns
+     - 1.308 to 1.409 ns
    * - ``clk``
      - fast
-     - 0.786 to 0.893 ns, mean 0.853 ns
-     - 0.810 to 0.881 ns
+     - 0.807 to 0.918 ns, mean 0.874 ns
+     - 0.840 to 0.906 ns
    * - ``reg_clk``
      - slow
-     - 0.392 to 0.397 ns, mean 0.395 ns
-     - 0.392 to 0.397 ns
+     - 0.375 to 0.383 ns, mean 0.378 ns
+     - 0.375 to 0.383 ns
    * - ``reg_clk``
      - typ
-     - 0.246 to 0.249 ns, mean 0.247 ns
-     - 0.246 to 0.249 ns
+     - 0.235 to 0.240 ns, mean 0.237 ns
+     - 0.235 to 0.240 ns
    * - ``reg_clk``
      - fast
-     - 0.164 to 0.167 ns, mean 0.166 ns
-     - 0.164 to 0.167 ns
+     - 0.158 to 0.162 ns, mean 0.160 ns
+     - 0.158 to 0.162 ns
 
-The sign-off command reported a skew of 0.274 ns and a latency of 2.282 ns for ``clk`` in run R2. Those figures count
+The sign-off command reported a skew of 0.298 ns and a latency of 2.362 ns for ``clk`` in run R3 (R2: 0.274 and
+2.282 ns). Those figures count
 the registers of this level only. Most registers sit behind a clock gate, so their arrivals include the gate's delay,
 and the gates and their enable checks are inside the block. The chip's tree in front of the ``clk`` pin adds to every
 arrival, and the chip's own registers that talk to the block are not among them.
@@ -299,7 +301,7 @@ latency at its clock pins.
 one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
 uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
 resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
-block's own timing within 0.007 ns (R2, views).
+block's own timing within 0.006 ns (R3, views).
 
 The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
 pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion
@@ -309,34 +311,34 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - inputs (R2, views)
+   * - inputs (R3, views)
      - setup, slow
      - setup, fast
      - hold, slow
      - hold, fast
    * - codestream, ``clk``
-     - 0.440 ns
-     - 0.122 ns
-     - 1.570 ns
-     - 0.649 ns
+     - 0.335 ns
+     - 0.077 ns
+     - 1.730 ns
+     - 0.707 ns
    * - ``m_axis_tready``, ``clk``
-     - -0.312 ns
-     - -0.163 ns
-     - 1.404 ns
-     - 0.582 ns
+     - -0.239 ns
+     - -0.159 ns
+     - 1.411 ns
+     - 0.605 ns
    * - register port, ``reg_clk``
-     - 2.149 ns
-     - 0.801 ns
-     - -0.094 ns
-     - -0.030 ns
+     - 2.340 ns
+     - 0.881 ns
+     - -0.112 ns
+     - -0.037 ns
    * - ``scan_in``
-     - 0.085 ns
-     - 0.022 ns
-     - 1.636 ns
-     - 0.633 ns
+     - 0.092 ns
+     - 0.025 ns
+     - 1.743 ns
+     - 0.700 ns
    * - ``rst_n``, ``reg_rst_n`` (recovery)
-     - 0.738 ns
-     - 0.273 ns
+     - 0.749 ns
+     - 0.262 ns
      - not checked
      - not checked
 
@@ -344,31 +346,31 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - outputs (R2, views)
+   * - outputs (R3, views)
      - latest, slow
      - latest, fast
      - earliest, slow
      - earliest, fast
    * - ``s_axis_tready``, ``clk``
-     - 4.713 ns
-     - 1.808 ns
-     - 3.425 ns
-     - 1.313 ns
+     - 4.561 ns
+     - 1.756 ns
+     - 3.533 ns
+     - 1.369 ns
    * - samples, ``clk``
-     - 4.281 ns
-     - 1.672 ns
-     - 2.674 ns
-     - 1.076 ns
+     - 4.750 ns
+     - 1.870 ns
+     - 2.749 ns
+     - 1.119 ns
    * - register port, ``reg_clk``
-     - 1.137 ns
-     - 0.452 ns
-     - 0.869 ns
-     - 0.357 ns
+     - 1.174 ns
+     - 0.464 ns
+     - 0.866 ns
+     - 0.355 ns
    * - ``scan_out``
-     - 4.509 ns
-     - 1.703 ns
-     - 1.023 ns
-     - 0.415 ns
+     - 4.341 ns
+     - 1.651 ns
+     - 0.981 ns
+     - 0.400 ns
 
 For flat timing across the hierarchy the chip reads ``htj2k_decoder.v`` and the corner's SPEF for each instance
 (``read_spef -path``).
@@ -480,7 +482,7 @@ Test
      - 0
 
 ``test_mode`` is held static in each mode. With it high, the reset synchronizers pass their reset inputs straight
-through. Each of the 1,782 clock gates (six unit gates and 1,776 inferred by synthesis, R2) and each of the 62 spare
+through. Each of the 1,782 clock gates (six unit gates and 1,776 inferred by synthesis, R3) and each of the 62 spare
 gates of release 1.2 takes ``scan_en`` as its test enable, so it is open in shift and follows its own enable in capture, where the chip's patterns therefore reach
 the enable logic. The chains are shifted at up to 25 MHz, and the scan shift run drives both clocks in phase at 40
 ns. Each chain stays in one clock domain, because the approved list has no latch for a lockup.
@@ -491,7 +493,7 @@ ns. Each chain stays in one clock domain, because the approved list has no latch
 
    * - chain
      - clock
-     - flops (R2)
+     - flops (R3)
      - ports
    * - 0 to 7
      - ``clk``
@@ -529,16 +531,16 @@ output buffers), and ends with the line that gives the number of off-list cells.
      - run
    * - off-list cells in the routed netlist and layout
      - 0
-     - R2
-   * - placed cells without fill
-     - 67,884
-     - R2
-   * - clock gates (``sg13g2_slgcp_1``)
-     - 1,782
-     - R2
+     - R3
+   * - placed cells without fill, spare cells included
+     - 69,564
+     - R3
+   * - clock gates (``sg13g2_slgcp_1``), spare gates included
+     - 1,844
+     - R3
    * - instances of the routed layout with fill
-     - 235,482
-     - R2
+     - 235,861
+     - R3
 
 Spare cells
 -----------
