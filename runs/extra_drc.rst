@@ -32,6 +32,12 @@ Runs
      - 53 min
      - 0
      - ``PASS  drc  3 of 3 items passed, 3181 s``
+   * - run E1 (second build, cc66a92 and later), the layout of release 1.2
+     - ``make extra-drc THREADS=4`` on the development build, whose ``final.def`` is that of R3 (2fe635c) and
+       whose GDS has R3's geometry
+     - 79 min
+     - 0
+     - ``PASS  drc  3 of 3 items passed, 4757 s``
 
 On each layout the deck ran its main tables and six parts of the extra rules on four cores. Every part
 reported ``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells
