@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all eco-source test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -22,6 +22,20 @@ all: backend
 include tools/flow.mk
 include tools/backend.mk
 include tools/sim.mk
+
+# release 1.2.1: the patched copy of the sources, with its design file pointing into the copy
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/error_cause.patch
+ECO_COPIED := rtl tb model design.json
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch.log; echo "eco-source: $(ECO_PATCH) does not apply"; rm -f $(ECO_SRC)/design.json; exit 1; }
+	$(PYTHON) eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
 
 # model and unit tests
 unit:
