@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all eco-source test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all eco-source eco-synth test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -19,13 +19,16 @@ POWER_SIGNOFF ?= $(BUILD)/signoff/power
 
 all: backend
 
+# release 1.2.1: the patched copy and its ECO stage
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+
 include tools/flow.mk
 include tools/backend.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # release 1.2.1: the patched copy of the sources, with its design file pointing into the copy
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/error_cause.patch
 ECO_COPIED := rtl tb model design.json
 eco-source: $(ECO_SRC)/design.json
@@ -235,6 +238,12 @@ spare-report-selftest:
 	    echo "spare_report did not refuse $$name with '$$expected' (exit $$status)"; exit 1
 	  fi
 	done
+	status=0
+	$(SPARE_REPORT) --def $(PLACED_DEF) --grid $(LAYOUT_DIR)/spares_grid.txt --used tests/cases/spares/used_but_open.txt \
+	  --out $$work/used_but_open.txt > /dev/null || status=$$?
+	if [ $$status -ne 1 ] || ! grep -F 'SPARES FAIL: spare_00_nand2/Y drives nothing' $$work/used_but_open.txt; then
+	  echo "spare_report did not refuse a used spare left open (exit $$status)"; exit 1
+	fi
 	echo "spare_report refused every case of tests/cases/spares"
 
 # power at the typical corner of one layout: its own parasitics and port loads, then the activity of a run

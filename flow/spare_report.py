@@ -306,6 +306,17 @@ def read_def(path):
     return layout
 
 
+def read_used(path):
+    try:
+        with open(path) as handle:
+            names = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise CannotRun(f"cannot read the used list: {error}")
+    if not names:
+        raise CannotRun(f"the used list {path} is empty")
+    return frozenset(names)
+
+
 def read_grid(path):
     try:
         with open(path) as handle:
@@ -450,7 +461,24 @@ def check_contents(spares, clusters):
                 spares.fail(f"{instance}: master {components[instance].master} is not in the cell LEF")
 
 
-def check_connections(spares, clusters):
+def check_used(spares, instance, role):
+    """A spare taken by an ECO: every input connected, every output driving a load."""
+    layout = spares.layout
+    master = spares.master_of(instance)
+    for pin, direction in master.pins.items():
+        net = layout.net_of_pin.get((instance, pin))
+        if direction == "INPUT" and net is None:
+            spares.fail(f"{instance}/{pin} is not connected, though the ECO uses {instance}")
+        if direction == "OUTPUT" and role not in DIODES:
+            loads = [other for other in layout.pins_of_net.get(net, ()) if other != (instance, pin)]
+            loads += layout.ports_of_net.get(net, [])
+            if not loads:
+                spares.fail(f"{instance}/{pin} drives nothing, though the ECO uses {instance}")
+    if role in DIODES and not any(layout.net_of_pin.get((instance, pin)) for pin in master.pins):
+        spares.fail(f"{instance} is unconnected, though the ECO uses it as a diode")
+
+
+def check_connections(spares, clusters, used=frozenset()):
     layout = spares.layout
     counts = collections.Counter()
     clock_stages = []
@@ -485,6 +513,13 @@ def check_connections(spares, clusters):
             if master is None:
                 continue
 
+            # spares that the ECO took keep only their clock and test enable checks
+            if instance in used:
+                check_used(spares, instance, role)
+                counts["used"] += 1
+                if role in DIODES or role in LOGIC:
+                    continue
+
             # diodes left open
             if role in DIODES:
                 for pin in master.pins:
@@ -495,6 +530,9 @@ def check_connections(spares, clusters):
                 continue
 
             for pin, direction in master.pins.items():
+                if instance in used and not ((role == "gate" and pin in ("CLK", "SCE")) or
+                                             (role in FLOPS and pin == "CLK")):
+                    continue
                 if direction == "OUTPUT":
                     if role in TIES or (role == "gate" and pin == "GCLK"):
                         continue
@@ -640,7 +678,7 @@ def percentile(values, share):
     return ordered[max(0, math.ceil(share / 100 * len(ordered)) - 1)]
 
 
-def measure_distances(spares, clusters, say):
+def measure_distances(spares, clusters, say, used=frozenset()):
     layout = spares.layout
     spare_names = {instance for cells in clusters.values() for instance in cells.values()}
     registers = []
@@ -656,7 +694,7 @@ def measure_distances(spares, clusters, say):
     gates = []
     for cells in clusters.values():
         for role, instance in cells.items():
-            if layout.components[instance].x is None or spares.master_of(instance) is None:
+            if layout.components[instance].x is None or spares.master_of(instance) is None or instance in used:
                 continue
             if role in FLOPS:
                 flops.append((*spares.centre(instance), instance))
@@ -745,6 +783,7 @@ def main():
                         help="standard-cell LEF")
     parser.add_argument("--grid", help="grid file written with the clusters at placement")
     parser.add_argument("--out", help="report file")
+    parser.add_argument("--used", help="spare instances that an ECO connected, one a line")
     arguments = parser.parse_args()
 
     # a report left from an earlier run must not outlive a run that stops early
@@ -766,6 +805,7 @@ def main():
         masters = read_lef(arguments.lef)
         kinds = read_grid(arguments.grid) if arguments.grid else None
         layout = read_def(arguments.layout)
+        used = read_used(arguments.used) if arguments.used else frozenset()
     except CannotRun as error:
         say(f"SPARES FAIL: {error}")
         finish(CANNOT_RUN)
@@ -787,6 +827,9 @@ def main():
         say("SPARES FAIL: no spare cluster in the layout")
         finish(FAILED)
     check_contents(spares, clusters)
+    spare_instances = {instance for cells in clusters.values() for instance in cells.values()}
+    for instance in sorted(used - spare_instances):
+        spares.fail(f"{instance} of the used list {arguments.used} is not a spare cell")
 
     # count and area by master
     say()
@@ -831,11 +874,16 @@ def main():
     # reach from the registers
     say()
     say(f"distances: euclidean, between cell centres, limit {DISTANCE_LIMIT:.0f} um")
-    figures = measure_distances(spares, clusters, say)
+    if used:
+        say(f"spares used by the ECO ({arguments.used}): {len(used)}, left out of the distances")
+        by_master = collections.Counter(layout.components[instance].master for instance in used
+                                        if instance in layout.components)
+        say("used: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    figures = measure_distances(spares, clusters, say, used)
 
     # connections
     say()
-    counts, clock_stages, scan_stages = check_connections(spares, clusters)
+    counts, clock_stages, scan_stages = check_connections(spares, clusters, used)
     say(f"inputs on tielo cells: {counts['sg13g2_tielo']}, on tiehi cells: {counts['sg13g2_tiehi']}")
     say(f"gate clocks on the tree of {CLOCK_PORT}: {counts['clock tree']}"
         + (f", {min(clock_stages)} to {max(clock_stages)} buffer stages" if clock_stages else ""))
@@ -843,13 +891,16 @@ def main():
         + (f", {min(scan_stages)} to {max(scan_stages)} buffer stages" if scan_stages else ""))
     say(f"flop clocks behind their own gate: {counts['gated clock']}")
     say(f"open outputs: {counts['open output']}, unconnected diodes: {counts['diode']}")
+    if used:
+        say(f"used spares checked as connected: {counts['used']}")
 
     say()
     if spares.failures:
         for failure in spares.failures:
             say(f"SPARES FAIL: {failure}")
         finish(FAILED)
-    say(f"SPARES PASS: {len(clusters)} clusters, {total_cells} cells, {total_area:.0f} um2, "
+    left = f", {total_cells - len(used)} left after the ECO" if used else ""
+    say(f"SPARES PASS: {len(clusters)} clusters, {total_cells} cells{left}, {total_area:.0f} um2, "
         f"nearest spare flop at most {figures[0]:.1f} um and tenth nearest spare gate at most {figures[1]:.1f} um "
         f"from every register")
     finish(0)
