@@ -4,11 +4,12 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-out=build/latency
+rtl=${LATENCY_RTL:-rtl}
+out=${LATENCY_OUT:-build/latency}
 mkdir -p "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb -Mdir "$out/obj" \
-  rtl/htj2k_pkg.sv $(ls rtl/*.sv | grep -v htj2k_pkg) \
+  "$rtl/htj2k_pkg.sv" $(ls "$rtl"/*.sv | grep -v htj2k_pkg) \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \

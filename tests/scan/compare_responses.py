@@ -33,22 +33,35 @@ def flop_name(listed, chain, length, bit):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: compare_responses.py REFERENCE RESPONSES CHAIN_LIST")
-    reference_path, responses_path, chain_list = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: compare_responses.py REFERENCE RESPONSES CHAIN_LIST [SKIPPED_FLOPS]")
+    reference_path, responses_path, chain_list = sys.argv[1:4]
     try:
         reference = read_responses(reference_path)
         responses = read_responses(responses_path)
         listed = chains.read_chain_list(chain_list) if os.path.exists(chain_list) else None
+        skipped = set()
+        if len(sys.argv) == 5:
+            with open(sys.argv[4]) as handle:
+                skipped = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     except (chains.NetlistError, OSError, ValueError) as error:
         print(f"CAPTURE FAIL: {error}")
         sys.exit(1)
+
+    # flops whose captured value the reference does not give, by name on the chain list
+    if skipped:
+        names = {row[2] for rows in (listed or {}).values() for row in rows}
+        missing = sorted(skipped - names)
+        if missing:
+            print(f"CAPTURE FAIL: flops to leave out are not on the chain list {chain_list}: {', '.join(missing[:5])}")
+            sys.exit(1)
     if set(reference) != set(responses):
         print(f"CAPTURE FAIL: {responses_path} and {reference_path} hold different patterns or chains")
         sys.exit(1)
 
     compared = 0
     free = 0
+    left_out = 0
     mismatches = []
     for key in sorted(reference):
         pattern, chain = key
@@ -59,6 +72,9 @@ def main():
                   f"{len(expected)}")
             sys.exit(1)
         for bit, (want, got) in enumerate(zip(expected, seen)):
+            if skipped and flop_name(listed, chain, len(expected), bit) in skipped:
+                left_out += 1
+                continue
             if want == "x":
                 free += 1
                 continue
@@ -67,7 +83,8 @@ def main():
                 mismatches.append((pattern, chain, flop_name(listed, chain, len(expected), bit), got, want))
 
     patterns = len({pattern for pattern, _ in reference})
-    print(f"capture: {patterns} patterns, {compared} bits compared, {free} unknown in the reference")
+    print(f"capture: {patterns} patterns, {compared} bits compared, {free} unknown in the reference"
+          + (f", {left_out} bits of {len(skipped)} flops left out" if skipped else ""))
     for pattern, chain, flop, got, want in mismatches[:MAX_REPORTED]:
         print(f"CAPTURE FAIL: pattern {pattern} chain {chain} {flop} captured {got}, reference {want}")
     if mismatches:
