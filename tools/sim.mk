@@ -83,6 +83,8 @@ SCAN_CHAIN_LIST ?= $(BUILD)/layout/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan
 SCAN_SEED ?= 1
 CAPTURE_PATTERNS ?= 8
+# flops that the capture comparison leaves out, for a reference that differs from the netlist by design
+SCAN_LEFT_OUT ?=
 
 # $(1) netlist, $(2) output folder
 scan_files = mkdir -p $(2) && printf '%s\n' tests/scan/scan_tb.sv $(1) $(SIM_MODEL_LINES) > $(2)/files.f
@@ -123,12 +125,16 @@ scan-shift:
 	$(call capture_run,$(SCAN_OUT),$(SCAN_OUT)/chains.txt)
 	grep '^CAPTURE' $(SCAN_OUT)/capture.log
 	$(PYTHON) tests/scan/compare_responses.py $(SCAN_OUT)/reference/responses.txt $(SCAN_OUT)/responses.txt \
-	  $(SCAN_CHAIN_LIST)
+	  $(SCAN_CHAIN_LIST) $(SCAN_LEFT_OUT)
 
 # copies of the netlist with one flop off scan enable, a flop bypassed, the largest bank's gate shut, and every gate
 # on test_mode as the test enable
 scan-selftest:
 	$(PYTHON) tests/scan/compare_responses.py tests/cases/scan/reference.txt tests/cases/scan/known.txt none
+	if $(PYTHON) tests/scan/compare_responses.py tests/cases/scan/reference.txt tests/cases/scan/known.txt none \
+	  tests/cases/scan/left_out_unknown.txt; then \
+	  echo "scan-selftest: FAIL, the response comparison left out a flop that no chain holds"; exit 1; \
+	fi
 	for case in flipped unknown malformed; do \
 	  if $(PYTHON) tests/scan/compare_responses.py tests/cases/scan/reference.txt tests/cases/scan/$$case.txt none; then \
 	    echo "scan-selftest: FAIL, the response comparison passed $$case.txt"; exit 1; \
