@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all eco-source eco-synth test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all eco-source eco-synth eco-base eco-masks layers-selftest eco-checks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -67,6 +67,90 @@ signoff: backend pin-order
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?
 	$(MAKE) checks
 	exit $${status:-0}
+
+# the project's own checks on the ECO layout of release 1.2.1
+ECO_CONFIG := signoff/$(TOP)-eco.toml
+eco-checks: eco-base layers-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order
+
+eco-cells: $(ECO_LAYOUT)/9_final.odb
+	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \
+	  --report $(ECO_LAYOUT)/final_cells.txt $(ECO_LAYOUT)/final.v
+	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \
+	  --report $(ECO_LAYOUT)/final_def_cells.txt $(ECO_LAYOUT)/final.def
+
+# scan shift through the stitched chains; the capture reference is the 1.2 netlist with the ECO's scan connections
+# alone, so the spare flops and the registers whose next state the ECO changes are left out of the comparison
+eco-scan: $(ECO_LAYOUT)/9_final.odb
+	mkdir -p $(ECO_DIR)/scan
+	$(PYTHON) tests/scan/eco_reference.py $(LAYOUT_DIR)/final.v $(ECO_SPARES_DIR)/changes.tsv $(ECO_DIR)/scan/reference.v
+	{ echo "# spare flops of the ECO and the registers whose next state it changes"
+	  awk -F'\t' '$$2 == "flop" {print $$3}' $(ECO_SPARES_DIR)/assignment.tsv
+	  for register in $(ECO_CHANGED_REGISTERS); do
+	    awk -F'\t' -v name="$$register" 'NR > 1 {flop = $$4; gsub(/\\/, "", flop); if (index(flop, name "$$") == 1) print flop}' \
+	      $(ECO_LAYOUT)/scan_chains.txt
+	  done; } > $(ECO_DIR)/scan/left_out.txt
+	test $$(grep -vc '^#' $(ECO_DIR)/scan/left_out.txt) -ge 7 || { cat $(ECO_DIR)/scan/left_out.txt; echo "eco-scan: flops to leave out not found"; exit 1; }
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_REFERENCE=$(ECO_DIR)/scan/reference.v \
+	  SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt SCAN_OUT=$(ECO_DIR)/scan SCAN_LEFT_OUT=$(ECO_DIR)/scan/left_out.txt
+
+eco-xprop: $(ECO_SRC)/design.json
+	$(MAKE) xprop XPROP_RTL=$(ECO_SRC)/rtl XPROP_OUT=$(ECO_DIR)/xprop
+
+eco-latency: $(ECO_SRC)/design.json
+	LATENCY_RTL=$(ECO_SRC)/rtl LATENCY_OUT=$(ECO_DIR)/latency tests/latency/run.sh
+
+eco-spare-report: $(ECO_LAYOUT)/9_final.odb
+	$(SPARE_REPORT) --def $(ECO_LAYOUT)/final.def --grid $(LAYOUT_DIR)/spares_grid.txt --used $(ECO_LAYOUT)/spares_used.txt \
+	  --out $(ECO_LAYOUT)/spare_report.txt
+
+eco-pin-order: eco-views
+	cmp views/$(TOP)_pins.csv $(ECO_VIEWS)/$(TOP)_pins.csv || { echo "eco-pin-order: the ECO's pins differ from the contract"; exit 1; }
+	$(PYTHON) flow/check_pins.py --lef $(ECO_VIEWS)/$(TOP).lef views/$(TOP)_pins.csv
+
+# layer digests of a GDS against release 1.2's: every layer for the base, the held layers for the ECO's layout
+GDS_LAYERS := $(PYTHON_EXE) flow/gds_layers.py --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 4
+HELD_LAYERS := $(foreach layer,Activ GatPoly Cont pSD NWell TopVia1 TopMetal1 TopVia2 TopMetal2,--held $(layer))
+BASE_DIGEST := eco/base_1.2_layers.txt
+
+# the routed DEF and the GDS that make rebuilds must be release 1.2's
+eco-base: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	sha256sum --strict -c $(ECO_BASE_SHA)
+	$(GDS_LAYERS) compare --gds $(LAYOUT_DIR)/final.gds --digest $(BASE_DIGEST) --held '*' | grep -v '^equal'
+
+# masks that the ECO changed, against release 1.2's digests; a held layer that changed fails
+eco-masks: $(ECO_LAYOUT)/final.gds
+	$(GDS_LAYERS) compare --gds $(ECO_LAYOUT)/final.gds --digest $(BASE_DIGEST) $(HELD_LAYERS) > $(ECO_LAYOUT)/masks.txt \
+	  || { cat $(ECO_LAYOUT)/masks.txt; exit 1; }
+	grep -v '^equal' $(ECO_LAYOUT)/masks.txt
+
+# the comparison passes a metal-only change and refuses a changed or missing held layer, an unparsed digest line
+# and a moved cell, each with the exit status and message that its case gives
+layers-selftest: $(LAYOUT_DIR)/final.gds
+	work=$(BUILD)/layers_selftest
+	rm -rf $$work && mkdir -p $$work
+	for input in tests/cases/eco/layers_*; do
+	  name=$$(basename $$input)
+	  expected=$$(sed -n 's/^# expect: //p' $$input)
+	  code=$$(sed -n 's/^# exit: //p' $$input)
+	  if [ -z "$$expected" ] || [ -z "$$code" ]; then echo "$$input names no exit status or message"; exit 1; fi
+	  gds=$(LAYOUT_DIR)/final.gds
+	  digest=$(BASE_DIGEST)
+	  if [[ $$input == *.py ]]; then
+	    gds=$$work/$$name.gds
+	    $(PYTHON_EXE) $$input $(LAYOUT_DIR)/final.gds $$gds
+	  else
+	    digest=$$work/$$name.txt
+	    sed -f $$input $(BASE_DIGEST) > $$digest
+	    if cmp -s $(BASE_DIGEST) $$digest; then echo "$$input changed nothing"; exit 1; fi
+	  fi
+	  status=0
+	  $(GDS_LAYERS) compare --gds $$gds --digest $$digest $(HELD_LAYERS) > $$work/$$name.log 2>&1 || status=$$?
+	  rm -f $$work/$$name.gds
+	  if [ $$status -ne $$code ] || ! grep -F -- "$$expected" $$work/$$name.log; then
+	    echo "gds_layers gave exit $$status on $$name, not $$code with '$$expected'"; exit 1
+	  fi
+	done
+	echo "gds_layers gave the expected verdict on every case of tests/cases/eco/layers_*"
 
 # the kit's extra DRC rules, left out of the main configuration for their run time, on a copy of a layout
 EXTRA_DRC_LAYOUT ?= $(BUILD)/layout
