@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all eco-source eco-synth eco-base eco-masks layers-selftest eco-checks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all eco-picture eco-source eco-synth eco-spares-selftest eco-route-refusal eco-base eco-masks layers-selftest eco-checks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -70,7 +70,7 @@ signoff: backend pin-order
 
 # the project's own checks on the ECO layout of release 1.2.1
 ECO_CONFIG := signoff/$(TOP)-eco.toml
-eco-checks: eco-base layers-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order
+eco-checks: eco-base layers-selftest eco-route-refusal eco-spares-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order
 
 eco-cells: $(ECO_LAYOUT)/9_final.odb
 	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \
@@ -106,6 +106,17 @@ eco-spare-report: $(ECO_LAYOUT)/9_final.odb
 eco-pin-order: eco-views
 	cmp views/$(TOP)_pins.csv $(ECO_VIEWS)/$(TOP)_pins.csv || { echo "eco-pin-order: the ECO's pins differ from the contract"; exit 1; }
 	$(PYTHON) flow/check_pins.py --lef $(ECO_VIEWS)/$(TOP).lef views/$(TOP)_pins.csv
+
+# the spare assignment must refuse an unknown cut, a gate type out of reach and a long net on a weak driver
+eco-spares-selftest: $(LAYOUT_DIR)/final.def
+	for patch in tests/cases/eco/patch_refused_*.tsv; do
+	  status=0
+	  $(PYTHON) flow/eco_spares.py --patch $$patch $(ECO_SPARES_INPUTS) --out $(ECO_DIR)/spares_selftest \
+	    > $(ECO_DIR)/spares_selftest.log 2>&1 || status=$$?
+	  if [ $$status -ne 1 ]; then tail -5 $(ECO_DIR)/spares_selftest.log; echo "eco_spares did not refuse $$patch (exit $$status)"; exit 1; fi
+	  grep -m 1 -i 'refuse\|fail' $(ECO_DIR)/spares_selftest.log || true
+	done
+	echo "eco_spares refused every case of tests/cases/eco/patch_refused_*"
 
 # layer digests of a GDS against release 1.2's: every layer for the base, the held layers for the ECO's layout
 GDS_LAYERS := $(PYTHON_EXE) flow/gds_layers.py --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 4
@@ -228,6 +239,19 @@ route-picture: $(BUILD)/layout/final.def
 	test $${#marks[@]} -gt 0 || { echo "route-picture: no spare cluster to mark"; exit 1; }
 	convert $(BUILD)/pictures/$(TOP)_route_die.png -fill none -stroke red -strokewidth 2 "$${marks[@]}" -resize 800x -colors 64 \
 	  runs/$(TOP)_spares.png
+
+# picture of the ECO layout with the spare cells that it used
+eco-picture: $(ECO_LAYOUT)/9_final.odb
+	mkdir -p $(ECO_DIR)/pictures
+	FLOW_RESULTS=$(ECO_LAYOUT) FLOW_CELLS=$(BUILD)/cells FLOW_SDC=constraints/$(TOP).sdc FLOW_THREADS=4 \
+	  FLOW_PICTURE_DEF=$(ECO_LAYOUT)/final.def FLOW_PICTURE=$(ECO_DIR)/pictures/$(TOP)_eco \
+	  FLOW_PICTURE_USED=$(ECO_LAYOUT)/spares_used.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/pictures/eco.log 2>&1 || { tail -20 $(ECO_DIR)/pictures/eco.log; exit 1; }
+	grep '^picture:' $(ECO_DIR)/pictures/eco.log
+	marks=()
+	while read -r line; do marks+=(-draw "$$line"); done < $(ECO_DIR)/pictures/$(TOP)_eco_used.mvg
+	test $${#marks[@]} -gt 0 || { echo "eco-picture: no used spare to mark"; exit 1; }
+	convert $(ECO_DIR)/pictures/$(TOP)_eco_die.png "$${marks[@]}" -resize 1000x -colors 64 runs/$(TOP)_eco_spares.png
 
 # cells, registers and area by unit from the synthesized and the routed netlist, for the plan
 SIZES_RUN ?= F2

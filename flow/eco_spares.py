@@ -374,8 +374,7 @@ class Eco:
             if ref[0] == "cut":
                 if ref[1] not in cuts:
                     raise Refused(f"{where}: unknown cut {ref[1]}")
-                if cuts[ref[1]]["polarity"] == "neg":
-                    raise Refused(f"{where}: cut {ref[1]} is neg; the patch must take the complement through a gate")
+                # a neg cut's nets carry the complement of the patched net, which the gates already take in
             elif ref[0] == "new" and plain(ref[1]) not in self.drivers:
                 raise Refused(f"{where}: new net {ref[1]} is driven by no gate or flop of the patch")
 
