@@ -247,8 +247,8 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
    * - 0x0008
      - ``CONTROL``
      - WO
-     - [0] ``COMMIT``: the staged parameter set becomes committed; [1] ``CLEAR``: clears ``STATUS`` [5:3] and
-       ``ERROR_COUNT``
+     - [0] ``COMMIT``: the staged parameter set becomes committed; [1] ``CLEAR``: clears ``STATUS`` [5:3],
+       ``ERROR_COUNT`` and ``ERROR_CAUSE``
    * - 0x000C
      - ``ERROR_COUNT``
      - RO
@@ -261,6 +261,11 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
      - ``LINE_COUNT``
      - RO
      - output lines whose last beat has transferred, wrapping
+   * - 0x0018
+     - ``ERROR_CAUSE``
+     - RO
+     - [2:0] class of the first code-block error after reset or ``CLEAR``, 0 while there has been none; present from
+       release 1.2.1, reads 0 in release 1.2
    * - 0x0020
      - ``TILE_WIDTH``
      - RW, staged
@@ -284,6 +289,41 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
 
 Subband *b* is 3 (*k* - 1) + (*o* - 1) for level *k* and orientation *o* of 1 (HL), 2 (LH) or 3 (HH), and 15 for
 LL5. Unused bits read 0. Register values outside their stated ranges give undefined output.
+
+Error cause
+~~~~~~~~~~~
+
+Every code-block error that ``ERROR_COUNT`` counts has one of the classes below, taken from the outcomes under
+Codestream input. ``ERROR_CAUSE`` keeps the class of the first error after reset or ``CLEAR``, so it is non-zero
+exactly when ``ERROR_COUNT`` is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - code
+     - class
+   * - 0
+     - no error since reset or ``CLEAR``
+   * - 1
+     - bad header, including a field out of range for the tile-component
+   * - 2
+     - skipped code-block: a later code-block of the same component arrived
+   * - 3
+     - outstanding code-block at a component change
+   * - 4
+     - short packet: ``s_axis_tlast`` before Lcup bytes
+   * - 5
+     - overlong packet: no ``s_axis_tlast`` after Lcup bytes
+   * - 6
+     - packet dropped: an earlier code-block of the same component, or a header of another component that does not
+       start the next one
+   * - 7
+     - cleanup data that cannot be decoded
+
+Ingest reports an error when it checks the header or the packet's length, and the cleanup decoder reports one when
+it has decoded the code-block, which can be after ingest has taken later packets. Where an ingest error follows an
+undecodable code-block closely, either class can therefore be the first.
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -315,7 +355,11 @@ Requests that meet
    * - ``COMMIT`` in the same ``clk`` cycle as the release of a set
      - the release is taken first, so the commit succeeds
    * - ``CLEAR`` in the same ``clk`` cycle as a new error
-     - the error is counted after the clear: ``ERROR_COUNT`` reads 1 and ``STATUS`` [3] is set
+     - the errors of that cycle are counted after the clear: ``ERROR_COUNT`` reads 1 (2 when both sources
+       report), ``STATUS`` [3] is set and ``ERROR_CAUSE`` holds the error's class
+   * - errors of the cleanup decoder and of ingest in the same ``clk`` cycle
+     - both are counted, and ``ERROR_CAUSE`` takes the cleanup decoder's class 7, because its code-block arrived
+       first
    * - read of a counter while it changes
      - the value before or after the change, never a mix (the value is taken in one ``clk`` cycle)
    * - read of ``STATUS`` while a set is committed or released
