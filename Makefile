@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all eco-picture eco-source eco-synth eco-spares-selftest eco-route-refusal eco-base eco-masks layers-selftest eco-checks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all eco-function eco-picture eco-source eco-synth eco-spares-selftest eco-route-refusal eco-base eco-masks layers-selftest eco-checks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -22,11 +22,13 @@ all: backend
 # release 1.2.1: the patched copy and its ECO stage
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/$(TOP)-eco.toml
 
 include tools/flow.mk
 include tools/backend.mk
 include tools/sim.mk
 include tools/eco.mk
+include tools/eco_sim.mk
 
 # release 1.2.1: the patched copy of the sources, with its design file pointing into the copy
 ECO_PATCH := eco/error_cause.patch
@@ -49,9 +51,13 @@ cases:
 
 # every document parses without a warning
 docs:
-	for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	for file in README.rst doc/*.rst runs/*.rst tools/README.rst eco/README.rst; do \
 	  (cd $$(dirname $$file) && $(PYTHON) -m docutils --halt=warning $$(basename $$file) /dev/null) || exit 1; \
 	done
+
+# release 1.2.1: sign-off's function groups on the patched copy
+eco-function: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco_function
 
 # sign-off groups that need only the sources
 function:
@@ -69,7 +75,6 @@ signoff: backend pin-order
 	exit $${status:-0}
 
 # the project's own checks on the ECO layout of release 1.2.1
-ECO_CONFIG := signoff/$(TOP)-eco.toml
 eco-checks: eco-base layers-selftest eco-route-refusal eco-spares-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order
 
 eco-cells: $(ECO_LAYOUT)/9_final.odb
@@ -223,7 +228,7 @@ latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: docs unit cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
+test: docs unit eco-source eco-function eco-unit eco-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
   place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
 
 # pictures of the routed block for the README and the run records, one with a ring around each spare cluster

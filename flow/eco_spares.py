@@ -17,6 +17,8 @@ CANNOT_RUN = 2
 LONG_NET = 600.0
 REPEATER_PITCH = 1000.0
 TIE_LOAD_LIMIT = 8
+# the Liberty's default fanout limit, which sign-off's electrical check applies to every net
+FANOUT_LIMIT = 8
 REACH = 500.0
 BUFFER_NEAR = 150.0
 LINE_NEAR = 300.0
@@ -616,9 +618,28 @@ class Eco:
             return self.moves[(instance, pin)]
         return self.design.layout.net_of_pin.get((instance, pin))
 
+    def loads(self, net):
+        """Input pins on a net once the moves so far are made."""
+        design = self.design
+        count = 0
+        for instance, pin in design.layout.pins_of_net.get(net, ()):
+            if (instance, pin) not in self.moves and design.spares.direction(instance, pin) == "INPUT":
+                count += 1
+        for (instance, pin), target in self.moves.items():
+            if target == net and design.spares.direction(instance, pin) == "INPUT":
+                count += 1
+        return count + len(design.layout.ports_of_net.get(net, ()))
+
+    def nearest_with_room(self, nets, point, what):
+        """The nearest of equal nets that can take one more load within the fanout limit."""
+        ordered = sorted(nets, key=lambda net: (manhattan(self.design.nearest_point(net, point), point), net))
+        for net in ordered:
+            if self.loads(net) < FANOUT_LIMIT:
+                return net
+        raise Refused(f"{what}: every net of the same function already drives {FANOUT_LIMIT} inputs")
+
     def nearest_of_cut(self, cut_id, point):
-        nets = self.cuts[cut_id]["nets"]
-        return min(nets, key=lambda net: (manhattan(self.design.nearest_point(net, point), point), net))
+        return self.nearest_with_room(self.cuts[cut_id]["nets"], point, f"cut {cut_id}")
 
     def connect_ref(self, instance, pin, ref, cluster):
         if ref[0] == "new":
@@ -657,7 +678,21 @@ class Eco:
         end, inversions, stages, problem = design.spares.trace(instance, "SCE")
         if problem or end != ("PIN", SCAN_PORT) or inversions % 2:
             raise Refused(f"the SCE net of {instance}, the nearest clk chain flop, does not come from {SCAN_PORT}")
-        return design.layout.net_of_pin[(instance, "SCE")]
+
+        # another net of the same scan_en buffer stage where that one is full
+        net = design.layout.net_of_pin[(instance, "SCE")]
+        if self.loads(net) < FANOUT_LIMIT:
+            return net
+        candidates = set()
+        for chain in self.chains.values():
+            for flop in chain["flops"]:
+                other = design.instance(flop)
+                if other is None or other.startswith("spare_"):
+                    continue
+                other_net = design.layout.net_of_pin.get((other, "SCE"))
+                if other_net and design.spares.trace(other, "SCE")[:2] == (end, inversions):
+                    candidates.add(other_net)
+        return self.nearest_with_room(candidates, point, f"scan_en near {instance}")
 
     def wire(self):
         design = self.design
