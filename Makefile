@@ -85,6 +85,9 @@ eco-cells: $(ECO_LAYOUT)/9_final.odb
 
 # scan shift through the stitched chains; the capture reference is the 1.2 netlist with the ECO's scan connections
 # alone, so the spare flops and the registers whose next state the ECO changes are left out of the comparison
+# Each run captures one pattern from its own seed. With several patterns a run, the left-out flops' captures shift
+# on through the chains during the next load and change what the SRAMs store, so their read data registers differed
+# from the reference in the second pattern of seed 1.
 eco-scan: $(ECO_LAYOUT)/9_final.odb
 	mkdir -p $(ECO_DIR)/scan
 	$(PYTHON) tests/scan/eco_reference.py $(LAYOUT_DIR)/final.v $(ECO_SPARES_DIR)/changes.tsv $(ECO_DIR)/scan/reference.v
@@ -95,8 +98,13 @@ eco-scan: $(ECO_LAYOUT)/9_final.odb
 	      $(ECO_LAYOUT)/scan_chains.txt
 	  done; } > $(ECO_DIR)/scan/left_out.txt
 	test $$(grep -vc '^#' $(ECO_DIR)/scan/left_out.txt) -ge 7 || { cat $(ECO_DIR)/scan/left_out.txt; echo "eco-scan: flops to leave out not found"; exit 1; }
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_REFERENCE=$(ECO_DIR)/scan/reference.v \
-	  SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt SCAN_OUT=$(ECO_DIR)/scan SCAN_LEFT_OUT=$(ECO_DIR)/scan/left_out.txt
+	for seed in 1 2 3 4 5 6 7 8; do
+	  $(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_REFERENCE=$(ECO_DIR)/scan/reference.v \
+	    SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt SCAN_OUT=$(ECO_DIR)/scan/seed_$$seed \
+	    SCAN_LEFT_OUT=$(ECO_DIR)/scan/left_out.txt SCAN_SEED=$$seed CAPTURE_PATTERNS=1 > $(ECO_DIR)/scan/seed_$$seed.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/scan/seed_$$seed.log; exit 1; }
+	  grep -E '^(SCAN|CAPTURE) (PASS|FAIL)' $(ECO_DIR)/scan/seed_$$seed.log | sed "s/^/seed $$seed: /"
+	done
 
 eco-xprop: $(ECO_SRC)/design.json
 	$(MAKE) xprop XPROP_RTL=$(ECO_SRC)/rtl XPROP_OUT=$(ECO_DIR)/xprop

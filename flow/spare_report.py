@@ -721,7 +721,10 @@ def measure_distances(spares, clusters, say, used=frozenset()):
                 over += 1
         shares = ", ".join(f"p{share} {percentile(distances, share):.1f}" for share in PERCENTILES)
         say(f"{label}: largest {worst[0]:.1f} um, from {worst[1]} to {worst[2]}; {shares} um")
-        if over:
+        # after an ECO the spares left are measured, since the reach is a target of the unchanged layout
+        if over and used:
+            say(f"after the ECO, {over} registers have their {label} beyond {DISTANCE_LIMIT:.0f} um")
+        elif over:
             spares.fail(f"{over} registers have their {label} beyond {DISTANCE_LIMIT:.0f} um, "
                         f"the farthest {worst[1]} at {worst[0]:.1f} um from {worst[2]}")
         figures.append(worst[0])
@@ -901,8 +904,8 @@ def main():
         finish(FAILED)
     left = f", {total_cells - len(used)} left after the ECO" if used else ""
     say(f"SPARES PASS: {len(clusters)} clusters, {total_cells} cells{left}, {total_area:.0f} um2, "
-        f"nearest spare flop at most {figures[0]:.1f} um and tenth nearest spare gate at most {figures[1]:.1f} um "
-        f"from every register")
+        f"nearest {'unused ' if used else ''}spare flop at most {figures[0]:.1f} um and tenth nearest "
+        f"{'unused ' if used else ''}spare gate at most {figures[1]:.1f} um from every register")
     finish(0)
 
 
