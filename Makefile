@@ -69,13 +69,16 @@ early: place
 
 # the full sign-off run on the routed design, then the project's own checks
 SIGNOFF_FLAGS ?=
-signoff: backend pin-order
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?
-	$(MAKE) checks
+# the full sign-off of release 1.2 and of its ECO (release 1.2.1), one after the other since both record into
+# runs/signoff.csv, then the project's own checks of both layouts
+signoff: backend pin-order eco-source eco-views
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=$$?
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-eco || status=$$?
+	$(MAKE) checks eco-checks || status=$$?
 	exit $${status:-0}
 
 # the project's own checks on the ECO layout of release 1.2.1
-eco-checks: eco-base layers-selftest eco-route-refusal eco-spares-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order
+eco-checks: eco-base layers-selftest eco-route-refusal eco-spares-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order eco-views-compare
 
 eco-cells: $(ECO_LAYOUT)/9_final.odb
 	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \

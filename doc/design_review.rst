@@ -7,7 +7,8 @@ carries and the test or run that covers it. A second set of cases (S1 to S5) cam
 and the requirements, and S6 to S8 from the review of the changed right edge of level 1. The third set (C1 to C7)
 came from the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for
 clock gating against the requirements and release 1.0. Q1 to Q4 came from the review of the release 1.2 plan for
-spare cells and held pins. Where a covering test is not in place yet, the row says so.
+spare cells and held pins, and T1 to T5 from the review of the release 1.2.1 plan for the error cause register as a
+metal-only change. Where a covering test is not in place yet, the row says so.
 
 First review
 ------------
@@ -332,3 +333,64 @@ Release 1.2 review
      - 273 pins, taken from the pin contract.
      - Pin placement from ``views/htj2k_decoder_pins.csv`` (273 pins, fails on a port without a row or a row without
        a port, ``make pins-selftest``); sign-off's rebuilt check of the contract (run R3).
+
+Release 1.2.1 review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - The class of a bad header travels from the ingest to the register file, several hundred um to over 1 mm. A
+       spare NOR2, XOR2 or AOI21 driving 1 mm (about 0.18 pF) gives 2.27 to 2.30 ns of transition at the slow
+       corner, an OAI21 2.67 ns, against the limit of 2.507 ns, and no cell may be added.
+     - A new net longer than about 600 um is driven by a spare buf_2, AND2, OR2, INV or MUX2, with a buf_2 repeater
+       about every 1 mm. The spare assignment estimates every new and changed net and refuses a long net on a weak
+       driver.
+     - ``flow/eco_spares.py`` (refused case ``tests/cases/eco/patch_refused_weak.tsv``, ``make
+       eco-spares-selftest``); sign-off's electrical check on the ECO layout (transition, capacitance and fanout in
+       every mode and corner).
+   * - T2
+     - high
+     - The ECO runs on whatever make rebuilds, and [frozen] compares with that rebuild. After a kit or tool change
+       the rebuild differs from R3 in a route or a buffer, every frozen figure still reads 0, and the changed masks
+       are counted against the wrong base.
+     - ``eco/base_1.2.sha256`` holds the SHA-256 of release 1.2's routed DEF and ``eco/base_1.2_layers.txt`` the
+       digest of its GDS by layer, both from a rebuild of 2fe635c. The ECO stage refuses a base DEF with another
+       digest, and the changed masks are counted against the layer digests.
+     - ``flow/eco_route.tcl`` (``make eco-route-refusal`` on ``tests/cases/eco/base_wrong.sha256``); ``make eco-base``
+       (DEF digest and every layer of the rebuilt base); ``make eco-masks`` and ``make layers-selftest``.
+   * - T3
+     - medium
+     - The register file's clusters sit among the ``reg_clk`` chain's 109 flops and beside the request
+       synchronizer. The nearest chain flop puts a ``clk`` flop on the ``reg_clk`` chain, a shift hop that no timing
+       check sees because hold is false between the clocks, or between two synchronizer stages.
+     - Each used spare flop is stitched only into a ``clk`` chain, at the nearest hop between two flops that are no
+       synchronizer stage, and hold is reported on the hop into it and the hop out of it.
+     - ``flow/eco_spares.py`` (clock of the chain, synchronizer names); the ECO stage's hop report; ``make eco-scan``
+       (shift through all nine chains with the four stitched flops, capture against the 1.2 netlist with the same
+       scan connections); sign-off's slack check in shift mode.
+   * - T4
+     - medium
+     - A decoder error and an ingest error in one cycle. The decoder's error cycle is visible at no port, so a design
+       that keeps the ingest's class reads like the right one, and a mutant that swaps the priority survives.
+     - A unit testbench of the patched register file drives both error inputs and the class in chosen cycles, and
+       equivalence carries the rule to the ECO netlist. The ``CLEAR`` rule stays in the interface bench, swept
+       cycle by cycle.
+     - ``make eco-unit`` and ``make eco-unit-selftest`` (refuses a register file that keeps the ingest's class,
+       ``tests/cases/eco/ingest_class_kept.sed``); sign-off's equivalence and RTL checks of the ECO configuration.
+   * - T5
+     - medium
+     - The locked bench expects 0 at 0x0018. The patched bench of the ECO copy is unlocked while the 1.2 bench
+       stays locked.
+     - The patch changes the bench only where the register map changes, and its record lists the changed lines and
+       why. The tree's bench is unchanged and stays locked; the patched bench is to be locked after release 1.2.1.
+     - ``eco/README.rst`` (lines changed and why); sign-off's lock check on both configurations.
+
