@@ -85,6 +85,7 @@ eco-cells: $(ECO_LAYOUT)/9_final.odb
 	  --report $(ECO_LAYOUT)/final_cells.txt $(ECO_LAYOUT)/final.v
 	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \
 	  --report $(ECO_LAYOUT)/final_def_cells.txt $(ECO_LAYOUT)/final.def
+	if [ -d $(ECO_VIEWS) ]; then cp $(ECO_LAYOUT)/final_cells.txt $(ECO_VIEWS)/$(TOP)_cells.txt; fi
 
 # scan shift through the stitched chains; the capture reference is the 1.2 netlist with the ECO's scan connections
 # alone, so the spare flops and the registers whose next state the ECO changes are left out of the comparison

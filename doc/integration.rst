@@ -13,6 +13,45 @@ measured by the steps of ``make views-compare`` on the development build of the 
 views are byte for byte those of R3, with the comparison script of commit c803c92. Where a figure of release 1.1
 (run R2, commit 612bd9b) or 1.0 (runs C1 and R1) is given, the text says so.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with the read-only register ``ERROR_CAUSE`` at 0x0018, added in metal only on the
+routed database of release 1.2. For integration it differs from release 1.2 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.2.1 against release 1.2
+   * - register map
+     - ``ERROR_CAUSE`` at 0x0018, RO, bits [2:0] the class of the first code-block error after reset or ``CLEAR``
+       (Interface specification, Error cause); in release 1.2 the address is unmapped and reads 0. Every other
+       register and port behaves as in release 1.2.
+   * - pins and outline
+     - unchanged: the pin order written from the ECO database equals the pin contract byte for byte, and sign-off's
+       frozen check holds ports, pins, pin order and outline against release 1.2's routed DEF
+   * - base layers and cells
+     - unchanged: no cell added, removed, moved or resized, and every layer below Metal1 equal to the digest of
+       release 1.2 (``eco/base_1.2_layers.txt``)
+   * - masks changed
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1 changes only by the via pads of new
+       pin connections. TopVia1 and TopMetal1 are unchanged, and the block draws nothing on TopVia2 and TopMetal2.
+   * - views
+     - ``make eco-views`` writes the same set of views from the ECO database into ``build/eco/views``; they replace
+       those of release 1.2. ``make eco-views-compare`` times the ports through them against the ECO layout.
+   * - spares
+     - 43 spare cells of 10 clusters are used (``build/eco/layout/spares_used.txt``), 1,321 are left. The four
+       used flops are on scan chains 1 and 2, so those chains are one and three flops longer
+       (``build/eco/layout/scan_chains.txt``), and the chain lengths of the test program change with them.
+
+The figures of release 1.2.1 in this document are those of development run M1 (``runs/m1_eco.rst``) unless they
+name another run. Port timing, clock arrivals, supplies and IR drop are those of release 1.2 within the figures'
+last digit: sign-off gives the same clock skew (0.298 ns), port register spread (0.156 ns) and IR drop (0.085%),
+and the views of the ECO layout agree with the block within 0.006 ns. Workload power is 64.59 mW and idle power
+9.90 mW, 0.05 mW above release 1.2 in both.
+
 Hand-off views
 --------------
 
