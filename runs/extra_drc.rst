@@ -38,6 +38,12 @@ Runs
      - 79 min
      - 0
      - ``PASS  drc  3 of 3 items passed, 4757 s``
+   * - run M1 (second build), the ECO layout of release 1.2.1
+     - ``make extra-drc EXTRA_DRC_LAYOUT=build/eco/layout CONFIG=signoff/htj2k_decoder-eco.toml THREADS=4`` on the
+       development build of the ECO
+     - 91 min
+     - 0
+     - ``PASS  drc  3 of 3 items passed, 5459 s``
 
 On each layout the deck ran its main tables and six parts of the extra rules on four cores. Every part
 reported ``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells
