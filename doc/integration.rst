@@ -46,8 +46,8 @@ routed database of release 1.2. For integration it differs from release 1.2 as f
        used flops are on scan chains 1 and 2, so those chains are one and three flops longer
        (``build/eco/layout/scan_chains.txt``), and the chain lengths of the test program change with them.
 
-The figures of release 1.2.1 in this document are those of development run M1 (``runs/m1_eco.rst``) unless they
-name another run. Port timing, clock arrivals, supplies and IR drop are those of release 1.2 within the figures'
+The figures of release 1.2.1 in this document are those of release run R4 (commit ea22b96, ``runs/r4_release.rst``),
+which equal those of development run M1, unless they name another run. Port timing, clock arrivals, supplies and IR drop are those of release 1.2 within the figures'
 last digit: sign-off gives the same clock skew (0.298 ns), port register spread (0.156 ns) and IR drop (0.085%),
 and the views of the ECO layout agree with the block within 0.006 ns. Workload power is 64.59 mW and idle power
 9.90 mW, 0.05 mW above release 1.2 in both.

@@ -192,13 +192,23 @@ without fill. A record of each run stands beside this table.
      - 0
      - 69,564
      - 1.29
+   * - R4
+     - ea22b96 (release 1.2.1), ECO of the rebuilt R3 layout
+     - GDS of the ECO, whole sign-off of both configurations and the release bars; power 64.59 mW on the workload,
+       9.90 mW at idle
+     - +0.678
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 69,564
+     - 1.29
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
 ``c1_closure_signoff.rst``, the release run is in ``r1_release.rst``, ``extra_drc.rst`` records the runs of the
 kit's extra DRC rules, ``w0_power_baseline.rst`` the power baseline of 1.0, ``g3_gated_route.rst`` the routing channels of the gated
 netlist, ``r2_release.rst`` the release run of 1.1 with its power (W1), and ``e1_spares.rst`` the first layout
-with spare clusters and held pins, ``r3_release.rst`` the release run of 1.2, and ``m1_eco.rst`` the first layout of the metal-only ECO of release
-1.2.1. Run B1 differs from B2 only in the
+with spare clusters and held pins, ``r3_release.rst`` the release run of 1.2, ``m1_eco.rst`` the first layout of the metal-only ECO of release 1.2.1, and ``r4_release.rst`` its release run. Run B1 differs from B2 only in the
 views it was placed with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold
 0.069 ns) are the sign-off tool's, on its own extraction.
