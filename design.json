@@ -65,7 +65,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/bench"
+   "tests/cases/bench",
+   "tests/cases/bench_1_2_1"
   ],
   "seconds": 10,
   "timescale": "1ns/1ps",
@@ -77,7 +78,8 @@
    "+test=errors",
    "+test=registers",
    "+test=resets +seed=5",
-   "+test=components"
+   "+test=components",
+   "+test=error_cause"
   ]
  },
  "spec": "doc/interface.rst",

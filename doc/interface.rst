@@ -264,8 +264,7 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
    * - 0x0018
      - ``ERROR_CAUSE``
      - RO
-     - [2:0] class of the first code-block error after reset or ``CLEAR``, 0 while there has been none; present from
-       release 1.2.1, reads 0 in release 1.2
+     - [2:0] class of the first code-block error after reset or ``CLEAR``, 0 while there has been none
    * - 0x0020
      - ``TILE_WIDTH``
      - RW, staged

@@ -162,3 +162,86 @@ class Component:
         if not replaced:
             self._expected = samples
         return samples
+
+
+# ERROR_CAUSE classes
+CAUSE_BAD_HEADER = 1
+CAUSE_SKIPPED = 2
+CAUSE_OUTSTANDING = 3
+CAUSE_SHORT = 4
+CAUSE_OVERLONG = 5
+CAUSE_DROPPED = 6
+CAUSE_UNDECODABLE = 7
+
+
+def header_bad(packet):
+    fields = unpack_header(packet.header)
+    return (fields["marker"] != HEADER_MARKER or (packet.header >> 48) & 0xFF != 0 or len(packet.beats()) == 1
+            or not 1 <= fields["lcup"] <= SEGMENT_BYTES or not 2 <= fields["scup"] <= fields["lcup"]
+            or fields["zblk"] > 15)
+
+
+def first_block_shape(packet):
+    fields = unpack_header(packet.header)
+    return fields["level"] == 5 and fields["orient"] == 0 and fields["stripe"] == 0
+
+
+def order_index(component, packet):
+    fields = unpack_header(packet.header)
+    matches = [index for index, (level, orient, stripe, column) in enumerate(component.order)
+               if (level, orient, stripe, column & 0x7) ==
+               (fields["level"], fields["orient"], fields["stripe"], fields["column"])]
+    if len(matches) > 1:
+        raise ValueError(f"header {packet.header:016x} matches {len(matches)} code-blocks")
+    return matches[0] if matches else None
+
+
+# (packet index, class) of every error of one tile-component, in the order in which ingest meets them. A decoder
+# error stands at the packet of its code-block, although it reaches the register file later. next_packet is the first
+# packet of the next tile-component, which ends this one when it starts another component.
+def error_events(component, packets, next_packet=None):
+    events = []
+    position = 0
+    started = False
+    for index, packet in enumerate(packets):
+        if position == len(component.order):
+            raise ValueError(f"packet {index} follows the last code-block of the tile-component")
+        fields = unpack_header(packet.header)
+        if header_bad(packet):
+            events.append((index, CAUSE_BAD_HEADER))
+            position += 1
+            started = True
+            continue
+        if fields["component"] != component.number:
+            if started and first_block_shape(packet):
+                raise ValueError(f"packet {index} starts another component inside the packet list")
+            events.append((index, CAUSE_DROPPED))
+            continue
+        target = order_index(component, packet)
+        if target is None:
+            events.append((index, CAUSE_BAD_HEADER))
+            position += 1
+            started = True
+            continue
+        if target < position:
+            events.append((index, CAUSE_DROPPED))
+            continue
+        while position < target:
+            events.append((index, CAUSE_SKIPPED))
+            position += 1
+        started = True
+        position += 1
+        data_beats = len(packet.beats()) - 1
+        needed = (fields["lcup"] + 7) // 8
+        if data_beats < needed:
+            events.append((index, CAUSE_SHORT))
+        elif data_beats > needed:
+            events.append((index, CAUSE_OVERLONG))
+        elif component.decoded_rows(packet)[1]:
+            events.append((index, CAUSE_UNDECODABLE))
+    if position < len(component.order):
+        if next_packet is None or not started or header_bad(next_packet) or not first_block_shape(next_packet) \
+                or unpack_header(next_packet.header)["component"] == component.number:
+            raise ValueError("the tile-component ends with code-blocks outstanding and no next component")
+        events += [(len(packets), CAUSE_OUTSTANDING)] * (len(component.order) - position)
+    return events

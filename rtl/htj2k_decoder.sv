@@ -153,6 +153,7 @@ module htj2k_decoder #(
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
   logic register_write;
+  logic [2:0] ingest_class;
 
   segment_ingest u_segment_ingest (
     .clk(clk),
@@ -176,6 +177,7 @@ module htj2k_decoder #(
     .buf_release(buf_release),
     .buf_release_id(buf_release_id),
     .error(ingest_error),
+    .error_class(ingest_class),
     .busy(ingest_busy)
   );
 
@@ -397,6 +399,7 @@ module htj2k_decoder #(
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
     .error({decoder_error, ingest_error}),
+    .ingest_class(ingest_class),
     .block_done(block_done),
     .line_done(line_done),
     .busy(ingest_busy | decoder_busy | writer_busy | wavelet_busy | output_busy)

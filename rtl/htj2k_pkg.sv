@@ -18,6 +18,7 @@ package htj2k_pkg;
   localparam logic [15:0] ADDR_ERROR_COUNT = 16'h000C;
   localparam logic [15:0] ADDR_BLOCK_COUNT = 16'h0010;
   localparam logic [15:0] ADDR_LINE_COUNT = 16'h0014;
+  localparam logic [15:0] ADDR_ERROR_CAUSE = 16'h0018;
   localparam logic [15:0] ADDR_TILE_WIDTH = 16'h0020;
   localparam logic [15:0] ADDR_TILE_HEIGHT = 16'h0024;
   localparam logic [15:0] ADDR_TILE_X0 = 16'h0028;

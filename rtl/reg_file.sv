@@ -15,6 +15,7 @@ module reg_file (
   output logic                  set_wavelet_valid,
   input  logic                  set_release,
   input  logic [1:0]            error,
+  input  logic [2:0]            ingest_class,
   input  logic                  block_done,
   input  logic                  line_done,
   input  logic                  busy
@@ -36,6 +37,8 @@ module reg_file (
   logic [31:0] block_count;
   logic [31:0] line_count;
   logic [16:0] error_sum;
+  logic [2:0] error_class;
+  logic [2:0] error_cause;
 
   // decode
   logic [13:0] word;
@@ -69,6 +72,8 @@ module reg_file (
     set_field_write = write_access && (width_word || height_word || x0_word || mode_word || step_word);
     staged = sets[write_pointer];
     error_sum = {1'b0, error_count} + 17'(error[0]) + 17'(error[1]);
+    // the cleanup decoder's class is kept when both sources report in one cycle
+    error_class = error[1] ? 3'd7 : (error[0] ? ingest_class : 3'd0);
   end
 
   // parameter sets
@@ -161,6 +166,15 @@ module reg_file (
     end
   end
 
+  // class of the first error after reset or CLEAR; an error in the cycle of CLEAR leaves its class
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_cause <= '0;
+    end else if (clear || !error_flag) begin
+      error_cause <= error_class;
+    end
+  end
+
   // read
   always_comb begin
     access_rdata = '0;
@@ -171,6 +185,7 @@ module reg_file (
       ADDR_ERROR_COUNT[15:2]: access_rdata = {16'd0, error_count};
       ADDR_BLOCK_COUNT[15:2]: access_rdata = block_count;
       ADDR_LINE_COUNT[15:2]: access_rdata = line_count;
+      ADDR_ERROR_CAUSE[15:2]: access_rdata = {29'd0, error_cause};
       ADDR_TILE_WIDTH[15:2]: access_rdata = {22'd0, staged.width};
       ADDR_TILE_HEIGHT[15:2]: access_rdata = {20'd0, staged.height};
       ADDR_TILE_X0[15:2]: access_rdata = {20'd0, staged.x0};

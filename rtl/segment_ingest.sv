@@ -24,6 +24,7 @@ module segment_ingest (
   input  logic                     buf_release,
   input  logic                     buf_release_id,
   output logic                     error,
+  output logic [2:0]               error_class,
   output logic                     busy
 );
 
@@ -54,6 +55,7 @@ module segment_ingest (
   state_t state;
   state_t consume_next;
   zero_reason_t zero_reason;
+  logic dropped;
 
   logic gated_clk;
   logic clock_enable;
@@ -196,6 +198,10 @@ module segment_ingest (
   assign order_start = (state == NEED_SET) && set_ingest_valid;
   assign order_query = (state == CHECK) && order_valid && !header_bad && (header_component == component);
 
+  // class of the error pulse: the reason of a zeroed code-block plus one, or a dropped packet; the reason is
+  // stable in the cycle of the pulse
+  assign error_class = dropped ? 3'd6 : 3'(zero_reason) + 3'd1;
+
   assign s_axis_tready = (state == CONSUME) || (state == DATA) || (state == SKIP);
   assign set_ingest_done = state == FINISH;
   assign busy = (state != NEED_SET) || (queue_count != 2'd0) || (buffer_owned != 2'b00);
@@ -215,8 +221,10 @@ module segment_ingest (
       segment_buffer <= 1'b0;
       header_last <= 1'b0;
       error <= 1'b0;
+      dropped <= 1'b0;
     end else begin
       error <= 1'b0;
+      dropped <= 1'b0;
 
       if (buf_release) begin
         buffer_owned[buf_release_id] <= 1'b0;
@@ -258,6 +266,7 @@ module segment_ingest (
                 state <= ZERO;
               end else begin
                 error <= 1'b1;
+                dropped <= 1'b1;
                 consume_next <= SKIP;
                 state <= CONSUME;
               end
@@ -279,6 +288,7 @@ module segment_ingest (
               state <= ZERO;
             end else begin
               error <= 1'b1;
+              dropped <= 1'b1;
               consume_next <= SKIP;
               state <= CONSUME;
             end
