@@ -1,4 +1,5 @@
-# poppy runs of the project's own checks: the four-state reset run and the scan shift run
+# poppy runs of the project's own checks: the register file's unit testbench, the four-state reset run and the scan
+# shift run
 # included by the Makefile, or run alone as make -f tools/sim.mk TARGET from the repository root
 
 BUILD ?= build
@@ -23,7 +24,38 @@ POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threa
   --build-threads $(SIM_THREADS)
 SIM_TIMEOUT := timeout 1800
 
-.PHONY: xprop xprop-netlist xprop-selftest scan-shift scan-selftest power-activity
+.PHONY: reg-file-unit reg-file-unit-selftest xprop xprop-netlist xprop-selftest scan-shift scan-selftest \
+  power-activity
+
+# the register file alone, both error sources and CLEAR in chosen and random cycles
+REG_FILE_OUT ?= $(BUILD)/reg_file_unit
+REG_FILE_MUTANT := tests/cases/reg_file/ingest_class_kept.sed
+
+# $(1) register file source, $(2) output folder; the log is $(2)/unit.log and the status that of the simulator
+reg_file_run = mkdir -p $(2) && $(SIM_TIMEOUT) $(POPPY_SIM) rtl/htj2k_pkg.sv $(1) tests/unit/reg_file_cause_tb.sv \
+  --top reg_file_cause_tb --seed 1 > $(2)/unit.log 2>&1
+
+reg-file-unit:
+	$(call reg_file_run,rtl/reg_file.sv,$(REG_FILE_OUT)/unit) && grep -q '^UNIT PASS' $(REG_FILE_OUT)/unit/unit.log \
+	  || { grep -m 20 'UNIT FAIL' $(REG_FILE_OUT)/unit/unit.log || tail -n 20 $(REG_FILE_OUT)/unit/unit.log; \
+	    echo "reg-file-unit: FAIL in $(REG_FILE_OUT)/unit/unit.log"; exit 1; }
+	grep '^UNIT PASS' $(REG_FILE_OUT)/unit/unit.log
+
+# the same testbench on a register file that keeps the ingest's class when both sources report in one cycle
+reg-file-unit-selftest:
+	mkdir -p $(REG_FILE_OUT)/selftest
+	sed -f $(REG_FILE_MUTANT) rtl/reg_file.sv > $(REG_FILE_OUT)/selftest/reg_file.sv
+	if cmp -s rtl/reg_file.sv $(REG_FILE_OUT)/selftest/reg_file.sv; then \
+	  echo "reg-file-unit-selftest: FAIL, $(REG_FILE_MUTANT) changed nothing"; exit 1; \
+	fi
+	status=0; \
+	$(call reg_file_run,$(REG_FILE_OUT)/selftest/reg_file.sv,$(REG_FILE_OUT)/selftest) || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q '^UNIT PASS' $(REG_FILE_OUT)/selftest/unit.log \
+	  || ! grep -q '^UNIT FAIL both sources in the same cycle' $(REG_FILE_OUT)/selftest/unit.log; then \
+	  echo "reg-file-unit-selftest: FAIL, the unit testbench passed a register file that keeps the ingest's class"; exit 1; \
+	fi
+	grep -m 1 '^UNIT FAIL both sources in the same cycle' $(REG_FILE_OUT)/selftest/unit.log
+	echo "reg-file-unit-selftest: PASS"
 
 # four-state run after reset, and the same run from random start states
 XPROP_RTL ?= rtl
