@@ -10,9 +10,23 @@ if {$mode ni {func shift capture}} {
     error "htj2k_decoder.sdc: unknown mode '$mode', expected func, shift or capture"
 }
 
+# speed grade
+# The func period of clk is a variable of the mode: 7.692 ns for the 130 MHz grade, at which the block is laid
+# out, and 8.474 ns for the 118 MHz grade, which signs off the same layout.
+if {[info exists ::CLK_PERIOD_NS]} {
+    set grade_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+    set grade_period $::env(CLK_PERIOD_NS)
+} else {
+    set grade_period 7.692
+}
+if {![string is double -strict $grade_period]} {
+    error "htj2k_decoder.sdc: clk period '$grade_period' is not a number"
+}
+
 # clocks
 if {$mode eq "func"} {
-    set clk_period 8.474
+    set clk_period $grade_period
     set reg_clk_period 20.0
 } else {
     set clk_period 40.0
