@@ -271,6 +271,12 @@ read_backend_constraints
 estimate_parasitics -placement
 report_corners "after the tree" $report
 
+# endpoints that the tree leaves short, before any repair, at the slow corner
+report_checks -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -format end -digits 3 > $results/6_cts_unrepaired.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 >> $results/6_cts_unrepaired.txt
+
 repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 repair_timing -hold -hold_margin $hold_margin {*}$repair_args
 detailed_placement
