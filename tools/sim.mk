@@ -223,12 +223,14 @@ scan-selftest:
 POWER_LAYOUT ?= $(BUILD)/layout
 POWER_DIR ?= $(BUILD)/power
 POWER_SEED ?= 1
+# clk period of the grade that is measured; the Makefile sets it and the folder from GRADE
+POWER_PERIOD_NS ?= 7.692
 
 $(POWER_DIR)/idle/idle.vcd: $(POWER_LAYOUT)/final.v tests/power/idle_tb.sv
 	mkdir -p $(POWER_DIR)/idle
 	printf '%s\n' tests/power/idle_tb.sv $(POWER_LAYOUT)/final.v $(SIM_MODEL_LINES) > $(POWER_DIR)/idle/files.f
 	$(SIM_TIMEOUT) $(POPPY_SIM) -f $(POWER_DIR)/idle/files.f --top idle_tb --seed $(POWER_SEED) \
-	  --two-state=random:$(POWER_SEED) --two-state-module htj2k_decoder +vcd=$@.partial > $(POWER_DIR)/idle/sim.log 2>&1 \
+	  --two-state=random:$(POWER_SEED) --two-state-module htj2k_decoder +period_ns=$(POWER_PERIOD_NS) +vcd=$@.partial > $(POWER_DIR)/idle/sim.log 2>&1 \
 	  && grep -q '^IDLE PASS$$' $(POWER_DIR)/idle/sim.log \
 	  || { tail -n 20 $(POWER_DIR)/idle/sim.log; echo "power-activity: FAIL in $(POWER_DIR)/idle/sim.log"; exit 1; }
 	mv $@.partial $@
