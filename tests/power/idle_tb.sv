@@ -2,7 +2,6 @@
 
 module idle_tb;
 
-  localparam real CLK_PERIOD_NS = 8.474;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS = 3.1;
   localparam int RESET_REG_CYCLES = 16;
@@ -31,6 +30,7 @@ module idle_tb;
     16'h0ECD, 16'h0B50, 16'h0B50, 16'h0A77, 16'h0800, 16'h0800, 16'h0767, 16'h0890
   };
 
+  real clk_period_ns;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -83,7 +83,13 @@ module idle_tb;
     .scan_out(scan_out)
   );
 
-  initial forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  // the period of the grade that is measured, which the power run's constraints give too
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $fatal(1, "idle_tb: no +period_ns given");
+    end
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(REG_PHASE_NS);
@@ -164,7 +170,7 @@ module idle_tb;
     window_start = $realtime;
     $dumpfile(vcd_file);
     $dumpvars(0, dut);
-    #(WINDOW_CYCLES * CLK_PERIOD_NS);
+    #(WINDOW_CYCLES * clk_period_ns);
     window_end = $realtime;
     if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is not low at the end of the window");
     $display("window %.3f ns to %.3f ns, %0d cycles of clk, %.3f ns long", window_start, window_end, WINDOW_CYCLES,
