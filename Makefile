@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all eco-function eco-picture eco-source eco-synth eco-spares-selftest eco-route-refusal eco-base eco-masks layers-selftest eco-checks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -19,28 +19,13 @@ POWER_SIGNOFF ?= $(BUILD)/signoff/power
 
 all: backend
 
-# release 1.2.1: the patched copy and its ECO stage
+# outputs of the ECO stage's self-tests
 ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_CONFIG := signoff/$(TOP)-eco.toml
 
 include tools/flow.mk
 include tools/backend.mk
 include tools/sim.mk
 include tools/eco.mk
-include tools/eco_sim.mk
-
-# release 1.2.1: the patched copy of the sources, with its design file pointing into the copy
-ECO_PATCH := eco/error_cause.patch
-ECO_COPIED := rtl tb model design.json
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
-	  || { cat $(ECO_DIR)/patch.log; echo "eco-source: $(ECO_PATCH) does not apply"; rm -f $(ECO_SRC)/design.json; exit 1; }
-	$(PYTHON) eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
 
 # model and unit tests
 unit:
@@ -55,10 +40,6 @@ docs:
 	  (cd $$(dirname $$file) && $(PYTHON) -m docutils --halt=warning $$(basename $$file) /dev/null) || exit 1; \
 	done
 
-# release 1.2.1: sign-off's function groups on the patched copy
-eco-function: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco_function
-
 # sign-off groups that need only the sources
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
@@ -67,109 +48,85 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/layout/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# the full sign-off run on the routed design, then the project's own checks
+# the full sign-off of each configuration, one after the other since each records into runs/signoff.csv, then the
+# project's own checks of the routed design
 SIGNOFF_FLAGS ?=
-# the full sign-off of release 1.2 and of its ECO (release 1.2.1), one after the other since both record into
-# runs/signoff.csv, then the project's own checks of both layouts
-signoff: backend pin-order eco-source eco-views
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=$$?
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-eco || status=$$?
-	$(MAKE) checks eco-checks || status=$$?
+SIGNOFF_CONFIGS := $(CONFIG)
+signoff: backend pin-order
+	for config in $(SIGNOFF_CONFIGS); do
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=$$?
+	done
+	$(MAKE) checks || status=$$?
 	exit $${status:-0}
 
-# the project's own checks on the ECO layout of release 1.2.1
-eco-checks: eco-base layers-selftest eco-route-refusal eco-spares-selftest eco-masks eco-cells eco-scan eco-xprop eco-latency eco-spare-report eco-pin-order eco-views-compare
+# The ECO stage's self-tests run on the routed layout that make builds, since the next metal change starts from the
+# next release's routed database.
 
-eco-cells: $(ECO_LAYOUT)/9_final.odb
-	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \
-	  --report $(ECO_LAYOUT)/final_cells.txt $(ECO_LAYOUT)/final.v
-	$(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*' $(CELL_GROUPS) \
-	  --report $(ECO_LAYOUT)/final_def_cells.txt $(ECO_LAYOUT)/final.def
-	if [ -d $(ECO_VIEWS) ]; then cp $(ECO_LAYOUT)/final_cells.txt $(ECO_VIEWS)/$(TOP)_cells.txt; fi
-
-# scan shift through the stitched chains; the capture reference is the 1.2 netlist with the ECO's scan connections
-# alone, so the spare flops and the registers whose next state the ECO changes are left out of the comparison
-# Each run captures one pattern from its own seed. With several patterns a run, the left-out flops' captures shift
-# on through the chains during the next load and change what the SRAMs store, so their read data registers differed
-# from the reference in the second pattern of seed 1.
-eco-scan: $(ECO_LAYOUT)/9_final.odb
-	mkdir -p $(ECO_DIR)/scan
-	$(PYTHON) tests/scan/eco_reference.py $(LAYOUT_DIR)/final.v $(ECO_SPARES_DIR)/changes.tsv $(ECO_DIR)/scan/reference.v
-	{ echo "# spare flops of the ECO and the registers whose next state it changes"
-	  awk -F'\t' '$$2 == "flop" {print $$3}' $(ECO_SPARES_DIR)/assignment.tsv
-	  for register in $(ECO_CHANGED_REGISTERS); do
-	    awk -F'\t' -v name="$$register" 'NR > 1 {flop = $$4; gsub(/\\/, "", flop); if (index(flop, name "$$") == 1) print flop}' \
-	      $(ECO_LAYOUT)/scan_chains.txt
-	  done; } > $(ECO_DIR)/scan/left_out.txt
-	test $$(grep -vc '^#' $(ECO_DIR)/scan/left_out.txt) -ge 7 || { cat $(ECO_DIR)/scan/left_out.txt; echo "eco-scan: flops to leave out not found"; exit 1; }
-	for seed in 1 2 3 4 5 6 7 8; do
-	  $(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_REFERENCE=$(ECO_DIR)/scan/reference.v \
-	    SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt SCAN_OUT=$(ECO_DIR)/scan/seed_$$seed \
-	    SCAN_LEFT_OUT=$(ECO_DIR)/scan/left_out.txt SCAN_SEED=$$seed CAPTURE_PATTERNS=1 > $(ECO_DIR)/scan/seed_$$seed.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/scan/seed_$$seed.log; exit 1; }
-	  grep -E '^(SCAN|CAPTURE) (PASS|FAIL)' $(ECO_DIR)/scan/seed_$$seed.log | sed "s/^/seed $$seed: /"
-	done
-
-eco-xprop: $(ECO_SRC)/design.json
-	$(MAKE) xprop XPROP_RTL=$(ECO_SRC)/rtl XPROP_OUT=$(ECO_DIR)/xprop
-
-eco-latency: $(ECO_SRC)/design.json
-	LATENCY_RTL=$(ECO_SRC)/rtl LATENCY_OUT=$(ECO_DIR)/latency tests/latency/run.sh
-
-eco-spare-report: $(ECO_LAYOUT)/9_final.odb
-	$(SPARE_REPORT) --def $(ECO_LAYOUT)/final.def --grid $(LAYOUT_DIR)/spares_grid.txt --used $(ECO_LAYOUT)/spares_used.txt \
-	  --out $(ECO_LAYOUT)/spare_report.txt
-
-eco-pin-order: eco-views
-	cmp views/$(TOP)_pins.csv $(ECO_VIEWS)/$(TOP)_pins.csv || { echo "eco-pin-order: the ECO's pins differ from the contract"; exit 1; }
-	$(PYTHON) flow/check_pins.py --lef $(ECO_VIEWS)/$(TOP).lef views/$(TOP)_pins.csv
-
-# the spare assignment must refuse an unknown cut, a gate type out of reach and a long net on a weak driver
+# the spare assignment must refuse an unknown cut, a gate type out of reach and a long net on a weak driver, each
+# with the message that its case gives
+ECO_SPARES_INPUTS := --def $(LAYOUT_DIR)/final.def --netlist $(LAYOUT_DIR)/final.v --grid $(LAYOUT_DIR)/spares_grid.txt \
+  --chains $(LAYOUT_DIR)/scan_chains.txt
 eco-spares-selftest: $(LAYOUT_DIR)/final.def
+	work=$(ECO_DIR)/spares_selftest
+	mkdir -p $$work
 	for patch in tests/cases/eco/patch_refused_*.tsv; do
+	  name=$$(basename $$patch .tsv)
+	  expected=$$(sed -n 's/^# expect: //p' $$patch)
+	  if [ -z "$$expected" ]; then echo "$$patch names no expected message"; exit 1; fi
 	  status=0
-	  $(PYTHON) flow/eco_spares.py --patch $$patch $(ECO_SPARES_INPUTS) --out $(ECO_DIR)/spares_selftest \
-	    > $(ECO_DIR)/spares_selftest.log 2>&1 || status=$$?
-	  if [ $$status -ne 1 ]; then tail -5 $(ECO_DIR)/spares_selftest.log; echo "eco_spares did not refuse $$patch (exit $$status)"; exit 1; fi
-	  grep -m 1 -i 'refuse\|fail' $(ECO_DIR)/spares_selftest.log || true
+	  $(PYTHON) flow/eco_spares.py --patch $$patch $(ECO_SPARES_INPUTS) --out $$work/$$name > $$work/$$name.log 2>&1 \
+	    || status=$$?
+	  if [ $$status -ne 1 ] || ! grep -F -- "$$expected" $$work/$$name.log; then
+	    tail -5 $$work/$$name.log
+	    echo "eco_spares did not refuse $$patch with '$$expected' (exit $$status)"; exit 1
+	  fi
 	done
 	echo "eco_spares refused every case of tests/cases/eco/patch_refused_*"
 
-# layer digests of a GDS against release 1.2's: every layer for the base, the held layers for the ECO's layout
+# the logic step must refuse a register whose next state changes outside the expected list: the synthesized netlist
+# with one gate changed, against the routed netlist of the same RTL
+eco-logic-selftest: $(NETLIST) $(LAYOUT_DIR)/final.v $(CELL_DIR)/approved.txt
+	work=$(ECO_DIR)/logic_selftest
+	rm -rf $$work && mkdir -p $$work
+	case=tests/cases/eco/logic_unrelated_change.sed
+	expected=$$(sed -n 's/^# expect: //p' $$case)
+	if [ -z "$$expected" ]; then echo "$$case names no expected message"; exit 1; fi
+	sed -f $$case $(NETLIST) > $$work/$(TOP).v
+	if cmp -s $(NETLIST) $$work/$(TOP).v; then echo "$$case changed nothing"; exit 1; fi
+	status=0
+	$(PYTHON) flow/eco_logic.py --base $(LAYOUT_DIR)/final.v --patched $$work/$(TOP).v \
+	  --liberty $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --out $$work > $$work/eco_logic.log 2>&1 || status=$$?
+	rm $$work/$(TOP).v
+	if [ $$status -ne 1 ] || ! grep -F -- "$$expected" $$work/eco_logic.log; then
+	  tail -5 $$work/eco_logic.log
+	  echo "eco_logic did not refuse $$case with '$$expected' (exit $$status)"; exit 1
+	fi
+	echo "eco_logic refused the netlist of $$case"
+
+# the layer comparison passes a metal-only change and refuses a changed or missing held layer, an unparsed digest
+# line and a moved cell, each with the exit status and message that its case gives, against a digest of this build's
+# GDS
 GDS_LAYERS := $(PYTHON_EXE) flow/gds_layers.py --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 4
 HELD_LAYERS := $(foreach layer,Activ GatPoly Cont pSD NWell TopVia1 TopMetal1 TopVia2 TopMetal2,--held $(layer))
-BASE_DIGEST := eco/base_1.2_layers.txt
-
-# the routed DEF and the GDS that make rebuilds must be release 1.2's
-eco-base: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	sha256sum --strict -c $(ECO_BASE_SHA)
-	$(GDS_LAYERS) compare --gds $(LAYOUT_DIR)/final.gds --digest $(BASE_DIGEST) --held '*' | grep -v '^equal'
-
-# masks that the ECO changed, against release 1.2's digests; a held layer that changed fails
-eco-masks: $(ECO_LAYOUT)/final.gds
-	$(GDS_LAYERS) compare --gds $(ECO_LAYOUT)/final.gds --digest $(BASE_DIGEST) $(HELD_LAYERS) > $(ECO_LAYOUT)/masks.txt \
-	  || { cat $(ECO_LAYOUT)/masks.txt; exit 1; }
-	grep -v '^equal' $(ECO_LAYOUT)/masks.txt
-
-# the comparison passes a metal-only change and refuses a changed or missing held layer, an unparsed digest line
-# and a moved cell, each with the exit status and message that its case gives
 layers-selftest: $(LAYOUT_DIR)/final.gds
 	work=$(BUILD)/layers_selftest
 	rm -rf $$work && mkdir -p $$work
+	base=$$work/base_layers.txt
+	$(GDS_LAYERS) write --gds $(LAYOUT_DIR)/final.gds --origin "$(LAYOUT_DIR)/final.gds of this build" --out $$base
 	for input in tests/cases/eco/layers_*; do
 	  name=$$(basename $$input)
 	  expected=$$(sed -n 's/^# expect: //p' $$input)
 	  code=$$(sed -n 's/^# exit: //p' $$input)
 	  if [ -z "$$expected" ] || [ -z "$$code" ]; then echo "$$input names no exit status or message"; exit 1; fi
 	  gds=$(LAYOUT_DIR)/final.gds
-	  digest=$(BASE_DIGEST)
+	  digest=$$base
 	  if [[ $$input == *.py ]]; then
 	    gds=$$work/$$name.gds
 	    $(PYTHON_EXE) $$input $(LAYOUT_DIR)/final.gds $$gds
 	  else
 	    digest=$$work/$$name.txt
-	    sed -f $$input $(BASE_DIGEST) > $$digest
-	    if cmp -s $(BASE_DIGEST) $$digest; then echo "$$input changed nothing"; exit 1; fi
+	    sed -f $$input $$base > $$digest
+	    if cmp -s $$base $$digest; then echo "$$input changed nothing"; exit 1; fi
 	  fi
 	  status=0
 	  $(GDS_LAYERS) compare --gds $$gds --digest $$digest $(HELD_LAYERS) > $$work/$$name.log 2>&1 || status=$$?
@@ -240,7 +197,7 @@ latency:
 	tests/latency/run.sh
 
 # CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
-test: docs unit eco-source eco-function eco-unit eco-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
+test: docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
   place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
 
 # pictures of the routed block for the README and the run records, one with a ring around each spare cluster
@@ -256,19 +213,6 @@ route-picture: $(BUILD)/layout/final.def
 	test $${#marks[@]} -gt 0 || { echo "route-picture: no spare cluster to mark"; exit 1; }
 	convert $(BUILD)/pictures/$(TOP)_route_die.png -fill none -stroke red -strokewidth 2 "$${marks[@]}" -resize 800x -colors 64 \
 	  runs/$(TOP)_spares.png
-
-# picture of the ECO layout with the spare cells that it used
-eco-picture: $(ECO_LAYOUT)/9_final.odb
-	mkdir -p $(ECO_DIR)/pictures
-	FLOW_RESULTS=$(ECO_LAYOUT) FLOW_CELLS=$(BUILD)/cells FLOW_SDC=constraints/$(TOP).sdc FLOW_THREADS=4 \
-	  FLOW_PICTURE_DEF=$(ECO_LAYOUT)/final.def FLOW_PICTURE=$(ECO_DIR)/pictures/$(TOP)_eco \
-	  FLOW_PICTURE_USED=$(ECO_LAYOUT)/spares_used.txt QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/pictures/eco.log 2>&1 || { tail -20 $(ECO_DIR)/pictures/eco.log; exit 1; }
-	grep '^picture:' $(ECO_DIR)/pictures/eco.log
-	marks=()
-	while read -r line; do marks+=(-draw "$$line"); done < $(ECO_DIR)/pictures/$(TOP)_eco_used.mvg
-	test $${#marks[@]} -gt 0 || { echo "eco-picture: no used spare to mark"; exit 1; }
-	convert $(ECO_DIR)/pictures/$(TOP)_eco_die.png "$${marks[@]}" -resize 1000x -colors 64 runs/$(TOP)_eco_spares.png
 
 # cells, registers and area by unit from the synthesized and the routed netlist, for the plan
 SIZES_RUN ?= F2

@@ -1,4 +1,5 @@
 # refused: 24 mux2 gates around the segment ingest, more than its clusters within reach hold
+# expect: no free spare mux2 within 500 um
 cut	zr0	pos	u_segment_ingest.zero_reason[0]
 cut	zr1	pos	u_segment_ingest.zero_reason[1]
 cut	zr2	pos	u_segment_ingest.zero_reason[2]

@@ -1,135 +1,0 @@
-include = "signoff/htj2k_decoder.limits.toml"
-design = "build/eco/src/design.json"
-
-# release 1.2.1: the patched copy's synthesis for equivalence, the layout of the metal-only ECO on release 1.2
-[files]
-synth = "build/eco/synth/htj2k_decoder.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
-reason = "the top six bits of each 16-bit sample lane are zero by the interface specification"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "s_axis_tkeep"]
-reason = "register addresses are word aligned, no register field is wider than 16 bits, and Lcup alone sets a packet's length"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/htj2k_decoder.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/htj2k_decoder.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/htj2k_decoder.sdc"]
-vars = { SIGNOFF_MODE = "capture" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
-
-# the project's own margin below the specification's 3% per rail
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.5
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
-reason = "request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.port_write", "u_reg_port.port_addr", "u_reg_port.port_wdata", "u_reg_bridge.held_rdata"]
-reason = "access words held stable while the request or acknowledge that selects them is high"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test the reset synchronizers pass the pin through, so scan controls the resets"
-
-# the pin order written from the ECO's database is the block's pin contract
-[[rebuilt]]
-committed = "views/htj2k_decoder_pins.csv"
-built = "build/eco/views/htj2k_decoder_pins.csv"
-
-# release 1.2's cells, pins, outline and base layers are on masks, and TopMetal1 with its vias is held whole; the
-# Metal5 stripes of the grid share their layer with signal wires, so no entry here can hold them
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopVia2"]
-
-# the ECO's own targets: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# workload power within 1 mW of release run R3 (64.541 mW)
-[[goal]]
-figure = "power_mw"
-min = 63.541
-max = 65.541
-
-[power]
-mode = "func"
-workload = "test=workload"
-
-# the kit's extra rules run on one core for hours at this size; a release of over 10,000 cells leaves them out too
-[decks]
-extra_rules = false
-
-# unit clock gates whose enable misses an input event, planted in the tree's RTL and carried into the patched copy
-# by make eco-source; the unit's assertion on its enable stops the patched bench
-[[fault]]
-name = "gating_cleanup_descriptor"
-patch = "tests/faults/gating_cleanup_descriptor.patch"
-build = "make eco-source"
-fails = "bench"
-
-[[fault]]
-name = "gating_wavelet_register_write"
-patch = "tests/faults/gating_wavelet_register_write.patch"
-build = "make eco-source"
-fails = "bench"
-
-[[fault]]
-name = "gating_stripe_release"
-patch = "tests/faults/gating_stripe_release.patch"
-build = "make eco-source"
-fails = "bench"
