@@ -1,88 +1,86 @@
-Release 1.2.1 patch
-===================
+Metal-only changes
+==================
 
-Release 1.2.1 adds the read-only register ``ERROR_CAUSE`` at 0x0018 to release 1.2 (``doc/interface.rst``,
-Error cause). The tree keeps the RTL, testbench and model of release 1.2. ``error_cause.patch`` holds the change,
-and ``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``design.json`` into ``build/eco/src``, applies the
-patch there with ``patch -p1 --fuzz=0`` and points the copy's design file into the copy (``design_paths.py``).
-The RTL hunks come first. The rest of the patch changes the testbench, the model and the design file, and adds a
-unit testbench of the register file.
+A metal-only change is made on a release's routed database with its spare cells, and leaves every cell, pin and
+base layer of that release in place. Release 1.2.1 added ``ERROR_CAUSE`` (Interface specification, Error cause) to
+release 1.2 in this way, and builds from commit ea22b96, where its patch, the base digests of release 1.2 and its
+own sign-off configuration are kept. The tree now holds that function in its RTL, so those files have left it. The
+scripts of the ECO stage stay for the next metal change, which will start from the next release's routed database.
 
-Testbench
----------
-
-The patch changes ``tb/tb_htj2k_decoder.sv`` only where the register map changes. Every release 1.2 run keeps its
-stimulus and checks, apart from the 0x0018 word in the register map test. The lines below are those of the patched
-copy.
+Scripts
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - lines
-     - change and reason
-   * - 6, 207
-     - ``CAUSE_CASE_ROOT``: the case of the new run is read from ``tests/cases/bench_1_2_1``, because the release
-       1.2 cases are locked with the bench
-   * - 15
-     - ``FLAG_SWEEP`` marks the tile-component that the sweeps use
-   * - 30
-     - ``ADDR_ERROR_CAUSE``, the new register
-   * - 192 to 202
-     - words 29 to 31 of a case record: the class after the tile-component, the input beats up to the end of the
-       packet of its first error, and the class of its second error (0 in the release 1.2 cases)
-   * - 713, 715 to 716
-     - 0x0018 leaves the unmapped addresses and joins the read-only registers, so writes to it are checked as ignored
-   * - 723, 734
-     - ``ERROR_CAUSE`` reads 0 after reset and after a write
-   * - 1007 to 1190
-     - run ``error_cause`` (below)
-   * - 1207
-     - ``+test=error_cause`` selects the run
+   * - script
+     - step
+   * - ``flow/eco_logic.py``
+     - takes the cones of the new and changed registers from the synthesized netlist of the patched RTL, cuts them
+       at nets of the base netlist with the same function, maps them onto the spare cell types and proves the
+       result equal to the patched netlist's next states
+   * - ``flow/eco_spares.py``
+     - chooses the spares by distance and drive, buffers nets over 600 um, stitches the used flops into ``clk``
+       chains and writes the change list
+   * - ``flow/eco_route.tcl``
+     - applies the change list on the base's routed database, routes the changed nets with every other wire held and
+       reports the timing of each mode
+   * - ``flow/gds_layers.py``
+     - writes the digest of a GDS by layer and compares a GDS with such a digest, counting the changed masks and
+       refusing a changed held layer
+   * - ``tests/scan/eco_reference.py``
+     - writes the capture reference of the scan test, the base netlist with the ECO's scan connections alone
 
-The copy's ``design.json`` adds ``+test=error_cause`` to the runs and ``tests/cases/bench_1_2_1`` to the bench data.
+Base digests
+------------
 
-Run ``error_cause`` has three parts:
+At the release run of the next release, the SHA-256 of its routed DEF and the digest of its GDS by layer will be
+recorded here from a rebuild in a clean checkout, named for that release (``base_1.3.sha256`` and
+``base_1.3_layers.txt`` for release 1.3). The digest by layer is written with ``flow/gds_layers.py write``, as
+``make layers-selftest`` writes its own. The routing stage refuses a base whose DEF differs from the recorded
+SHA-256, and the changed masks of the ECO layout are counted against the digest by layer.
 
-- Every tile-component of the case ``error_cause`` is decoded with ``CLEAR`` before it, and ``ERROR_COUNT`` and
-  ``ERROR_CAUSE`` are read after it. The case holds the release 1.2 errors case and one more tile-component, and
-  together they give all seven classes, which the run checks. ``ERROR_CAUSE`` must then ignore a write, and 0x001C
-  must read 0.
-- ``CLEAR`` is swept against an error. The last tile-component starts with a dropped packet (class 6) and then a
-  bad header with ``s_axis_tlast`` (class 1). After each reset the first packet sets class 6. ``CLEAR`` is then
-  started on a ``reg_clk`` edge at a fixed phase after ``clk``, chosen so that it acts the same number of cycles
-  later every time, and the second packet starts 0 to 23 cycles after it. ``ERROR_COUNT`` must read 0 or 1,
-  ``ERROR_CAUSE`` must be non-zero exactly when ``ERROR_COUNT`` is, with class 1, and the error must stay counted
-  from one offset on. A probe on the register file in Verilator showed the error 3 cycles ahead of ``CLEAR`` at
-  offset 0, in the same cycle at offset 3 and one cycle more behind it at each later offset.
-- ``rst_n`` alone, then ``reg_rst_n`` alone, is asserted 0.7 ns after one of the 12 ``clk`` edges from the one
-  that starts the first packet. The same probe showed these to cover the cycles before its error, the cycle of the
-  error pulse and the cycles after it. After ``rst_n`` both registers read 0 and the next error sets its class
-  again. After ``reg_rst_n`` the error and its class are kept.
+Self-tests
+----------
 
-Model and cases
+Each self-test runs on the routed layout that ``make`` builds, so it needs a full layout run first. None of them is
+part of ``make test`` or ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - make target
+     - refused input
+   * - ``eco-spares-selftest``
+     - ``tests/cases/eco/patch_refused_*.tsv``: an unknown cut, more gates of one type than the spares within reach
+       hold, and a net that would keep a weak driver over 600 um
+   * - ``eco-logic-selftest``
+     - the synthesized netlist with one gate changed by ``tests/cases/eco/logic_unrelated_change.sed``, which
+       changes the next state of a register outside the expected list
+   * - ``eco-route-refusal``
+     - ``tests/cases/eco/base_wrong.sha256``, a digest that differs from the routed DEF
+   * - ``layers-selftest``
+     - ``tests/cases/eco/layers_*``: a changed and a missing held layer, an unparsed digest line and a moved cell,
+       against a digest of the build's own GDS, which must also pass a change of Metal2 and Via2 alone
+
+Each case names the message with which it must be refused. The weak driver case and the changed gate depend on the
+netlist and the placement, and may need another net or gate after a change of the RTL or the layout.
+
+The next change
 ---------------
 
-In the patched model, ``stream.error_events`` follows the header checks of the interface specification and gives
-the class of every error of a tile-component in the order ingest meets them. ``gen_cases.py`` checks their number
-against the errors that each case states and writes words 29 to 31 for the case ``error_cause``. It refuses a
-tile-component whose first class would depend on timing (an undecodable code-block ahead of an ingest error). The
-case is written into the checkout from its root:
+The make rules of release 1.2.1 served that patch alone and are kept in commit ea22b96. The next metal change needs
+its own:
 
-.. code-block:: sh
-
-   make eco-source
-   python3 build/eco/src/model/gen_cases.py error_cause
-
-Unit testbench
---------------
-
-No port shows which error comes first when both sources report in one cycle. ``tests/unit/reg_file_cause_tb.sv``
-in the copy therefore drives the register file alone. It sets both error inputs and the ingest class in chosen
-cycles (each source alone, both in one cycle, one after the other, with ``CLEAR`` in the same cycle and next to it,
-during and right after reset). A random sequence of 4000 cycles is then checked against a reference of the
-specification's rules. Every check reads ``ERROR_COUNT``, ``ERROR_CAUSE`` and ``STATUS`` through the access port.
-
-``tools/eco_sim.mk`` runs it (``eco-unit``) and shows its refusal of a register file that keeps the ingest's class
-when both report (``eco-unit-selftest``, with ``tests/cases/eco/ingest_class_kept.sed``). ``eco-bench`` runs every
-run of the copy's design file in the simulator. Each target needs ``make eco-source`` first.
+- the patch in ``eco/``, applied to a copy of the tree under the build folder, with the copy's design file pointing
+  into the copy;
+- synthesis of the copy with the block's script, then ``flow/eco_logic.py`` with the registers that the patch adds
+  and changes, ``flow/eco_spares.py`` and ``flow/eco_route.tcl`` on the release's routed database with its
+  recorded SHA-256, and the GDS and views of the ECO database;
+- a sign-off configuration of its own with the same locked limits and a ``[frozen]`` table against the release's
+  routed DEF;
+- the project's checks on the ECO layout: the cell list, the scan shift and the capture against
+  ``tests/scan/eco_reference.py``, the four-state reset run and the latency test of the patched RTL, the spare
+  report with the used spares, the pin contract and the changed masks against the digest by layer.
