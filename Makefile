@@ -4,7 +4,16 @@ SHELL := /bin/bash
 
 TOP := htj2k_decoder
 BUILD := build
-CONFIG := signoff/$(TOP).toml
+# sign-off configurations of the two grades, both on the one layout built at 7.692 ns
+CONFIG_130 := signoff/$(TOP)_130.toml
+CONFIG_118 := signoff/$(TOP).toml
+# grade that the targets of one configuration and the power runs take
+GRADE ?= 130
+CONFIG := $(CONFIG_$(GRADE))
+GRADE_PERIOD_NS := $(if $(filter 130,$(GRADE)),7.692,$(if $(filter 118,$(GRADE)),8.474))
+ifeq ($(GRADE_PERIOD_NS),)
+$(error GRADE is $(GRADE), not 130 or 118)
+endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
@@ -14,8 +23,9 @@ THREADS ?= 8
 
 # layout whose power is measured, and where the power runs write
 POWER_LAYOUT ?= $(BUILD)/layout
-POWER_DIR ?= $(BUILD)/power
-POWER_SIGNOFF ?= $(BUILD)/signoff/power
+POWER_DIR ?= $(BUILD)/power_$(GRADE)
+POWER_PERIOD_NS := $(GRADE_PERIOD_NS)
+POWER_SIGNOFF ?= $(BUILD)/signoff/power_$(GRADE)
 
 all: backend
 
@@ -51,7 +61,7 @@ early: place
 # the full sign-off of each configuration, one after the other since each records into runs/signoff.csv, then the
 # project's own checks of the routed design
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := $(CONFIG)
+SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118)
 signoff: backend pin-order
 	for config in $(SIGNOFF_CONFIGS); do
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=$$?
@@ -318,7 +328,7 @@ spare-report-selftest:
 # power at the typical corner of one layout: its own parasitics and port loads, then the activity of a run
 POWER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach master,$(SRAM_MASTERS),$(call macro_lib,$(master),typ_1p20V_25C))
-POWER_SETTINGS := FLOW_RESULTS=$(POWER_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_THREADS=4 \
+POWER_SETTINGS := CLK_PERIOD_NS=$(POWER_PERIOD_NS) FLOW_RESULTS=$(POWER_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_THREADS=4 \
   FLOW_POWER_LAYOUT=$(POWER_DIR)/layout FLOW_POWER_DEF=$(POWER_LAYOUT)/final.def
 POWER_GROUPS := PYTHONPATH=flow $(PYTHON) flow/power_groups.py $(foreach lib,$(POWER_LIBS),--liberty $(lib))
 
