@@ -8,7 +8,9 @@ and the requirements, and S6 to S8 from the review of the changed right edge of 
 came from the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for
 clock gating against the requirements and release 1.0. Q1 to Q4 came from the review of the release 1.2 plan for
 spare cells and held pins, and T1 to T5 from the review of the release 1.2.1 plan for the error cause register as a
-metal-only change. Where a covering test is not in place yet, the row says so.
+metal-only change. U1 to U5 came from the review of the release 1.3 plan for the 130 MHz grade. Release 1.2.1 builds
+from commit ea22b96, which keeps its patch, the base digests of release 1.2 and the make targets of its ECO, so rows
+T1 to T5 name where each covering test stands now. Where a covering test is not in place yet, the row says so.
 
 First review
 ------------
@@ -355,18 +357,19 @@ Release 1.2.1 review
        about every 1 mm. The spare assignment estimates every new and changed net and refuses a long net on a weak
        driver.
      - ``flow/eco_spares.py`` (refused case ``tests/cases/eco/patch_refused_weak.tsv``, ``make
-       eco-spares-selftest``); sign-off's electrical check on the ECO layout (transition, capacitance and fanout in
-       every mode and corner).
+       eco-spares-selftest``); sign-off's electrical check on the ECO layout of release 1.2.1 (transition,
+       capacitance and fanout in every mode and corner, run R4 at commit ea22b96).
    * - T2
      - high
      - The ECO runs on whatever make rebuilds, and [frozen] compares with that rebuild. After a kit or tool change
        the rebuild differs from R3 in a route or a buffer, every frozen figure still reads 0, and the changed masks
        are counted against the wrong base.
-     - ``eco/base_1.2.sha256`` holds the SHA-256 of release 1.2's routed DEF and ``eco/base_1.2_layers.txt`` the
-       digest of its GDS by layer, both from a rebuild of 2fe635c. The ECO stage refuses a base DEF with another
-       digest, and the changed masks are counted against the layer digests.
-     - ``flow/eco_route.tcl`` (``make eco-route-refusal`` on ``tests/cases/eco/base_wrong.sha256``); ``make eco-base``
-       (DEF digest and every layer of the rebuilt base); ``make eco-masks`` and ``make layers-selftest``.
+     - The SHA-256 of release 1.2's routed DEF and the digest of its GDS by layer, both from a rebuild of 2fe635c,
+       are kept with the patch in commit ea22b96. The ECO stage refuses a base DEF with another digest, and the
+       changed masks are counted against the layer digests. The next metal change takes the digests of the release
+       that it starts from, recorded at that release's run.
+     - ``flow/eco_route.tcl`` (``make eco-route-refusal`` on ``tests/cases/eco/base_wrong.sha256``) and ``make
+       layers-selftest`` in the tree; the base and mask checks of release 1.2.1 (run R4 at commit ea22b96).
    * - T3
      - medium
      - The register file's clusters sit among the ``reg_clk`` chain's 109 flops and beside the request
@@ -374,23 +377,77 @@ Release 1.2.1 review
        check sees because hold is false between the clocks, or between two synchronizer stages.
      - Each used spare flop is stitched only into a ``clk`` chain, at the nearest hop between two flops that are no
        synchronizer stage, and hold is reported on the hop into it and the hop out of it.
-     - ``flow/eco_spares.py`` (clock of the chain, synchronizer names); the ECO stage's hop report; ``make eco-scan``
-       (shift through all nine chains with the four stitched flops, capture against the 1.2 netlist with the same
-       scan connections); sign-off's slack check in shift mode.
+     - ``flow/eco_spares.py`` (clock of the chain, synchronizer names); the ECO stage's hop report; the scan shift
+       through all nine chains with the four stitched flops and the capture against the 1.2 netlist with the same
+       scan connections (run R4 at commit ea22b96); sign-off's slack check in shift mode.
    * - T4
      - medium
      - A decoder error and an ingest error in one cycle. The decoder's error cycle is visible at no port, so a design
        that keeps the ingest's class reads like the right one, and a mutant that swaps the priority survives.
-     - A unit testbench of the patched register file drives both error inputs and the class in chosen cycles, and
-       equivalence carries the rule to the ECO netlist. The ``CLEAR`` rule stays in the interface bench, swept
-       cycle by cycle.
-     - ``make eco-unit`` and ``make eco-unit-selftest`` (refuses a register file that keeps the ingest's class,
-       ``tests/cases/eco/ingest_class_kept.sed``); sign-off's equivalence and RTL checks of the ECO configuration.
+     - A unit testbench of the register file drives both error inputs and the class in chosen cycles, and
+       equivalence carries the rule to the netlist. The ``CLEAR`` rule stays in the interface bench, swept cycle by
+       cycle.
+     - ``make reg-file-unit`` and ``make reg-file-unit-selftest`` on the tree's register file (refuses one that
+       keeps the ingest's class, ``tests/cases/reg_file/ingest_class_kept.sed``); sign-off's equivalence and RTL
+       checks of both grades.
    * - T5
      - medium
      - The locked bench expects 0 at 0x0018. The patched bench of the ECO copy is unlocked while the 1.2 bench
        stays locked.
      - The patch changes the bench only where the register map changes, and its record lists the changed lines and
-       why. The tree's bench is unchanged and stays locked; the patched bench is to be locked after release 1.2.1.
-     - ``eco/README.rst`` (lines changed and why); sign-off's lock check on both configurations.
+       why. The patched bench was locked after release 1.2.1, and the tree's bench now equals it.
+     - The record of the patch in commit ea22b96 (lines changed and why); sign-off's lock check of both grades.
 
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - serious
+     - The testbench runs ``clk`` at 8.474 ns, so the workload's activity and the idle run give power and IR drop at
+       118 MHz while the 130 MHz configuration holds them to its bounds. Power at 130 MHz is about 10% higher than
+       the figure checked.
+     - The 130 MHz configuration runs its power workload with ``+period_ns=7.692``, and the idle run takes the
+       grade's period (``make power-idle GRADE=130`` or ``GRADE=118``).
+     - Run D1: 72.40 mW on the workload at 7.692 ns in the 130 MHz configuration, IR drop 0.106%; ``make power-idle
+       GRADE=130`` on D1's layout, 11.06 mW.
+   * - U2
+     - minor
+     - The plan's 133 MHz ceiling leaves out the wire and inverters between the 2P macro and its read register. With
+       the macro clocked with its register, the placed read path misses 7.692 ns by 0.255 ns, a ceiling of about
+       7.95 ns (126 MHz).
+     - The derivation is redone with the placed read path (Budgets, Grade ceiling), and the SRAM branch's offset
+       must be at least 0.3 ns at the slow corner.
+     - Run record P3 and D1: the folded RTL at 7.692 ns, section Read path and grade ceiling (offset 0.927 ns in
+       D1, read paths +0.351 ns).
+   * - U3
+     - minor
+     - Each latency fault adds one cycle and is caught because the latency test fails above its threshold. A
+       stage added for the faster grade raises the clean latency to 25, and a threshold moved up to the limit of 26
+       with it lets the fault pass.
+     - The threshold follows release 1.3's measured latency, which stays 24 cycles because no stage was added, so
+       the fault keeps ``+threshold=24``.
+     - Sign-off's faults check, 6 of 6 caught in both sign-off runs of D1.
+   * - U4
+     - minor
+     - The 118 MHz configuration has no power bound, so a part sold at 118 MHz is signed off without a power
+       figure held to anything.
+     - The 118 MHz configuration holds workload power to at most 68.1 mW, the 75 mW bound scaled back with the
+       clock.
+     - Sign-off's power check of the 118 MHz configuration, 65.76 mW in run D1.
+   * - U5
+     - minor
+     - The plan stated the port-register rule as a skew among the port registers, while the check holds each port
+       register to the mean arrival over all ``clk`` registers, so a budget derived from the plan could be wrong by
+       the port registers' common offset.
+     - The rule is stated as the check applies it, and the port budgets count from the mean arrival (Budgets, Port
+       budgets).
+     - Sign-off's clocks check of both grades (port skew 0.118 ns in run D1).

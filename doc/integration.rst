@@ -7,6 +7,50 @@ on the east edge and every other port on the south edge. Signals are routed on M
 are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
 specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
 
+Release 1.3
+-----------
+
+Release 1.3 is one layout sold in two grades, a 130 MHz part and a 118 MHz part. Both have the footprint, pins and
+pin order (pin contract ``views/htj2k_decoder_pins.csv``), macros, floorplan and register map of release 1.2.1, with
+``ERROR_CAUSE`` at 0x0018 as from 1.2.1. The latency from a coefficient read to the output
+stays 24 cycles at either grade. The grades differ only in the ``func`` period of ``clk`` and in the bounds that
+they are signed off against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - grade
+     - value
+     - bound
+   * - power on the workload run of the testbench, at the grade's clock
+     - 130 MHz
+     - 72.40 mW
+     - 75 mW
+   * - power on the workload run of the testbench, at the grade's clock
+     - 118 MHz
+     - 65.76 mW
+     - 68.1 mW
+   * - power at idle, both clocks running, resets released, registers set up, no codestream
+     - 130 MHz
+     - 11.06 mW
+     - 22.79 mW
+
+These figures are from development run D1 (commit 95322ed), at the typical corner, and will be replaced by those of
+the release run. IR drop in D1 is 0.106% at 130 MHz and 0.096% at 118 MHz. Release 1.3 is not signed off until
+that run on a clean checkout passes at both grades.
+
+The layout of release 1.3 is new, so its clock and spare figures differ from those of release 1.2 given in the
+sections below. In D1 the ``clk`` tree has a skew of 0.297 ns and a latency of 2.568 ns, and the port registers
+lie within 0.118 ns of each other. The layout holds 64 spare clusters, and every register is within 178.8 um of a
+spare flop and 187.2 um of its tenth nearest spare gate.
+
+The chip team picks a grade's constraints by the mode variable ``CLK_PERIOD_NS`` of ``constraints/htj2k_decoder.sdc``,
+7.692 ns for the 130 MHz part and 8.474 ns for the 118 MHz part. Without it the file gives 7.692 ns. The variable
+changes only the ``func`` period of ``clk``. The port budgets below stay the same, so the block keeps 0.782 ns more
+of each ``clk`` interface at 118 MHz. One set of views serves both grades.
+
 The figures below name the run that made them. Run R3, the release run of 1.2 (commit 2fe635c) with the verdict
 SIGNOFF PASS, is recorded in ``runs/r3_release.rst`` and ``runs/signoff.csv``. Figures marked "R3, views" were
 measured by the steps of ``make views-compare`` on the development build of the release, whose ``final.def`` and
@@ -17,7 +61,9 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 is release 1.2 with the read-only register ``ERROR_CAUSE`` at 0x0018, added in metal only on the
-routed database of release 1.2. For integration it differs from release 1.2 as follows.
+routed database of release 1.2. It builds from commit ea22b96, which keeps its patch, the base digests of release
+1.2 and its make targets. The tree now holds the register in its RTL. For integration release 1.2.1 differs from
+release 1.2 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +80,16 @@ routed database of release 1.2. For integration it differs from release 1.2 as f
        frozen check holds ports, pins, pin order and outline against release 1.2's routed DEF
    * - base layers and cells
      - unchanged: no cell added, removed, moved or resized, and every layer below Metal1 equal to the digest of
-       release 1.2 (``eco/base_1.2_layers.txt``)
+       release 1.2 (the digest by layer kept in commit ea22b96)
    * - masks changed
      - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1 changes only by the via pads of new
        pin connections. TopVia1 and TopMetal1 are unchanged, and the block draws nothing on TopVia2 and TopMetal2.
    * - views
-     - ``make eco-views`` writes the same set of views from the ECO database into ``build/eco/views``; they replace
-       those of release 1.2. ``make eco-views-compare`` times the ports through them against the ECO layout.
+     - the same set of views, written from the ECO database by the make targets of commit ea22b96, replace those of
+       release 1.2, and the ports were timed through them against the ECO layout
    * - spares
-     - 43 spare cells of 10 clusters are used (``build/eco/layout/spares_used.txt``), 1,321 are left. The four
-       used flops are on scan chains 1 and 2, so those chains are one and three flops longer
-       (``build/eco/layout/scan_chains.txt``), and the chain lengths of the test program change with them.
+     - 43 spare cells of 10 clusters are used, 1,321 are left. The four used flops are on scan chains 1 and 2, so
+       those chains are one and three flops longer, and the chain lengths of the test program change with them.
 
 The figures of release 1.2.1 in this document are those of release run R4 (commit ea22b96, ``runs/r4_release.rst``),
 which equal those of development run M1, unless they name another run. Port timing, clock arrivals, supplies and IR drop are those of release 1.2 within the figures'
@@ -275,7 +320,7 @@ Clocks
      - period
      - use
    * - ``clk``
-     - 8.474 ns (118 MHz) in ``func``, 40 ns in ``shift`` and ``capture``
+     - 7.692 ns (130 MHz part) or 8.474 ns (118 MHz part) in ``func``, 40 ns in ``shift`` and ``capture``
      - the main clock of the stream ports and the decoder
    * - ``reg_clk``
      - 20 ns (50 MHz) in ``func``, asynchronous to ``clk``, 40 ns in ``shift`` and ``capture``

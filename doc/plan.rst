@@ -101,11 +101,14 @@ Clocks, resets and modes
      - period
      - use
    * - ``clk``
-     - 8.474 ns (118 MHz)
+     - 7.692 ns (130 MHz grade, at which the block is laid out), or 8.474 ns (118 MHz grade, on the same layout)
      - all decode and wavelet logic, every SRAM
    * - ``reg_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - front end of the register port
+
+The ``func`` period of ``clk`` is the mode variable ``CLK_PERIOD_NS`` of the constraints, 7.692 ns when none is
+given. Release 1.3 is one layout signed off at both grades, each with its own sign-off configuration.
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in each domain
 that they reach. ``rst_n`` also reaches the ``reg_clk`` side of the register bridge, so that an access is held while
@@ -119,7 +122,7 @@ Resets in the chapter on ingest, buffers, output and register port.
      - clocks
      - case analysis
    * - ``func``
-     - ``clk`` 8.474 ns, ``reg_clk`` 20 ns
+     - ``clk`` ``CLK_PERIOD_NS`` (7.692 or 8.474 ns), ``reg_clk`` 20 ns
      - ``test_mode`` = 0, ``scan_en`` = 0
    * - ``shift``
      - ``clk`` and ``reg_clk`` 40 ns
@@ -179,7 +182,8 @@ with its last column. Beat packing therefore adds nothing to the even line's bea
 one cycle later, at 24 cycles. The latency test pairs every beat with the reads of its own unit and measures 24
 cycles at worst over 11,232 beats of four tile-components, the same for the last group of a line and the last step
 before the flush. The beats of the two flush steps at the bottom of a tile-component are lifted from rows read by
-earlier steps, so no read bounds them and they are not measured.
+earlier steps, so no read bounds them and they are not measured. Release 1.3 adds no stage to the sample path for
+the faster grade, so the latency stays 24 cycles at either grade.
 
 Two kinds of sample are formed before their unit's reads and wait in the pipeline, as properties of the merged-pass
 schedule. The even row of a pass's first vertical step is held in the state memory for a whole pass. The first
@@ -195,7 +199,46 @@ One stream needs 1920 x 1080 x 2 x 30 / 118 MHz = 1.0544 output samples per cycl
 is at least 1.055. Each output sample costs 1 + 1/4 + 1/16 + 1/64 + 1/256 = 1.332 lifted samples over the five
 levels, so two lanes give at most 2 / 1.332 = 1.50 output samples per cycle. Pass start-up and drain take part of
 this. The workload run of the testbench, which decodes Y, Cb and Cr of one tile column of a 1080i field, measures
-1.1665 output samples per cycle, 10.6% above the need of one stream.
+1.1665 output samples per cycle, 10.6% above the need of one stream. At the 130 MHz grade one stream needs 0.957
+output samples per cycle, so the same design has 22% in hand.
+
+Port budgets
+------------
+
+The budgets of the ``clk`` ports count from the mean clock arrival over all ``clk`` registers, and sign-off's port
+skew check holds every port register within 0.5 ns of that mean. The chip takes 3.4 ns of the codestream interface and 4.2 ns of the
+sample interface. After the 0.25 ns setup uncertainty the block keeps the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths inside the block
+     - 130 MHz grade (7.692 ns)
+     - 118 MHz grade (8.474 ns)
+   * - codestream inputs to their registers, register to ``s_axis_tready``
+     - 4.04 ns
+     - 4.82 ns
+   * - ``m_axis_tready`` to its registers, registers to the sample outputs
+     - 3.24 ns
+     - 4.02 ns
+
+A port register clocked ahead of the mean loses its offset on an input path, and one clocked behind it loses its
+offset on an output path. In run D1 the ``clk`` port registers lie within 0.118 ns of each other.
+
+Grade ceiling
+-------------
+
+The read paths of the segment buffer bound the grade. With the 2P macro clocked together with its read register,
+the worst read path of the placed design at 7.692 ns has 6.958 ns from clock to output with the late derate, 0.38 ns
+through four inverters and 0.02 ns of wire into the read register, whose setup is 0.339 ns. With the 0.25 ns
+uncertainty that is 7.947 ns, a miss of 0.255 ns. Without an offset of the macro clock the block therefore stops at
+about 7.95 ns (126 MHz). An earlier estimate of 133 MHz left the wire and inverters out.
+
+The SRAM branch (Clock tree) clocks the macros ahead of their registers, and the read path gains that offset. At
+the slow corner the offset must be at least 0.3 ns, the 0.255 ns miss with about 0.05 ns in hand. The branch is
+built for write hold, which asks 0.784 ns at the slow corner, so it meets the minimum with room. In run D1 it is
+0.927 ns and the read paths keep +0.351 ns (run record P3 and D1: the folded RTL at 7.692 ns, section Read path
+and grade ceiling).
 
 Power budget
 ------------
@@ -261,6 +304,30 @@ Workload power falls by 31% and idle power by 86%. At idle the tree still runs u
 on the free clock. Of the 9.47 mW, the tree draws 4.82 mW, the gates' clock pins 0.52 mW, the 640 SRAM read
 registers 2.42 mW and the register port and bridge 0.55 mW. Segment ingest keeps its gate open while it waits for a
 header. The registers behind a gate in each unit are given under Clock gating.
+
+Release 1.3 keeps the bounds of 1.1 at the 130 MHz grade. At the 118 MHz grade the workload bound is scaled back with
+the clock to 68.1 mW. The 130 MHz configuration runs the workload again at 7.692 ns, because the testbench itself
+runs at 8.474 ns, and ``make power-idle GRADE=130`` or ``GRADE=118`` measures idle power at that
+grade's period. The figures below are from development run D1 and will be replaced by those of the release run.
+
+.. list-table:: Power of release 1.3 (mW, run D1)
+   :header-rows: 1
+
+   * - figure
+     - 130 MHz grade
+     - 118 MHz grade
+   * - workload
+     - 72.40 (clock tree 22.37, SRAM macros 14.40)
+     - 65.76 (clock tree 20.32, SRAM macros 13.08)
+   * - workload bound
+     - 75
+     - 68.1
+   * - idle
+     - 11.06
+     - not measured
+   * - idle bound
+     - 22.79
+     - 22.79
 
 Size and floorplan
 ==================
