@@ -108,8 +108,9 @@ xprop-selftest:
 	echo "xprop-selftest: PASS"
 
 # scan shift through every chain of the stitched netlist, and capture against the netlist as stitched
-# the routed netlist where there is one, else the last stage written
-SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/layout/final.v) $(lastword $(sort $(wildcard $(BUILD)/layout/[0-9]*.v))))
+# SCAN_NETLIST is named by the caller (make test: the placed netlist; make checks: the routed one), never guessed
+# from what a build folder holds, since an earlier layout's netlist may still lie there
+SCAN_NETLIST ?=
 SCAN_REFERENCE ?= $(BUILD)/layout/5_2_scan.v
 SCAN_CHAIN_LIST ?= $(BUILD)/layout/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan
@@ -135,6 +136,7 @@ capture_run = $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/capture.f --top capture_tb --s
   || { tail -n 30 $(1)/capture.log; echo "capture: FAIL in $(1)/capture.log"; exit 1; }
 
 scan-shift:
+	test -n "$(SCAN_NETLIST)" || { echo "scan-shift: FAIL, no netlist named (SCAN_NETLIST)"; exit 1; }
 	test -f "$(SCAN_NETLIST)" || { echo "scan-shift: FAIL, no stitched netlist '$(SCAN_NETLIST)'"; exit 1; }
 	test -f "$(SCAN_REFERENCE)" || { echo "scan-shift: FAIL, no capture reference '$(SCAN_REFERENCE)'"; exit 1; }
 	if [ "$$(realpath $(SCAN_NETLIST))" = "$$(realpath $(SCAN_REFERENCE))" ]; then \
@@ -172,6 +174,7 @@ scan-selftest:
 	    echo "scan-selftest: FAIL, the response comparison passed $$case.txt"; exit 1; \
 	  fi; \
 	done
+	test -n "$(SCAN_NETLIST)" || { echo "scan-selftest: FAIL, no netlist named (SCAN_NETLIST)"; exit 1; }
 	test -f "$(SCAN_NETLIST)" || { echo "scan-selftest: FAIL, no stitched netlist '$(SCAN_NETLIST)'"; exit 1; }
 	mkdir -p $(SCAN_OUT)/selftest
 	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(SIM_PIN_MODELS) $(SCAN_CHAIN_LIST) $(SCAN_OUT)/selftest/chains.txt
