@@ -177,6 +177,7 @@ pin-order-selftest: views
 	echo "check_pins refused every pin order of tests/cases/pin_order"
 
 # own checks of the routed design: approved cells, scan shift, reset run, latency
+checks: SCAN_NETLIST = $(LAYOUT_DIR)/final.v
 checks: backend-cells scan-shift xprop latency spare-report
 
 # the testbench's runs with every RTL clock gate open, failing on a register behind a gate that moves while its
@@ -206,7 +207,9 @@ gating-selftest:
 latency:
 	tests/latency/run.sh
 
-# CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets
+# CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets; the scan
+# shift reads the placed netlist that this flow has just written
+test: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
 test: docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
   place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
 

@@ -93,8 +93,11 @@ the synchronizers' metastability.
 Scan shift run
 --------------
 
-The run takes a flat stitched netlist, by default the routed ``build/layout/final.v`` or, before routing, the
-netlist of the last layout stage written. It also reads the chain list ``build/layout/scan_chains.txt`` that
+The run takes the flat stitched netlist that its caller names in ``SCAN_NETLIST``: ``make test`` names the placed
+netlist ``build/layout/5_place.v`` that its own flow has just written, and ``make checks`` (so ``make signoff``) the
+routed ``build/layout/final.v`` of the layout being signed off. With no netlist named, or a named one missing, the
+run fails; it never picks a netlist by what the build folder holds, since a used folder may keep an earlier
+layout's netlist (one at 8.474 ns was read in this way before the rule changed). It also reads the chain list ``build/layout/scan_chains.txt`` that
 stitching writes, which gives the chain, clock, position and name of every flop. It has two steps.
 
 ``tests/scan/chains.py`` traces each chain backward from ``scan_out`` [*i*] to ``scan_in`` [*i*] through buffers,
