@@ -147,15 +147,24 @@ layers-selftest: $(LAYOUT_DIR)/final.gds
 	done
 	echo "gds_layers gave the expected verdict on every case of tests/cases/eco/layers_*"
 
-# the kit's extra DRC rules, left out of the main configuration for their run time, on a copy of a layout
+# the kit's extra DRC rules, left out of the main configuration for their run time, on a copy of a layout; the
+# grade's configuration is copied with its include of the common settings pointed at a copy of those, in which the
+# extra rules are on and the layout files are the copies
 EXTRA_DRC_LAYOUT ?= $(BUILD)/layout
+COMMON_CONFIG := signoff/$(TOP)_common.toml
+EXTRA_COMMON := $(BUILD)/extra_drc/$(TOP)_common_extra.toml
 extra-drc:
 	mkdir -p $(BUILD)/extra_drc
 	cp $(EXTRA_DRC_LAYOUT)/final.def $(EXTRA_DRC_LAYOUT)/final.gds $(BUILD)/extra_drc/
 	sed -e 's|^extra_rules = false|extra_rules = true|' \
 	  -e 's|^def = .*|def = "$(BUILD)/extra_drc/final.def"|' -e 's|^gds = .*|gds = "$(BUILD)/extra_drc/final.gds"|' \
-	  $(CONFIG) > $(BUILD)/extra_drc/$(TOP)_extra.toml
-	grep -q '^extra_rules = true' $(BUILD)/extra_drc/$(TOP)_extra.toml
+	  $(COMMON_CONFIG) > $(EXTRA_COMMON)
+	sed -e 's|"$(COMMON_CONFIG)"|"$(EXTRA_COMMON)"|' $(CONFIG) > $(BUILD)/extra_drc/$(TOP)_extra.toml
+	grep -q '^extra_rules = true' $(EXTRA_COMMON) || { echo "extra-drc: the extra rules are not on"; exit 1; }
+	grep -q '^def = "$(BUILD)/extra_drc/final.def"' $(EXTRA_COMMON) && grep -q '^gds = "$(BUILD)/extra_drc/final.gds"' $(EXTRA_COMMON) \
+	  || { echo "extra-drc: the layout files are not the copies"; exit 1; }
+	grep -qF '"$(EXTRA_COMMON)"' $(BUILD)/extra_drc/$(TOP)_extra.toml || { echo "extra-drc: $(CONFIG) does not include $(COMMON_CONFIG)"; exit 1; }
+	signoff validate $(BUILD)/extra_drc/$(TOP)_extra.toml
 	signoff run $(BUILD)/extra_drc/$(TOP)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc
 
 # the pin contract, which pin placement reads, against the order written from the routed views and the abstract
