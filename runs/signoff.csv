@@ -1,31 +1,31 @@
 name,figure,value
 htj2k_decoder,bench_cycles,444394
 htj2k_decoder,bench_output_samples_per_cycle,1.1665
-htj2k_decoder,cell_area_um2,1.29011e+06
+htj2k_decoder,cell_area_um2,1.30668e+06
 htj2k_decoder,core_area_um2,4.91347e+06
 htj2k_decoder,die_area_um2,5.01697e+06
-htj2k_decoder,excepted_endpoints,11679
+htj2k_decoder,excepted_endpoints,11695
 htj2k_decoder,exceptions,12
-htj2k_decoder,hold_slack_ns,0.066255
+htj2k_decoder,hold_slack_ns,0.067533
 htj2k_decoder,max_delays_ns,68.474
 htj2k_decoder,period_ns,8.474
-htj2k_decoder,power_mw,64.541
-htj2k_decoder,setup_slack_ns,0.773764
-htj2k_decoder,synth_cells,51496
-htj2k_decoder,timed_endpoints,82468
-htj2k_decoder,wire_length_um,5.33288e+06
-htj2k_decoder-eco,bench_cycles,444394
-htj2k_decoder-eco,bench_output_samples_per_cycle,1.1665
-htj2k_decoder-eco,cell_area_um2,1.29011e+06
-htj2k_decoder-eco,core_area_um2,4.91347e+06
-htj2k_decoder-eco,die_area_um2,5.01697e+06
-htj2k_decoder-eco,excepted_endpoints,11695
-htj2k_decoder-eco,exceptions,12
-htj2k_decoder-eco,hold_slack_ns,0.066133
-htj2k_decoder-eco,max_delays_ns,68.474
-htj2k_decoder-eco,period_ns,8.474
-htj2k_decoder-eco,power_mw,64.5892
-htj2k_decoder-eco,setup_slack_ns,0.678411
-htj2k_decoder-eco,synth_cells,51675
-htj2k_decoder-eco,timed_endpoints,82513
-htj2k_decoder-eco,wire_length_um,5.34325e+06
+htj2k_decoder,power_mw,65.7569
+htj2k_decoder,setup_slack_ns,1.10649
+htj2k_decoder,synth_cells,51804
+htj2k_decoder,timed_endpoints,82504
+htj2k_decoder,wire_length_um,5.24167e+06
+htj2k_decoder_130,bench_cycles,444394
+htj2k_decoder_130,bench_output_samples_per_cycle,1.1665
+htj2k_decoder_130,cell_area_um2,1.30668e+06
+htj2k_decoder_130,core_area_um2,4.91347e+06
+htj2k_decoder_130,die_area_um2,5.01697e+06
+htj2k_decoder_130,excepted_endpoints,11695
+htj2k_decoder_130,exceptions,12
+htj2k_decoder_130,hold_slack_ns,0.067533
+htj2k_decoder_130,max_delays_ns,67.692
+htj2k_decoder_130,period_ns,7.692
+htj2k_decoder_130,power_mw,72.3952
+htj2k_decoder_130,setup_slack_ns,0.324493
+htj2k_decoder_130,synth_cells,51804
+htj2k_decoder_130,timed_endpoints,82504
+htj2k_decoder_130,wire_length_um,5.24167e+06
