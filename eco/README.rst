@@ -5,7 +5,8 @@ A metal-only change is made on a release's routed database with its spare cells,
 base layer of that release in place. Release 1.2.1 added ``ERROR_CAUSE`` (Interface specification, Error cause) to
 release 1.2 in this way, and builds from commit ea22b96, where its patch, the base digests of release 1.2 and its
 own sign-off configuration are kept. The tree now holds that function in its RTL, so those files have left it. The
-scripts of the ECO stage stay for the next metal change, which will start from the next release's routed database.
+scripts of the ECO stage stay for the next metal change, which starts from release 1.3's routed database, whose
+digests are below.
 
 Scripts
 -------
@@ -35,11 +36,19 @@ Scripts
 Base digests
 ------------
 
-At the release run of the next release, the SHA-256 of its routed DEF and the digest of its GDS by layer will be
-recorded here from a rebuild in a clean checkout, named for that release (``base_1.3.sha256`` and
-``base_1.3_layers.txt`` for release 1.3). The digest by layer is written with ``flow/gds_layers.py write``, as
-``make layers-selftest`` writes its own. The routing stage refuses a base whose DEF differs from the recorded
-SHA-256, and the changed masks of the ECO layout are counted against the digest by layer.
+The base of the next metal change is release 1.3's routed layout, as release run R5 built it from commit 164af89
+in a clean checkout with an empty build folder (``make signoff``):
+
+- ``base_1.3.sha256``: the SHA-256 of ``build/layout/final.def``, written by ``sha256sum build/layout/final.def``
+  (212dc926...8351ab). Development run D1 gave the same digest, so the layout repeats from the tree.
+- ``base_1.3_layers.txt``: the digest of ``build/layout/final.gds`` by layer, written by ``flow/gds_layers.py write
+  --names $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 1 --gds build/layout/final.gds``
+  with ``--origin`` and ``--out`` (34 layer and purpose lines; its first lines name its origin and the klayout version).
+
+Both files are generated; their first line says by what. The routing stage of an ECO refuses a base whose DEF
+differs from the recorded SHA-256, and the changed masks of the ECO layout are counted against the digest by layer.
+An ECO configuration of sign-off for 1.3 does not exist yet; the next metal change writes it with ``[frozen]``
+against this base.
 
 Self-tests
 ----------
