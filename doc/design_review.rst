@@ -417,8 +417,8 @@ Release 1.3 review
        the figure checked.
      - The 130 MHz configuration runs its power workload with ``+period_ns=7.692``, and the idle run takes the
        grade's period (``make power-idle GRADE=130`` or ``GRADE=118``).
-     - Run D1: 72.40 mW on the workload at 7.692 ns in the 130 MHz configuration, IR drop 0.106%; ``make power-idle
-       GRADE=130`` on D1's layout, 11.06 mW.
+     - Release run R5: 72.40 mW on the workload at 7.692 ns in the 130 MHz configuration, IR drop 0.106%; ``make
+       power-idle GRADE=130`` on R5's layout, 11.06 mW (10.08 mW with ``GRADE=118``). First seen in run D1.
    * - U2
      - minor
      - The plan's 133 MHz ceiling leaves out the wire and inverters between the 2P macro and its read register. With
@@ -427,7 +427,7 @@ Release 1.3 review
      - The derivation is redone with the placed read path (Budgets, Grade ceiling), and the SRAM branch's offset
        must be at least 0.3 ns at the slow corner.
      - Run record P3 and D1: the folded RTL at 7.692 ns, section Read path and grade ceiling (offset 0.927 ns in
-       D1, read paths +0.351 ns).
+       D1); release run R5, whose layout is D1's, keeps the read paths at +0.351 ns at 7.692 ns.
    * - U3
      - minor
      - Each latency fault adds one cycle and is caught because the latency test fails above its threshold. A
@@ -435,14 +435,14 @@ Release 1.3 review
        with it lets the fault pass.
      - The threshold follows release 1.3's measured latency, which stays 24 cycles because no stage was added, so
        the fault keeps ``+threshold=24``.
-     - Sign-off's faults check, 6 of 6 caught in both sign-off runs of D1.
+     - Sign-off's faults check, 6 of 6 caught in both configurations of release run R5, under the release bars too.
    * - U4
      - minor
      - The 118 MHz configuration has no power bound, so a part sold at 118 MHz is signed off without a power
        figure held to anything.
      - The 118 MHz configuration holds workload power to at most 68.1 mW, the 75 mW bound scaled back with the
        clock.
-     - Sign-off's power check of the 118 MHz configuration, 65.76 mW in run D1.
+     - Sign-off's power check of the 118 MHz configuration, 65.76 mW in release run R5.
    * - U5
      - minor
      - The plan stated the port-register rule as a skew among the port registers, while the check holds each port
@@ -450,4 +450,4 @@ Release 1.3 review
        the port registers' common offset.
      - The rule is stated as the check applies it, and the port budgets count from the mean arrival (Budgets, Port
        budgets).
-     - Sign-off's clocks check of both grades (port skew 0.118 ns in run D1).
+     - Sign-off's clocks check of both grades (port skew 0.118 ns in release run R5).

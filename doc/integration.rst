@@ -36,15 +36,40 @@ they are signed off against.
      - 130 MHz
      - 11.06 mW
      - 22.79 mW
+   * - power at idle, as above
+     - 118 MHz
+     - 10.08 mW
+     - none stated
+   * - setup, ``func``, slow corner / hold, fast corner, every mode
+     - 130 MHz
+     - +0.324 / +0.068 ns
+     - at least 0
+   * - setup, ``func``, slow corner / hold, fast corner, every mode
+     - 118 MHz
+     - +1.106 / +0.068 ns
+     - at least 0
+   * - IR drop on the workload
+     - 130 MHz / 118 MHz
+     - 0.106% / 0.096%
+     - 1.5%
 
-These figures are from development run D1 (commit 95322ed), at the typical corner, and will be replaced by those of
-the release run. IR drop in D1 is 0.106% at 130 MHz and 0.096% at 118 MHz. Release 1.3 is not signed off until
-that run on a clean checkout passes at both grades.
+These figures are from release run R5 (commit 164af89, ``runs/r5_release.rst``), power at the typical corner, and
+both grades are signed off on the one layout (SIGNOFF PASS under the release bars). Power is the block's own,
+macros included; the workload is the testbench's workload run at the grade's ``clk`` period.
 
 The layout of release 1.3 is new, so its clock and spare figures differ from those of release 1.2 given in the
-sections below. In D1 the ``clk`` tree has a skew of 0.297 ns and a latency of 2.568 ns, and the port registers
-lie within 0.118 ns of each other. The layout holds 64 spare clusters, and every register is within 178.8 um of a
-spare flop and 187.2 um of its tenth nearest spare gate.
+sections below, where a figure names run R3. In R5 the ``clk`` tree has a skew of 0.297 ns and a latency of 2.568
+ns at the slow corner, and the port registers lie within 0.118 ns of the mean arrival. The layout holds 64 spare
+clusters (1,408 cells), and every register is within 178.8 um of a spare flop and 187.2 um of its tenth nearest
+spare gate. No spare is used.
+
+Register map: that of release 1.2.1, now in the RTL, with ``ERROR_CAUSE`` at 0x0018 (read-only, bits [2:0] the
+class of the first code-block error after reset or ``CLEAR``; Interface specification, Error cause). Every other
+register behaves as in release 1.2.
+
+Base of the next metal change: ``eco/base_1.3.sha256`` (SHA-256 of R5's routed DEF) and ``eco/base_1.3_layers.txt``
+(digest of its GDS by layer). A metal-only change of release 1.3 starts from that database and its spares, and its
+changed masks are counted against that digest.
 
 The chip team picks a grade's constraints by the mode variable ``CLK_PERIOD_NS`` of ``constraints/htj2k_decoder.sdc``,
 7.692 ns for the 130 MHz part and 8.474 ns for the 118 MHz part. Without it the file gives 7.692 ns. The variable
@@ -92,10 +117,10 @@ release 1.2 as follows.
        those chains are one and three flops longer, and the chain lengths of the test program change with them.
 
 The figures of release 1.2.1 in this document are those of release run R4 (commit ea22b96, ``runs/r4_release.rst``),
-which equal those of development run M1, unless they name another run. Port timing, clock arrivals, supplies and IR drop are those of release 1.2 within the figures'
-last digit: sign-off gives the same clock skew (0.298 ns), port register spread (0.156 ns) and IR drop (0.085%),
-and the views of the ECO layout agree with the block within 0.006 ns. Workload power is 64.59 mW and idle power
-9.90 mW, 0.05 mW above release 1.2 in both.
+which equal those of development run M1, unless they name another run. Port timing, clock arrivals, supplies and IR
+drop are those of release 1.2 within the figures' last digit: sign-off gives the same clock skew (0.298 ns), port
+register spread (0.156 ns) and IR drop (0.085%), and the views of the ECO layout agree with the block within 0.006
+ns. Workload power is 64.59 mW and idle power 9.90 mW, 0.05 mW above release 1.2 in both.
 
 Hand-off views
 --------------
@@ -567,9 +592,10 @@ Test
 
 ``test_mode`` is held static in each mode. With it high, the reset synchronizers pass their reset inputs straight
 through. Each of the 1,782 clock gates (six unit gates and 1,776 inferred by synthesis, R3) and each of the 62 spare
-gates of release 1.2 takes ``scan_en`` as its test enable, so it is open in shift and follows its own enable in capture, where the chip's patterns therefore reach
-the enable logic. The chains are shifted at up to 25 MHz, and the scan shift run drives both clocks in phase at 40
-ns. Each chain stays in one clock domain, because the approved list has no latch for a lockup.
+gates of release 1.2 takes ``scan_en`` as its test enable, so it is open in shift and follows its own enable in
+capture, where the chip's patterns therefore reach the enable logic. The chains are shifted at up to 25 MHz, and the
+scan shift run drives both clocks in phase at 40 ns. Each chain stays in one clock domain, because the approved list
+has no latch for a lockup.
 
 .. list-table::
    :header-rows: 1

@@ -206,8 +206,8 @@ Port budgets
 ------------
 
 The budgets of the ``clk`` ports count from the mean clock arrival over all ``clk`` registers, and sign-off's port
-skew check holds every port register within 0.5 ns of that mean. The chip takes 3.4 ns of the codestream interface and 4.2 ns of the
-sample interface. After the 0.25 ns setup uncertainty the block keeps the rest of the period.
+skew check holds every port register within 0.5 ns of that mean. The chip takes 3.4 ns of the codestream interface
+and 4.2 ns of the sample interface. After the 0.25 ns setup uncertainty the block keeps the rest of the period.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,8 @@ sample interface. After the 0.25 ns setup uncertainty the block keeps the rest o
      - 4.02 ns
 
 A port register clocked ahead of the mean loses its offset on an input path, and one clocked behind it loses its
-offset on an output path. In run D1 the ``clk`` port registers lie within 0.118 ns of each other.
+offset on an output path. In release run R5 (and run D1, the same layout) the ``clk`` port registers lie within
+0.118 ns of the mean arrival.
 
 Grade ceiling
 -------------
@@ -234,11 +235,11 @@ through four inverters and 0.02 ns of wire into the read register, whose setup i
 uncertainty that is 7.947 ns, a miss of 0.255 ns. Without an offset of the macro clock the block therefore stops at
 about 7.95 ns (126 MHz). An earlier estimate of 133 MHz left the wire and inverters out.
 
-The SRAM branch (Clock tree) clocks the macros ahead of their registers, and the read path gains that offset. At
-the slow corner the offset must be at least 0.3 ns, the 0.255 ns miss with about 0.05 ns in hand. The branch is
-built for write hold, which asks 0.784 ns at the slow corner, so it meets the minimum with room. In run D1 it is
-0.927 ns and the read paths keep +0.351 ns (run record P3 and D1: the folded RTL at 7.692 ns, section Read path
-and grade ceiling).
+The SRAM branch (Clock tree) clocks the macros ahead of their registers, and the read path gains that offset. At the
+slow corner the offset must be at least 0.3 ns, the 0.255 ns miss with about 0.05 ns in hand. The branch is built
+for write hold, which asks 0.784 ns at the slow corner, so it meets the minimum with room. In run D1 it is 0.927 ns
+and the read paths keep +0.351 ns, as in release run R5 on the same layout (run record P3 and D1: the folded RTL at
+7.692 ns, section Read path and grade ceiling).
 
 Power budget
 ------------
@@ -308,9 +309,10 @@ header. The registers behind a gate in each unit are given under Clock gating.
 Release 1.3 keeps the bounds of 1.1 at the 130 MHz grade. At the 118 MHz grade the workload bound is scaled back with
 the clock to 68.1 mW. The 130 MHz configuration runs the workload again at 7.692 ns, because the testbench itself
 runs at 8.474 ns, and ``make power-idle GRADE=130`` or ``GRADE=118`` measures idle power at that
-grade's period. The figures below are from development run D1 and will be replaced by those of the release run.
+grade's period. The figures below are from release run R5 (commit 164af89), whose layout is that of development
+run D1.
 
-.. list-table:: Power of release 1.3 (mW, run D1)
+.. list-table:: Power of release 1.3 (mW, run R5)
    :header-rows: 1
 
    * - figure
@@ -324,7 +326,7 @@ grade's period. The figures below are from development run D1 and will be replac
      - 68.1
    * - idle
      - 11.06
-     - not measured
+     - 10.08
    * - idle bound
      - 22.79
      - 22.79

@@ -3,7 +3,8 @@ Extra DRC rules
 
 The main sign-off configuration sets ``[decks] extra_rules = false``, because the kit's extra rules run for over an
 hour on a die of this size. ``make extra-drc`` copies a routed layout (``final.def`` and ``final.gds``), writes a
-variant of the configuration with ``extra_rules = true`` whose files point at the copy, and runs the sign-off's
+variant of the grade's configuration (``GRADE``, 130 by default) whose include of the common settings points at a
+copy of them with ``extra_rules = true`` and the copied files, and runs the sign-off's
 ``drc`` check alone with its own output folder. The copy keeps the run apart from later layouts in ``build/layout``.
 
 Runs
@@ -44,9 +45,14 @@ Runs
      - 91 min
      - 0
      - ``PASS  drc  3 of 3 items passed, 5459 s``
+   * - run R5 (164af89), the layout of release 1.3
+     - ``make extra-drc THREADS=4`` on the clean checkout of the release run, beside its ``make signoff``
+     - 96 min
+     - 0
+     - ``PASS  drc  3 of 3 items passed, 5765 s`` (862 rules)
 
-On each layout the deck ran its main tables and six parts of the extra rules on four cores. Every part
-reported ``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells
-and the six extra parts) is empty. The longest part took 4,144 s (F2) and 4,447 s (C1) on one core, the C1 run beside the release run. The SRAM macros are the kit's and are
-checked at their edges only, and density was not checked, since the block is delivered unfilled and fill and the
-density rules are the chip's.
+On each layout the deck ran its main tables and six parts of the extra rules on four cores. Every part reported
+``Number of DRC errors for maximum rule set: 0``, and every marker database (front end, back end, wells and the six
+extra parts) is empty. The longest part took 4,144 s (F2) and 4,447 s (C1) on one core, the C1 run beside the
+release run. The SRAM macros are the kit's and are checked at their edges only, and density was not checked, since
+the block is delivered unfilled and fill and the density rules are the chip's.

@@ -225,13 +225,27 @@ without fill. A record of each run stands beside this table.
      - 0
      - 70,952
      - 1.31
+   * - R5
+     - 164af89 (release 1.3)
+     - GDS at 7.692 ns on a clean checkout, whole sign-off of both grades with the record and the release bars, the
+       kit's extra DRC rules (0 markers); power 72.40 mW at 130 MHz and 65.76 mW at 118 MHz on the workload, 11.06
+       and 10.08 mW idle
+     - +0.324 (+1.106 at 8.474 ns)
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 70,952
+     - 1.31
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
 ``c1_closure_signoff.rst``, the release run is in ``r1_release.rst``, ``extra_drc.rst`` records the runs of the
-kit's extra DRC rules, ``w0_power_baseline.rst`` the power baseline of 1.0, ``g3_gated_route.rst`` the routing channels of the gated
-netlist, ``r2_release.rst`` the release run of 1.1 with its power (W1), and ``e1_spares.rst`` the first layout
-with spare clusters and held pins, ``r3_release.rst`` the release run of 1.2, ``m1_eco.rst`` the first layout of the metal-only ECO of release 1.2.1, and ``r4_release.rst`` its release run. ``p3_d1_grade_130.rst`` records the first placement of the 130 MHz grade
-(P3) and its first routed layout with the sign-off of both grades (D1). Run B1 differs from B2 only in the
-views it was placed with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold
-0.069 ns) are the sign-off tool's, on its own extraction.
+kit's extra DRC rules, ``w0_power_baseline.rst`` the power baseline of 1.0, ``g3_gated_route.rst`` the routing
+channels of the gated netlist, ``r2_release.rst`` the release run of 1.1 with its power (W1), and ``e1_spares.rst``
+the first layout with spare clusters and held pins, ``r3_release.rst`` the release run of 1.2, ``m1_eco.rst`` the
+first layout of the metal-only ECO of release 1.2.1, and ``r4_release.rst`` its release run. ``p3_d1_grade_130.rst``
+records the first placement of the 130 MHz grade (P3) and its first routed layout with the sign-off of both grades
+(D1), and ``r5_release.rst`` the release run of 1.3 (R5). Run B1 differs from B2 only in the views it was placed
+with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the
+sign-off tool's, on its own extraction.
