@@ -76,11 +76,13 @@ The chip team picks a grade's constraints by the mode variable ``CLK_PERIOD_NS``
 changes only the ``func`` period of ``clk``. The port budgets below stay the same, so the block keeps 0.782 ns more
 of each ``clk`` interface at 118 MHz. One set of views serves both grades.
 
-The figures below name the run that made them. Run R3, the release run of 1.2 (commit 2fe635c) with the verdict
-SIGNOFF PASS, is recorded in ``runs/r3_release.rst`` and ``runs/signoff.csv``. Figures marked "R3, views" were
-measured by the steps of ``make views-compare`` on the development build of the release, whose ``final.def`` and
-views are byte for byte those of R3, with the comparison script of commit c803c92. Where a figure of release 1.1
-(run R2, commit 612bd9b) or 1.0 (runs C1 and R1) is given, the text says so.
+The figures below name the run that made them. Run R5, the release run of 1.3 (commit 164af89) with the verdict
+SIGNOFF PASS for both grades, is recorded in ``runs/r5_release.rst`` and ``runs/signoff.csv``. Figures marked "R5,
+views" were measured by ``make views-compare`` on the build folder of R5 after its release runs, at commit 146d653,
+whose layout and views are those that R5 signed off. Run R3 is the release run of 1.2 (commit 2fe635c,
+``runs/r3_release.rst``); a figure marked R3 is release 1.2's and stands where 1.3 was not measured again, or where
+the outline, pins and floorplan that 1.3 keeps give the same value. Where a figure of release 1.1 (run R2, commit
+612bd9b) or 1.0 (runs C1 and R1) is given, the text says so.
 
 Release 1.2.1
 -------------
@@ -299,12 +301,12 @@ block keeps a margin of its own with a goal of 1.5% per rail in its sign-off con
    * - figure
      - value
      - source
-   * - block's static drop on the workload, ``VDD``, from its pins
-     - 0.0845% (1.01 mV)
-     - run R3
-   * - block's static drop on the workload, ``VSS``, from its pins
-     - 0.0508% (0.609 mV)
-     - run R3
+   * - block's static drop on the workload at 130 MHz, ``VDD``, from its pins
+     - 0.0861% (1.03 mV)
+     - run R5 (R3 at 118 MHz: 0.0845%)
+   * - block's static drop on the workload at 130 MHz, ``VSS``, from its pins
+     - 0.1055% (1.27 mV)
+     - run R5 (R3 at 118 MHz: 0.0508%)
    * - specification's limit for the block
      - 3% per rail
      - specification
@@ -322,17 +324,24 @@ Power
    * - figure
      - value
      - run
-   * - power on the workload run of the testbench at 118 MHz, ``func``, extracted parasitics
-     - 64.54 mW
-     - R3
-   * - power at idle, both clocks running, resets released, registers set up, no codestream
-     - 9.85 mW
-     - R3
+   * - power on the workload run of the testbench at 130 MHz (7.692 ns), ``func``, extracted parasitics
+     - 72.40 mW
+     - R5
+   * - power on the workload run of the testbench at 118 MHz (8.474 ns), as above
+     - 65.76 mW (R3, release 1.2: 64.54 mW)
+     - R5
+   * - power at idle at 130 MHz, both clocks running, resets released, registers set up, no codestream
+     - 11.06 mW
+     - R5
+   * - power at idle at 118 MHz, as above
+     - 10.08 mW (R3: 9.85 mW)
+     - R5
 
-Both figures are at the typical corner (1.20 V, 25 C). The SRAM share rests on the macros' typical Liberty and is an
+All figures are at the typical corner (1.20 V, 25 C). The SRAM share rests on the macros' typical Liberty and is an
 estimate. At idle nearly all of the power is clock power in the tree up to the gates and in the registers on the
-free clock (the SRAM read registers, the register port and bridge). The spare gates' clock pins draw 0.11 mW of
-both figures. Release 1.1 drew 64.99 mW and 9.47 mW, release 1.0 93.86 mW and 68.36 mW.
+free clock (the SRAM read registers, the register port and bridge). In release 1.2 (R3) the spare gates' clock pins
+drew 0.11 mW of both figures; that share was not measured again for 1.3. Release 1.1 drew 64.99 mW and 9.47
+mW, release 1.0 93.86 mW and 68.36 mW.
 
 Clocks
 ------
@@ -361,35 +370,35 @@ and late arrival with the block's 5% OCV. The macros are left out, since their c
 
    * - clock
      - corner
-     - every register: range, mean (R3, views)
-     - port registers: range (R3, views)
+     - every register: range, mean (R5, views)
+     - port registers: range (R5, views)
    * - ``clk``
      - slow
-     - 2.031 to 2.330 ns, mean 2.201 ns
-     - 2.093 to 2.284 ns
+     - 2.283 to 2.571 ns, mean 2.406 ns
+     - 2.283 to 2.541 ns
    * - ``clk``
      - typ
-     - 1.249 to 1.425 ns, mean 1.359 ns
-     - 1.308 to 1.409 ns
+     - 1.405 to 1.577 ns, mean 1.485 ns
+     - 1.407 to 1.560 ns
    * - ``clk``
      - fast
-     - 0.807 to 0.918 ns, mean 0.874 ns
-     - 0.840 to 0.906 ns
+     - 0.911 to 1.010 ns, mean 0.961 ns
+     - 0.910 to 1.004 ns
    * - ``reg_clk``
      - slow
-     - 0.375 to 0.383 ns, mean 0.378 ns
-     - 0.375 to 0.383 ns
+     - 0.434 to 0.449 ns, mean 0.440 ns
+     - 0.434 to 0.449 ns
    * - ``reg_clk``
      - typ
-     - 0.235 to 0.240 ns, mean 0.237 ns
-     - 0.235 to 0.240 ns
+     - 0.271 to 0.277 ns, mean 0.274 ns
+     - 0.271 to 0.277 ns
    * - ``reg_clk``
      - fast
-     - 0.158 to 0.162 ns, mean 0.160 ns
-     - 0.158 to 0.162 ns
+     - 0.179 to 0.183 ns, mean 0.182 ns
+     - 0.179 to 0.183 ns
 
-The sign-off command reported a skew of 0.298 ns and a latency of 2.362 ns for ``clk`` in run R3 (R2: 0.274 and
-2.282 ns). Those figures count
+The sign-off command reported a skew of 0.297 ns and a latency of 2.568 ns for ``clk`` in run R5 (R3: 0.298 and
+2.362 ns; R2: 0.274 and 2.282 ns). Those figures count
 the registers of this level only. Most registers sit behind a clock gate, so their arrivals include the gate's delay,
 and the gates and their enable checks are inside the block. The chip's tree in front of the ``clk`` pin adds to every
 arrival, and the chip's own registers that talk to the block are not among them.
@@ -410,7 +419,7 @@ latency at its clock pins.
 one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
 uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
 resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
-block's own timing within 0.006 ns (R3, views).
+block's own timing within 0.006 ns (R5, views; R3 also within 0.006 ns).
 
 The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
 pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion
@@ -420,34 +429,34 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - inputs (R3, views)
+   * - inputs (R5, views)
      - setup, slow
      - setup, fast
      - hold, slow
      - hold, fast
    * - codestream, ``clk``
-     - 0.335 ns
-     - 0.077 ns
-     - 1.730 ns
-     - 0.707 ns
+     - -0.040 ns
+     - -0.069 ns
+     - 1.707 ns
+     - 0.701 ns
    * - ``m_axis_tready``, ``clk``
-     - -0.239 ns
-     - -0.159 ns
-     - 1.411 ns
-     - 0.605 ns
+     - -0.839 ns
+     - -0.376 ns
+     - 1.574 ns
+     - 0.647 ns
    * - register port, ``reg_clk``
-     - 2.340 ns
-     - 0.881 ns
-     - -0.112 ns
-     - -0.037 ns
+     - 2.117 ns
+     - 0.822 ns
+     - 0.000 ns
+     - 0.000 ns
    * - ``scan_in``
-     - 0.092 ns
-     - 0.025 ns
-     - 1.743 ns
-     - 0.700 ns
+     - 0.118 ns
+     - 0.031 ns
+     - 1.767 ns
+     - 0.743 ns
    * - ``rst_n``, ``reg_rst_n`` (recovery)
-     - 0.749 ns
-     - 0.262 ns
+     - 0.398 ns
+     - 0.146 ns
      - not checked
      - not checked
 
@@ -455,31 +464,31 @@ delay is longest. An output's clock to output is measured with the loads of the 
    :header-rows: 1
    :widths: 24 19 19 19 19
 
-   * - outputs (R3, views)
+   * - outputs (R5, views)
      - latest, slow
      - latest, fast
      - earliest, slow
      - earliest, fast
    * - ``s_axis_tready``, ``clk``
-     - 4.561 ns
-     - 1.756 ns
-     - 3.533 ns
-     - 1.369 ns
+     - 4.817 ns
+     - 1.886 ns
+     - 3.871 ns
+     - 1.521 ns
    * - samples, ``clk``
-     - 4.750 ns
-     - 1.870 ns
-     - 2.749 ns
-     - 1.119 ns
+     - 4.450 ns
+     - 1.752 ns
+     - 3.100 ns
+     - 1.230 ns
    * - register port, ``reg_clk``
-     - 1.174 ns
-     - 0.464 ns
-     - 0.866 ns
-     - 0.355 ns
+     - 1.250 ns
+     - 0.491 ns
+     - 0.937 ns
+     - 0.381 ns
    * - ``scan_out``
-     - 4.341 ns
-     - 1.651 ns
-     - 0.981 ns
-     - 0.400 ns
+     - 4.802 ns
+     - 1.794 ns
+     - 1.046 ns
+     - 0.425 ns
 
 For flat timing across the hierarchy the chip reads ``htj2k_decoder.v`` and the corner's SPEF for each instance
 (``read_spef -path``).
@@ -655,7 +664,8 @@ output buffers), and ends with the line that gives the number of off-list cells.
 Spare cells
 -----------
 
-From release 1.2 the block holds 62 spare clusters for metal-only changes, 1,364 cells in all (R3). A cluster's
+Release 1.3 holds 64 spare clusters for metal-only changes, 1,408 cells in all (R5; release 1.2 held 62 with
+1,364 cells, R3). A cluster's
 cells are named ``spare_NN_ROLE``, with ``NN`` from 00 in the south-west, row by row, and its tie nets
 ``spare_NN_low0`` to ``low3`` and ``spare_NN_high0``. Its contents, connections and grid are given in the plan
 (Layout after placement, Spare cells), and ``make spare-report`` lists every cluster with its place.
