@@ -125,6 +125,14 @@ Project checks
 - spare report on the routed DEF: 64 clusters, 1,408 cells, every one of 11,051 registers within 178.8 um of a
   spare flop and 187.2 um of its tenth nearest spare gate.
 
+Views
+-----
+
+After the release runs, ``make views-compare`` on R5's build folder (116 s) timed every port through the Liberty
+views and through the routed netlist with its parasitics at each corner: the views agree with the block within
+0.006 ns (slow corner, output arrival). ``clk`` reaches the registers at 2.283 to 2.571 ns at the slow corner (mean
+2.406 ns); the integration notes give the tables.
+
 Base of the next metal change
 -----------------------------
 
