@@ -1,5 +1,11 @@
 include = ["signoff/htj2k_decoder.limits.toml", "signoff/htj2k_decoder_common.toml"]
 
+# the base layout at the requirements' outline
+[vars]
+layout_dir = "build/layout"
+views_dir = "build/views"
+pin_contract = "views/htj2k_decoder_pins.csv"
+
 # the 118 MHz grade: clk in func at 8.474 ns, on the layout built at 7.692 ns
 [[mode]]
 name = "func"

@@ -2,8 +2,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/htj2k_decoder.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -54,10 +54,11 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test the reset synchronizers pass the pin through, so scan controls the resets"
 
-# the pin order for integration is a byte copy of the one written from the routed database
+# the pin contract of the layout, which pin placement reads, is a byte copy of the order written from its routed
+# database
 [[rebuilt]]
-committed = "views/htj2k_decoder_pins.csv"
-built = "build/views/htj2k_decoder_pins.csv"
+committed = "$pin_contract"
+built = "$views_dir/htj2k_decoder_pins.csv"
 
 # the kit's extra rules run on one core for hours at this size; a release of over 10,000 cells leaves them out too
 [decks]
