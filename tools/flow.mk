@@ -13,8 +13,8 @@ FLOW_THREADS := 4
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_DIR := $(BUILD)/cells
 SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/layout
-EQUIV_DIR := $(BUILD)/equiv
+LAYOUT_DIR ?= $(BUILD)/layout
+EQUIV_DIR ?= $(BUILD)/equiv
 # the sources in design.json's order, as sign-off reads them
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/$(TOP).sdc
@@ -22,7 +22,9 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
 PIN_ORDER ?= $(LAYOUT_DIR)/$(TOP)_pins.csv
 # the block's pin contract, which pin placement reads
-PIN_CONTRACT := views/$(TOP)_pins.csv
+PIN_CONTRACT ?= views/$(TOP)_pins.csv
+# outline, macro spacing, keep-outs, channels and density of the layout
+OUTLINE_SETTINGS ?= flow/outline_base.tcl
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 # a macro's view from the flow platform where it has one, as sign-off reads it, else from the kit
@@ -58,8 +60,8 @@ synth: $(NETLIST)
 # layout stages, each from the database of the one before
 LAYPNR := laypnr -threads $(FLOW_THREADS) -no_splash -exit
 LAYOUT_ENV := FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) \
-  FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_ORDER=$(PIN_ORDER) FLOW_PIN_CONTRACT=$(PIN_CONTRACT)
-LAYOUT_COMMON := flow/setup.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/approved.txt
+  FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_ORDER=$(PIN_ORDER) FLOW_PIN_CONTRACT=$(PIN_CONTRACT) FLOW_OUTLINE=$(OUTLINE_SETTINGS)
+LAYOUT_COMMON := flow/setup.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/approved.txt $(OUTLINE_SETTINGS)
 # $(1) script, $(2) log name, $(3) further settings
 run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(3) $(LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
   || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
@@ -123,34 +125,34 @@ floorplan-check: $(LAYOUT_DIR)/5_place.odb
 	  || { grep check_floorplan $(LAYOUT_DIR)/check_floorplan.log; tail -5 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
 	grep check_floorplan $(LAYOUT_DIR)/check_floorplan.log
 
+# each case alters the floorplan or the placed DEF and names the fault that the check must report; the cases of
+# tests/cases/floorplan serve every outline, those of its folder named after the outline only that outline
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.sed tests/cases/floorplan/$(OUTLINE)/*.sed)
 floorplan-selftest: $(LAYOUT_DIR)/5_place.odb
-	sed -f tests/cases/floorplan/turned_macro.sed $(PLACED_DEF) > $(LAYOUT_DIR)/turned_macro.def
-	cmp -s $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def && { echo "turned_macro.sed changed nothing"; exit 1; }
-	status=0
-	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_DIR)/turned_macro.def \
-	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_turned_macro.log 2>&1 || status=$$?
-	grep check_floorplan $(LAYOUT_DIR)/check_turned_macro.log
-	if [ $$status -eq 0 ] || ! grep -q 'FAULT u_stripe_store.u_ram1.u_macro is turned' $(LAYOUT_DIR)/check_turned_macro.log; then
-	  echo "check_floorplan did not refuse the turned macro"; exit 1
-	fi
-	sed -f tests/cases/floorplan/unplaced_flops.sed $(LAYOUT_DIR)/1_floorplan.def > $(LAYOUT_DIR)/unplaced_flops.def
-	cmp -s $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/unplaced_flops.def && { echo "unplaced_flops.sed changed nothing"; exit 1; }
-	status=0
-	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/unplaced_flops.def CHECK_PLACED_DEF=$(PLACED_DEF) \
-	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_unplaced_flops.log 2>&1 || status=$$?
-	grep check_floorplan $(LAYOUT_DIR)/check_unplaced_flops.log
-	if [ $$status -eq 0 ] || ! grep -q 'FAULT utilization of the frozen core' $(LAYOUT_DIR)/check_unplaced_flops.log; then
-	  echo "check_floorplan did not refuse the drifted utilization"; exit 1
-	fi
-	sed -f tests/cases/floorplan/no_channels.sed $(PLACED_DEF) > $(LAYOUT_DIR)/no_channels.def
-	cmp -s $(PLACED_DEF) $(LAYOUT_DIR)/no_channels.def && { echo "no_channels.sed changed nothing"; exit 1; }
-	status=0
-	$(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_DIR)/no_channels.def \
-	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_no_channels.log 2>&1 || status=$$?
-	grep check_floorplan $(LAYOUT_DIR)/check_no_channels.log
-	if [ $$status -eq 0 ] || ! grep -q 'FAULT no soft channel' $(LAYOUT_DIR)/check_no_channels.log; then
-	  echo "check_floorplan did not refuse the missing channels"; exit 1
-	fi
+	mkdir -p $(LAYOUT_DIR)/floorplan_selftest
+	for case in $(FLOORPLAN_CASES); do
+	  name=$$(basename $$case .sed)
+	  expected=$$(sed -n 's/^# expect: //p' $$case)
+	  input=$$(sed -n 's/^# input: //p' $$case)
+	  case $$input in floorplan) source=$(LAYOUT_DIR)/1_floorplan.def;; placed) source=$(PLACED_DEF);;
+	    *) echo "$$case names no input (floorplan or placed)"; exit 1;; esac
+	  if [ -z "$$expected" ]; then echo "$$case names no expected fault"; exit 1; fi
+	  altered=$(LAYOUT_DIR)/floorplan_selftest/$$name.def
+	  sed -f $$case $$source > $$altered
+	  cmp -s $$source $$altered && { echo "$$case changed nothing"; exit 1; }
+	  floorplan_def=$(LAYOUT_DIR)/1_floorplan.def
+	  placed_def=$(PLACED_DEF)
+	  if [ $$input = floorplan ]; then floorplan_def=$$altered; else placed_def=$$altered; fi
+	  status=0
+	  $(LAYOUT_ENV) CHECK_FLOORPLAN_DEF=$$floorplan_def CHECK_PLACED_DEF=$$placed_def \
+	    openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_selftest/$$name.log 2>&1 || status=$$?
+	  rm $$altered
+	  if [ $$status -eq 0 ] || ! grep -F -- "FAULT $$expected" $(LAYOUT_DIR)/floorplan_selftest/$$name.log; then
+	    grep check_floorplan $(LAYOUT_DIR)/floorplan_selftest/$$name.log | tail -5
+	    echo "check_floorplan did not refuse $$case with '$$expected' (exit $$status)"; exit 1
+	  fi
+	done
+	echo "check_floorplan refused every case of $(FLOORPLAN_CASES)"
 
 # equivalence of the placed, stitched netlist with the RTL, scan held off
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder

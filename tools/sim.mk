@@ -111,8 +111,9 @@ xprop-selftest:
 # SCAN_NETLIST is named by the caller (make test: the placed netlist; make checks: the routed one), never guessed
 # from what a build folder holds, since an earlier layout's netlist may still lie there
 SCAN_NETLIST ?=
-SCAN_REFERENCE ?= $(BUILD)/layout/5_2_scan.v
-SCAN_CHAIN_LIST ?= $(BUILD)/layout/scan_chains.txt
+LAYOUT_DIR ?= $(BUILD)/layout
+SCAN_REFERENCE ?= $(LAYOUT_DIR)/5_2_scan.v
+SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan
 SCAN_SEED ?= 1
 CAPTURE_PATTERNS ?= 8
