@@ -4,28 +4,52 @@ SHELL := /bin/bash
 
 TOP := htj2k_decoder
 BUILD := build
-# sign-off configurations of the two grades, both on the one layout built at 7.692 ns
+
+# layout that a make call builds and checks: base is release 1.3 at the requirements' outline, compact the
+# derivative in the smaller outline, each with its own settings, pin contract, folders and configuration
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),compact)
+OUTLINE_SUFFIX := _compact
+else
+$(error OUTLINE is $(OUTLINE), not base or compact)
+endif
+LEVEL := $(TOP)$(OUTLINE_SUFFIX)
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+PIN_CONTRACT := views/$(LEVEL)_pins.csv
+LAYOUT_DIR := $(BUILD)/layout$(OUTLINE_SUFFIX)
+VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
+EQUIV_DIR := $(BUILD)/equiv$(OUTLINE_SUFFIX)
+COMPARE_DIR := $(BUILD)/views_compare$(OUTLINE_SUFFIX)
+SCAN_OUT := $(BUILD)/scan$(OUTLINE_SUFFIX)
+
+# sign-off configurations: the two grades on the base layout built at 7.692 ns, and the compact derivative
 CONFIG_130 := signoff/$(TOP)_130.toml
 CONFIG_118 := signoff/$(TOP).toml
-# grade that the targets of one configuration and the power runs take
+CONFIG_COMPACT := signoff/$(TOP)_compact.toml
+# grade that the targets of one configuration and the power runs take; the derivative has the 130 MHz grade alone
 GRADE ?= 130
-CONFIG := $(CONFIG_$(GRADE))
+CONFIG := $(if $(OUTLINE_SUFFIX),$(CONFIG_COMPACT),$(CONFIG_$(GRADE)))
 GRADE_PERIOD_NS := $(if $(filter 130,$(GRADE)),7.692,$(if $(filter 118,$(GRADE)),8.474))
 ifeq ($(GRADE_PERIOD_NS),)
 $(error GRADE is $(GRADE), not 130 or 118)
 endif
+ifeq ($(OUTLINE)$(GRADE),compact118)
+$(error the compact derivative has no 118 MHz grade)
+endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all base-digest base-digest-selftest compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
 # layout whose power is measured, and where the power runs write
-POWER_LAYOUT ?= $(BUILD)/layout
-POWER_DIR ?= $(BUILD)/power_$(GRADE)
+POWER_LAYOUT ?= $(LAYOUT_DIR)
+POWER_DIR ?= $(BUILD)/power$(OUTLINE_SUFFIX)_$(GRADE)
 POWER_PERIOD_NS := $(GRADE_PERIOD_NS)
-POWER_SIGNOFF ?= $(BUILD)/signoff/power_$(GRADE)
+POWER_SIGNOFF ?= $(BUILD)/signoff/power$(OUTLINE_SUFFIX)_$(GRADE)
 
 all: backend
 
@@ -56,18 +80,58 @@ function:
 
 # constraints on the placed design
 early: place
-	signoff run $(CONFIG) --early $(BUILD)/layout/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early$(OUTLINE_SUFFIX)
 
-# the full sign-off of each configuration, one after the other since each records into runs/signoff.csv, then the
-# project's own checks of the routed design
+# both layouts, the full sign-off of each configuration one after the other, since each records into
+# runs/signoff.csv, then the project's own checks of each routed layout
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118)
-signoff: backend pin-order
+SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118) $(CONFIG_COMPACT)
+signoff:
+	$(MAKE) OUTLINE=base backend pin-order base-digest base-digest-selftest
+	$(MAKE) OUTLINE=compact backend pin-order
 	for config in $(SIGNOFF_CONFIGS); do
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=$$?
 	done
-	$(MAKE) checks || status=$$?
+	$(MAKE) OUTLINE=base checks || status=$$?
+	$(MAKE) OUTLINE=compact checks || status=$$?
 	exit $${status:-0}
+
+# the derivative's pin contract holds 1.3's pins in their order, moved along each edge with the macros that they sit
+# beside: the south pins with the middle south macro (1,191.36 to 1,002.24 um), the west and east pins with the
+# band's middle (791.19 to 696.69 um); the committed file is the order written from the derivative's routed views
+PIN_SHIFTS := --shift south=-189.12 --shift east=-94.50 --shift west=-94.50 --die 2789.64 1394.82
+compact-pins:
+	mkdir -p $(BUILD)/pin_contract
+	$(PYTHON) flow/pin_contract.py --base views/$(TOP)_pins.csv $(PIN_SHIFTS) --out $(BUILD)/pin_contract/$(TOP)_compact_pins.csv
+	diff <(grep -v '^#' $(BUILD)/pin_contract/$(TOP)_compact_pins.csv) <(grep -v '^#' views/$(TOP)_compact_pins.csv) \
+	  || { echo "compact-pins: views/$(TOP)_compact_pins.csv differs from the derived rows"; exit 1; }
+	echo "compact-pins: views/$(TOP)_compact_pins.csv holds the derived rows"
+
+# release 1.3's routed DEF, rebuilt from this tree, must be the one that its release run built, byte for byte
+BASE_DIGEST := eco/base_1.3.sha256
+DIGEST_DEF ?= $(BUILD)/layout/final.def
+digest_check = expected=$$(awk '!/^\#/ && NF == 2 {print $$1}' $(BASE_DIGEST)); \
+  test $${\#expected} -eq 64 || { echo "base-digest: FAIL, $(BASE_DIGEST) holds no SHA-256"; exit 1; }; \
+  test -f $(1) || { echo "base-digest: FAIL, no routed DEF $(1)"; exit 1; }; \
+  actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+  if [ "$$actual" != "$$expected" ]; then echo "base-digest: FAIL, $(1) has SHA-256 $$actual, not release 1.3's $$expected"; exit 1; fi; \
+  echo "base-digest: PASS, $(1) has release 1.3's SHA-256 $$expected"
+base-digest:
+	$(call digest_check,$(DIGEST_DEF))
+
+# the same comparison must refuse a copy with one cell moved by a site
+base-digest-selftest:
+	mkdir -p $(BUILD)/digest_selftest
+	perl -p tests/cases/digest/move_first_cell.pl $(DIGEST_DEF) > $(BUILD)/digest_selftest/moved.def
+	cmp -s $(DIGEST_DEF) $(BUILD)/digest_selftest/moved.def && { echo "move_first_cell.pl changed nothing"; exit 1; }
+	status=0
+	( $(call digest_check,$(BUILD)/digest_selftest/moved.def) ) > $(BUILD)/digest_selftest/moved.log 2>&1 || status=$$?
+	rm $(BUILD)/digest_selftest/moved.def
+	if [ $$status -eq 0 ] || ! grep -q 'base-digest: FAIL, .* has SHA-256' $(BUILD)/digest_selftest/moved.log; then
+	  cat $(BUILD)/digest_selftest/moved.log; echo "base-digest-selftest: FAIL, the moved cell was not refused"; exit 1
+	fi
+	cat $(BUILD)/digest_selftest/moved.log
+	echo "base-digest-selftest: PASS"
 
 # The ECO stage's self-tests run on the routed layout that make builds, since the next metal change starts from the
 # next release's routed database.
@@ -150,27 +214,28 @@ layers-selftest: $(LAYOUT_DIR)/final.gds
 # the kit's extra DRC rules, left out of the main configuration for their run time, on a copy of a layout; the
 # grade's configuration is copied with its include of the common settings pointed at a copy of those, in which the
 # extra rules are on and the layout files are the copies
-EXTRA_DRC_LAYOUT ?= $(BUILD)/layout
+EXTRA_DRC_LAYOUT ?= $(LAYOUT_DIR)
+EXTRA_DRC_DIR := $(BUILD)/extra_drc$(OUTLINE_SUFFIX)
 COMMON_CONFIG := signoff/$(TOP)_common.toml
-EXTRA_COMMON := $(BUILD)/extra_drc/$(TOP)_common_extra.toml
+EXTRA_COMMON := $(EXTRA_DRC_DIR)/$(TOP)_common_extra.toml
 extra-drc:
-	mkdir -p $(BUILD)/extra_drc
-	cp $(EXTRA_DRC_LAYOUT)/final.def $(EXTRA_DRC_LAYOUT)/final.gds $(BUILD)/extra_drc/
+	mkdir -p $(EXTRA_DRC_DIR)
+	cp $(EXTRA_DRC_LAYOUT)/final.def $(EXTRA_DRC_LAYOUT)/final.gds $(EXTRA_DRC_DIR)/
 	sed -e 's|^extra_rules = false|extra_rules = true|' \
-	  -e 's|^def = .*|def = "$(BUILD)/extra_drc/final.def"|' -e 's|^gds = .*|gds = "$(BUILD)/extra_drc/final.gds"|' \
+	  -e 's|^def = .*|def = "$(EXTRA_DRC_DIR)/final.def"|' -e 's|^gds = .*|gds = "$(EXTRA_DRC_DIR)/final.gds"|' \
 	  $(COMMON_CONFIG) > $(EXTRA_COMMON)
-	sed -e 's|"$(COMMON_CONFIG)"|"$(EXTRA_COMMON)"|' $(CONFIG) > $(BUILD)/extra_drc/$(TOP)_extra.toml
+	sed -e 's|"$(COMMON_CONFIG)"|"$(EXTRA_COMMON)"|' $(CONFIG) > $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml
 	grep -q '^extra_rules = true' $(EXTRA_COMMON) || { echo "extra-drc: the extra rules are not on"; exit 1; }
-	grep -q '^def = "$(BUILD)/extra_drc/final.def"' $(EXTRA_COMMON) && grep -q '^gds = "$(BUILD)/extra_drc/final.gds"' $(EXTRA_COMMON) \
+	grep -q '^def = "$(EXTRA_DRC_DIR)/final.def"' $(EXTRA_COMMON) && grep -q '^gds = "$(EXTRA_DRC_DIR)/final.gds"' $(EXTRA_COMMON) \
 	  || { echo "extra-drc: the layout files are not the copies"; exit 1; }
-	grep -qF '"$(EXTRA_COMMON)"' $(BUILD)/extra_drc/$(TOP)_extra.toml || { echo "extra-drc: $(CONFIG) does not include $(COMMON_CONFIG)"; exit 1; }
-	signoff validate $(BUILD)/extra_drc/$(TOP)_extra.toml
-	signoff run $(BUILD)/extra_drc/$(TOP)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc
+	grep -qF '"$(EXTRA_COMMON)"' $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml || { echo "extra-drc: $(CONFIG) does not include $(COMMON_CONFIG)"; exit 1; }
+	signoff validate $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml
+	signoff run $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc$(OUTLINE_SUFFIX)
 
 # the pin contract, which pin placement reads, against the order written from the routed views and the abstract
 pin-order: views
-	cmp views/$(TOP)_pins.csv $(VIEWS_DIR)/$(TOP)_pins.csv || { echo "pin-order: the routed pins differ from the contract"; exit 1; }
-	$(PYTHON) flow/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef views/$(TOP)_pins.csv
+	cmp $(PIN_CONTRACT) $(VIEWS_DIR)/$(TOP)_pins.csv || { echo "pin-order: the routed pins differ from $(PIN_CONTRACT)"; exit 1; }
+	$(PYTHON) flow/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef $(PIN_CONTRACT)
 
 # the pin check must refuse a pin order with one pin moved, on another edge or layer, or renamed
 pin-order-selftest: views
@@ -220,21 +285,27 @@ latency:
 # shift reads the placed netlist that this flow has just written
 test: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
 test: docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
-  place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
+  place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift compact-place
+
+# the compact derivative through placement: equivalence, the early sign-off run, and the floorplan check with its
+# refused cases
+compact-place:
+	$(MAKE) OUTLINE=compact place equiv early floorplan-check floorplan-selftest
+
 
 # pictures of the routed block for the README and the run records, one with a ring around each spare cluster
-route-picture: $(BUILD)/layout/final.def
+route-picture: $(LAYOUT_DIR)/final.def
 	mkdir -p $(BUILD)/pictures
-	FLOW_RESULTS=$(BUILD)/layout FLOW_CELLS=$(BUILD)/cells FLOW_SDC=constraints/$(TOP).sdc FLOW_THREADS=4 \
-	  FLOW_PICTURE_DEF=$(BUILD)/layout/final.def FLOW_PICTURE=$(BUILD)/pictures/$(TOP)_route QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/route.log 2>&1
-	convert $(BUILD)/pictures/$(TOP)_route_place.png -resize 800x -colors 64 runs/$(TOP)_route.png
-	grep '^picture:' $(BUILD)/pictures/route.log
+	FLOW_RESULTS=$(LAYOUT_DIR) FLOW_CELLS=$(BUILD)/cells FLOW_SDC=constraints/$(TOP).sdc FLOW_THREADS=4 \
+	  FLOW_PICTURE_DEF=$(LAYOUT_DIR)/final.def FLOW_PICTURE=$(BUILD)/pictures/$(LEVEL)_route QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/$(LEVEL)_route.log 2>&1
+	convert $(BUILD)/pictures/$(LEVEL)_route_place.png -resize 800x -colors 64 runs/$(LEVEL)_route.png
+	grep '^picture:' $(BUILD)/pictures/$(LEVEL)_route.log
 	marks=()
-	while read -r shape points; do marks+=(-draw "$$shape $$points"); done < <(grep '^circle' $(BUILD)/pictures/$(TOP)_route_spares.mvg)
+	while read -r shape points; do marks+=(-draw "$$shape $$points"); done < <(grep '^circle' $(BUILD)/pictures/$(LEVEL)_route_spares.mvg)
 	test $${#marks[@]} -gt 0 || { echo "route-picture: no spare cluster to mark"; exit 1; }
-	convert $(BUILD)/pictures/$(TOP)_route_die.png -fill none -stroke red -strokewidth 2 "$${marks[@]}" -resize 800x -colors 64 \
-	  runs/$(TOP)_spares.png
+	convert $(BUILD)/pictures/$(LEVEL)_route_die.png -fill none -stroke red -strokewidth 2 "$${marks[@]}" -resize 800x -colors 64 \
+	  runs/$(LEVEL)_spares.png
 
 # cells, registers and area by unit from the synthesized and the routed netlist, for the plan
 SIZES_RUN ?= F2
@@ -388,5 +459,6 @@ power-selftest:
 	PYTHON=$(PYTHON) tests/power/selftest.sh $(POWER_DIR)/selftest
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/cells $(BUILD)/views \
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_compact $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv_compact \
+	  $(BUILD)/cells $(BUILD)/views $(BUILD)/views_compact $(BUILD)/views_compare_compact \
 	  $(BUILD)/views_compare $(BUILD)/pin_order $(BUILD)/power

@@ -2,11 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 set placed_def $::env(CHECK_PLACED_DEF)
-set frozen_die {3167.64 1583.82}
-# the clock gates of release 1.1 replace the enable multiplexers, so its netlist fills the frozen core to
-# about 50%, against 52% in release 1.0
-set utilization_range {0.47 0.54}
-set macro_halo 20.0
+# outline, utilization, keep-outs and channels of the layout being checked
+source $::env(FLOW_OUTLINE)
+set frozen_die [list $die_width $die_height]
 set main_chains 8
 set faults 0
 
@@ -43,8 +41,13 @@ if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height)
     fault [format "die %.2f x %.2f um is not the frozen outline %.2f x %.2f um" \
         $die_width $die_height $frozen_width $frozen_height]
 }
+lassign $die_area_range least_area most_area
+set die_area [expr {$die_width * $die_height}]
+if {$die_area < $least_area || $die_area > $most_area} {
+    fault [format "die area %.0f um2, outside %.0f to %.0f um2" $die_area $least_area $most_area]
+}
 
-# utilization of the frozen core by the synthesized netlist and the macros, before scan and repair
+# utilization of the core by the synthesized netlist and the macros, before scan and repair
 set handle [open $floorplan_def]
 set text [read $handle]
 close $handle
@@ -73,7 +76,7 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start_utilization [expr {$start_area / $core_area}]
 lassign $utilization_range lowest highest
 if {$start_utilization < $lowest || $start_utilization > $highest} {
-    fault [format "utilization of the frozen core %.1f%%, outside %.0f%% to %.0f%%" \
+    fault [format "utilization of the core %.1f%%, outside %.0f%% to %.0f%%" \
         [expr {100 * $start_utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 }
 set placed_area 0.0
@@ -177,7 +180,6 @@ if {$intruders > 5} {
 }
 
 # soft channels at both ends of each back-to-back pair
-set channel_width 80.0
 set margin [expr {round(0.01 * $units)}]
 foreach pattern {*u_segment_buffer.u_ram *u_lifting_state.u_ram} {
     set upper [macro "${pattern}0.*"]

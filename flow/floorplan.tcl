@@ -15,18 +15,13 @@ set block [ord::get_db_block]
 set row_height 3.78
 set site_width 0.48
 
-# outline frozen with the RTL, 413 rows of 6,557 sites
-set die_width 3167.64
-set die_height 1583.82
-set core_left 10.08
-set core_bottom 11.34
-set core_width 3147.36
-set core_height 1561.14
+# outline, macro spacing, keep-outs and channels of the layout being built
+source $::env(FLOW_OUTLINE)
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 
-# starting utilization of this netlist in the frozen core
+# starting utilization of this netlist in the core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -93,7 +88,6 @@ foreach inst [lrange $stripe_macros 3 5] x $columns {
 }
 
 # back-to-back pairs in the band, segment buffer in the west half and lifting state in the east half
-set pair_gap 5.04
 set band_bottom [expr {$core_bottom + $stripe_height}]
 set band_top $north_y
 set band_middle [expr {($band_bottom + $band_top) / 2}]
@@ -127,7 +121,6 @@ foreach inst $placed {
 }
 
 # keep-outs
-set macro_halo 20.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach inst $placed {
     set box [$inst getBBox]
@@ -142,8 +135,6 @@ foreach inst $placed {
 # The lower macro of a pair faces south, but the logic that it feeds lies north and west of the pair, so its
 # buses climb past the pair's ends on Metal2 and Metal4. Soft blockages keep the placer's cells out of those
 # channels, and repair and clock buffers can still be legalized into them.
-set channel_width 80.0
-set pin_strip_height 20.0
 foreach pair [list $segment_macros $state_macros] {
     set top [[lindex $pair 0] getBBox]
     set bottom [[lindex $pair 1] getBBox]

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set step $::env(FLOW_PLACE_STEP)
-set density 0.55
+source $::env(FLOW_OUTLINE)
+set density $placement_density
 
 if {$step eq "global"} {
     # a first timing-driven placement, which also drops the synthesis buffers, gives the scan chains their order

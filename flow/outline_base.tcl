@@ -1,0 +1,23 @@
+# release 1.3 at the requirements' outline: 52% starting utilization, frozen with the RTL
+
+# 413 rows of 6,557 sites
+set die_width 3167.64
+set die_height 1583.82
+set core_left 10.08
+set core_bottom 11.34
+set core_width 3147.36
+set core_height 1561.14
+
+# the clock gates of release 1.1 replace the enable multiplexers, so its netlist fills the frozen core to
+# about 50%, against 52% in release 1.0
+set utilization_range {0.47 0.54}
+set die_area_range {5000000 5030000}
+
+# macros, keep-outs and channels
+set pair_gap 5.04
+set macro_halo 20.0
+set channel_width 80.0
+set pin_strip_height 20.0
+
+# placement
+set placement_density 0.55
