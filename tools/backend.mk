@@ -40,7 +40,7 @@ BACKEND_SETTINGS := FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_RESULTS=$(
   PYTHON=$(PYTHON)
 CTS_SETTINGS := FLOW_CTS_ARGS='$(CTS_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)'
 ROUTE_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)' \
-  FLOW_ROUTE_FORCE=$(ROUTE_FORCE) FLOW_ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT)
+  FLOW_ROUTE_FORCE=$(ROUTE_FORCE) FLOW_ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) FLOW_OUTLINE=$(OUTLINE_SETTINGS)
 ECO_SETTINGS := FLOW_DROUTE_ARGS='$(DROUTE_TOOL_ARGS)' FLOW_REPAIR_ARGS='$(REPAIR_TOOL_ARGS)' FLOW_ECO_ROUNDS=$(ECO_ROUNDS)
 VIEWS_SETTINGS := FLOW_VIEWS=$(VIEWS_DIR)
 COMPARE_SETTINGS := $(VIEWS_SETTINGS) FLOW_COMPARE_DIR=$(COMPARE_DIR)
@@ -68,7 +68,7 @@ $(LAYOUT_DIR)/$(1).inputs: $(2) backend-force
 endef
 
 $(eval $(call content_inputs,6_cts,$(LAYOUT_DIR)/5_place.odb flow/cts.tcl flow/sram_hold.py $(BACKEND_COMMON),$(CTS_SETTINGS)))
-$(eval $(call content_inputs,7_route,$(LAYOUT_DIR)/6_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS)))
+$(eval $(call content_inputs,7_route,$(LAYOUT_DIR)/6_cts.odb flow/route.tcl $(OUTLINE_SETTINGS) $(BACKEND_COMMON),$(ROUTE_SETTINGS)))
 $(eval $(call content_inputs,8_eco,$(LAYOUT_DIR)/7_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ECO_SETTINGS)))
 $(eval $(call content_inputs,9_final,$(LAYOUT_DIR)/8_eco.odb flow/finish.tcl $(BACKEND_COMMON)))
 $(eval $(call content_inputs,views,$(LAYOUT_DIR)/9_final.odb flow/finish.tcl $(BACKEND_COMMON),$(VIEWS_SETTINGS)))
