@@ -181,7 +181,7 @@ if {$intruders > 5} {
 
 # soft channels at both ends of each back-to-back pair
 set margin [expr {round(0.01 * $units)}]
-foreach pattern {*u_segment_buffer.u_ram *u_lifting_state.u_ram} {
+foreach pattern {*u_segment_buffer.u_ram *u_lifting_state.u_ram} pair {segment state} {
     set upper [macro "${pattern}0.*"]
     set lower [macro "${pattern}1.*"]
     if {$upper eq "" || $lower eq ""} continue
@@ -189,8 +189,10 @@ foreach pattern {*u_segment_buffer.u_ram *u_lifting_state.u_ram} {
     set top [expr {[[$upper getBBox] yMax] + round($macro_halo * $units)}]
     set left [expr {[[$upper getBBox] xMin] - round($macro_halo * $units)}]
     set right [expr {[[$upper getBBox] xMax] + round($macro_halo * $units)}]
-    set width [expr {round($channel_width * $units)}]
-    foreach {from to} [list [expr {$left - $width}] $left $right [expr {$right + $width}]] {
+    lassign [dict get $channel_widths $pair] west_width east_width
+    set west [expr {round($west_width * $units)}]
+    set east [expr {round($east_width * $units)}]
+    foreach {from to} [list [expr {$left - $west}] $left $right [expr {$right + $east}]] {
         set found 0
         foreach blockage [$block getBlockages] {
             set box [$blockage getBBox]

@@ -135,25 +135,37 @@ foreach inst $placed {
 # The lower macro of a pair faces south, but the logic that it feeds lies north and west of the pair, so its
 # buses climb past the pair's ends on Metal2 and Metal4. Soft blockages keep the placer's cells out of those
 # channels, and repair and clock buffers can still be legalized into them.
-foreach pair [list $segment_macros $state_macros] {
+foreach pair [list $segment_macros $state_macros] widths [list [dict get $channel_widths segment] [dict get $channel_widths state]] {
+    lassign $widths west_width east_width
     set top [[lindex $pair 0] getBBox]
     set bottom [[lindex $pair 1] getBBox]
     set channel_bottom [expr {[microns [$bottom yMin]] - $macro_halo}]
     set channel_top [expr {[microns [$top yMax]] + $macro_halo}]
     set pair_left [expr {[microns [$top xMin]] - $macro_halo}]
     set pair_right [expr {[microns [$top xMax]] + $macro_halo}]
-    foreach {left right} [list [expr {$pair_left - $channel_width}] $pair_left $pair_right [expr {$pair_right + $channel_width}]] {
+    set strip_left [expr {$pair_left - $west_width}]
+    set strip_right [expr {$pair_right + $east_width}]
+    foreach {left right} [list $strip_left $pair_left $pair_right $strip_right] {
         set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $channel_bottom] [dbu $right] [dbu $channel_top]]
         $blockage setSoft
     }
-    puts [format "floorplan: channels of %.1f um at both ends of %s, y %.2f to %.2f" $channel_width \
-        [[lindex $pair 0] getName] $channel_bottom $channel_top]
+    puts [format "floorplan: channels of %.1f and %.1f um at the west and east ends of %s, y %.2f to %.2f" \
+        $west_width $east_width [[lindex $pair 0] getName] $channel_bottom $channel_top]
 
     # the lower macro's buses turn west and east right in front of its pins, so cells keep off a strip there too
-    set strip [odb::dbBlockage_create $block [dbu [expr {$pair_left - $channel_width}]] \
-        [dbu [expr {$channel_bottom - $pin_strip_height}]] [dbu [expr {$pair_right + $channel_width}]] [dbu $channel_bottom]]
+    set strip [odb::dbBlockage_create $block [dbu $strip_left] [dbu [expr {$channel_bottom - $pin_strip_height}]] \
+        [dbu $strip_right] [dbu $channel_bottom]]
     $strip setSoft
     puts [format "floorplan: strip of %.1f um in front of the pins of %s" $pin_strip_height [[lindex $pair 1] getName]]
+
+    # where the band above a pair is narrow, the upper macro's buses turn just as close in front of its pins
+    if {$upper_pin_strip_height > 0} {
+        set strip [odb::dbBlockage_create $block [dbu $strip_left] [dbu $channel_top] \
+            [dbu $strip_right] [dbu [expr {$channel_top + $upper_pin_strip_height}]]]
+        $strip setSoft
+        puts [format "floorplan: strip of %.1f um in front of the pins of %s" $upper_pin_strip_height \
+            [[lindex $pair 0] getName]]
+    }
 }
 
 # tracks on the cells' grid

@@ -16,8 +16,15 @@ set die_area_range {5000000 5030000}
 # macros, keep-outs and channels
 set pair_gap 5.04
 set macro_halo 20.0
-set channel_width 80.0
+# soft channels at the west and east ends of each macro pair
+set channel_widths {segment {80.0 80.0} state {80.0 80.0}}
 set pin_strip_height 20.0
+set upper_pin_strip_height 0.0
 
 # placement
 set placement_density 0.55
+
+# routing
+# Capacity kept back from global routing for the detailed router. Metal2 and Metal3 carry the cells' pin access,
+# so they keep the most, and a global route that leaves it free takes the detailed router less than half as long.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -15,8 +15,19 @@ set die_area_range {0 4000000}
 # macros, keep-outs and channels
 set pair_gap 5.04
 set macro_halo 20.0
-set channel_width 80.0
+# soft channels at the west and east ends of each macro pair; the read data of the lower lifting-state macro
+# climb past the west end of its pair to the wavelet logic above it
+set channel_widths {segment {80.0 80.0} state {120.0 80.0}}
+# strips in front of the macros' pins, where their buses turn west and east; the band above and below each pair is
+# 270 to 300 um, so the upper macros' buses turn as close to their pins as the lower macros' do
 set pin_strip_height 20.0
+set upper_pin_strip_height 20.0
 
 # placement
 set placement_density 0.70
+
+# routing
+# Capacity kept back from global routing for the detailed router, less than in release 1.3 on every layer. The
+# buses of the lifting-state and segment macros turn at the corners of their pairs' pin edges with one to three
+# tracks too few there, while Metal3 to Metal5 are less than half used over the block.
+set route_layer_adjustments {Metal2 0.6 Metal3 0.35 Metal4 0.1 Metal5 0.1}

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-# Capacity kept back from global routing for the detailed router. Metal2 and Metal3 carry the cells' pin access,
-# so they keep the most, and a global route that leaves it free takes the detailed router less than half as long.
-set layer_adjustments [env_or FLOW_LAYER_ADJUST {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}]
+# capacity kept back from global routing for the detailed router, from the layout's settings
+source $::env(FLOW_OUTLINE)
+set layer_adjustments [env_or FLOW_LAYER_ADJUST $route_layer_adjustments]
 set stop_after [env_or FLOW_ROUTE_STOP detailed]
 set repair_args [env_or FLOW_REPAIR_ARGS {}]
 set route_args [env_or FLOW_DROUTE_ARGS {}]
