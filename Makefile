@@ -82,16 +82,23 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early$(OUTLINE_SUFFIX)
 
-# both layouts, the full sign-off of each configuration one after the other, since each records into
-# runs/signoff.csv, then the project's own checks of each routed layout
+# both layouts, then the full sign-off of the three configurations side by side, each with its own folder, log and
+# share of the threads, then the project's own checks of each routed layout
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118) $(CONFIG_COMPACT)
+SIGNOFF_THREADS ?= 5
 signoff:
 	$(MAKE) OUTLINE=base backend pin-order base-digest base-digest-selftest
 	$(MAKE) OUTLINE=compact backend pin-order
+	mkdir -p $(BUILD)/signoff
+	pids=()
 	for config in $(SIGNOFF_CONFIGS); do
-	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=$$?
+	  name=$$(basename $$config .toml)
+	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 &
+	  pids+=($$!)
 	done
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done
+	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(BUILD)/signoff/$$(basename $$config .toml).log; done
 	$(MAKE) OUTLINE=base checks || status=$$?
 	$(MAKE) OUTLINE=compact checks || status=$$?
 	exit $${status:-0}
@@ -287,10 +294,11 @@ test: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
 test: docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
   place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift compact-place
 
-# the compact derivative through placement: equivalence, the early sign-off run, and the floorplan check with its
-# refused cases
+# the compact derivative through placement: the early sign-off run, the floorplan check with its refused cases and
+# its pin rows; its netlists are proved equal to the RTL by the full sign-off's equivalence check, not here, which
+# keeps CI near its time
 compact-place:
-	$(MAKE) OUTLINE=compact place equiv early floorplan-check floorplan-selftest
+	$(MAKE) OUTLINE=compact place early floorplan-check floorplan-selftest compact-pins
 
 
 # pictures of the routed block for the README and the run records, one with a ring around each spare cluster
