@@ -8,7 +8,7 @@ and the requirements, and S6 to S8 from the review of the changed right edge of 
 came from the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for
 clock gating against the requirements and release 1.0. Q1 to Q4 came from the review of the release 1.2 plan for
 spare cells and held pins, and T1 to T5 from the review of the release 1.2.1 plan for the error cause register as a
-metal-only change. U1 to U5 came from the review of the release 1.3 plan for the 130 MHz grade. Release 1.2.1 builds
+metal-only change. U1 to U5 came from the review of the release 1.3 plan for the 130 MHz grade. V1 and V2 came from the review of the release 1.4 plan for the compact derivative. Release 1.2.1 builds
 from commit ea22b96, which keeps its patch, the base digests of release 1.2 and the make targets of its ECO, so rows
 T1 to T5 name where each covering test stands now. Where a covering test is not in place yet, the row says so.
 
@@ -451,3 +451,34 @@ Release 1.3 review
      - The rule is stated as the check applies it, and the port budgets count from the mean arrival (Budgets, Port
        budgets).
      - Sign-off's clocks check of both grades (port skew 0.118 ns in release run R5).
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - serious
+     - The plan made the core 2:1 and added the margins, which gives a die of 2,821.92 x 1,425.06 um (1.980:1), where
+       release 1.3's die is exactly 2:1. Rows rounded up also leave the starting utilization just under 65%, so a
+       check of exactly 65% fails on any outline.
+     - The outline is derived as release 1.3's was: die 2:1, rows rounded up, sites rounded down, the same margins
+       (Size and floorplan, Compact derivative). The floorplan check holds the 2:1 die, 64% to 66% and the die limit.
+     - The floorplan check of the derivative in ``make test``, with its refused cases (a die 100 um narrower, one
+       over 4,000,000 um\ :sup:`2`, a netlist without its plain flops); run D2: 2,789.64 x 1,394.82 um, 64.8%.
+   * - V2
+     - serious
+     - The plan sized the outline from 1.05 mm\ :sup:`2`, release 1.0's ungated netlist, where the netlist of
+       release 1.3 has about 0.96 mm\ :sup:`2`. The die would be 22% smaller than planned, every gap and channel 5
+       to 7% narrower, and the free area 29% smaller, not a fifth.
+     - The outline is sized from the 959,484 um\ :sup:`2` that the floorplan script logs for the frozen netlist,
+       and the channels are restated from it. The locked die limit is 4,000,000 um\ :sup:`2`.
+     - Sign-off's goal on the die area in run D2 (3,891,046 um\ :sup:`2`); the plan's channel table; the
+       congestion maps of run record P4 and D2, from which the channels and strips were set.

@@ -441,6 +441,80 @@ of 100.8 um, which carry the block's supply pins. Over each macro, horizontal Me
 20 um join its vertical Metal4 supply pins to the TopMetal1 straps. Metal5 carries no strap outside the macros,
 because a Metal5 strap beside a rail blocks that rail's via stack. The grid uses no layer above TopMetal1.
 
+Compact derivative
+------------------
+
+Release 1.4 adds the level ``htj2k_decoder_compact``: the same netlist, macros, pins, pin order per edge, register
+map, clocks, modes and port budgets, laid out at 130 MHz in an outline sized for 65% starting utilization. Its
+routed cells in release 1.3 cover only 38% of the core outside the macros, so the smaller outline recovers about
+1.1 mm\ :sup:`2` of each instance. One tree builds both layouts. ``OUTLINE=base`` (the default) builds release
+1.3 in ``build/layout`` and ``OUTLINE=compact`` the derivative in ``build/layout_compact``. Each layout's outline,
+macro spacing, keep-outs, channels, placement density and global-route adjustments stand in ``flow/outline_base.tcl``
+or ``flow/outline_compact.tcl``, which the floorplan, placement and routing stages and the floorplan check read.
+Release 1.3's routed DEF stays byte for byte the one that its release run built (``make base-digest``).
+
+The outline is derived as release 1.3's was. The floorplan script logs 959,484 um\ :sup:`2` of synthesized cells
+for the frozen netlist, so the core needs (959,484 + 1,502,120) / 0.65 = 3,787,083 um\ :sup:`2`. With the die
+twice as wide as tall and release 1.3's margins, a core height *h* gives a core width of 2\ *h* + 25.2 um, and
+(2\ *h* + 25.2) *h* = 3,787,083 gives *h* = 1,369.77 um. Rounded up to 363 rows of 3.78 um, the core is 1,372.14
+um tall and the die 1,394.82 um tall and 2,789.64 um wide. The core width, 2,789.64 less 20.16 um, is snapped down
+to 5,769 sites of 0.48 um, 2,769.12 um. The die has 3,891,046 um\ :sup:`2`, 22.4% less than release 1.3, and the
+netlist fills 64.8% of the core. Rows rounded up always leave the figure just under 65%, so the floorplan check
+holds 64% to 66%, the 2:1 die and the die limit of 4,000,000 um\ :sup:`2`.
+
+The floorplan script places the macros as for release 1.3, from the outline. The stripe-store macros of each row sit
+at the west end, the centre and the east end, the segment pair is centred at a quarter of the core width and the
+lifting-state pair at three quarters, both pairs on the band's middle line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - channel
+     - release 1.3
+     - compact derivative
+   * - band between the macro rows
+     - 1,177 um
+     - 988 um
+   * - gaps between the stripe-store macros of a row
+     - 397 um
+     - 208 um (168 um between keep-outs)
+   * - above and below the segment pair
+     - 370 and 361 um
+     - 275 and 266 um
+   * - above and below the lifting-state pair
+     - 398 and 391 um
+     - 304 and 296 um
+   * - between the pairs; east of the lifting-state pair
+     - 839 and 395 um
+     - 649 and 300 um
+   * - soft channels at the west and east ends of the segment pair
+     - 80 and 80 um
+     - 80 and 80 um
+   * - soft channels at the west and east ends of the lifting-state pair
+     - 80 and 80 um
+     - 120 and 80 um
+   * - soft strips in front of the lower and the upper macros' pins
+     - 20 um and none
+     - 20 um and 20 um
+
+The channels and strips of the derivative were set from the congestion maps of its first global routes (run record
+P4 and D2). With release 1.3's channels the route overflowed by 34 tracks at the pin corners of both pairs. Most of
+the overflow lay at the west end of the lifting-state pair, where the read data of the lower macro climb past the
+pair to the wavelet logic above it, and at the upper macros' pin edges, where the band above each pair is now less
+than 310 um and the buses turn as close to the pins as those of the lower macros. Global placement runs at a target
+density of 0.70, against a minimum of 0.657 for the cells over the free area. Global routing keeps back less capacity
+than in release 1.3 (60% of Metal2, 35% of Metal3 and 10% of Metal4 and Metal5), because the last overflow was one
+track on single edges at the pin corners, while Metal3 to Metal5 are less than half used over the block.
+
+The pins keep their edges, layers and order. Each edge's pins move along the edge with the macros that they sit
+beside: the south pins by -189.12 um with the middle macro of the south row, the west and east pins by -94.50 um with
+the band's middle line. ``flow/pin_contract.py`` derives these rows from release 1.3's contract, and ``make
+compact-pins`` compares them with the derivative's contract ``views/htj2k_decoder_compact_pins.csv``, which is the
+order written from its routed views. The south pins lie from 950.88 to 996.96 um and from 1,791.84 to 1,897.44 um,
+the west pins from 334.32 to 424.20 um and the east pins from 437.64 to 513.24 um. ``clk`` is 5.12 um east of the
+middle south macro, the gap end nearest the middle of the die. The power grid has the same straps and pitch.
+
 .. include:: plan/layout.rst
 
 .. include:: plan/buffers.rst

@@ -237,6 +237,28 @@ without fill. A record of each run stands beside this table.
      - 0
      - 70,952
      - 1.31
+   * - P4
+     - 164af89 (release 1.3), compact outline of 37fd6b9 to 963685f
+     - placement and global route at 7.692 ns, seven floorplan and routing settings judged at global route; density
+       0.70
+     - -0.012 to -0.486 (ideal clocks), +0.34 to +0.52 at global route
+     - -0.012 to -1.396
+     - +0.06 to +0.08 at global route
+     - 34, 42, 13, 19, 4, 2, 0
+     -
+     - 51,804 synthesized
+     - 71% of the core
+   * - D2
+     - 164af89 (release 1.3), layout of 963685f
+     - GDS at 7.692 ns in the compact outline (3,891,046 um\ :sup:`2`), whole sign-off of the derivative (all but
+       the record); power 70.42 mW at 130 MHz on the workload, 10.04 mW idle
+     - +0.348
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 69,012
+     - 1.28
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
@@ -246,6 +268,7 @@ channels of the gated netlist, ``r2_release.rst`` the release run of 1.1 with it
 the first layout with spare clusters and held pins, ``r3_release.rst`` the release run of 1.2, ``m1_eco.rst`` the
 first layout of the metal-only ECO of release 1.2.1, and ``r4_release.rst`` its release run. ``p3_d1_grade_130.rst``
 records the first placement of the 130 MHz grade (P3) and its first routed layout with the sign-off of both grades
-(D1), and ``r5_release.rst`` the release run of 1.3 (R5). Run B1 differs from B2 only in the views it was placed
+(D1), and ``r5_release.rst`` the release run of 1.3 (R5). ``p4_d2_compact.rst`` records the placements and global routes
+of the compact derivative (P4) and its first routed layout with the sign-off of its configuration (D2). Run B1 differs from B2 only in the views it was placed
 with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the
 sign-off tool's, on its own extraction.
