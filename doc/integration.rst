@@ -84,6 +84,70 @@ whose layout and views are those that R5 signed off. Run R3 is the release run o
 the outline, pins and floorplan that 1.3 keeps give the same value. Where a figure of release 1.1 (run R2, commit
 612bd9b) or 1.0 (runs C1 and R1) is given, the text says so.
 
+Compact derivative
+------------------
+
+``htj2k_decoder_compact`` is a second part of release 1.4: the netlist of release 1.3 laid out in a smaller outline
+at 130 MHz, with the same ports, pin order per edge, register map, clocks, modes, port budgets and macros. Its views
+carry the same cell name, ``htj2k_decoder``, and are built into ``build/views_compact`` by ``make OUTLINE=compact
+views``. A chip instantiates one of the two parts, and its top routes to the pins of the one it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.3
+     - compact derivative (D2)
+   * - die (outline of the abstract)
+     - 3,167.64 x 1,583.82 um
+     - 2,789.64 x 1,394.82 um
+   * - die area
+     - 5,016,972 um\ :sup:`2`
+     - 3,891,046 um\ :sup:`2`
+   * - core, inside the die
+     - 3,147.36 x 1,561.14 um at (10.08, 11.34) um
+     - 2,769.12 x 1,372.14 um at (10.08, 11.34) um
+   * - pin contract
+     - ``views/htj2k_decoder_pins.csv``
+     - ``views/htj2k_decoder_compact_pins.csv``
+   * - south pins (Metal2), x
+     - 1,140.00 to 1,186.08 and 1,980.96 to 2,086.56 um
+     - 950.88 to 996.96 and 1,791.84 to 1,897.44 um
+   * - west pins (Metal3), y
+     - 428.82 to 518.70 um
+     - 334.32 to 424.20 um
+   * - east pins (Metal3), y
+     - 532.14 to 607.74 um
+     - 437.64 to 513.24 um
+   * - supply straps on TopMetal1, each net
+     - 31
+     - 28 ``VDD`` and 27 ``VSS``
+   * - power on the workload at 130 MHz
+     - 72.40 mW (R5)
+     - 70.42 mW
+   * - power at idle at 130 MHz
+     - 11.06 mW (R5)
+     - 10.04 mW
+   * - IR drop on the workload, worse rail
+     - 0.106% (R5)
+     - 0.091%
+   * - ``clk`` latency and skew, slow corner; port skew
+     - 2.568 and 0.297 ns; 0.118 ns (R5)
+     - 2.472 and 0.224 ns; 0.068 ns
+   * - spare clusters; reach of a spare flop and of ten spare gates
+     - 64; 178.8 and 187.2 um (R5)
+     - 37; 174.7 and 179.4 um
+
+Each edge keeps its pins in release 1.3's order and spacing. The south pins lie 189.12 um further west, beside the
+middle macro of the south row as in release 1.3, and the west and east pins 94.50 um lower, with the band's middle
+line. The derivative's contract is the order written from its routed views, and ``make OUTLINE=compact pin-order``
+holds the routed pins to it byte for byte. The grid has the same straps, width and pitch, the first ``VDD`` strap at
+the same offset from the core, so the chip reaches the pins from TopMetal2 as for release 1.3. The figures of the
+derivative come from development run D2 (``runs/p4_d2_compact.rst``), which passed every check of its configuration
+but the record. The derivative is not signed off until its release run has given SIGNOFF PASS under the release bars,
+and its base digests for a metal-only change are recorded by that run.
+
 Release 1.2.1
 -------------
 

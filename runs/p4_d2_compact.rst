@@ -192,6 +192,10 @@ layout holds 37 spare clusters (814 cells, 11,748 um\ :sup:`2`), and every regis
 flop and 179.4 um of its tenth nearest spare gate (release 1.3: 64 clusters, 178.8 and 187.2 um). ``make
 OUTLINE=compact pin-order`` found the routed pins equal to the derivative's contract byte for byte.
 
+The figures above were read from D2's ``report.json``. Its sign-off folder was emptied afterwards, when a test of
+the side-by-side ``make signoff`` recipe ran ``--only lock`` into the same folders, so the per-rail IR figures and
+the reports of D2 were not kept; its log with the check lines was.
+
 Not run on D2: the kit's extra DRC rules, the release bars, and the record of the figures. The release run makes them
 on a clean checkout, with release 1.3's two configurations beside the derivative's. The picture
 ``runs/htj2k_decoder_compact_route.png`` was drawn from D2's layout by ``make OUTLINE=compact route-picture``.
