@@ -45,10 +45,18 @@ in a clean checkout with an empty build folder (``make signoff``):
   --names $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 1 --gds build/layout/final.gds``
   with ``--origin`` and ``--out`` (34 layer and purpose lines; its first lines name its origin and the klayout version).
 
-Both files are generated; their first line says by what. The routing stage of an ECO refuses a base whose DEF
+The compact derivative of release 1.4 has a base of its own, its routed layout as release run R6 built it from
+commit 63b2cca in a clean checkout with an empty build folder (``make signoff``):
+
+- ``base_1.4_compact.sha256``: the SHA-256 of ``build/layout_compact/final.def``, written by ``sha256sum
+  build/layout_compact/final.def`` (5e2d7abe...acb45d522). Development run D2 gave the same digest.
+- ``base_1.4_compact_layers.txt``: the digest of ``build/layout_compact/final.gds`` by layer, written by
+  ``flow/gds_layers.py write`` with the same options as release 1.3's (34 layer and purpose lines, 56 seconds).
+
+All four files are generated; their first line says by what. The routing stage of an ECO refuses a base whose DEF
 differs from the recorded SHA-256, and the changed masks of the ECO layout are counted against the digest by layer.
-An ECO configuration of sign-off for 1.3 does not exist yet; the next metal change writes it with ``[frozen]``
-against this base.
+An ECO configuration of sign-off for either base does not exist yet; the next metal change writes it with
+``[frozen]`` against its base.
 
 Self-tests
 ----------
