@@ -472,7 +472,8 @@ Release 1.4 review
      - The outline is derived as release 1.3's was: die 2:1, rows rounded up, sites rounded down, the same margins
        (Size and floorplan, Compact derivative). The floorplan check holds the 2:1 die, 64% to 66% and the die limit.
      - The floorplan check of the derivative in ``make test``, with its refused cases (a die 100 um narrower, one
-       over 4,000,000 um\ :sup:`2`, a netlist without its plain flops); run D2: 2,789.64 x 1,394.82 um, 64.8%.
+       over 4,000,000 um\ :sup:`2`, a netlist without its plain flops); run D2 and release run R6: 2,789.64 x 1,394.82 um,
+       64.8%.
    * - V2
      - serious
      - The plan sized the outline from 1.05 mm\ :sup:`2`, release 1.0's ungated netlist, where the netlist of
@@ -480,5 +481,6 @@ Release 1.4 review
        to 7% narrower, and the free area 29% smaller, not a fifth.
      - The outline is sized from the 959,484 um\ :sup:`2` that the floorplan script logs for the frozen netlist,
        and the channels are restated from it. The locked die limit is 4,000,000 um\ :sup:`2`.
-     - Sign-off's goal on the die area in run D2 (3,891,046 um\ :sup:`2`); the plan's channel table; the
-       congestion maps of run record P4 and D2, from which the channels and strips were set.
+     - Sign-off's goal on the die area in run D2 and in release run R6, also under the release bars (3,891,046
+       um\ :sup:`2`); the plan's channel table; the congestion maps of run record P4 and D2, from which the
+       channels and strips were set.

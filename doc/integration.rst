@@ -98,7 +98,7 @@ views``. A chip instantiates one of the two parts, and its top routes to the pin
 
    * - figure
      - release 1.3
-     - compact derivative (D2)
+     - compact derivative (R6)
    * - die (outline of the abstract)
      - 3,167.64 x 1,583.82 um
      - 2,789.64 x 1,394.82 um
@@ -144,9 +144,12 @@ middle macro of the south row as in release 1.3, and the west and east pins 94.5
 line. The derivative's contract is the order written from its routed views, and ``make OUTLINE=compact pin-order``
 holds the routed pins to it byte for byte. The grid has the same straps, width and pitch, the first ``VDD`` strap at
 the same offset from the core, so the chip reaches the pins from TopMetal2 as for release 1.3. The figures of the
-derivative come from development run D2 (``runs/p4_d2_compact.rst``), which passed every check of its configuration
-but the record. The derivative is not signed off until its release run has given SIGNOFF PASS under the release bars,
-and its base digests for a metal-only change are recorded by that run.
+derivative come from release run R6 of commit 63b2cca (``runs/r6_release.rst``), whose layout of the derivative is
+byte for byte that of development run D2, with SIGNOFF PASS of ``signoff/htj2k_decoder_compact.toml`` under the
+release bars. The IR drop of the derivative is 0.077% on ``VDD`` and 0.091% on ``VSS``.
+
+Base of the derivative's next metal change: ``eco/base_1.4_compact.sha256`` (SHA-256 of R6's routed DEF of the
+derivative) and ``eco/base_1.4_compact_layers.txt`` (digest of its GDS by layer).
 
 Release 1.2.1
 -------------
