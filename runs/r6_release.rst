@@ -9,7 +9,7 @@ counts:
    MHz, the 118 MHz and the compact configuration side by side with five threads each, and then ``make checks`` on
    each routed layout (92 minutes in all);
 2. ``make OUTLINE=compact extra-drc THREADS=1`` on the same checkout as soon as the derivative's GDS existed, beside
-   step 1, which had not finished when the session ended (below);
+   step 1, which timed out on the extra rules (below);
 3. ``make OUTLINE=compact power-idle`` on the derivative's routed layout (``SIM_THREADS=2``, beside step 1);
 4. the SHA-256 of the derivative's routed DEF and the digest of its GDS by layer, into ``eco/``;
 5. with the recorded figures committed and the pending row of the derivative's record removed (commit 2ddc56b, which
@@ -98,7 +98,7 @@ No ``[[allow]]``, ``[[retimed]]`` or other exception was added for release 1.4: 
    * - the kit's extra DRC rules
      - 0 markers (R5)
      - the same layout
-     - not finished
+     - timed out with one thread (main rules pass)
    * - cells: synthesized, placed; area without macros
      - 51,804, 70,952; 1.307 mm\ :sup:`2`
      - the same
@@ -154,10 +154,15 @@ What failed or went unchecked
 - Nothing failed in R6 but the derivative's record check in the ``--record`` run, as expected before its pending
   row was removed.
 - The kit's extra DRC rules on the derivative's GDS did not finish. Step 2 ran them with ``THREADS=1``, so the deck
-  ran its main tables and all six parts of the extra rules in one process on one core, where R5 spread them over four;
-  after 2 hours 40 minutes, beside the sign-off runs, it had not reported, and it ended with the session. No marker
-  of these rules is known for the derivative, and the item stands open in the README. ``make OUTLINE=compact
-  extra-drc THREADS=4`` runs them.
+  ran the extra rules in one process on one core, where R5 spread their parts over four. After 3 hours 41 minutes,
+  beside the sign-off runs, the DRC check passed the main rules and stopped the extra ones at its time-out::
+
+      ERROR drc          2 of 3 items passed, 13242 s
+              error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); ...
+      SIGNOFF FAIL htj2k_decoder_compact_extra (not signed off): 0 passed; failed: drc; ...
+
+  No marker count of these rules exists for the derivative, and the item stands open in the README. ``make
+  OUTLINE=compact extra-drc THREADS=4`` runs them again.
 - The kit's density rules were not checked (``note: density was not checked``); they belong to the filled chip.
 - The macros are black boxes to DRC and LVS (the kit's views), as in every release.
 - The views of the derivative were not compared with its routed block (``make views-compare``), which was run for

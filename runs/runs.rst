@@ -262,7 +262,7 @@ without fill. A record of each run stands beside this table.
    * - R6
      - 63b2cca (release 1.4)
      - GDS of both layouts on a clean checkout, whole sign-off of the three configurations side by side with the
-       record and the release bars, the kit's extra DRC rules on the derivative (started with one thread and not finished when the session ended); 1.3's routed DEF
+       record and the release bars, the kit's extra DRC rules on the derivative (timed out after 180 minutes on one thread, main rules passed); 1.3's routed DEF
        equal to R5's, the derivative's to D2's
      - +0.324 (1.3), +0.348 (compact)
      - 0
