@@ -210,7 +210,54 @@ Results
      - 11,232 beats measured and 884 beats of flush steps, worst case 24 cycles in every class and every
        tile-component (23 on the even line of a step, 24 on the odd line)
 
-Coverage and mutants have not been run on the present RTL.
+Coverage and mutants come from the sign-off's own runs of the eight testbench runs; the figures below are those of
+release run R6 (commit 63b2cca), whose three configurations draw the same mutants and give the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - check
+     - result
+     - figures
+   * - coverage (sign-off's ``coverage`` check)
+     - passes
+     - 99.08% of the RTL's lines and 98.42% of its branches; the bar is 90%
+   * - mutants (sign-off's ``mutants`` check)
+     - passes
+     - 28 of 30 drawn over all modules caught (bar 26) and 18 of 20 in control logic (bar 14); one more drawn in
+       control logic (``query_done`` of the block order without its reset) was set aside by the check's own rule
+       for changes that reach only a RAM's idle pins, unused reads, the order of words or scan mode, and redrawn
+
+Four mutants survive, the same in every configuration. Each was read against the RTL; none changes a port in the
+runs, and the reasoning below says why none can while the specification's reset length is kept. The testbench is
+a locked file, so no probe inside the design can be added to it, and the four stay listed as misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run at the ports fails
+   * - ``fifo_count`` of the magnitude-sign reader loses its reset (``magsgn_reader``)
+     - The reader's ``start`` sets ``fifo_count`` to 0, and with it ``count``, ``valid_count``,
+       ``words_to_append`` and the bit buffer, which are all that a pop before ``start`` can move. The head of the
+       queue is read only while ``fifo_count`` is not 0, so entries are written before they are read. The reset is
+       therefore redundant with ``start``, which precedes every code-block.
+   * - ``access_write`` inverted in the wavelet's wake-up (``register_write`` at the top level)
+     - Reads wake the unit and writes don't. The registers that then move behind the closed gate are the
+       scheduler's copies of the parameter set, which it reloads on the edge of ``set_wavelet_valid`` that wakes the
+       unit itself. The unit's assertion and ``make gating`` catch it; the mutant run reads neither. The README's
+       Release 1.1 section gives the runs.
+   * - ``lift_valid`` of the dequantizer loses its reset (``dequantizer``)
+     - The reset presets the unit's settle count, so the unit clock runs during a reset, and ``lift_valid`` takes
+       ``one_valid``, which the reset clears, at the first edge. At that edge the lifting pipeline that reads it is
+       held in reset itself. A reset of the specification's minimum of 16 ``reg_clk`` cycles spans many edges, so
+       the lost reset shows at no port; the reset run, which resets in mid-traffic, passes with it.
+   * - ``out_unit.sink_odd == SINK_WAIT`` stuck at 1 in the wavelet scheduler's ``next_out_pack``
+     - The four-column pack registers of the lifting state then load in every output cycle, not only for rows that
+       go to memory. Every unit whose rows go to memory loads all four lanes again before its even row is written
+       (in the cycle of lane 3) and its odd row (the cycle after), so the extra loads are always overwritten first.
 
 Limits of the checks
 --------------------
