@@ -138,6 +138,9 @@ views``. A chip instantiates one of the two parts, and its top routes to the pin
    * - spare clusters; reach of a spare flop and of ten spare gates
      - 64; 178.8 and 187.2 um (R5)
      - 37; 174.7 and 179.4 um
+   * - Liberty views against the routed block, every corner (``make views-compare``)
+     - within 0.006 ns (R5, views)
+     - within 0.003 ns (R6, views)
 
 Each edge keeps its pins in release 1.3's order and spacing. The south pins lie 189.12 um further west, beside the
 middle macro of the south row as in release 1.3, and the west and east pins 94.50 um lower, with the band's middle
@@ -146,7 +149,9 @@ holds the routed pins to it byte for byte. The grid has the same straps, width a
 the same offset from the core, so the chip reaches the pins from TopMetal2 as for release 1.3. The figures of the
 derivative come from release run R6 of commit 63b2cca (``runs/r6_release.rst``), whose layout of the derivative is
 byte for byte that of development run D2, with SIGNOFF PASS of ``signoff/htj2k_decoder_compact.toml`` under the
-release bars. The IR drop of the derivative is 0.077% on ``VDD`` and 0.091% on ``VSS``.
+release bars. The IR drop of the derivative is 0.077% on ``VDD`` and 0.091% on ``VSS``. Figures marked "R6, views" were measured by
+``make OUTLINE=compact views-compare`` on the build folder of R6 after its release runs, in a clean checkout of
+63b2cca, with the views that R6 signed off.
 
 Base of the derivative's next metal change: ``eco/base_1.4_compact.sha256`` (SHA-256 of R6's routed DEF of the
 derivative) and ``eco/base_1.4_compact_layers.txt`` (digest of its GDS by layer).
@@ -486,7 +491,8 @@ latency at its clock pins.
 one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
 uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
 resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
-block's own timing within 0.006 ns (R5, views; R3 also within 0.006 ns).
+block's own timing within 0.006 ns (R5, views; R3 also within 0.006 ns), and the compact derivative's views gave its
+block's timing within 0.003 ns (R6, views).
 
 The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
 pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion

@@ -141,6 +141,26 @@ Project checks
 ``make OUTLINE=compact pin-order`` found the derivative's routed pins equal to ``views/htj2k_decoder_compact_pins.csv``
 byte for byte, and release 1.3's to ``views/htj2k_decoder_pins.csv``.
 
+Views
+-----
+
+After the release runs, ``make OUTLINE=compact views-compare THREADS=4`` in a new clean checkout of 63b2cca on R6's
+build folder (1 minute 27 seconds) timed every port through the derivative's Liberty views and through its routed
+netlist with its parasitics at each corner. The views agree with the block within 0.003 ns (slow corner, output
+early arrival); ``clk`` reaches the registers at 2.298 to 2.516 ns at the slow corner (mean 2.408 ns) and at the
+port registers at 2.345 to 2.497 ns::
+
+    slow  input setup   111 arcs, block -1.431 to +1.426 ns, model - block +0.000 to +0.001 ns, most at s_axis_tvalid
+    slow  input hold    108 arcs, block -0.358 to +1.857 ns, model - block +0.000 to +0.000 ns
+    slow  output late   109 arcs, block +1.175 to +4.710 ns, model - block +0.000 to +0.002 ns, most at scan_out[7]
+    slow  output early  109 arcs, block +1.045 to +3.823 ns, model - block -0.003 to +0.000 ns, most at m_axis_tdata[51]
+    fast  input hold    108 arcs, block -0.078 to +0.740 ns, model - block +0.000 to +0.000 ns
+
+Since the checkout's files were newer than the build folder, make redid the cell list, synthesis and the layout
+stages up to placement there by their dates; the placed database came out with the same content (the clock-tree
+stage's input digest did not change), so no stage from the clock tree on ran again, and the routed DEF and GDS of
+the derivative kept their SHA-256 (``5e2d7abe...acb45d522`` and ``19af5308...8eaf6e7c2``).
+
 Base of the derivative's next metal change
 ------------------------------------------
 
@@ -165,5 +185,5 @@ What failed or went unchecked
   OUTLINE=compact extra-drc THREADS=4`` runs them again.
 - The kit's density rules were not checked (``note: density was not checked``); they belong to the filled chip.
 - The macros are black boxes to DRC and LVS (the kit's views), as in every release.
-- The views of the derivative were not compared with its routed block (``make views-compare``), which was run for
-  release 1.3's layout in R5 only.
+- The views of the derivative were compared with its routed block after the release runs (Views, above), not
+  within R6's steps.
