@@ -98,7 +98,7 @@ No ``[[allow]]``, ``[[retimed]]`` or other exception was added for release 1.4: 
    * - the kit's extra DRC rules
      - 0 markers (R5)
      - the same layout
-     - timed out with one thread (main rules pass)
+     - timed out with one thread in R6 (main rules pass); 0 markers of 862 rules in run X1 on R6's GDS
    * - cells: synthesized, placed; area without macros
      - 51,804, 70,952; 1.307 mm\ :sup:`2`
      - the same
@@ -172,7 +172,7 @@ What failed or went unchecked
 -----------------------------
 
 - Nothing failed in R6 but the derivative's record check in the ``--record`` run, as expected before its pending
-  row was removed.
+  row was removed, and the extra DRC rules below.
 - The kit's extra DRC rules on the derivative's GDS did not finish. Step 2 ran them with ``THREADS=1``, so the deck
   ran the extra rules in one process on one core, where R5 spread their parts over four. After 3 hours 41 minutes,
   beside the sign-off runs, the DRC check passed the main rules and stopped the extra ones at its time-out::
@@ -181,8 +181,18 @@ What failed or went unchecked
               error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); ...
       SIGNOFF FAIL htj2k_decoder_compact_extra (not signed off): 0 passed; failed: drc; ...
 
-  No marker count of these rules exists for the derivative, and the item stands open in the README. ``make
-  OUTLINE=compact extra-drc THREADS=4`` runs them again.
+  R6 gave no marker count of these rules. After the release runs, run X1 ran them again on R6's routed DEF and GDS
+  of the derivative (SHA-256 ``5e2d7abe...acb45d522`` and ``19af5308...8eaf6e7c2``), alone on the machine with
+  ``make OUTLINE=compact extra-drc THREADS=8 EXTRA_DRC_LAYOUT=...`` at commit f6eeb60, whose configurations and
+  make targets equal those of 63b2cca. It took 76 minutes, the longest of the six extra parts 4,116 s, and every
+  part and main table reported 0 errors with empty marker databases (``runs/extra_drc.rst``)::
+
+      PASS  drc          3 of 3 items passed, 4547 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+              note: density was not checked
+      SIGNOFF PARTIAL htj2k_decoder_compact_extra (not signed off): 1 passed; not run: lock, design, bench, ...
+
+  The deck's item reads ``ran 862 KLayout rules``, as on release 1.3's layout in R5.
 - The kit's density rules were not checked (``note: density was not checked``); they belong to the filled chip.
 - The macros are black boxes to DRC and LVS (the kit's views), as in every release.
 - The views of the derivative were compared with its routed block after the release runs (Views, above), not

@@ -262,8 +262,8 @@ without fill. A record of each run stands beside this table.
    * - R6
      - 63b2cca (release 1.4)
      - GDS of both layouts on a clean checkout, whole sign-off of the three configurations side by side with the
-       record and the release bars, the kit's extra DRC rules on the derivative (timed out after 180 minutes on one thread, main rules passed); 1.3's routed DEF
-       equal to R5's, the derivative's to D2's
+       record and the release bars, the kit's extra DRC rules on the derivative (timed out after 180 minutes on
+       one thread, main rules passed); 1.3's routed DEF equal to R5's, the derivative's to D2's
      - +0.324 (1.3), +0.348 (compact)
      - 0
      - +0.068 (1.3), +0.076 (compact)
@@ -271,6 +271,16 @@ without fill. A record of each run stands beside this table.
      - 0
      - 70,952 and 69,012
      - 1.31 and 1.28
+   * - X1
+     - 63b2cca (R6's layout of the derivative)
+     - the kit's extra DRC rules on R6's GDS of the compact derivative, eight threads: 0 markers of 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
@@ -282,6 +292,6 @@ first layout of the metal-only ECO of release 1.2.1, and ``r4_release.rst`` its 
 records the first placement of the 130 MHz grade (P3) and its first routed layout with the sign-off of both grades
 (D1), and ``r5_release.rst`` the release run of 1.3 (R5). ``p4_d2_compact.rst`` records the placements and global routes
 of the compact derivative (P4) and its first routed layout with the sign-off of its configuration (D2), and ``r6_release.rst`` the release run of 1.4
-(R6). Run B1 differs from B2 only in the views it was placed
+(R6); the extra DRC rules on its derivative (X1) are in ``extra_drc.rst``. Run B1 differs from B2 only in the views it was placed
 with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the
 sign-off tool's, on its own extraction.
