@@ -33,8 +33,24 @@ SLOW_LIBS := $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(SRAM_MASTERS),$(call macro_lib,$(master),slow_1p08V_125C))
 CHECK_CELLS := $(PYTHON) flow/check_cells.py --approved $(CELL_DIR)/approved.txt --allow 'RM_IHPSG13_*'
 
-# approved cell list
-$(CELL_DIR)/approved.txt: flow/cell_list.py
+# A stage runs again when the content of its inputs or settings changes, not their dates. Its .inputs file holds
+# their hash and is rewritten only when that differs. $(1) hash file, $(2) input files, $(3) settings of the stage
+define stage_inputs
+$(1): $(2) stage-force
+	mkdir -p $$(dir $$@)
+	{ sha256sum $(2); echo "$(3)"; } | sha256sum > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: stage-force
+stage-force:
+
+# approved cell list, from the flow platform's standard-cell Liberty of each corner
+CELL_CORNERS := fast_1p32V_m40C slow_1p08V_125C typ_1p20V_25C
+CELL_SOURCES := $(foreach corner,$(CELL_CORNERS),$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib)
+FILTERED_LIBS := $(foreach corner,$(CELL_CORNERS),$(CELL_DIR)/sg13g2_stdcell_$(corner).lib)
+$(eval $(call stage_inputs,$(CELL_DIR)/cells.inputs,flow/cell_list.py $(CELL_SOURCES),$(PYTHON)))
+$(CELL_DIR)/approved.txt: $(CELL_DIR)/cells.inputs
 	$(PYTHON) flow/cell_list.py --liberty $(PLATFORM)/lib --out $(CELL_DIR)
 
 cells: $(CELL_DIR)/approved.txt
@@ -48,7 +64,9 @@ cells-selftest: $(CELL_DIR)/approved.txt
 	echo "check_cells refused off_list.v as expected"
 
 # synthesis
-$(NETLIST): $(RTL_FILES) design.json $(SDC) tools/synth.tcl $(CELL_DIR)/approved.txt
+$(eval $(call stage_inputs,$(SYNTH_DIR)/synth.inputs,$(RTL_FILES) design.json $(SDC) tools/synth.tcl \
+  $(CELL_DIR)/approved.txt $(FILTERED_LIBS),SYNTH_THREADS=$(FLOW_THREADS)))
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(CELL_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -66,11 +84,13 @@ LAYOUT_COMMON := flow/setup.tcl tools/layout_settings.tcl $(SDC) $(CELL_DIR)/app
 run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(3) $(LAYPNR) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
   || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/1_floorplan.inputs,$(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV)))
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 	grep '^floorplan:' $(LAYOUT_DIR)/1_floorplan.log
 
-$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pins.tcl $(PIN_CONTRACT) $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/2_pins.inputs,$(LAYOUT_DIR)/1_floorplan.odb flow/pins.tcl $(PIN_CONTRACT) $(LAYOUT_COMMON),$(LAYOUT_ENV)))
+$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/2_pins.inputs
 	mkdir -p $(dir $(PIN_ORDER))
 	$(call run_stage,flow/pins.tcl,2_pins)
 	grep '^pins:' $(LAYOUT_DIR)/2_pins.log
@@ -94,21 +114,26 @@ pins-selftest: $(LAYOUT_DIR)/1_floorplan.odb
 	fi
 	echo "pins-selftest: PASS"
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pins.odb flow/scan.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/3_scan.inputs,$(LAYOUT_DIR)/2_pins.odb flow/scan.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV) FLOW_SCAN_STEP=swap))
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.inputs
 	$(call run_stage,flow/scan.tcl,3_scan,FLOW_SCAN_STEP=swap)
 	grep '^scan:' $(LAYOUT_DIR)/3_scan.log
 
-$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/4_pdn.inputs,$(LAYOUT_DIR)/3_scan.odb flow/pdn.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV)))
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/4_pdn.inputs
 	$(call run_stage,flow/pdn.tcl,4_pdn)
 
-$(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/4_pdn.odb flow/place.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/5_1_global.inputs,$(LAYOUT_DIR)/4_pdn.odb flow/place.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV) FLOW_PLACE_STEP=global))
+$(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/5_1_global.inputs
 	$(call run_stage,flow/place.tcl,5_1_global,FLOW_PLACE_STEP=global)
 
-$(LAYOUT_DIR)/5_2_scan.odb: $(LAYOUT_DIR)/5_1_global.odb flow/scan.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/5_2_scan.inputs,$(LAYOUT_DIR)/5_1_global.odb flow/scan.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV) FLOW_SCAN_STEP=stitch))
+$(LAYOUT_DIR)/5_2_scan.odb: $(LAYOUT_DIR)/5_2_scan.inputs
 	$(call run_stage,flow/scan.tcl,5_2_scan,FLOW_SCAN_STEP=stitch)
 	grep '^scan:' $(LAYOUT_DIR)/5_2_scan.log
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_2_scan.odb flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_inputs,$(LAYOUT_DIR)/5_place.inputs,$(LAYOUT_DIR)/5_2_scan.odb flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV) FLOW_PLACE_STEP=final))
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.inputs
 	$(call run_stage,flow/place.tcl,5_place,FLOW_PLACE_STEP=final)
 	grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/5_place.log
 	$(CHECK_CELLS) --report $(LAYOUT_DIR)/5_place_cells.txt $(PLACED_DEF)
