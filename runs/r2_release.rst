@@ -48,7 +48,7 @@ mutants, all and control               29 of 30, 18 of 20          28 of 30, 18 
 throughput / latency                   1.1665 / 24 cycles          1.1665 / 24 cycles
 =====================================  ==========================  ==========================
 
-The surviving mutant that is new in 1.1 is explained in the README. ``make checks`` passed: the cell list (0
+The surviving mutant that is new in 1.1 is explained in the release history (Release 1.1). ``make checks`` passed: the cell list (0
 off-list instances in 67,896 netlist instances), the scan shift of all nine chains (2,752 cycles at 40 ns), the trace
 of all 1,782 gates' test enables to ``scan_en``, the capture run (8 patterns, 85,600 bits compared, 2,776 unknown in
 the reference, mostly SRAM reads), the four-state reset run with two random starts, and the latency test (24 cycles,

@@ -247,8 +247,8 @@ a locked file, so no probe inside the design can be added to it, and the four st
    * - ``access_write`` inverted in the wavelet's wake-up (``register_write`` at the top level)
      - Reads wake the unit and writes don't. The registers that then move behind the closed gate are the
        scheduler's copies of the parameter set, which it reloads on the edge of ``set_wavelet_valid`` that wakes the
-       unit itself. The unit's assertion and ``make gating`` catch it; the mutant run reads neither. The README's
-       Release 1.1 section gives the runs.
+       unit itself. The unit's assertion and ``make gating`` catch it; the mutant run reads neither. The release
+       history (Release 1.1) gives the runs.
    * - ``lift_valid`` of the dequantizer loses its reset (``dequantizer``)
      - The reset presets the unit's settle count, so the unit clock runs during a reset, and ``lift_valid`` takes
        ``one_valid``, which the reset clears, at the first edge. At that edge the lifting pipeline that reads it is
