@@ -41,7 +41,7 @@ endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all base-digest base-digest-selftest compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all test-function test-base base-digest base-digest-selftest compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -288,18 +288,42 @@ gating-selftest:
 latency:
 	tests/latency/run.sh
 
-# CI: unit tests, function checks, flow through placement, equivalence, early sign-off, floorplan targets; the scan
-# shift reads the placed netlist that this flow has just written
-test: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
-test: docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest power-selftest function xprop latency gating gating-selftest \
-  place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift compact-place
+# CI: the model's unit tests and the self-tests of the project's checks, then synthesis, and then three branches side
+# by side, each with its own log: the function checks with the simulations, release 1.3's layout through placement
+# with equivalence, the early sign-off run, the floorplan check and the scan shift, and the compact derivative
+# through placement. The layout branches take half of THREADS each for their sign-off runs, and their placement keeps
+# its pinned thread count, so their results are those of a run alone. The branches never remake the cell list or
+# the netlist (make -o), which only the first step writes.
+TEST_LOG_DIR := $(BUILD)/test
+TEST_HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+TEST_SHARED := -o $(CELL_DIR)/approved.txt -o $(NETLIST)
+test:
+	$(MAKE) docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest \
+	  power-selftest synth
+	mkdir -p $(TEST_LOG_DIR)
+	$(MAKE) $(TEST_SHARED) test-function > $(TEST_LOG_DIR)/function.log 2>&1 & function_pid=$$!
+	$(MAKE) $(TEST_SHARED) OUTLINE=base THREADS=$(TEST_HALF_THREADS) test-base > $(TEST_LOG_DIR)/base.log 2>&1 & base_pid=$$!
+	$(MAKE) $(TEST_SHARED) OUTLINE=compact THREADS=$(TEST_HALF_THREADS) compact-place > $(TEST_LOG_DIR)/compact.log 2>&1 & compact_pid=$$!
+	status=0
+	for branch in function:$$function_pid base:$$base_pid compact:$$compact_pid; do
+	  if wait $${branch#*:}; then result=PASS; else result=FAIL; status=1; fi
+	  echo "==== test branch $${branch%%:*}: $$result ($(TEST_LOG_DIR)/$${branch%%:*}.log)"
+	  cat $(TEST_LOG_DIR)/$${branch%%:*}.log
+	done
+	exit $$status
+
+# function checks on the sources and the simulations of the RTL
+test-function: function xprop latency gating gating-selftest
+
+# release 1.3's layout through placement; the scan shift reads the placed netlist that this flow has just written
+test-base: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
+test-base: place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
 
 # the compact derivative through placement: the early sign-off run, the floorplan check with its refused cases and
 # its pin rows; its netlists are proved equal to the RTL by the full sign-off's equivalence check, not here, which
 # keeps CI near its time
 compact-place:
 	$(MAKE) OUTLINE=compact place early floorplan-check floorplan-selftest compact-pins
-
 
 # pictures of the routed block for the README and the run records, one with a ring around each spare cluster
 route-picture: $(LAYOUT_DIR)/final.def
