@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
-and the plan. Each finding below is a failing case that they worked through, with the fix that the plan now
-carries and the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan
-and the requirements, and S6 to S8 from the review of the changed right edge of level 1. The third set (C1 to C7)
-came from the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for
-clock gating against the requirements and release 1.0. Q1 to Q4 came from the review of the release 1.2 plan for
-spare cells and held pins, and T1 to T5 from the review of the release 1.2.1 plan for the error cause register as a
-metal-only change. U1 to U5 came from the review of the release 1.3 plan for the 130 MHz grade. V1 and V2 came from the review of the release 1.4 plan for the compact derivative. Release 1.2.1 builds
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Each finding below is a failing case that they worked through, with the fix that the plan now carries and
+the test or run that covers it. A second set of cases (S1 to S5) came from a later reading of the plan and the
+requirements, and S6 to S8 from the review of the changed right edge of level 1. The third set (C1 to C7) came from
+the review of the first full pass, and P1 to P5 from one reviewer's reading of the release 1.1 plan for clock gating
+against the requirements and release 1.0. Q1 to Q4 came from the review of the release 1.2 plan for spare cells and
+held pins, and T1 to T5 from the review of the release 1.2.1 plan for the error cause register as a metal-only
+change. U1 to U5 came from the review of the release 1.3 plan for the 130 MHz grade. V1 and V2 came from the review
+of the release 1.4 plan for the compact derivative. W1 to W5 came from the review of the release 1.5 plan for the
+memory built-in self-test, whose bench cases are part of that release's ``memory_test`` run. Release 1.2.1 builds
 from commit ea22b96, which keeps its patch, the base digests of release 1.2 and the make targets of its ECO, so rows
 T1 to T5 name where each covering test stands now. Where a covering test is not in place yet, the row says so.
 
@@ -90,7 +92,7 @@ First review
      - medium
      - The specification's size limit of 64,000 cells lets the size check pass up to 96,000 cells.
      - Not changed. The limit is a ceiling; the planned size is held by choosing ``LANES`` nearest 32,000 cells at
-       the first synthesis, and the README reports the count against 32,000.
+       the first synthesis, and the release history (Release 1.0) reports the count against 32,000.
      - Cell count of every synthesis run in runs/.
    * - R11
      - medium
@@ -210,8 +212,8 @@ Review of the first full pass
    * - C4
      - low
      - The size row compared 66,292 cells with a plan of 32,000 that the first synthesis had already corrected.
-     - The plan gives cells, registers and area per unit from the frozen synthesis and the routed run, and the README
-       shows the estimate, the corrected plan and the measured figure.
+     - The plan gives cells, registers and area per unit from the frozen synthesis and the routed run, and the
+       release history (Release 1.0) shows the estimate, the corrected plan and the measured figure.
      - Size table in the plan; size check of every sign-off run.
    * - C5
      - medium
@@ -484,3 +486,57 @@ Release 1.4 review
      - Sign-off's goal on the die area in run D2 and in release run R6, also under the release bars (3,891,046
        um\ :sup:`2`); the plan's channel table; the congestion maps of run record P4 and D2, from which the
        channels and strips were set.
+
+Release 1.5 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - Software commits a set while a test runs with ``s_axis_tready`` low. Ingest takes the set, copies the header
+       beat without a handshake, counts that beat as data on ``s_axis_tvalid`` alone and takes the overlong path
+       (``ERROR_COUNT`` 1, ``ERROR_CAUSE`` 5). It writes a zeroed code-block into stripe-store macros that are in
+       test and later skips the real packet, so the next tile-component comes out wrong.
+     - While a test runs ingest takes no set. A ``COMMIT`` is kept and its set taken when the test ends, and a start
+       in the cycle in which ingest takes a set is refused (Interface specification, Memory test).
+     - Bench run ``memory_test``: a ``COMMIT`` and a header offered during a test and decoded after it, a refused
+       start while busy, and the start swept cycle by cycle across the cycle in which ingest takes a set.
+   * - W2
+     - serious
+     - The release 1.4 bench lists 0x0030 as unmapped and writes 0xFFFFFFFF there, which in the plan set the mask
+       and the start bit. The read-back mismatched, and a test ran into the next run's ``COMMIT``.
+     - The test registers move to 0x00C0 to 0x00C8, which no run of release 1.4 reads or writes.
+     - Every bench run of release 1.4, unchanged and passing on the release 1.5 design, none of which touches
+       0x00C0 to 0x00C8.
+   * - W3
+     - medium
+     - Software sets mask bit 3 at cycle 5,000 of a test. Collar 3 inverts its expected data from the next read, and
+       a good macro reports a fail in element 5.
+     - The mask is taken with an accepted start, and a write to ``MBIST_CONTROL`` during a test is refused and
+       changes nothing else.
+     - Bench run ``memory_test``: a write to ``MBIST_CONTROL`` during a test sets ``REFUSED`` and leaves the mask,
+       ``PORT_FAIL`` and the first-fail record of a passing test.
+   * - W4
+     - medium
+     - With one fail bit per macro, port A of a segment macro sets bit 8 and the first-fail record in the first half
+       of the test, so a port-B collar whose fail output is stuck at pass leaves the same register contents.
+     - Twelve fail and mask bits, one per tested port.
+     - Bench run ``memory_test`` with the masks 0x555 and 0xAAA, which fail every collar once, with the first fail
+       on port 0 and on port 1.
+   * - W5
+     - minor
+     - ``rst_n`` in mid-test clears the collars' flops together, so ``A_BIST_EN`` falls with ``A_BIST_MEN`` high,
+       in the cycle that the datasheet keeps free of accesses. The wrapper's assertion fires in the bench's mid-test
+       reset, and the word being written can be corrupted.
+     - The specification states that the word can be corrupted, which decoding tolerates because every word is
+       written before it is read, and the assertion is off while ``rst_n`` is low.
+     - Bench run ``memory_test``: ``rst_n`` in mid-test, the wrapper's assertion silent in reset, and a
+       tile-component decoded after the reset.

@@ -285,6 +285,20 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
      - ``STEP`` [*b*]
      - RW, staged
      - [15:0] step value *S* of subband *b*
+   * - 0x00C0
+     - ``MBIST_CONTROL``
+     - RW
+     - [0] ``START``: write 1 to start a memory test, reads 0; [15:4] ``MASK``, one bit per tested port
+   * - 0x00C4
+     - ``MBIST_STATUS``
+     - RO
+     - [0] ``RUNNING``; [1] ``DONE`` (sticky); [2] ``REFUSED`` (sticky); [3] ``FAIL`` (sticky), the OR of [15:4];
+       [15:4] ``PORT_FAIL``, one sticky bit per tested port
+   * - 0x00C8
+     - ``MBIST_FAIL``
+     - RO
+     - first failing read: [8:0] address; [12] background, 0 solid and 1 alternating; [18:16] element, 0 to 5;
+       [27:24] tested port, 0 to 11; [31] valid
 
 Subband *b* is 3 (*k* - 1) + (*o* - 1) for level *k* and orientation *o* of 1 (HL), 2 (LH) or 3 (HH), and 15 for
 LL5. Unused bits read 0. Register values outside their stated ranges give undefined output.
@@ -364,6 +378,195 @@ Requests that meet
    * - read of ``STATUS`` while a set is committed or released
      - the value before or after, taken in one ``clk`` cycle
 
+Memory test
+-----------
+
+The block tests its ten SRAM macros with a March test that runs through the macros' own BIST pins at the ``clk``
+rate and is controlled and read through the register port. Twelve ports are tested: the one port of each of the
+eight single-port macros, and port A and port B of each of the two segment-buffer macros. Bit *p* of ``MASK`` and
+of ``PORT_FAIL`` and the value *p* of the port field of ``MBIST_FAIL`` belong to tested port *p*.
+
+.. list-table:: Tested ports
+   :header-rows: 1
+   :widths: 10 30 44 16
+
+   * - index
+     - unit
+     - macro
+     - port
+   * - 0 to 5
+     - stripe store
+     - ``u_stripe_store.u_ram0`` to ``u_ram5`` (512 x 64)
+     - A
+   * - 6, 7
+     - lifting state
+     - ``u_inverse_wavelet.u_lifting_state.u_ram0``, ``u_ram1`` (512 x 64)
+     - A
+   * - 8
+     - segment buffer
+     - ``u_segment_buffer.u_ram0`` (512 x 32)
+     - A
+   * - 9
+     - segment buffer
+     - ``u_segment_buffer.u_ram0``
+     - B
+   * - 10
+     - segment buffer
+     - ``u_segment_buffer.u_ram1`` (512 x 32)
+     - A
+   * - 11
+     - segment buffer
+     - ``u_segment_buffer.u_ram1``
+     - B
+
+The three registers are in the ``clk`` domain and are cleared by ``rst_n`` alone. A write to ``MBIST_CONTROL``
+is performed in one ``clk`` cycle, its write cycle, and judged by the state of the block in that cycle.
+
+Starting a test
+~~~~~~~~~~~~~~~
+
+A write with ``START`` set is accepted when, in its write cycle, no test runs (``RUNNING`` is 0), ``STATUS`` [2]
+(busy) is 0 and no committed parameter set is waiting to be taken by ingest. An accepted start stores ``MASK``,
+which is the mask of the whole test, clears ``DONE``, ``REFUSED``, ``FAIL``, ``PORT_FAIL`` and ``MBIST_FAIL``, and
+sets ``RUNNING``, which reads 1 from the next cycle on. A start that is not accepted is refused. It sets
+``REFUSED`` and changes nothing else, so ``MASK`` keeps its value. A write with ``START`` at 0 while no test runs
+stores ``MASK`` and does nothing else. Every write is acknowledged as usual, so software reads ``MBIST_STATUS`` to
+learn whether a start was taken.
+
+While a test runs, ingest takes no parameter set and ``s_axis_tready`` stays low. When the test ends, ``RUNNING``
+falls and ``DONE`` rises in the same cycle, and the block returns to normal operation.
+
+Algorithm and length
+~~~~~~~~~~~~~~~~~~~~
+
+Every tested port runs March C- over its 512 addresses, one access per cycle. An element with two operations
+performs both at one address before it moves to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - element
+     - addresses
+     - operations at each address
+   * - 0
+     - 0 up to 511
+     - write 0
+   * - 1
+     - 0 up to 511
+     - read 0, write 1
+   * - 2
+     - 0 up to 511
+     - read 1, write 0
+   * - 3
+     - 511 down to 0
+     - read 0, write 1
+   * - 4
+     - 511 down to 0
+     - read 1, write 0
+   * - 5
+     - 0 up to 511
+     - read 0
+
+The value *v* of an operation is written and expected as a data background. Bit *i* of the word is *v* XOR (*b*
+AND (*i* mod 2)), where *b* is 0 for the solid background and 1 for the alternating one. With *b* = 1 the word of
+value 0 has its odd bits set (0xAAAAAAAA on a 32-bit port).
+
+The test has two phases, each run with the solid background and then with the alternating one. In phase A, ports 0
+to 8 and 10 run together, the eight single-port macros and port A of both segment-buffer macros. In phase B, ports 9
+and 11 run together, while port A of each segment-buffer macro is idle. Each background of a phase takes 10 x 512 =
+5,120 access cycles, so a test has 4 x 5,120 = 20,480 access cycles. A quiet cycle before and after each change of
+the BIST enables and the drain of the compare pipeline add 8 cycles. ``RUNNING`` therefore reads 1 for exactly
+20,488 cycles, 157.6 us at 7.692 ns and 173.6 us at 8.474 ns, and when ``DONE`` reads 1, ``PORT_FAIL`` and
+``MBIST_FAIL`` hold the result of every read.
+
+Results
+~~~~~~~
+
+Each read is compared with the expected word of its element and background. A set ``MASK`` bit inverts every
+expected bit of its port, so that every read of that port fails. A read that differs in any bit sets its port's
+``PORT_FAIL`` bit and ``FAIL``. ``MBIST_FAIL`` holds the first failing read of the test with bit 31 set: its port,
+element, background and address. When several ports fail in the same read cycle, the lowest port index is kept,
+and later fails do not change the record. ``PORT_FAIL`` and ``MBIST_FAIL`` can be read while a test runs, and
+they only gain bits until the next accepted start.
+
+A test of good macros ends with ``MBIST_STATUS`` at 0x00000002 and ``MBIST_FAIL`` at 0. With a mask, exactly the
+masked ports fail, and the first failing read is the first read of element 1 (background 0, address 0) of the
+lowest masked port of phase A, or of phase B when no port of phase A is masked. Together, the masks 0x555 and
+0xAAA fail every tested port once.
+
+.. list-table:: Results of good macros
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``MASK``
+     - ``MBIST_STATUS``
+     - ``MBIST_FAIL``
+     - first failing read
+   * - 0x000
+     - 0x00000002
+     - 0x00000000
+     - none
+   * - 0x555
+     - 0x0000555A
+     - 0x80010000
+     - port 0
+   * - 0xAAA
+     - 0x0000AAAA
+     - 0x81010000
+     - port 1
+   * - 0x200
+     - 0x0000200A
+     - 0x89010000
+     - port 9
+   * - 0x800
+     - 0x0000800A
+     - 0x8B010000
+     - port 11
+
+The reference model ``model/memory_test.py`` gives both words for any mask and for one modelled fault (plan,
+Release 1.5: memory built-in self-test, Fault models).
+
+After a test every word of the ten macros holds the last pattern that the test wrote, the alternating background
+of value 0. Decoding needs no reset or initialization of the macros, because it writes every word before it reads
+it.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - start while a test runs
+     - refused
+   * - start while ``STATUS`` [2] (busy) is set
+     - refused
+   * - start in the cycle in which ingest takes a committed set
+     - the set is taken and the start refused, because the set was waiting in that cycle
+   * - start in the cycle in which a test ends
+     - refused while ``RUNNING`` still reads 1 in the write cycle, and judged as any start from the cycle in which
+       ``DONE`` reads 1
+   * - any write to ``MBIST_CONTROL`` while a test runs, with ``START`` set or not
+     - refused: ``REFUSED`` is set and nothing else changes, so the mask of the running test stays
+   * - ``COMMIT`` while a test runs
+     - performed as usual and counted in ``STATUS`` [1:0]. Ingest takes the set in the first cycle in which
+       ``RUNNING`` reads 0, or later.
+   * - header beat offered while a test runs
+     - held with ``s_axis_tready`` low until ingest has taken a set after the test, then accepted and decoded
+       normally
+   * - write to ``MBIST_STATUS`` or ``MBIST_FAIL``
+     - ignored, as for every read-only register, and ``REFUSED`` is not set
+   * - read of ``MBIST_STATUS`` or ``MBIST_FAIL`` while it changes
+     - the value before or after the change, never a mix
+   * - ``rst_n`` while a test runs
+     - the test stops and the three registers are cleared. The word that a macro is accessing can be corrupted,
+       which decoding tolerates because it writes every word before it reads it.
+   * - ``reg_rst_n`` while a test runs
+     - no effect on the test or the three registers. Only the register port is cleared, as under Resets.
+
 Resets
 ------
 
@@ -382,10 +585,12 @@ handshake across the clocks.
      - clears the whole ``clk`` domain: both parameter sets (none is committed), counters, status, the code-block
        order and every buffer. ``s_axis_tready`` and ``m_axis_tvalid`` are low until the synchronizer releases.
        A register access is held without acknowledge while ``rst_n`` is asserted, and is performed after release,
-       even one that was in flight when ``rst_n`` fell. A write performed before the reset is cleared by it.
+       even one that was in flight when ``rst_n`` fell. A write performed before the reset is cleared by it. A
+       memory test stops (Memory test).
    * - ``reg_rst_n``
-     - clears the register port. ``reg_ack`` is low until release. The ``clk`` domain keeps decoding. A write in
-       flight when ``reg_rst_n`` falls is either performed once or not at all, and a read in flight has no effect.
+     - clears the register port. ``reg_ack`` is low until release. The ``clk`` domain keeps decoding, and a
+       memory test keeps running. A write in flight when ``reg_rst_n`` falls is either performed once or not at
+       all, and a read in flight has no effect.
    * - both
      - the block starts as after power-up
 
@@ -399,3 +604,10 @@ In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` 
 their reset inputs straight through. ``scan_en`` is the test enable of every clock gate, so every gate is open while
 the chains shift and every flop is on a running clock. In capture each gate follows its own enable. The chains are
 shifted with ``scan_en`` high at up to 25 MHz (40 ns). Chain 8 holds the flops of the ``reg_clk`` domain.
+
+``rst_n`` and ``reg_rst_n`` are held high through scan shift and capture, and they may change only while ``clk``
+and ``reg_clk`` are stopped. The timing constraints rely on this protocol and check no removal from the reset pins
+in the ``shift`` and ``capture`` modes.
+
+``test_mode`` forces every BIST enable of the macros low, so shift and capture use the macros' functional pins
+alone.

@@ -51,9 +51,12 @@ holds the parameters of each tile-component. Every unit except the front end of 
    * - register port
      - ``reg_port``, ``reg_bridge``, ``reg_file``
      - ``reg_clk`` front end, handshake crossing, parameter sets, status and counters
+   * - memory test
+     - ``memory_test``
+     - March C- over the ten macros through their BIST pins, its registers and first-fail record
    * - wrappers
      - ``sram_2p_512x32``, ``sram_1p_512x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
-     - the only modules that name kit cells or macros
+     - the only modules that name kit cells or macros, with a test collar for each macro port
 
 ``LANES`` is the sizing parameter of the top. A lane lifts one sample per cycle. With two lanes the horizontal stage
 lifts one low and one high sample per cycle and the vertical stage performs one column step per cycle. The
@@ -89,7 +92,8 @@ Memories
 A stripe-store word holds four horizontally adjacent coefficients of one row, 16 bits each in sign and magnitude, so
 a quad pair is exactly two words. Every SRAM output is captured by a flop in its wrapper, because the macros'
 clock-to-output at the slow corner is 6.5 ns (1P) and 6.6 ns (2P). All selection comes after that flop, so every
-read has a latency of two cycles. The SRAM BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied high.
+read has a latency of two cycles. The BIST pins of the macros are driven by the memory test (Release 1.5: memory
+built-in self-test), whose enables are low in function, and ``A_DLY`` and ``B_DLY`` are tied high.
 
 Clocks, resets and modes
 ========================
@@ -550,6 +554,235 @@ A build-time script reads the installed kit and writes a filtered Liberty for ea
 remove the four-input NAND and NOR, the 4:1 mux, tri-state buffers and inverters, latches, every x16 drive and all
 delay cells but the shortest. Clock gates, scan flops and ties stay. Synthesis, placement, clock tree, repair and the
 ECO all use them, and a separate check lists every cell of a netlist and fails on any cell off the list.
+
+Release 1.5: memory built-in self-test
+======================================
+
+Release 1.4 (commit 63b2cca, release run R6) tests its ten macros only through the decoder's function. Every BIST
+input of every macro is tied off, so production test can neither find a failing bit cell nor tell which macro holds
+it. The macros hold 8 x 512 x 64 + 2 x 512 x 32 = 294,912 bits (0.295 Mbit) in each instance and take most of the
+block's area. Release 1.5 adds a memory test that drives the macros' own BIST pins at the ``clk`` rate and is
+controlled and read through the register port. Its registers, its tested ports, its results and every case in which
+its requests meet others are specified in the Interface specification, section Memory test.
+
+Release 1.5 is a full-layer revision of both parts, the base outline at 130 and 118 MHz and the compact derivative,
+with the same outlines, floorplans, macros, pins and pin contracts. Releases 1.3 and 1.4 stay buildable from their
+commits. The new netlist changes release 1.3's layout, so the check of its routed DEF against its digest leaves the
+head.
+
+Macro pins
+----------
+
+Each macro selects every input of a port, its clock included, between the functional pins and the BIST pins with
+``A_BIST_EN`` (``B_BIST_EN`` for port B). The wrappers remain the only modules that name the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - macro pins
+     - connection
+   * - ``A_BIST_CLK``, ``B_BIST_CLK``
+     - the net of ``A_CLK`` or ``B_CLK``, so no clock is selected outside the macro and ``A_DOUT`` keeps its one
+       Liberty arc, from ``A_CLK``
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - the enable flop of the port's collar, ANDed with the inverse of ``test_mode``
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` (and port B's)
+     - the collar's access, write and address flops, with ``A_BIST_REN`` the inverse of write, and the background
+       word
+   * - ``A_BIST_BM``, ``B_BIST_BM``
+     - tied high, so every test write replaces the whole word
+   * - ``A_DLY``, ``B_DLY``
+     - tied high, as before
+
+The macros' Liberty has no timing check on ``A_BIST_EN``. It may therefore change only while both memory enables
+of its port (``A_MEN`` and ``A_BIST_MEN``) have been low for a cycle and stay low in the next cycle. The controller
+raises the enable a quiet cycle before the first access of a test and lowers it a quiet cycle after the last, and
+the functional side makes no access during a test, because a test starts only while no unit is busy and ingest
+takes no parameter set while it runs. Both ports of a segment macro keep their BIST enable high for the whole test,
+and a port is idle in the other port's phase with its BIST memory enable low. An assertion in each wrapper checks
+the rule in every simulation. It is off while ``rst_n`` is low, because a reset clears the collars' flops together,
+so ``A_BIST_EN`` can then fall with ``A_BIST_MEN`` high (Design review, W5).
+
+``test_mode`` forces every BIST enable low, so scan shift and capture use the functional pins alone, as in release
+1.4. The BIST pins have the setup and hold of the functional pins. The collar flops that drive them are registers
+wired to their macro and join the SRAM branch's reference, and the BIST clock pins are on the macro clock net that
+the branch already drives (Clock tree).
+
+Controller and collars
+----------------------
+
+The controller ``memory_test`` is placed near the coefficient writer, between the macro rows. It holds the three
+registers, steps through the test and broadcasts each access (BIST enable, phase, access strobe, write, address,
+background and value) to the ten wrappers, about 15 nets across the band, with a mask bit to each collar and a fail
+flag back from it. Each wrapper has a collar for each tested port. The collar registers the broadcast next to its
+macro, forms the background word, drives the BIST pins and compares every read after the wrapper's read register.
+The compare is placed there so that the macro output keeps its one load and the read path of release 1.3 (6.5 to 6.6
+ns of the 7.692 ns period) is unchanged. A mismatch in any bit sets the collar's sticky fail flop, and the
+controller registers the twelve fail flags once. Broadcast, compare and return are each one cycle of local or
+registered logic at 130 MHz.
+
+A collar takes its port's mask bit when its enable rises at the start of a test and inverts its expected word with
+it. Its fail flop clears in the same cycle, so an accepted start clears the results of the previous test, and a
+write to ``MBIST_CONTROL`` during the test cannot change the mask (Design review, W3). The controller delays the
+element, background and address of every read by the cycles that the read takes from the broadcast to the returned
+flags, and records the first read whose flags are not all clear, with the lowest flagged port. Twelve fail and mask
+bits, one per tested port, let both ports of a segment macro be seen on their own (Design review, W4).
+
+Holding ``s_axis_tready`` low does not hold ingest, whose state machine takes a committed set and then copies a
+header beat without a handshake. The controller's ``running`` output therefore blocks the take itself, so that
+ingest sees a waiting set only while no test runs. A start is accepted only while ``STATUS`` busy is clear and no
+set waits. A set that waits while ingest is idle is taken in that very cycle, so when a start and the take fall in
+one cycle, the set is taken and the start refused (Design review, W1). The registers sit at 0x00C0 to 0x00C8,
+which no run of the release 1.4 testbench reads or writes (Design review, W2).
+
+Algorithm and test time
+-----------------------
+
+Every tested port runs March C-, whose six elements with ten operations per address the Interface specification
+lists, once with a solid and once with an alternating-bit data background. The eight single-port macros and port A
+of both segment macros run together in phase A. Port B of both segment macros follows in phase B, with port A idle,
+so that each port is tested on its own and the two ports of a macro never access its array in the same cycle. The
+twelve tested ports are numbered in this order: the stripe-store macros 0 to 5, the lifting-state macros 6 and 7,
+then port A and port B of the first segment macro (8 and 9) and of the second (10 and 11). A fault of a segment
+macro's array that both ports see is therefore recorded on port A.
+
+Each background of a phase takes 10 x 512 = 5,120 access cycles, so a test takes 2 x 2 x 5,120 = 20,480 access
+cycles. Three cycles lead the first access, in which the BIST enables rise with no access, and five follow the last,
+in which the enables fall and the last read passes the compare into the results. A test runs for 20,488 cycles,
+157.6 us at 7.692 ns and 173.6 us at 8.474 ns. The single-port macros finish in the first half.
+
+Clocks and power
+----------------
+
+The controller has a unit gate of its own (``clock_gate``), open in reset, for a register write to 0x00C0 to
+0x00C8 and while a test runs. The stripe store, the lifting state and the segment buffer each get one more gate for
+the collars of their wrappers, open in reset and while a test runs. The macros and the read registers stay on the
+free clock, as in release 1.1, so no existing unit gate changes. In function the collars are not clocked at all and
+the controller only for its register writes, so the workload and idle power move by little.
+
+A test accesses all eight single-port macros in every cycle of phase A, more than the workload does. Its power and
+its IR drop, with the test's own activity, are therefore measured by the project's power script and held within the
+project's 1.5%.
+
+Size budget
+-----------
+
+The estimate is 500 cells for the controller with its register fields, 125 cells for the collar of a 64-bit port and
+75 for that of a 32-bit port, 500 + 8 x 125 + 4 x 75 = 1,800 cells, about 1,900 with the clock gates and the buffers
+of the broadcast. About 300 of them are flops. In the synthesized netlist a flop (``sg13g2_dfrbpq_1``) takes 49.0
+um\ :sup:`2` and the other cells 10.3 um\ :sup:`2` on average (Cells by unit), so the estimate adds 300 x 49.0 +
+1,600 x 10.3 = 31,200 um\ :sup:`2`. The netlist grows from 51,804 to about 53,700 cells, under the specification's
+64,000.
+
+Both outlines and pin contracts stay, so the added area is a budget. The compact core of 2,769.12 x 1,372.14 um
+(3,799,620 um\ :sup:`2`) reaches the 66% bound of its floorplan check with 0.66 x 3,799,620 - 1,502,120 =
+1,005,629 um\ :sup:`2` of cells beside the macros, 46,145 um\ :sup:`2` more than the 959,484 um\ :sup:`2` of release
+1.4's netlist. The memory test may therefore add at most 0.046 mm\ :sup:`2`, about 2,500 cells at the netlist's
+average of 18.5 um\ :sup:`2` per cell. The base core (3,147.36 x 1,561.14 um, 4,913,470 um\ :sup:`2`) stays well
+inside its check.
+
+.. list-table:: Starting utilization
+   :header-rows: 1
+
+   * - cells
+     - base outline
+     - compact derivative
+   * - release 1.4's netlist, 959,484 um\ :sup:`2`
+     - 50.1%
+     - 64.8%
+   * - with the estimate, 31,200 um\ :sup:`2` more
+     - 50.7%
+     - 65.6%
+   * - with the whole budget, 46,145 um\ :sup:`2` more
+     - 51.0%
+     - 66.0%
+   * - floorplan check
+     - 47 to 54%
+     - 64 to 66%
+
+The collars sit in front of their macros' pin edges, whose BIST pins release 1.4 already wires to tie cells.
+
+Fault models
+------------
+
+The reference model ``model/memory_test.py`` runs the test over the twelve ports in the order above. For a mask and
+at most one fault it gives ``MBIST_STATUS`` after ``DONE``, ``MBIST_FAIL`` and the number of access cycles. It
+treats each macro as the kit's behavioural model does: a read returns the stored word of the decoded address, and a
+write with every mask bit high replaces the whole word. The two ports of a segment macro share one array, so port
+B's test starts from the words that port A's test left, the alternating background of value 0. Before the test
+every bit holds 0, or 1 with ``--start 1``.
+
+A fault is placed at one tested port (``--port``) and acts on the accesses made through that port. With
+``--both-ports`` it acts on both ports of a segment macro, as a fault of the shared array does. Bit *i* counts from
+the least significant bit of the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - fault
+     - options
+     - behaviour
+   * - stuck-at
+     - ``--fault stuck0`` or ``stuck1``, ``--address`` *A*, ``--bit`` *i*
+     - every write to word *A* leaves bit *i* at 0 or at 1, and the other bits are written
+   * - transition
+     - ``--fault no-rise`` or ``no-fall``, ``--address`` *A*, ``--bit`` *i*
+     - a write to word *A* leaves bit *i* at 0 while it holds 0 (the cell cannot rise), or at 1 while it holds 1
+       (the cell cannot fall)
+   * - address alias
+     - ``--fault alias``, ``--address`` *A*, ``--word`` *W*
+     - address *A* decodes to word *W*, so a read of *A* returns word *W* and a write to *A* writes word *W*.
+       Address *W* still reaches word *W*, and word *A* is not reached.
+   * - coupling
+     - ``--fault coupling``, ``--address`` *A*, ``--victim`` *V*, ``--bit`` *i*, ``--trigger`` ``rise``,
+       ``fall`` or ``write``, ``--effect`` ``0``, ``1`` or ``invert``
+     - after a write to word *A* in which bit *i* rose, fell, or after any write, bit *i* of word *V* is set to 0,
+       set to 1 or inverted. The testbenches take a neighbour, *V* = *A* + 1 or *A* - 1.
+
+``python3 model/memory_test.py --mask 0x555`` prints ``MBIST_STATUS 0x0000555A``, ``MBIST_FAIL 0x80010000`` and
+``access_cycles 20480``, and ``--fault stuck1 --port 9 --address 0x10 --bit 31`` gives ``MBIST_FAIL 0x89010010``.
+``python3 model/memory_test.py --cases tests/cases/memory_test`` writes the expected words for the testbenches:
+19 masks in ``masks.hex`` and 164 faults in ``faults.hex``, thirteen on every port, two on both ports of each
+segment macro and four together with a mask. Every one of these faults is found. A stuck-at 1 is found by the
+first read of its word (element 1) and a stuck-at 0 by the second (element 2). An alias is found in element 1 at
+the higher of its two addresses. Among the coupling faults, a victim above the aggressor that a fall sets to 1 is
+found only in element 5, and one that a rise clears only in element 4. ``make unit`` runs the model's tests, which check these results and that the committed expected files are the
+model's.
+
+Verification
+------------
+
+The testbench gains a ``memory_test`` run: a passing test of all ten macros, the masks 0x555 and 0xAAA with their
+fail bits and first-fail records, a refused start while busy and a refused write to ``MBIST_CONTROL`` during a
+test, a ``COMMIT`` and a header offered during a test and decoded after it, the start swept cycle by cycle across
+the cycle in which ingest takes a set, both resets in mid-test with an access in the first cycle after each, and a
+tile-component decoded after a test. Every run of release 1.4 is kept unchanged. A unit testbench of each wrapper
+type replaces the macro with a faulty model of the kinds above and shows each fault found on each port with the
+model's first-fail record, and it is seen to fail with the comparator disabled. The locked testbench stays
+release 1.4's until the development run lands, so ``lock`` is in the pending list until the new testbench is
+locked after a review of its difference.
+
+Targets of release 1.5
+----------------------
+
+A development run comes first. It builds both layouts from the release 1.5 RTL, runs the three configurations and
+the project's checks, measures the memory test's cycle count and power, and its record compares every figure with
+run R6. The release run then repeats the build from a clean checkout. The targets are:
+
+- SIGNOFF PASS of the three configurations, also under the release bars
+- setup at least 0 at 7.692 ns on both layouts and at 8.474 ns on the base layout, hold at least 0 in every mode
+  and corner
+- outlines, die areas, macros and layers as in release 1.4, pins against both contracts byte for byte, and the
+  added cell area at most 0.046 mm\ :sup:`2`
+- IR drop within 1.5% on the workload and on the memory test, DRC, LVS, antenna, the kit's extra rules and 0
+  off-list cells, spares as in release 1.2 in both layouts
+- workload power within 1 mW of run R6 in each configuration (72.40 mW at 130 MHz and 65.76 mW at 118 MHz on the
+  base layout, 70.42 mW on the derivative) and idle power at most 22.79 mW
+- the memory test's cycle count and power, measured and recorded
+- latency at most 26 cycles and throughput at least 1.055
+- coverage and mutants at least the bars, with every survivor read against the RTL
 
 .. include:: plan/verification.rst
 
