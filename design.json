@@ -15,6 +15,7 @@
   "rtl/magsgn_reader.sv",
   "rtl/mel_decoder.sv",
   "rtl/mel_reader.sv",
+  "rtl/memory_test.sv",
   "rtl/output_stage.sv",
   "rtl/quad_context.sv",
   "rtl/reg_bridge.sv",

@@ -154,6 +154,23 @@ module htj2k_decoder #(
   logic [31:0] access_rdata;
   logic register_write;
   logic [2:0] ingest_class;
+  logic [31:0] file_rdata;
+  logic [31:0] test_rdata;
+  logic status_busy;
+  logic set_ingest_offered;
+
+  // memory test broadcast and fail flags, by port: stripe store 0 to 5, lifting state 6 and 7, segment buffer 8 to 11
+  logic bist_running;
+  logic bist_clock_enable;
+  logic bist_enable;
+  logic bist_port_b;
+  logic bist_access;
+  logic bist_write;
+  logic [8:0] bist_address;
+  logic bist_background;
+  logic bist_value;
+  logic [11:0] bist_mask;
+  logic [11:0] bist_fail;
 
   segment_ingest u_segment_ingest (
     .clk(clk),
@@ -165,7 +182,7 @@ module htj2k_decoder #(
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .set_ingest(set_ingest),
-    .set_ingest_valid(set_ingest_valid),
+    .set_ingest_valid(set_ingest_offered),
     .set_ingest_done(set_ingest_done),
     .wr_en(seg_wr_en),
     .wr_buf(seg_wr_buf),
@@ -184,6 +201,8 @@ module htj2k_decoder #(
   segment_buffer u_segment_buffer (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .wr_en(seg_wr_en),
     .wr_buf(seg_wr_buf),
     .wr_addr(seg_wr_addr),
@@ -204,7 +223,17 @@ module htj2k_decoder #(
     .magsgn_rd_buf(magsgn_rd_buf),
     .magsgn_rd_addr(magsgn_rd_addr),
     .magsgn_rd_valid(magsgn_rd_valid),
-    .magsgn_rd_data(magsgn_rd_data)
+    .magsgn_rd_data(magsgn_rd_data),
+    .bist_clock_enable(bist_clock_enable),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[11:8]),
+    .bist_fail(bist_fail[11:8])
   );
 
   cleanup_decoder u_cleanup_decoder (
@@ -268,10 +297,35 @@ module htj2k_decoder #(
     .busy(writer_busy)
   );
 
+  memory_test u_memory_test (
+    .clk(clk),
+    .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .access_valid(access_valid),
+    .access_write(access_write),
+    .access_addr(access_addr),
+    .access_wdata(access_wdata),
+    .access_rdata(test_rdata),
+    .status_busy(status_busy),
+    .set_waiting(set_ingest_valid),
+    .running(bist_running),
+    .unit_clock_enable(bist_clock_enable),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask),
+    .bist_fail(bist_fail)
+  );
+
   stripe_store u_stripe_store (
     .clk(clk),
     .rst_n(main_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .sw_valid(sw_valid),
     .sw_ready(sw_ready),
     .sw_macro(sw_macro),
@@ -287,7 +341,17 @@ module htj2k_decoder #(
     .slot_full(slot_full),
     .slot_release(slot_release),
     .slot_release_sb(slot_release_sb),
-    .slot_release_slot(slot_release_slot)
+    .slot_release_slot(slot_release_slot),
+    .bist_clock_enable(bist_clock_enable),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[5:0]),
+    .bist_fail(bist_fail[5:0])
   );
 
   inverse_wavelet #(
@@ -296,6 +360,7 @@ module htj2k_decoder #(
     .clk(clk),
     .rst_n(main_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .set_wavelet(set_wavelet),
     .set_wavelet_valid(set_wavelet_valid),
     .set_release(set_release),
@@ -317,7 +382,17 @@ module htj2k_decoder #(
     .wo_odd(wo_odd),
     .wo_odd_valid(wo_odd_valid),
     .wo_last(wo_last),
-    .wo_kernel(wo_kernel)
+    .wo_kernel(wo_kernel),
+    .bist_clock_enable(bist_clock_enable),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[7:6]),
+    .bist_fail(bist_fail[7:6])
   );
 
   output_stage u_output_stage (
@@ -391,7 +466,7 @@ module htj2k_decoder #(
     .access_write(access_write),
     .access_addr(access_addr),
     .access_wdata(access_wdata),
-    .access_rdata(access_rdata),
+    .access_rdata(file_rdata),
     .set_ingest(set_ingest),
     .set_ingest_valid(set_ingest_valid),
     .set_ingest_done(set_ingest_done),
@@ -402,8 +477,14 @@ module htj2k_decoder #(
     .ingest_class(ingest_class),
     .block_done(block_done),
     .line_done(line_done),
-    .busy(ingest_busy | decoder_busy | writer_busy | wavelet_busy | output_busy)
+    .busy(ingest_busy | decoder_busy | writer_busy | wavelet_busy | output_busy),
+    .status_busy(status_busy)
   );
+
+  assign access_rdata = file_rdata | test_rdata;
+
+  // ingest takes no set while a memory test runs, and takes a set committed meanwhile once the test has ended
+  assign set_ingest_offered = set_ingest_valid && !bist_running;
 
   // chains are stitched after placement
   assign scan_out = 9'd0;

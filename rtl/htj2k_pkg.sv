@@ -24,6 +24,9 @@ package htj2k_pkg;
   localparam logic [15:0] ADDR_TILE_X0 = 16'h0028;
   localparam logic [15:0] ADDR_TILE_MODE = 16'h002C;
   localparam logic [15:0] ADDR_STEP = 16'h0040;
+  localparam logic [15:0] ADDR_MBIST_CONTROL = 16'h00C0;
+  localparam logic [15:0] ADDR_MBIST_STATUS = 16'h00C4;
+  localparam logic [15:0] ADDR_MBIST_FAIL = 16'h00C8;
 
   typedef struct packed {
     logic [9:0] width;

@@ -6,6 +6,7 @@ module inverse_wavelet
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  tile_set_t   set_wavelet,
   input  logic        set_wavelet_valid,
@@ -30,7 +31,18 @@ module inverse_wavelet
   output logic [15:0] wo_odd,
   output logic        wo_odd_valid,
   output logic        wo_last,
-  output logic        wo_kernel
+  output logic        wo_kernel,
+
+  input  logic        bist_clock_enable,
+  input  logic        bist_enable,
+  input  logic        bist_port_b,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_background,
+  input  logic        bist_value,
+  input  logic [1:0]  bist_mask,
+  output logic [1:0]  bist_fail
 );
 
   // the four-lane datapath is not written yet
@@ -123,7 +135,9 @@ module inverse_wavelet
 
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(clock_enable),
+    // A memory test changes the read data of the lifting state and the stripe store under pipelines that load
+    // it in every cycle, so the unit clock runs through a test to leave them settled on the last words.
+    .enable(clock_enable | bist_clock_enable),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -290,6 +304,8 @@ module inverse_wavelet
     .clk(clk),
     .gated_clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .ram_en(ram_en),
     .ram_we(ram_we),
     .ram_addr0(ram_addr0),
@@ -310,7 +326,17 @@ module inverse_wavelet
     .out_pack(out_pack),
     .out_lane(out_lane),
     .buffer_read_index(buffer_read_index),
-    .buffer_value(buffer_value)
+    .buffer_value(buffer_value),
+    .bist_clock_enable(bist_clock_enable),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask),
+    .bist_fail(bist_fail)
   );
 
   assign wo_valid = out_wo;

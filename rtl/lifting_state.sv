@@ -2,6 +2,8 @@ module lifting_state (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic [1:0]  ram_en,
   input  logic [1:0]  ram_we,
@@ -26,7 +28,18 @@ module lifting_state (
   input  logic [1:0]  out_lane,
 
   input  logic [5:0]  buffer_read_index,
-  output logic [15:0] buffer_value
+  output logic [15:0] buffer_value,
+
+  input  logic        bist_clock_enable,
+  input  logic        bist_enable,
+  input  logic        bist_port_b,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_background,
+  input  logic        bist_value,
+  input  logic [1:0]  bist_mask,
+  output logic [1:0]  bist_fail
 );
 
   // rows passed between levels within a pass: LL1 4 x 8, LL2 2 x 8, LL3 and LL4 1 x 8
@@ -68,24 +81,56 @@ module lifting_state (
 
   logic [63:0] macro_rdata [2];
 
+  // the collars run on a clock of their own, in a memory test alone
+  logic collar_clk;
+
+  clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(bist_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(collar_clk)
+  );
+
   sram_1p_512x64 u_ram0 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[0]),
     .we(ram_we[0]),
     .addr(ram_addr0),
     .wdata(write_data[0]),
-    .rdata(macro_rdata[0])
+    .rdata(macro_rdata[0]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[0]),
+    .bist_fail(bist_fail[0])
   );
 
   sram_1p_512x64 u_ram1 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[1]),
     .we(ram_we[1]),
     .addr(ram_addr1),
     .wdata(write_data[1]),
-    .rdata(macro_rdata[1])
+    .rdata(macro_rdata[1]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[1]),
+    .bist_fail(bist_fail[1])
   );
 
   // which macro answers the state and the row reads

@@ -18,7 +18,8 @@ module reg_file (
   input  logic [2:0]            ingest_class,
   input  logic                  block_done,
   input  logic                  line_done,
-  input  logic                  busy
+  input  logic                  busy,
+  output logic                  status_busy
 );
 
   import htj2k_pkg::*;
@@ -129,6 +130,7 @@ module reg_file (
   assign set_ingest_valid = set_valid[ingest_pointer] && (ingested != 2'd2);
   assign set_wavelet = sets[wavelet_pointer];
   assign set_wavelet_valid = set_valid[wavelet_pointer];
+  assign status_busy = busy || (ingested != 2'd0);
 
   // status and counters; an event in the same cycle as CLEAR is kept
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,8 +182,8 @@ module reg_file (
     access_rdata = '0;
     case (access_addr[15:2])
       ADDR_ID[15:2]: access_rdata = DECODER_ID;
-      ADDR_STATUS[15:2]: access_rdata = {26'd0, write_refused, commit_refused, error_flag,
-                                         busy || (ingested != 2'd0), 2'(set_valid[0]) + 2'(set_valid[1])};
+      ADDR_STATUS[15:2]: access_rdata = {26'd0, write_refused, commit_refused, error_flag, status_busy,
+                                         2'(set_valid[0]) + 2'(set_valid[1])};
       ADDR_ERROR_COUNT[15:2]: access_rdata = {16'd0, error_count};
       ADDR_BLOCK_COUNT[15:2]: access_rdata = block_count;
       ADDR_LINE_COUNT[15:2]: access_rdata = line_count;

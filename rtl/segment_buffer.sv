@@ -1,6 +1,8 @@
 module segment_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic        wr_buf,
   input  logic [8:0]  wr_addr,
@@ -21,7 +23,17 @@ module segment_buffer (
   input  logic        magsgn_rd_buf,
   input  logic [8:0]  magsgn_rd_addr,
   output logic        magsgn_rd_valid,
-  output logic [31:0] magsgn_rd_data
+  output logic [31:0] magsgn_rd_data,
+  input  logic        bist_clock_enable,
+  input  logic        bist_enable,
+  input  logic        bist_port_b,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_background,
+  input  logic        bist_value,
+  input  logic [3:0]  bist_mask,
+  output logic [3:0]  bist_fail
 );
 
   logic [1:0] write_hit;
@@ -72,9 +84,21 @@ module segment_buffer (
     end
   end
 
+  // the collars run on a clock of their own, in a memory test alone
+  logic collar_clk;
+
+  clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(bist_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(collar_clk)
+  );
+
   sram_2p_512x32 u_ram0 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .a_en(a_en[0]),
     .a_we(a_we[0]),
     .a_addr(a_addr[0]),
@@ -84,12 +108,25 @@ module segment_buffer (
     .b_we(b_we[0]),
     .b_addr(b_addr[0]),
     .b_wdata(wr_data[63:32]),
-    .b_rdata(b_rdata[0])
+    .b_rdata(b_rdata[0]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask_a(bist_mask[0]),
+    .bist_mask_b(bist_mask[1]),
+    .bist_fail_a(bist_fail[0]),
+    .bist_fail_b(bist_fail[1])
   );
 
   sram_2p_512x32 u_ram1 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .a_en(a_en[1]),
     .a_we(a_we[1]),
     .a_addr(a_addr[1]),
@@ -99,7 +136,18 @@ module segment_buffer (
     .b_we(b_we[1]),
     .b_addr(b_addr[1]),
     .b_wdata(wr_data[63:32]),
-    .b_rdata(b_rdata[1])
+    .b_rdata(b_rdata[1]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask_a(bist_mask[2]),
+    .bist_mask_b(bist_mask[3]),
+    .bist_fail_a(bist_fail[2]),
+    .bist_fail_b(bist_fail[3])
   );
 
   // read return two cycles after the grant

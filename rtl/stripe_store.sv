@@ -2,6 +2,7 @@ module stripe_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        sw_valid,
   output logic        sw_ready,
   input  logic [2:0]  sw_macro,
@@ -17,7 +18,17 @@ module stripe_store (
   output logic [31:0] slot_full,
   input  logic        slot_release,
   input  logic [3:0]  slot_release_sb,
-  input  logic        slot_release_slot
+  input  logic        slot_release_slot,
+  input  logic        bist_clock_enable,
+  input  logic        bist_enable,
+  input  logic        bist_port_b,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_background,
+  input  logic        bist_value,
+  input  logic [5:0]  bist_mask,
+  output logic [5:0]  bist_fail
 );
 
   logic [5:0] read_hit;
@@ -71,64 +82,141 @@ module stripe_store (
     end
   end
 
+  // the macros and their read registers are on the free clock, the collars on a clock of their own that runs in
+  // a memory test alone
+  logic collar_clk;
+
+  clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(bist_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(collar_clk)
+  );
+
   sram_1p_512x64 u_ram0 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[0]),
     .we(write_hit[0]),
     .addr(ram_addr[0]),
     .wdata(sw_data),
-    .rdata(ram_rdata[0])
+    .rdata(ram_rdata[0]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[0]),
+    .bist_fail(bist_fail[0])
   );
 
   sram_1p_512x64 u_ram1 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[1]),
     .we(write_hit[1]),
     .addr(ram_addr[1]),
     .wdata(sw_data),
-    .rdata(ram_rdata[1])
+    .rdata(ram_rdata[1]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[1]),
+    .bist_fail(bist_fail[1])
   );
 
   sram_1p_512x64 u_ram2 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[2]),
     .we(write_hit[2]),
     .addr(ram_addr[2]),
     .wdata(sw_data),
-    .rdata(ram_rdata[2])
+    .rdata(ram_rdata[2]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[2]),
+    .bist_fail(bist_fail[2])
   );
 
   sram_1p_512x64 u_ram3 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[3]),
     .we(write_hit[3]),
     .addr(ram_addr[3]),
     .wdata(sw_data),
-    .rdata(ram_rdata[3])
+    .rdata(ram_rdata[3]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[3]),
+    .bist_fail(bist_fail[3])
   );
 
   sram_1p_512x64 u_ram4 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[4]),
     .we(write_hit[4]),
     .addr(ram_addr[4]),
     .wdata(sw_data),
-    .rdata(ram_rdata[4])
+    .rdata(ram_rdata[4]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[4]),
+    .bist_fail(bist_fail[4])
   );
 
   sram_1p_512x64 u_ram5 (
     .clk(clk),
+    .collar_clk(collar_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .en(ram_en[5]),
     .we(write_hit[5]),
     .addr(ram_addr[5]),
     .wdata(sw_data),
-    .rdata(ram_rdata[5])
+    .rdata(ram_rdata[5]),
+    .bist_enable(bist_enable),
+    .bist_port_b(bist_port_b),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_background(bist_background),
+    .bist_value(bist_value),
+    .bist_mask(bist_mask[5]),
+    .bist_fail(bist_fail[5])
   );
 
   // six-way read select after the capture flops
