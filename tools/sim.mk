@@ -1,5 +1,5 @@
-# poppy runs of the project's own checks: the register file's unit testbench, the four-state reset run and the scan
-# shift run
+# poppy runs of the project's own checks: the unit testbenches of the register file and the memory test, the
+# four-state reset run and the scan shift run
 # included by the Makefile, or run alone as make -f tools/sim.mk TARGET from the repository root
 
 BUILD ?= build
@@ -24,8 +24,8 @@ POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threa
   --build-threads $(SIM_THREADS)
 SIM_TIMEOUT := timeout 1800
 
-.PHONY: reg-file-unit reg-file-unit-selftest xprop xprop-netlist xprop-selftest scan-shift scan-selftest \
-  power-activity
+.PHONY: reg-file-unit reg-file-unit-selftest memory-test-unit memory-test-unit-selftest xprop xprop-netlist \
+  xprop-selftest scan-shift scan-selftest power-activity
 
 # the register file alone, both error sources and CLEAR in chosen and random cycles
 REG_FILE_OUT ?= $(BUILD)/reg_file_unit
@@ -56,6 +56,71 @@ reg-file-unit-selftest:
 	fi
 	grep -m 1 '^UNIT FAIL both sources in the same cycle' $(REG_FILE_OUT)/selftest/unit.log
 	echo "reg-file-unit-selftest: PASS"
+
+# the memory test controller with one SRAM wrapper on a faulty macro model, a run for each case of the reference
+# model that one wrapper holds
+MEMORY_TEST_OUT ?= $(BUILD)/memory_test_unit
+MEMORY_TEST_CASES := tests/cases/memory_test
+MEMORY_TEST_MUTANT := tests/cases/memory_test/no_compare.sed
+
+# $(1) folder of the two wrappers, $(2) output folder
+memory_test_files = mkdir -p $(2) && printf '%s\n' rtl/htj2k_pkg.sv rtl/clock_gate.sv rtl/memory_test.sv \
+  $(1)/sram_1p_512x64.sv $(1)/sram_2p_512x32.sv tests/memory_test/faulty_array.sv \
+  tests/memory_test/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tests/memory_test/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
+  "-v $(SIM_CELL_DIR)/sg13g2_stdcell.v" "-v $(SIM_CELL_DIR)/sg13g2_udp.v" tests/memory_test/memory_test_unit_tb.sv \
+  > $(2)/files.f
+
+# $(1) output folder, whose cases.txt gives a wrapper's port index, a run name and plusargs on each line
+# Every run leaves its NAME.log there, and the call fails unless every run passes.
+memory_test_runs = passed=0; failed=0; \
+  while read -r wrapper name plusargs; do \
+    if $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/files.f --top memory_test_unit_tb -G PORT=$$wrapper --seed 1 $$plusargs \
+      < /dev/null > $(1)/$$name.log 2>&1 && grep -q '^UNIT PASS' $(1)/$$name.log; then \
+      passed=$$((passed + 1)); \
+    else \
+      failed=$$((failed + 1)); \
+      echo "$$name: FAIL in $(1)/$$name.log"; \
+      grep -m 5 '^UNIT FAIL' $(1)/$$name.log || tail -n 5 $(1)/$$name.log; \
+    fi; \
+  done < $(1)/cases.txt; \
+  echo "$$passed runs passed, $$failed failed"; \
+  test $$failed -eq 0 && test $$passed -gt 0
+
+memory-test-unit:
+	$(call memory_test_files,rtl,$(MEMORY_TEST_OUT)/unit)
+	$(PYTHON) tests/memory_test/gen_unit_faults.py $(MEMORY_TEST_OUT)/unit
+	cmp $(MEMORY_TEST_CASES)/unit_faults.hex $(MEMORY_TEST_OUT)/unit/unit_faults.hex \
+	  || { echo "memory-test-unit: FAIL, $(MEMORY_TEST_CASES)/unit_faults.hex differs from what the model gives now"; exit 1; }
+	$(PYTHON) tests/memory_test/unit_cases.py $(MEMORY_TEST_CASES) > $(MEMORY_TEST_OUT)/unit/cases.txt
+	$(call memory_test_runs,$(MEMORY_TEST_OUT)/unit) \
+	  || { echo "memory-test-unit: FAIL in $(MEMORY_TEST_OUT)/unit"; exit 1; }
+	echo "memory-test-unit: PASS"
+
+# a stuck bit on a single-port wrapper and on each port of a two-port wrapper, with every comparator held at match
+memory-test-unit-selftest:
+	mkdir -p $(MEMORY_TEST_OUT)/selftest/rtl
+	for wrapper in sram_1p_512x64 sram_2p_512x32; do \
+	  sed -f $(MEMORY_TEST_MUTANT) rtl/$$wrapper.sv > $(MEMORY_TEST_OUT)/selftest/rtl/$$wrapper.sv || exit 1; \
+	  if cmp -s rtl/$$wrapper.sv $(MEMORY_TEST_OUT)/selftest/rtl/$$wrapper.sv; then \
+	    echo "memory-test-unit-selftest: FAIL, $(MEMORY_TEST_MUTANT) changed nothing in $$wrapper.sv"; exit 1; \
+	  fi; \
+	done
+	$(call memory_test_files,$(MEMORY_TEST_OUT)/selftest/rtl,$(MEMORY_TEST_OUT)/selftest)
+	$(PYTHON) tests/memory_test/unit_cases.py $(MEMORY_TEST_CASES) 2> /dev/null \
+	  | grep -E '^[0-9]+ fault_[0-9]+_port(3|8|9)_stuck1 .* \+mask=0 .* \+both=0 ' \
+	  > $(MEMORY_TEST_OUT)/selftest/cases.txt || true
+	test $$(wc -l < $(MEMORY_TEST_OUT)/selftest/cases.txt) -eq 3 \
+	  || { echo "memory-test-unit-selftest: FAIL, no stuck bit case of ports 3, 8 and 9"; exit 1; }
+	if $(call memory_test_runs,$(MEMORY_TEST_OUT)/selftest); then \
+	  echo "memory-test-unit-selftest: FAIL, a case passed without a comparator"; exit 1; \
+	fi
+	while read -r wrapper name plusargs; do \
+	  grep -q '^UNIT PASS' $(MEMORY_TEST_OUT)/selftest/$$name.log \
+	    && { echo "memory-test-unit-selftest: FAIL, $$name passed without a comparator"; exit 1; }; \
+	  grep -m 1 "^UNIT FAIL $$name: MBIST_STATUS read 0x00000002," $(MEMORY_TEST_OUT)/selftest/$$name.log \
+	    || { echo "memory-test-unit-selftest: FAIL, $$name did not fail on MBIST_STATUS"; exit 1; }; \
+	done < $(MEMORY_TEST_OUT)/selftest/cases.txt
+	echo "memory-test-unit-selftest: PASS"
 
 # four-state run after reset, and the same run from random start states
 XPROP_RTL ?= rtl
