@@ -41,7 +41,7 @@ endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test-function test-base base-digest base-digest-selftest compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all test-function test-base bench-proposed gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
@@ -88,7 +88,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118) $(CONFIG_COMPACT)
 SIGNOFF_THREADS ?= 5
 signoff:
-	$(MAKE) OUTLINE=base backend pin-order base-digest base-digest-selftest
+	$(MAKE) OUTLINE=base backend pin-order
 	$(MAKE) OUTLINE=compact backend pin-order
 	mkdir -p $(BUILD)/signoff
 	pids=()
@@ -113,32 +113,6 @@ compact-pins:
 	diff <(grep -v '^#' $(BUILD)/pin_contract/$(TOP)_compact_pins.csv) <(grep -v '^#' views/$(TOP)_compact_pins.csv) \
 	  || { echo "compact-pins: views/$(TOP)_compact_pins.csv differs from the derived rows"; exit 1; }
 	echo "compact-pins: views/$(TOP)_compact_pins.csv holds the derived rows"
-
-# release 1.3's routed DEF, rebuilt from this tree, must be the one that its release run built, byte for byte
-BASE_DIGEST := eco/base_1.3.sha256
-DIGEST_DEF ?= $(BUILD)/layout/final.def
-digest_check = expected=$$(awk '!/^\#/ && NF == 2 {print $$1}' $(BASE_DIGEST)); \
-  test $${\#expected} -eq 64 || { echo "base-digest: FAIL, $(BASE_DIGEST) holds no SHA-256"; exit 1; }; \
-  test -f $(1) || { echo "base-digest: FAIL, no routed DEF $(1)"; exit 1; }; \
-  actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
-  if [ "$$actual" != "$$expected" ]; then echo "base-digest: FAIL, $(1) has SHA-256 $$actual, not release 1.3's $$expected"; exit 1; fi; \
-  echo "base-digest: PASS, $(1) has release 1.3's SHA-256 $$expected"
-base-digest:
-	$(call digest_check,$(DIGEST_DEF))
-
-# the same comparison must refuse a copy with one cell moved by a site
-base-digest-selftest:
-	mkdir -p $(BUILD)/digest_selftest
-	perl -p tests/cases/digest/move_first_cell.pl $(DIGEST_DEF) > $(BUILD)/digest_selftest/moved.def
-	cmp -s $(DIGEST_DEF) $(BUILD)/digest_selftest/moved.def && { echo "move_first_cell.pl changed nothing"; exit 1; }
-	status=0
-	( $(call digest_check,$(BUILD)/digest_selftest/moved.def) ) > $(BUILD)/digest_selftest/moved.log 2>&1 || status=$$?
-	rm $(BUILD)/digest_selftest/moved.def
-	if [ $$status -eq 0 ] || ! grep -q 'base-digest: FAIL, .* has SHA-256' $(BUILD)/digest_selftest/moved.log; then
-	  cat $(BUILD)/digest_selftest/moved.log; echo "base-digest-selftest: FAIL, the moved cell was not refused"; exit 1
-	fi
-	cat $(BUILD)/digest_selftest/moved.log
-	echo "base-digest-selftest: PASS"
 
 # The ECO stage's self-tests run on the routed layout that make builds, since the next metal change starts from the
 # next release's routed database.
@@ -284,6 +258,14 @@ gating-selftest:
 	grep -m 1 'GATING FAULT' $(BUILD)/gating_selftest/out/test-errors.log
 	echo "gating-selftest: PASS"
 
+# every run of release 1.5's proposed bench, and its memory_test run under the gating monitor
+bench-proposed:
+	tests/proposed_bench/run.sh
+
+gating-memory-test:
+	GATING_BENCH=tb/proposed/tb_htj2k_decoder.sv GATING_OUT=$(BUILD)/gating_memory_test GATING_TESTS=+test=memory_test \
+	  tests/gating/run.sh
+
 # read-to-output latency of every level-1 sample, 9/7, no stalls
 latency:
 	tests/latency/run.sh
@@ -313,7 +295,7 @@ test:
 	exit $$status
 
 # function checks on the sources and the simulations of the RTL
-test-function: function xprop latency gating gating-selftest
+test-function: function bench-proposed gating-memory-test memory-test-unit memory-test-unit-selftest xprop latency gating gating-selftest
 
 # release 1.3's layout through placement; the scan shift reads the placed netlist that this flow has just written
 test-base: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v

@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${GATING_RTL:-$root/rtl}
 work=${GATING_OUT:-$root/build/gating}
+bench=${GATING_BENCH:-tb/tb_htj2k_decoder.sv}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
@@ -16,7 +17,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --x-initial unique --x-assign unique -j 4 --top-module tb_htj2k_decoder -Mdir "$work/obj" -o bench \
   tests/gating/open_gate.sv "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  $sources tb/tb_htj2k_decoder.sv "$work/gating_monitor.sv" > "$work/build.log" 2>&1 \
+  $sources "$bench" "$work/gating_monitor.sv" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; echo "gating: FAIL, the bench did not build"; exit 1; }
 
 status=0

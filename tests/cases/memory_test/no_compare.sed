@@ -1,0 +1,1 @@
+s/^\( *assign mismatch = \).*;$/\11'b0;/
