@@ -142,8 +142,14 @@ set_output_delay {*}$register -min 0.0 $register_scan_outputs
 if {![info exists ::synthesis]} {
     set_max_delay -ignore_clock_latency $clk_period -from [concat $main_reset $register_reset]
 }
-# reset release is taken up by the reset synchronizers, so removal from the pins is not checked.
-set_false_path -hold -from [concat $main_reset $register_reset]
+if {$mode eq "func"} {
+    # reset release is taken up by the reset synchronizers, so removal from the pins is not checked.
+    set_false_path -hold -from [concat $main_reset $register_reset]
+} else {
+    # In shift and capture the synchronizers pass the pins through to every flop's reset. The scan protocol holds
+    # both resets inactive and changes them only while the clocks are stopped, so removal from the pins is not checked.
+    set_false_path -hold -from [concat $main_reset $register_reset]
+}
 
 # scan ports
 # the scan ports carry the chains alone and have no budget in func, so in every mode they keep a bound of their clock's period, which counts the port delay.

@@ -30,4 +30,7 @@ set placement_density 0.70
 # Capacity kept back from global routing for the detailed router, less than in release 1.3 on every layer. The
 # buses of the lifting-state and segment macros turn at the corners of their pairs' pin edges with one to three
 # tracks too few there, while Metal3 to Metal5 are less than half used over the block.
-set route_layer_adjustments {Metal2 0.6 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+# With the memory test's cells the placed core is a point fuller, and global routing overflowed by one track at five
+# vertical gcell edges (three on Metal2, two on Metal4) among the wavelet scheduler's cells and at two read buses, so
+# the vertical layers keep back less.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.05 Metal5 0.1}

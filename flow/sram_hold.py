@@ -126,14 +126,13 @@ def pins_of(cell):
 
 
 def sram_hold(path, clock_slew, data_slew):
-    """Largest hold requirement of the functional inputs of every cell in the file, against their own clock."""
+    """Largest hold requirement of the inputs of every cell in the file, functional and BIST, against their own clock."""
     library, templates = library_of(path)
     worst = (float("-inf"), "")
     for cell in library.named("cell"):
         for pin in pins_of(cell):
             for timing in pin.named("timing"):
-                related = timing.attributes.get("related_pin", "")
-                if timing.attributes.get("timing_type") != "hold_rising" or "BIST" in related:
+                if timing.attributes.get("timing_type") != "hold_rising":
                     continue
                 for table in timing.named("rise_constraint") + timing.named("fall_constraint"):
                     value = lookup(table, templates, clock_slew, data_slew)
