@@ -22,6 +22,8 @@ set pin_strip_height 20.0
 set upper_pin_strip_height 0.0
 
 # placement
+# side of the box that holds the memory test controller beside the coefficient writer, um
+set memory_test_box 200.0
 set placement_density 0.55
 
 # routing

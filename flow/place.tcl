@@ -9,6 +9,44 @@ if {$step eq "global"} {
     open_stage 4_pdn
     read_constraints
     global_placement -timing_driven -routability_driven -density $density
+
+    # The memory test controller is kept beside the coefficient writer, in the band's middle, from where its
+    # broadcast reaches the collars of both macro rows. Left free, its register bus pulls it south to the register
+    # file. The box is centred on the writer's registers after the first placement.
+    set block [ord::get_db_block]
+    set x_sum 0
+    set y_sum 0
+    set writer_registers 0
+    set controller {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match {u_coefficient_writer.*} $name]} {
+            set box [$inst getBBox]
+            incr x_sum [$box xCenter]
+            incr y_sum [$box yCenter]
+            incr writer_registers
+        } elseif {[string match {u_memory_test.*} $name]} {
+            lappend controller $inst
+        }
+    }
+    if {$writer_registers == 0 || [llength $controller] == 0} {
+        error "place: no coefficient writer or memory test controller instance"
+    }
+    set core [$block getCoreArea]
+    set half [dbu [expr {$memory_test_box / 2.0}]]
+    set x_centre [expr {min(max($x_sum / $writer_registers, [$core xMin] + $half), [$core xMax] - $half)}]
+    set y_centre [expr {min(max($y_sum / $writer_registers, [$core yMin] + $half), [$core yMax] - $half)}]
+    set region [odb::dbRegion_create $block memory_test]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$x_centre - $half}] [expr {$y_centre - $half}] \
+        [expr {$x_centre + $half}] [expr {$y_centre + $half}]
+    set group [odb::dbGroup_create $region memory_test]
+    foreach inst $controller {
+        $group addInst $inst
+    }
+    puts [format "place: %d controller instances in a %.0f um box centred on %d writer registers at %.1f %.1f um" \
+        [llength $controller] $memory_test_box $writer_registers [microns $x_centre] [microns $y_centre]]
+    global_placement -incremental -timing_driven -routability_driven -density $density
     save_stage 5_1_global
 
 } elseif {$step eq "final"} {
