@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := htj2k_decoder
 BUILD := build
 
-# layout that a make call builds and checks: base is release 1.3 at the requirements' outline, compact the
+# layout that a make call builds and checks: base is the requirements' outline, compact the
 # derivative in the smaller outline, each with its own settings, pin contract, folders and configuration
 OUTLINE ?= base
 ifeq ($(OUTLINE),base)
@@ -41,8 +41,9 @@ endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test-function test-base bench-proposed gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all test-function test-base test-compact bench-proposed gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
+  power-memory-test ir-memory-test ir-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
 
 # layout whose power is measured, and where the power runs write
@@ -271,9 +272,9 @@ latency:
 	tests/latency/run.sh
 
 # CI: the model's unit tests and the self-tests of the project's checks, then synthesis, and then three branches side
-# by side, each with its own log: the function checks with the simulations, release 1.3's layout through placement
-# with equivalence, the early sign-off run, the floorplan check and the scan shift, and the compact derivative
-# through placement. The layout branches take half of THREADS each for their sign-off runs, and their placement keeps
+# by side, each with its own log: the function checks with the simulations, the base outline through placement with
+# equivalence, the early sign-off run, the floorplan check, the scan shift and the proposed bench, and the compact
+# derivative through placement with the memory test's unit testbench. The layout branches take half of THREADS each for their sign-off runs, and their placement keeps
 # its pinned thread count, so their results are those of a run alone. The branches never remake the cell list or
 # the netlist (make -o), which only the first step writes.
 TEST_LOG_DIR := $(BUILD)/test
@@ -285,7 +286,7 @@ test:
 	mkdir -p $(TEST_LOG_DIR)
 	$(MAKE) $(TEST_SHARED) test-function > $(TEST_LOG_DIR)/function.log 2>&1 & function_pid=$$!
 	$(MAKE) $(TEST_SHARED) OUTLINE=base THREADS=$(TEST_HALF_THREADS) test-base > $(TEST_LOG_DIR)/base.log 2>&1 & base_pid=$$!
-	$(MAKE) $(TEST_SHARED) OUTLINE=compact THREADS=$(TEST_HALF_THREADS) compact-place > $(TEST_LOG_DIR)/compact.log 2>&1 & compact_pid=$$!
+	$(MAKE) $(TEST_SHARED) OUTLINE=compact THREADS=$(TEST_HALF_THREADS) test-compact > $(TEST_LOG_DIR)/compact.log 2>&1 & compact_pid=$$!
 	status=0
 	for branch in function:$$function_pid base:$$base_pid compact:$$compact_pid; do
 	  if wait $${branch#*:}; then result=PASS; else result=FAIL; status=1; fi
@@ -294,12 +295,17 @@ test:
 	done
 	exit $$status
 
-# function checks on the sources and the simulations of the RTL
-test-function: function bench-proposed gating-memory-test memory-test-unit memory-test-unit-selftest xprop latency gating gating-selftest
+# function checks on the sources and the simulations of the RTL; the proposed bench and the memory test's unit
+# testbench run in the layout branches, which are shorter
+test-function: function xprop latency gating gating-selftest
 
-# release 1.3's layout through placement; the scan shift reads the placed netlist that this flow has just written
+# the base outline through placement; the scan shift reads the placed netlist that this flow has just written
 test-base: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
-test-base: place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift
+test-base: place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift bench-proposed \
+  gating-memory-test
+
+# the compact derivative through placement, then the memory test's unit testbench
+test-compact: compact-place memory-test-unit memory-test-unit-selftest
 
 # the compact derivative through placement: the early sign-off run, the floorplan check with its refused cases and
 # its pin rows; its netlists are proved equal to the RTL by the full sign-off's equivalence check, not here, which
@@ -458,6 +464,32 @@ power-workload: $(POWER_DIR)/layout/ports.sdc
 	$(POWER_GROUPS) --netlist $(POWER_LAYOUT)/final.v --power $(POWER_DIR)/workload/instances.tsv \
 	  --total $(POWER_DIR)/workload/total.txt --reference $(POWER_SIGNOFF)/report.json --title "Workload power" \
 	  --out $(POWER_DIR)/workload/groups.rst
+
+# power of the layout during a memory test, from the memory test's testbench
+power-memory-test: $(POWER_DIR)/layout/ports.sdc $(POWER_DIR)/memory_test/memory_test.vcd
+	$(call power_run,memory_test,$(POWER_DIR)/memory_test/memory_test.vcd,FLOW_POWER_SCOPE=memory_test_tb/dut)
+	$(POWER_GROUPS) --netlist $(POWER_LAYOUT)/final.v --power $(POWER_DIR)/memory_test/instances.tsv \
+	  --total $(POWER_DIR)/memory_test/total.txt --title "Memory test power" --out $(POWER_DIR)/memory_test/groups.rst
+
+# static IR drop of the layout at the typical corner with the activity of a run, fed at the block's supply pins
+IR_LIMIT_PCT ?= 1.5
+
+# $(1) run name, $(2) activity file, $(3) further settings
+ir_run = mkdir -p $(POWER_DIR)/$(1) && $(POWER_SETTINGS) FLOW_POWER_DIR=$(POWER_DIR)/$(1) FLOW_POWER_ACTIVITY=$(2) \
+  FLOW_IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(3) openroad -no_splash -exit flow/ir_drop.tcl > $(POWER_DIR)/$(1)/ir.log 2>&1 \
+  || { grep '^ir:' $(POWER_DIR)/$(1)/ir.log; tail -5 $(POWER_DIR)/$(1)/ir.log; exit 1; }; grep '^ir:' $(POWER_DIR)/$(1)/ir.log
+
+# sign-off judges the drop on the workload alone, so the memory test's drop is held to the project's bar here
+ir-memory-test: $(POWER_DIR)/layout/ports.sdc $(POWER_DIR)/memory_test/memory_test.vcd
+	$(call ir_run,ir_memory_test,$(POWER_DIR)/memory_test/memory_test.vcd,FLOW_POWER_SCOPE=memory_test_tb/dut)
+
+# the method on the workload: the activity of a sign-off run on the same layout, held to its drop
+ir-workload: $(POWER_DIR)/layout/ports.sdc
+	test -f $(POWER_SIGNOFF)/activity/activity.tcl || { echo "ir-workload: FAIL, no activity in $(POWER_SIGNOFF)"; exit 1; }
+	mkdir -p $(POWER_DIR)/ir_workload
+	printf 'namespace eval ::so {}\nsource %s\n' $(abspath $(POWER_SIGNOFF)/activity/activity.tcl) \
+	  > $(POWER_DIR)/ir_workload/activity.tcl
+	$(call ir_run,ir_workload,$(POWER_DIR)/ir_workload/activity.tcl,FLOW_IR_REFERENCE=$(POWER_SIGNOFF)/report.json)
 
 # workload power by group and unit from the table of a sign-off power run, on the netlist that it exported
 power-groups:

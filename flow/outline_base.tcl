@@ -29,4 +29,7 @@ set placement_density 0.55
 # routing
 # Capacity kept back from global routing for the detailed router. Metal2 and Metal3 carry the cells' pin access,
 # so they keep the most, and a global route that leaves it free takes the detailed router less than half as long.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# With the memory test's cells, repair at global route left two horizontal gcell edges one track over, 35 um above
+# the west end of the upper lifting-state macro's pin edge, where its read bus turns west beside the stripe store's.
+# Metal3 keeps back 0.4 there, which routed with no overflow (0.45 still left the two).
+set route_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}

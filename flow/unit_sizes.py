@@ -35,15 +35,16 @@ UNITS = [
     ("register port", "register access", ["u_reg_port"]),
     ("register bridge", "register access", ["u_reg_bridge"]),
     ("register file", "register access", ["u_reg_file"]),
-    ("SRAM read registers", "wrappers", ["**.u_ram[0-9]"]),
-    ("clock gates", "wrappers", ["**.u_clock_gate"]),
+    ("memory test controller", "memory test", ["u_memory_test"]),
+    ("SRAM read registers and BIST collars", "wrappers", ["**.u_ram[0-9]"]),
+    ("clock gates", "wrappers", ["**.u_clock_gate", "**.u_collar_gate"]),
     ("reset synchronizers", "wrappers", ["**.u_*_reset_sync"]),
     ("two-flop synchronizers", "wrappers", ["u_reg_bridge.u_acknowledge_sync", "u_reg_bridge.u_request_sync"]),
 ]
 
-# Logic that feeds an SRAM wrapper or a clock gate is counted with the unit that instantiates it, because these
-# wrappers hold no logic of their own beyond an inverter.
-FEED_PARENT = {"SRAM read registers", "clock gates"}
+# Logic that feeds an SRAM wrapper or a clock gate is counted with the unit that instantiates it, because what these
+# wrappers hold of their own is the read register and the collar.
+FEED_PARENT = {"SRAM read registers and BIST collars", "clock gates"}
 
 # ports: pattern, unit (None for clocks, resets and test controls)
 PORTS = [
@@ -720,6 +721,16 @@ def attribute(design):
                 waiting[load] -= 1
                 if waiting[load] == 0:
                     ready.append(load)
+
+    # a buffer on a test control that feeds only such cells, as test_mode in front of the BIST enables, follows them
+    for name in pending:
+        if name not in row and owner.get(name) is None:
+            counter = collections.Counter()
+            for load, pin in load_cells(name):
+                unit = owner.get(load) or row.get(load)
+                if unit in order:
+                    counter[unit] += 1
+            owner[name] = choose(counter, name)
 
     for name in pending:
         if name in row:
