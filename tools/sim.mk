@@ -25,7 +25,7 @@ POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threa
 SIM_TIMEOUT := timeout 1800
 
 .PHONY: reg-file-unit reg-file-unit-selftest memory-test-unit memory-test-unit-selftest xprop xprop-netlist \
-  xprop-selftest scan-shift scan-selftest power-activity
+  xprop-selftest scan-shift scan-selftest power-activity power-activity-memory-test
 
 # the register file alone, both error sources and CLEAR in chosen and random cycles
 REG_FILE_OUT ?= $(BUILD)/reg_file_unit
@@ -306,3 +306,17 @@ $(POWER_DIR)/idle/idle.vcd: $(POWER_LAYOUT)/final.v tests/power/idle_tb.sv
 	grep '^window' $(POWER_DIR)/idle/sim.log
 
 power-activity: $(POWER_DIR)/idle/idle.vcd
+
+# activity of the routed netlist during a memory test without a mask: one background of phase A, in which every
+# single-port macro is accessed each cycle, from the same random start state as the idle run
+$(POWER_DIR)/memory_test/memory_test.vcd: $(POWER_LAYOUT)/final.v tests/power/memory_test_tb.sv
+	mkdir -p $(POWER_DIR)/memory_test
+	printf '%s\n' tests/power/memory_test_tb.sv $(POWER_LAYOUT)/final.v $(SIM_MODEL_LINES) > $(POWER_DIR)/memory_test/files.f
+	$(SIM_TIMEOUT) $(POPPY_SIM) -f $(POWER_DIR)/memory_test/files.f --top memory_test_tb --seed $(POWER_SEED) \
+	  --two-state=random:$(POWER_SEED) --two-state-module htj2k_decoder +period_ns=$(POWER_PERIOD_NS) +vcd=$@.partial \
+	  > $(POWER_DIR)/memory_test/sim.log 2>&1 && grep -q '^MEMORY TEST PASS$$' $(POWER_DIR)/memory_test/sim.log \
+	  || { tail -n 20 $(POWER_DIR)/memory_test/sim.log; echo "power-activity-memory-test: FAIL in $(POWER_DIR)/memory_test/sim.log"; exit 1; }
+	mv $@.partial $@
+	grep -E '^(window|running)' $(POWER_DIR)/memory_test/sim.log
+
+power-activity-memory-test: $(POWER_DIR)/memory_test/memory_test.vcd
