@@ -477,7 +477,7 @@ IR_LIMIT_PCT ?= 1.5
 # $(1) run name, $(2) activity file, $(3) further settings
 ir_run = mkdir -p $(POWER_DIR)/$(1) && $(POWER_SETTINGS) FLOW_POWER_DIR=$(POWER_DIR)/$(1) FLOW_POWER_ACTIVITY=$(2) \
   FLOW_IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(3) openroad -no_splash -exit flow/ir_drop.tcl > $(POWER_DIR)/$(1)/ir.log 2>&1 \
-  || { grep '^ir:' $(POWER_DIR)/$(1)/ir.log; tail -5 $(POWER_DIR)/$(1)/ir.log; exit 1; }; grep '^ir:' $(POWER_DIR)/$(1)/ir.log
+  || { grep -E '^(ir:|Error)' $(POWER_DIR)/$(1)/ir.log || tail -5 $(POWER_DIR)/$(1)/ir.log; exit 1; }; grep '^ir:' $(POWER_DIR)/$(1)/ir.log
 
 # sign-off judges the drop on the workload alone, so the memory test's drop is held to the project's bar here
 ir-memory-test: $(POWER_DIR)/layout/ports.sdc $(POWER_DIR)/memory_test/memory_test.vcd
