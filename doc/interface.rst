@@ -610,4 +610,6 @@ and ``reg_clk`` are stopped. The timing constraints rely on this protocol and ch
 in the ``shift`` and ``capture`` modes.
 
 ``test_mode`` forces every BIST enable of the macros low, so shift and capture use the macros' functional pins
-alone.
+alone. A memory test started with ``test_mode`` high runs its full length, but the macros ignore it and keep their
+contents, so every bit of ``PORT_FAIL`` is set at its end and ``MBIST_FAIL`` holds a valid record whose place
+depends on the macros' last read data.
