@@ -196,6 +196,55 @@ drop are those of release 1.2 within the figures' last digit: sign-off gives the
 register spread (0.156 ns) and IR drop (0.085%), and the views of the ECO layout agree with the block within 0.006
 ns. Workload power is 64.59 mW and idle power 9.90 mW, 0.05 mW above release 1.2 in both.
 
+Memory test (release 1.5)
+-------------------------
+
+Release 1.5, in development, adds a test of the ten SRAM macros through their own BIST pins, run at the ``clk``
+rate and controlled through the register port. The chip's test program starts it with a write of 1 to ``START`` of
+``MBIST_CONTROL`` while the block is idle and reads the result when ``MBIST_STATUS`` shows ``DONE``. The Interface
+specification (Memory test) gives the registers, the order of the twelve tested ports and the cases in which a
+start is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - register
+     - address
+     - use
+   * - ``MBIST_CONTROL``
+     - 0x00C0
+     - [0] ``START``; [15:4] a diagnostic mask that makes exactly the masked ports fail, to test the collars' compare
+       and fail paths (0x555 and 0xAAA together cover all twelve)
+   * - ``MBIST_STATUS``
+     - 0x00C4
+     - [0] running, [1] done, [2] refused, [3] fail, [15:4] one fail bit for each tested port
+   * - ``MBIST_FAIL``
+     - 0x00C8
+     - the first failing read: [31] valid, [27:24] port, [18:16] March element, [12] background, [8:0] address
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (development run D4, commit adf98b0)
+     - base outline
+     - compact derivative
+   * - test length
+     - 20,488 cycles, 157.6 us at 130 MHz, 173.6 us at 118 MHz
+     - the same at 130 MHz
+   * - power during the test at 130 MHz, typical corner (all single-port macros accessed each cycle)
+     - 121.09 mW
+     - 120.10 mW
+   * - static IR drop during the test, worse rail
+     - 0.113%
+     - 0.103%
+
+The test draws about 48 mW more than the workload for 158 us, so the chip's supply budget in test must allow for
+both instances running it at once. During a test the block takes no parameter set and ``s_axis_tready`` stays low.
+Afterwards the macros hold the test's last pattern, which decoding needs no clearing of. The test runs only in
+function (``test_mode`` low). A ``rst_n`` aborts it, and ``reg_rst_n`` does not.
+
 Hand-off views
 --------------
 
@@ -699,10 +748,15 @@ has no latch for a lockup.
 Stitching writes the order of every chain to ``build/layout/scan_chains.txt`` (chain, clock, position and flop name),
 which the chip's pattern generation needs. The flops behind one clock gate are kept together in a chain. The 124
 spare flops are on no chain and hold constant inputs, so a pattern generator sees them as untestable. The ten SRAM
-macros are outside the chains and on the free clock. Their BIST ports (``A_BIST_*`` and ``B_BIST_*``) stay tied
-inactive inside the block in release 1.1 and reach no port, so the chip can neither run the macros' BIST nor reach
-the memories from the scan chains. The memories can be tested only through the function of the block, by decoding
-codestreams from the chip's test program, which is not part of this delivery.
+macros are outside the chains and on the free clock. Up to release 1.4 their BIST ports (``A_BIST_*`` and
+``B_BIST_*``) are tied inactive inside the block, so the memories can be tested only through the function of the
+block, by decoding codestreams from the chip's test program. From release 1.5 the block's memory test drives those
+ports and is run through the register port (Memory test, below). ``test_mode`` forces every BIST enable low, so
+shift and capture use the macros' functional pins alone and the memory test is not part of a scan pattern.
+
+The scan protocol holds ``rst_n`` and ``reg_rst_n`` inactive (high) through shift and capture and changes them only
+while ``clk`` and ``reg_clk`` are stopped. In those modes the synchronizers pass the pins straight to every flop's
+reset, and the constraints check no removal from the pins, which rests on this protocol.
 
 Cell list
 ---------
@@ -796,6 +850,7 @@ What the top must do
 * feed ``clk`` ahead of the registers that talk to the block by about the block's insertion delay,
 * drive ``test_mode`` and ``scan_en`` as the mode asks, and hold each reset for at least 320 ns with both clocks
   running,
+* in shift and capture, hold both resets high and change them only with both clocks stopped,
 * run metal fill and the density rules over the block, and run LVS with ``htj2k_decoder_power.v``.
 
 What the top must not assume
@@ -805,6 +860,7 @@ What the top must not assume
 * that any routing layer up to TopMetal1 is free over the block,
 * that the Liberty views leave out the block's clock tree, or that their clock-to-output arcs include OCV,
 * that the block's drop stays at the figure of one run rather than within the specification's 3% per rail,
-* that the SRAM macros are covered by the scan chains or reachable by their BIST,
+* that the SRAM macros are covered by the scan chains, or that their BIST pins can be reached from outside the
+  block other than through the memory test's registers (release 1.5),
 * that the block's constraint files can be read in the chip's design,
 * that the routed database opens in OpenROAD (the DEF does).

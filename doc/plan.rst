@@ -658,8 +658,10 @@ Clocks and power
 The controller has a unit gate of its own (``clock_gate``), open in reset, for a register write to 0x00C0 to
 0x00C8 and while a test runs. The stripe store, the lifting state and the segment buffer each get one more gate for
 the collars of their wrappers, open in reset and while a test runs. The macros and the read registers stay on the
-free clock, as in release 1.1, so no existing unit gate changes. In function the collars are not clocked at all and
-the controller only for its register writes, so the workload and idle power move by little.
+free clock, as in release 1.1. Of the existing unit gates only the inverse wavelet's also opens while a test runs,
+because its lifting pipelines load the lifting-state and stripe-store read data in every cycle and a test changes
+that data. In function the collars are not clocked at all and the controller only for its register writes, so the
+workload and idle power move by little.
 
 A test accesses all eight single-port macros in every cycle of phase A, more than the workload does. Its power and
 its IR drop, with the test's own activity, are therefore measured by the project's power script and held within the

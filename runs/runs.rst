@@ -281,6 +281,39 @@ without fill. A record of each run stands beside this table.
      - 0
      -
      -
+   * - P5
+     - 1a2ab4a (release 1.5)
+     - placement and global route of both outlines with the memory test; compact overflow 5, then 0 with less of
+       Metal2 and Metal4 kept back
+     - +0.071 (base), +0.186 (compact)
+     - 0
+     - not run
+     - 0 (base), 5 then 0 (compact)
+     -
+     - 50.8% and 65.7% at the floorplan
+     -
+   * - D3
+     - 1a2ab4a
+     - GDS of both layouts, sign-off of the three configurations stopped after 43 minutes with every finished check
+       passed (controller beside the register file)
+     - +0.340 (base), +0.426 (compact)
+     -
+     - +0.077 (base), +0.071 (compact)
+     - 0
+     - 0
+     - 72,030 and 71,342
+     -
+   * - D4
+     - adf98b0 (release 1.5)
+     - controller beside the writer (P6), GDS of both layouts, whole sign-off of the three configurations: 31 checks
+       passed each, ``record`` failed (pending); ``make checks`` passed on both layouts
+     - +0.436 (base), +1.218 at 8.474 ns, +0.376 (compact)
+     - 0
+     - +0.058 (base), +0.060 (compact)
+     - 0
+     - 0
+     - 72,167 and 70,289
+     - 1.346 and 1.328
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
@@ -292,6 +325,7 @@ first layout of the metal-only ECO of release 1.2.1, and ``r4_release.rst`` its 
 records the first placement of the 130 MHz grade (P3) and its first routed layout with the sign-off of both grades
 (D1), and ``r5_release.rst`` the release run of 1.3 (R5). ``p4_d2_compact.rst`` records the placements and global routes
 of the compact derivative (P4) and its first routed layout with the sign-off of its configuration (D2), and ``r6_release.rst`` the release run of 1.4
-(R6); the extra DRC rules on its derivative (X1) are in ``extra_drc.rst``. Run B1 differs from B2 only in the views it was placed
+(R6); the extra DRC rules on its derivative (X1) are in ``extra_drc.rst``. ``p5_d4_memory_test.rst`` records release
+1.5's placements and global routes (P5, P6), its first routed layouts (D3) and its development run (D4). Run B1 differs from B2 only in the views it was placed
 with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the
 sign-off tool's, on its own extraction.
