@@ -259,6 +259,16 @@ a locked file, so no probe inside the design can be added to it, and the four st
        go to memory. Every unit whose rows go to memory loads all four lanes again before its even row is written
        (in the cycle of lane 3) and its odd row (the cycle after), so the extra loads are always overwritten first.
 
+Release 1.5's RTL draws a new set of mutants. In development run D4 (commit adf98b0) the sign-off counted the
+proposed bench's ``memory_test`` run as an extra bench and gave 99.14% of the lines and 98.50% of the branches, and
+28 of 30 and 18 of 20 mutants caught, the same in the three configurations. The locked bench alone gives 96.4% and
+95.8%, and 24 of 30 and 13 of 20, since only the new run reaches the controller and the collars. Three survivors are
+release 1.4's under new numbers, read above: ``fifo_count`` of the magnitude-sign reader (2), ``access_write`` in
+the wavelet's wake-up (27) and ``lift_valid`` of the dequantizer (105). The fourth, 94, holds the ``test_mode`` term
+of a single-port collar's BIST enable at 1, which shows only with ``test_mode`` high. The proposed bench now starts a
+test with ``test_mode`` high and expects every port to fail, and that run fails on a copy of the RTL whose
+single-port wrappers lose the term. The mutant draw was not run again after that case was added.
+
 Limits of the checks
 --------------------
 
