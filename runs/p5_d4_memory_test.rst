@@ -251,7 +251,8 @@ are those above. The mutant draw changed with the RTL, so only survivors 2, 27 a
 under ``test_mode``, which no run drove high. The proposed bench now starts a test with ``test_mode`` high and
 expects every port to fail, since the macros ignore a test then (Interface specification, Test). That run passes on
 the RTL and fails on a copy whose single-port wrappers lose the ``test_mode`` term, which is the mutant on all eight
-at once; the mutant draw itself was not run again.
+at once. ``signoff run signoff/htj2k_decoder_130.toml --only mutants`` at f9bf6cb then caught mutant 94 (28 of 30
+and 19 of 20, survivors 2, 27 and 105, 534 s).
 
 The workload power rose by 0.63 to 0.80 mW, within the 1 mW that the plan allows. The collars and the controller
 are clocked only during a test or a register write. The macros draw 0.54 mW more in both layouts, with the BIST clock

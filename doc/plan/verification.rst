@@ -267,7 +267,8 @@ release 1.4's under new numbers, read above: ``fifo_count`` of the magnitude-sig
 the wavelet's wake-up (27) and ``lift_valid`` of the dequantizer (105). The fourth, 94, holds the ``test_mode`` term
 of a single-port collar's BIST enable at 1, which shows only with ``test_mode`` high. The proposed bench now starts a
 test with ``test_mode`` high and expects every port to fail, and that run fails on a copy of the RTL whose
-single-port wrappers lose the term. The mutant draw was not run again after that case was added.
+single-port wrappers lose the term. With that case the mutant check at f9bf6cb caught 94 as well, 28 of 30 and 19
+of 20.
 
 Limits of the checks
 --------------------
