@@ -309,11 +309,35 @@ Reset exception
 
 The hold exception from ``rst_n`` and ``reg_rst_n`` now stands once for each group of modes with its own reason: the
 reset synchronizers in ``func``, and in ``shift`` and ``capture`` the scan protocol that holds both resets inactive
-and changes them only with the clocks stopped (Interface specification, Test). Its endpoints were counted on D3's
-base layout with the block's constraints in each mode (OpenSTA, ``find_timing_paths -from [get_ports {rst_n
+and changes them only with the clocks stopped (Interface specification, Test). Its endpoints were counted on both
+routed layouts of D4, with the same result, with the block's constraints in each mode (OpenSTA, ``find_timing_paths -from [get_ports {rst_n
 reg_rst_n}]``, one path to each endpoint): 14 in ``func`` (the first stages of the reset synchronizers and their
 bypass), and 3,204 in ``shift`` and in ``capture``, every flop with a reset from either pin. Removal from the pins
 in the test modes was not checked, which the protocol makes unnecessary.
+
+Checks of this release seen to fail
+-----------------------------------
+
+Each new check of the project was seen to fail once on a bad input: ``make bench-proposed`` on a copy of the RTL in
+which ingest takes a set during a test (32,626 mismatches in the ``memory_test`` run) and on one whose single-port
+wrappers lose the ``test_mode`` term (one mismatch), ``make memory-test-unit-selftest`` with every comparator held at
+match (a target of ``make test``), the IR script with a limit below the measured drop (exit 2), and the memory
+test's power testbench on release 1.4's netlist, which has no test ("register 0x00c4 reads 0x00000000").
+
+Pictures
+--------
+
+.. image:: htj2k_decoder_1_5_route.png
+   :width: 600
+
+D4's base layout (``make route-picture``, without wiring and fill). The grey square west of the middle, above the
+segment-buffer pair, is the 200 um box of the memory test controller beside the coefficient writer.
+``htj2k_decoder_1_5_spares.png`` rings the 65 spare clusters.
+
+.. image:: htj2k_decoder_compact_1_5_route.png
+   :width: 530
+
+D4's compact layout at the same scale; ``htj2k_decoder_compact_1_5_spares.png`` rings its 37 spare clusters.
 
 Not run
 -------
