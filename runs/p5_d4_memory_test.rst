@@ -192,7 +192,9 @@ The six figures are the netlist's size, the cell area, the wire length, the time
 exceptions and of their endpoints, since the reset exception now stands once for ``func`` and once for the test
 modes. Each configuration's record row stands in
 ``signoff/pending`` until the release run records them. The bench is release 1.4's locked bench, and the new
-``memory_test`` run is the proposed bench's, listed as an extra bench, so ``lock`` passed.
+``memory_test`` run is the proposed bench's, listed as an extra bench, so ``lock`` passed. The proposed bench's ten
+runs took 36.7 s of Verilator's wall time together (``make bench-proposed`` with the ``test_mode`` case, on a loaded
+machine), 13.0 s of it the ``memory_test`` run, under the 40 s that the sign-off allows all runs of a bench.
 
 .. list-table::
    :header-rows: 1
