@@ -41,7 +41,7 @@ endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test-function test-base test-compact bench-proposed gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all test-function test-base test-compact gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-memory-test ir-memory-test ir-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
@@ -259,12 +259,9 @@ gating-selftest:
 	grep -m 1 'GATING FAULT' $(BUILD)/gating_selftest/out/test-errors.log
 	echo "gating-selftest: PASS"
 
-# every run of release 1.5's proposed bench, and its memory_test run under the gating monitor
-bench-proposed:
-	tests/proposed_bench/run.sh
-
+# the bench's memory_test run under the gating monitor
 gating-memory-test:
-	GATING_BENCH=tb/proposed/tb_htj2k_decoder.sv GATING_OUT=$(BUILD)/gating_memory_test GATING_TESTS=+test=memory_test \
+	GATING_OUT=$(BUILD)/gating_memory_test GATING_TESTS=+test=memory_test \
 	  tests/gating/run.sh
 
 # read-to-output latency of every level-1 sample, 9/7, no stalls
@@ -273,9 +270,9 @@ latency:
 
 # CI: the model's unit tests and the self-tests of the project's checks, then synthesis, and then three branches side
 # by side, each with its own log: the function checks with the simulations, the base outline through placement with
-# equivalence, the early sign-off run, the floorplan check, the scan shift and the proposed bench, and the compact
-# derivative through placement with the memory test's unit testbench. The layout branches take half of THREADS each for their sign-off runs, and their placement keeps
-# its pinned thread count, so their results are those of a run alone. The branches never remake the cell list or
+# equivalence, the early sign-off run, the floorplan check, the scan shift and the memory_test run under the gating
+# monitor, and the compact derivative through placement with the memory test's unit testbench. The layout branches
+# take half of THREADS each for their sign-off runs, and their placement keeps its pinned thread count, so their results are those of a run alone. The branches never remake the cell list or
 # the netlist (make -o), which only the first step writes.
 TEST_LOG_DIR := $(BUILD)/test
 TEST_HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -295,14 +292,14 @@ test:
 	done
 	exit $$status
 
-# function checks on the sources and the simulations of the RTL; the proposed bench and the memory test's unit
-# testbench run in the layout branches, which are shorter
-test-function: function xprop latency gating gating-selftest
+# function checks on the sources (the bench's runs in the sign-off's Verilator build among them) and the
+# simulations of the RTL, with every bench run in the project's four-state simulator; the memory test's unit
+# testbench and gating run stand in the layout branches, which are shorter
+test-function: function bench-sim bench-sim-selftest xprop latency gating gating-selftest
 
 # the base outline through placement; the scan shift reads the placed netlist that this flow has just written
 test-base: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v
-test-base: place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift bench-proposed \
-  gating-memory-test
+test-base: place equiv early floorplan-check floorplan-selftest spare-report-selftest scan-shift gating-memory-test
 
 # the compact derivative through placement, then the memory test's unit testbench
 test-compact: compact-place memory-test-unit memory-test-unit-selftest

@@ -80,7 +80,8 @@
    "+test=registers",
    "+test=resets +seed=5",
    "+test=components",
-   "+test=error_cause"
+   "+test=error_cause",
+   "+test=memory_test"
   ]
  },
  "spec": "doc/interface.rst",

@@ -21,13 +21,6 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "s_axis_tkeep"]
 reason = "register addresses are word aligned, no register field is wider than 16 bits, and Lcup alone sets a packet's length"
 
-# release 1.5's bench, the locked bench with the memory_test run added, stands beside the locked one until it is
-# locked in its place; its new run counts for coverage and mutants, and make bench-proposed runs all its runs
-[[extra_bench]]
-top = "tb_htj2k_decoder"
-files = ["tb/proposed/tb_htj2k_decoder.sv"]
-plusargs = ["+test=memory_test"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
