@@ -25,7 +25,7 @@ POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threa
 SIM_TIMEOUT := timeout 1800
 
 .PHONY: reg-file-unit reg-file-unit-selftest memory-test-unit memory-test-unit-selftest xprop xprop-netlist \
-  xprop-selftest scan-shift scan-selftest power-activity power-activity-memory-test
+  xprop-selftest scan-shift scan-selftest power-activity power-activity-memory-test bench-sim bench-sim-selftest
 
 # the register file alone, both error sources and CLEAR in chosen and random cycles
 REG_FILE_OUT ?= $(BUILD)/reg_file_unit
@@ -56,6 +56,56 @@ reg-file-unit-selftest:
 	fi
 	grep -m 1 '^UNIT FAIL both sources in the same cycle' $(REG_FILE_OUT)/selftest/unit.log
 	echo "reg-file-unit-selftest: PASS"
+
+# every run of the bench in poppy, in four states from an unknown start, where the RTL's assertions are evaluated
+# (the sign-off's Verilator build leaves them out); tests/bench_sim/judge.py judges each run, and a run listed in
+# tests/cases/bench_sim/listed_misses.txt may fail only before its first reset, which a bound probe reports
+BENCH_SIM_OUT ?= $(BUILD)/bench_sim
+BENCH_SIM_LISTED := tests/cases/bench_sim/listed_misses.txt
+BENCH_SIM_MUTANT := tests/cases/bench_sim/descriptor_missed.sed
+
+# $(1) RTL folder, $(2) output folder
+bench_sim_files = mkdir -p $(2) && { printf '%s\n' $(SIM_MACROS) $(SIM_MACRO_CORES) \
+    "-v $(SIM_CELL_DIR)/sg13g2_stdcell.v" "-v $(SIM_CELL_DIR)/sg13g2_udp.v"; \
+  $(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f.split("/", 1)[1] for f in json.load(open("design.json"))["files"]))' $(1); \
+  $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
+  echo tests/bench_sim/first_reset_probe.sv; } > $(2)/files.f
+
+# $(1) output folder, $(2) plusargs of the runs, one a line; each run leaves its log in the folder
+bench_sim_runs = status=0; count=0; period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+  while read -r arguments; do \
+    name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); count=$$((count + 1)); run_status=0; \
+    $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/files.f --top tb_htj2k_decoder --seed 1 $$arguments +period_ns=$$period \
+      < /dev/null > $(1)/$$name.log 2>&1 || run_status=$$?; \
+    $(PYTHON) tests/bench_sim/judge.py --log $(1)/$$name.log --status $$run_status --arguments "$$arguments" \
+      --listed $(BENCH_SIM_LISTED) || status=1; \
+  done <<< "$(2)"; \
+  echo "$$count runs in $(1)"; test $$status -eq 0 && test $$count -gt 0
+
+bench-sim:
+	$(call bench_sim_files,rtl,$(BENCH_SIM_OUT))
+	runs=$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	$(call bench_sim_runs,$(BENCH_SIM_OUT),$$runs) || { echo "bench-sim: FAIL in $(BENCH_SIM_OUT)"; exit 1; }
+	echo "bench-sim: PASS"
+
+# the listed resets run must fail after its first reset on an RTL copy whose cleanup decoder lets a descriptor meet
+# a stopped clock
+bench-sim-selftest:
+	rm -rf $(BENCH_SIM_OUT)/selftest
+	mkdir -p $(BENCH_SIM_OUT)/selftest
+	cp -r rtl $(BENCH_SIM_OUT)/selftest/rtl
+	sed -i -f $(BENCH_SIM_MUTANT) $(BENCH_SIM_OUT)/selftest/rtl/cleanup_decoder.sv
+	cmp -s rtl/cleanup_decoder.sv $(BENCH_SIM_OUT)/selftest/rtl/cleanup_decoder.sv \
+	  && { echo "bench-sim-selftest: $(BENCH_SIM_MUTANT) changed nothing"; exit 1; } || true
+	$(call bench_sim_files,$(BENCH_SIM_OUT)/selftest/rtl,$(BENCH_SIM_OUT)/selftest)
+	status=0; runs='+test=resets +seed=5'; \
+	( $(call bench_sim_runs,$(BENCH_SIM_OUT)/selftest,$$runs) ) > $(BENCH_SIM_OUT)/selftest/judge.log 2>&1 || status=$$?; \
+	cat $(BENCH_SIM_OUT)/selftest/judge.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'after the first reset, .*cleanup_decoder: input event with the unit clock stopped' \
+	  $(BENCH_SIM_OUT)/selftest/judge.log; then \
+	  echo "bench-sim-selftest: FAIL, a descriptor meeting a stopped clock was not refused after the first reset"; exit 1; \
+	fi
+	echo "bench-sim-selftest: PASS"
 
 # the memory test controller with one SRAM wrapper on a faulty macro model, a run for each case of the reference
 # model that one wrapper holds
