@@ -57,8 +57,8 @@ reg-file-unit-selftest:
 	grep -m 1 '^UNIT FAIL both sources in the same cycle' $(REG_FILE_OUT)/selftest/unit.log
 	echo "reg-file-unit-selftest: PASS"
 
-# every run of the bench in poppy, in four states from an unknown start, where the RTL's assertions are evaluated
-# (the sign-off's Verilator build leaves them out); tests/bench_sim/judge.py judges each run, and a run listed in
+# every run of the bench in poppy, in four states from an unknown start, with the RTL's assertions (the sign-off's
+# Verilator runs of the bench start every register at zero); tests/bench_sim/judge.py judges each run, and a run listed in
 # tests/cases/bench_sim/listed_misses.txt may fail only before its first reset, which a bound probe reports
 BENCH_SIM_OUT ?= $(BUILD)/bench_sim
 BENCH_SIM_LISTED := tests/cases/bench_sim/listed_misses.txt
