@@ -507,7 +507,7 @@ Release 1.5 review
        test and later skips the real packet, so the next tile-component comes out wrong.
      - While a test runs ingest takes no set. A ``COMMIT`` is kept and its set taken when the test ends, and a start
        in the cycle in which ingest takes a set is refused (Interface specification, Memory test).
-     - The proposed bench's ``memory_test`` run (``make bench-proposed``, and an extra bench of D4's sign-off): a ``COMMIT`` and a header offered during a test and decoded after it, a refused
+     - The locked bench's ``memory_test`` run (sign-off's bench, gate-level, coverage and mutant runs, and ``make bench-sim`` with the RTL's assertions): a ``COMMIT`` and a header offered during a test and decoded after it, a refused
        start while busy, and the start swept cycle by cycle across the end of a test with a kept set, where ingest takes it. A start in the
        cycle of a take that follows a ``COMMIT`` can't be reached through the register port.
    * - W2
@@ -523,14 +523,14 @@ Release 1.5 review
        a good macro reports a fail in element 5.
      - The mask is taken with an accepted start, and a write to ``MBIST_CONTROL`` during a test is refused and
        changes nothing else.
-     - The proposed bench's ``memory_test`` run (``make bench-proposed``, and an extra bench of D4's sign-off): a write to ``MBIST_CONTROL`` during a test sets ``REFUSED`` and leaves the mask,
+     - The locked bench's ``memory_test`` run (sign-off's bench, gate-level, coverage and mutant runs, and ``make bench-sim`` with the RTL's assertions): a write to ``MBIST_CONTROL`` during a test sets ``REFUSED`` and leaves the mask,
        ``PORT_FAIL`` and the first-fail record of a passing test.
    * - W4
      - medium
      - With one fail bit per macro, port A of a segment macro sets bit 8 and the first-fail record in the first half
        of the test, so a port-B collar whose fail output is stuck at pass leaves the same register contents.
      - Twelve fail and mask bits, one per tested port.
-     - The proposed bench's ``memory_test`` run with the masks 0x555 and 0xAAA, which fail every collar once, with the first fail
+     - The locked bench's ``memory_test`` run with the masks 0x555 and 0xAAA, which fail every collar once, with the first fail
        on port 0 and on port 1.
    * - W5
      - minor
@@ -539,5 +539,5 @@ Release 1.5 review
        reset, and the word being written can be corrupted.
      - The specification states that the word can be corrupted, which decoding tolerates because every word is
        written before it is read, and the assertion is off while ``rst_n`` is low.
-     - The proposed bench's ``memory_test`` run (``make bench-proposed``, and an extra bench of D4's sign-off): ``rst_n`` in mid-test, the wrapper's assertion silent in reset, and a
+     - The locked bench's ``memory_test`` run (sign-off's bench, gate-level, coverage and mutant runs, and ``make bench-sim`` with the RTL's assertions): ``rst_n`` in mid-test, the wrapper's assertion silent in reset, and a
        tile-component decoded after the reset.

@@ -701,6 +701,11 @@ Each reset is released through two-stage synchronizers inside the block, so the 
 of its own. The effect of each reset and the first access after it are specified in the Interface specification,
 section Resets.
 
+The RTL carries assertions on its clock gates and macro wrappers that are disabled only while the unit's reset is
+low. A chip-level simulation that clocks the block before its first reset sees them fail on the unknown (or random)
+start state, though nothing the specification defines has happened yet: hold both resets low from time zero. After
+the first reset none fails (the bench's ``resets`` run, verification plan, Limits of the checks).
+
 Test
 ----
 

@@ -202,16 +202,20 @@ Results
    * - run
      - result
      - figures
-   * - the eight testbench runs, in the bench group of sign-off
+   * - the ten runs of the bench, in the bench group of sign-off (``memory_test`` among them from release 1.5)
      - passes
      - workload run 1.1665 output samples per cycle over 444,394 cycles
+   * - the same ten runs in the project's four-state simulator, with the RTL's assertions (``make bench-sim``)
+     - nine pass, ``resets`` a listed miss
+     - 602 assertion failures in the ``resets`` run, all before its first reset (below), none after it
    * - latency test (``make latency``)
      - passes
      - 11,232 beats measured and 884 beats of flush steps, worst case 24 cycles in every class and every
        tile-component (23 on the even line of a step, 24 on the odd line)
 
-Coverage and mutants come from the sign-off's own runs of the eight testbench runs; the figures below are those of
-release run R6 (commit 63b2cca), whose three configurations draw the same mutants and give the same verdicts.
+Coverage and mutants come from the sign-off's own runs of the bench. Release 1.4's figures below are those of
+release run R6 (commit 63b2cca), whose three configurations draw the same mutants and give the same verdicts, with
+the eight runs of its bench; release 1.5's follow.
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +263,20 @@ a locked file, so no probe inside the design can be added to it, and the four st
        go to memory. Every unit whose rows go to memory loads all four lanes again before its even row is written
        (in the cycle of lane 3) and its odd row (the cycle after), so the extra loads are always overwritten first.
 
-Release 1.5's RTL draws a new set of mutants. In development run D4 (commit adf98b0) the sign-off counted the
-proposed bench's ``memory_test`` run as an extra bench and gave 99.14% of the lines and 98.50% of the branches, and
-28 of 30 and 18 of 20 mutants caught, the same in the three configurations. The locked bench alone gives 96.4% and
-95.8%, and 24 of 30 and 13 of 20, since only the new run reaches the controller and the collars. Three survivors are
-release 1.4's under new numbers, read above: ``fifo_count`` of the magnitude-sign reader (2), ``access_write`` in
-the wavelet's wake-up (27) and ``lift_valid`` of the dequantizer (105). The fourth, 94, holds the ``test_mode`` term
-of a single-port collar's BIST enable at 1, which shows only with ``test_mode`` high. The proposed bench now starts a
-test with ``test_mode`` high and expects every port to fail, and that run fails on a copy of the RTL whose
-single-port wrappers lose the term. With that case the mutant check at f9bf6cb caught 94 as well, 28 of 30 and 19
-of 20.
+Release 1.5's RTL draws a new set of mutants, and its locked bench adds the ``memory_test`` run to the nine of
+release 1.4 (eight and ``error_cause``). In development run D4 (commit adf98b0) the sign-off counted that run as an
+extra bench and gave 99.14% of the lines and 98.50% of the branches, and 28 of 30 and 18 of 20 mutants caught. The
+fourth survivor of D4, 94, held the ``test_mode`` term of a single-port collar's BIST enable at 1, which shows only
+with ``test_mode`` high; the bench now starts a test with ``test_mode`` high and expects every port to fail, a run
+that fails on a copy of the RTL whose single-port wrappers lose the term.
+
+With the locked bench in its place (commit 0c60ddd, ``make function``, the 130 MHz configuration) the sign-off gave
+99.14% of the lines (3,009 of 3,035) and 98.57% of the branches (1,450 of 1,471), and 28 of 30 mutants caught over
+all modules (bar 26) and 19 of 20 in control logic (bar 14), at least release 1.4's 99.08%, 98.42%, 28 of 30 and 18
+of 20. Three mutants survive, each release 1.4's under a new number and read against the RTL in the table above:
+``fifo_count`` of the magnitude-sign reader without its reset (2), ``access_write`` inverted in the wavelet's
+wake-up (27) and ``lift_valid`` of the dequantizer without its reset (105). Release 1.4's fourth survivor (the
+``SINK_WAIT`` term of ``next_out_pack``) is not in release 1.5's draw. Release run R7's figures are in its record.
 
 Limits of the checks
 --------------------
@@ -277,5 +285,16 @@ The saturation of ``ERROR_COUNT`` at 0xFFFF and the wrap of ``BLOCK_COUNT`` and 
 since they need more than 65,535 code-blocks. Requests that meet in one ``clk`` cycle (a ``COMMIT`` with a release,
 a ``CLEAR`` with an error) are not placed on purpose, so their stated outcomes are not checked. The random start
 of the reset run drives random inputs before any reset, but the state of the flops at time 0 is whatever the
-simulator gives. The first reset of a run is judged from its second clock edge in each domain, because a
-simulator that starts from random flops applies an asynchronous reset only at the first edge.
+simulator gives: zero in every register in the sign-off's Verilator runs, unknown in the project's four-state
+simulator (``make bench-sim``). From an unknown start, and from random two-state starts in either simulator, the
+RTL's assertions fail during those 300 cycles, since they are disabled only while the unit's reset is low and judge
+a block that has never been reset: 602 failures in four states, in the cleanup decoder's, the inverse wavelet's and
+the stripe store's clock-gate assertions (an unknown enable), and with random starts one to three failures of the
+BIST-enable assertion of the macro wrappers (a random enable register that changes). None fails at or after the
+first reset in four states or in three random two-state starts of the project's simulator (Verilator, which stops at
+a first failure, passed one of three random starts whole and stopped the other two before the first reset), so no
+clock-gate enable is unknown and no event meets a stopped clock once the specification's reset has acted. ``make bench-sim`` lists the run as a miss
+with that cause and fails on any assertion after the first reset; its self-test gives it a cleanup decoder whose
+clock does not run for a descriptor alone, which fails there. The first reset of a run is judged from its second
+clock edge in each domain, because a simulator that starts from random flops applies an asynchronous reset only at
+the first edge.
