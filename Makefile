@@ -41,7 +41,7 @@ endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all test-function test-base test-compact gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all base-digest base-digest-selftest test-function test-base test-compact gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-memory-test ir-memory-test ir-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
@@ -83,14 +83,14 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early$(OUTLINE_SUFFIX)
 
-# both layouts, then the full sign-off of the three configurations side by side, each with its own folder, log and
-# share of the threads, then the project's own checks of each routed layout
+# both layouts, each compared with its release's routed DEF, then the full sign-off of the three configurations side
+# by side, each with its own folder, log and share of the threads, then the project's own checks of each routed layout
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118) $(CONFIG_COMPACT)
 SIGNOFF_THREADS ?= 5
 signoff:
-	$(MAKE) OUTLINE=base backend pin-order
-	$(MAKE) OUTLINE=compact backend pin-order
+	$(MAKE) OUTLINE=base backend pin-order base-digest base-digest-selftest
+	$(MAKE) OUTLINE=compact backend pin-order base-digest base-digest-selftest
 	mkdir -p $(BUILD)/signoff
 	pids=()
 	for config in $(SIGNOFF_CONFIGS); do
@@ -103,6 +103,33 @@ signoff:
 	$(MAKE) OUTLINE=base checks || status=$$?
 	$(MAKE) OUTLINE=compact checks || status=$$?
 	exit $${status:-0}
+
+# release 1.5's routed DEF of the outline, rebuilt from this tree, must be the one that its release run built, byte
+# for byte
+BASE_DIGEST := eco/base_1.5$(OUTLINE_SUFFIX).sha256
+DIGEST_DEF ?= $(LAYOUT_DIR)/final.def
+digest_check = expected=$$(awk '!/^\#/ && NF == 2 {print $$1}' $(BASE_DIGEST)); \
+  test $${\#expected} -eq 64 || { echo "base-digest: FAIL, $(BASE_DIGEST) holds no SHA-256"; exit 1; }; \
+  test -f $(1) || { echo "base-digest: FAIL, no routed DEF $(1)"; exit 1; }; \
+  actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+  if [ "$$actual" != "$$expected" ]; then echo "base-digest: FAIL, $(1) has SHA-256 $$actual, not $(BASE_DIGEST)'s $$expected"; exit 1; fi; \
+  echo "base-digest: PASS, $(1) has $(BASE_DIGEST)'s SHA-256 $$expected"
+base-digest:
+	$(call digest_check,$(DIGEST_DEF))
+
+# the same comparison must refuse a copy with one cell moved by a site
+base-digest-selftest:
+	mkdir -p $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)
+	perl -p tests/cases/digest/move_first_cell.pl $(DIGEST_DEF) > $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.def
+	cmp -s $(DIGEST_DEF) $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.def && { echo "move_first_cell.pl changed nothing"; exit 1; }
+	status=0
+	( $(call digest_check,$(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.def) ) > $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.log 2>&1 || status=$$?
+	rm $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.def
+	if [ $$status -eq 0 ] || ! grep -q 'base-digest: FAIL, .* has SHA-256' $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.log; then
+	  cat $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.log; echo "base-digest-selftest: FAIL, the moved cell was not refused"; exit 1
+	fi
+	cat $(BUILD)/digest_selftest$(OUTLINE_SUFFIX)/moved.log
+	echo "base-digest-selftest: PASS"
 
 # the derivative's pin contract holds 1.3's pins in their order, moved along each edge with the macros that they sit
 # beside: the south pins with the middle south macro (1,191.36 to 1,002.24 um), the west and east pins with the

@@ -7,6 +7,12 @@ on the east edge and every other port on the south edge. Signals are routed on M
 are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
 specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
 
+The release handed over is 1.5, built from commit 0c60ddd and signed off by release run R7 (``runs/r7_release.rst``).
+It is release 1.4's two layouts (the base outline in two grades and the compact derivative) with the memory test of
+the section Memory test (release 1.5) added; footprints, pins, pin contracts, macros, floorplans, clocks, modes and
+port budgets are those of release 1.4, and the sections below that name an earlier release still hold for 1.5 except
+where that section gives a release 1.5 figure. The figures of R7 are in the README's targets table.
+
 Release 1.3
 -----------
 
@@ -67,9 +73,9 @@ Register map: that of release 1.2.1, now in the RTL, with ``ERROR_CAUSE`` at 0x0
 class of the first code-block error after reset or ``CLEAR``; Interface specification, Error cause). Every other
 register behaves as in release 1.2.
 
-Base of the next metal change: ``eco/base_1.3.sha256`` (SHA-256 of R5's routed DEF) and ``eco/base_1.3_layers.txt``
-(digest of its GDS by layer). A metal-only change of release 1.3 starts from that database and its spares, and its
-changed masks are counted against that digest.
+Base of a metal change of release 1.3: the SHA-256 of R5's routed DEF and the digest of its GDS by layer, kept in
+the tree up to commit 12e7466 (``eco/base_1.3.sha256``, ``eco/base_1.3_layers.txt``). From release 1.5 on, the bases are release
+1.5's (Memory test (release 1.5)).
 
 The chip team picks a grade's constraints by the mode variable ``CLK_PERIOD_NS`` of ``constraints/htj2k_decoder.sdc``,
 7.692 ns for the 130 MHz part and 8.474 ns for the 118 MHz part. Without it the file gives 7.692 ns. The variable
@@ -153,8 +159,8 @@ release bars. The IR drop of the derivative is 0.077% on ``VDD`` and 0.091% on `
 ``make OUTLINE=compact views-compare`` on the build folder of R6 after its release runs, in a clean checkout of
 63b2cca, with the views that R6 signed off.
 
-Base of the derivative's next metal change: ``eco/base_1.4_compact.sha256`` (SHA-256 of R6's routed DEF of the
-derivative) and ``eco/base_1.4_compact_layers.txt`` (digest of its GDS by layer).
+Base of a metal change of the derivative of release 1.4: the SHA-256 of R6's routed DEF and the digest of its GDS
+by layer, kept in the tree up to commit 12e7466 (``eco/base_1.4_compact.sha256``, ``eco/base_1.4_compact_layers.txt``).
 
 Release 1.2.1
 -------------
@@ -199,7 +205,7 @@ ns. Workload power is 64.59 mW and idle power 9.90 mW, 0.05 mW above release 1.2
 Memory test (release 1.5)
 -------------------------
 
-Release 1.5, in development, adds a test of the ten SRAM macros through their own BIST pins, run at the ``clk``
+Release 1.5 (commit 0c60ddd, release run R7) adds a test of the ten SRAM macros through their own BIST pins, run at the ``clk``
 rate and controlled through the register port. The chip's test program starts it with a write of 1 to ``START`` of
 ``MBIST_CONTROL`` while the block is idle and reads the result when ``MBIST_STATUS`` shows ``DONE``. The Interface
 specification (Memory test) gives the registers, the order of the twelve tested ports and the cases in which a
@@ -227,7 +233,7 @@ start is refused.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (development run D4, commit adf98b0)
+   * - figure (release run R7, commit 0c60ddd; development run D4 gave the same)
      - base outline
      - compact derivative
    * - test length
@@ -244,6 +250,11 @@ The test draws about 48 mW more than the workload for 158 us, so the chip's supp
 both instances running it at once. During a test the block takes no parameter set and ``s_axis_tready`` stays low.
 Afterwards the macros hold the test's last pattern, which decoding needs no clearing of. The test runs only in
 function (``test_mode`` low). A ``rst_n`` aborts it, and ``reg_rst_n`` does not.
+
+Base of the next metal change of release 1.5: ``eco/base_1.5.sha256`` and ``eco/base_1.5_compact.sha256`` (SHA-256
+of R7's routed DEFs of the base outline and of the derivative) and ``eco/base_1.5_layers.txt`` and
+``eco/base_1.5_compact_layers.txt`` (digests of their GDS files by layer). ``make base-digest`` (``OUTLINE=compact``
+for the derivative) checks a rebuilt routed DEF against them.
 
 Hand-off views
 --------------

@@ -5,7 +5,7 @@ A metal-only change is made on a release's routed database with its spare cells,
 base layer of that release in place. Release 1.2.1 added ``ERROR_CAUSE`` (Interface specification, Error cause) to
 release 1.2 in this way, and builds from commit ea22b96, where its patch, the base digests of release 1.2 and its
 own sign-off configuration are kept. The tree now holds that function in its RTL, so those files have left it. The
-scripts of the ECO stage stay for the next metal change, which starts from release 1.3's routed database, whose
+scripts of the ECO stage stay for the next metal change, which starts from release 1.5's routed databases, whose
 digests are below.
 
 Scripts
@@ -36,27 +36,26 @@ Scripts
 Base digests
 ------------
 
-The base of the next metal change is release 1.3's routed layout, as release run R5 built it from commit 164af89
-in a clean checkout with an empty build folder (``make signoff``):
+The base of the next metal change is release 1.5's routed layout of each outline, as release run R7 built it from
+commit 0c60ddd in a clean checkout with an empty build folder (``make signoff``):
 
-- ``base_1.3.sha256``: the SHA-256 of ``build/layout/final.def``, written by ``sha256sum build/layout/final.def``
-  (212dc926...8351ab). Development run D1 gave the same digest, so the layout repeats from the tree.
-- ``base_1.3_layers.txt``: the digest of ``build/layout/final.gds`` by layer, written by ``flow/gds_layers.py write
+- ``base_1.5.sha256``: the SHA-256 of ``build/layout/final.def``, written by ``sha256sum build/layout/final.def``
+  (20b28dce...cced7fafd). Development run D4 gave the same DEF, so the layout repeats from the tree.
+- ``base_1.5_layers.txt``: the digest of ``build/layout/final.gds`` by layer, written by ``flow/gds_layers.py write
   --names $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 1 --gds build/layout/final.gds``
-  with ``--origin`` and ``--out`` (34 layer and purpose lines; its first lines name its origin and the klayout version).
+  with ``--origin`` and ``--out`` (34 layer and purpose lines, 29 seconds; its first lines name its origin and the
+  klayout version).
+- ``base_1.5_compact.sha256`` and ``base_1.5_compact_layers.txt``: the same for the compact derivative's
+  ``build/layout_compact/final.def`` (b51a452b...0b988546, also D4's) and ``final.gds`` (25 seconds).
 
-The compact derivative of release 1.4 has a base of its own, its routed layout as release run R6 built it from
-commit 63b2cca in a clean checkout with an empty build folder (``make signoff``):
-
-- ``base_1.4_compact.sha256``: the SHA-256 of ``build/layout_compact/final.def``, written by ``sha256sum
-  build/layout_compact/final.def`` (5e2d7abe...acb45d522). Development run D2 gave the same digest.
-- ``base_1.4_compact_layers.txt``: the digest of ``build/layout_compact/final.gds`` by layer, written by
-  ``flow/gds_layers.py write`` with the same options as release 1.3's (34 layer and purpose lines, 56 seconds).
-
-All four files are generated; their first line says by what. The routing stage of an ECO refuses a base whose DEF
-differs from the recorded SHA-256, and the changed masks of the ECO layout are counted against the digest by layer.
-An ECO configuration of sign-off for either base does not exist yet; the next metal change writes it with
-``[frozen]`` against its base.
+The GDS files themselves have the SHA-256 b7c10844...c9defd19 (base) and e8ad22b3...9b2626a (compact) in R7. All
+four files here are generated; their first line says by what. ``make base-digest`` compares a rebuilt routed DEF
+with the outline's digest (``OUTLINE=compact`` for the derivative), ``make base-digest-selftest`` sees it refuse a
+copy with one cell moved by a site, and ``make signoff`` runs both for each outline. The routing stage of an ECO
+refuses a base whose DEF differs from the recorded SHA-256, and the changed masks of the ECO layout are counted
+against the digest by layer. An ECO configuration of sign-off for either base does not exist yet; the next metal
+change writes it with ``[frozen]`` against its base. The bases of releases 1.3 and 1.4 stand in the tree up to
+commit 12e7466.
 
 Self-tests
 ----------
