@@ -198,4 +198,4 @@ the reports of D2 were not kept; its log with the check lines was.
 
 Not run on D2: the kit's extra DRC rules, the release bars, and the record of the figures. The release run makes them
 on a clean checkout, with release 1.3's two configurations beside the derivative's. The picture
-``runs/htj2k_decoder_compact_route.png`` was drawn from D2's layout by ``make OUTLINE=compact route-picture``.
+``runs/htj2k_decoder_compact_1_4_route.png`` was drawn from D2's layout by ``make OUTLINE=compact route-picture``.
