@@ -276,7 +276,7 @@ all modules (bar 26) and 19 of 20 in control logic (bar 14), at least release 1.
 of 20. Three mutants survive, each release 1.4's under a new number and read against the RTL in the table above:
 ``fifo_count`` of the magnitude-sign reader without its reset (2), ``access_write`` inverted in the wavelet's
 wake-up (27) and ``lift_valid`` of the dequantizer without its reset (105). Release 1.4's fourth survivor (the
-``SINK_WAIT`` term of ``next_out_pack``) is not in release 1.5's draw. Release run R7's figures are in its record.
+``SINK_WAIT`` term of ``next_out_pack``) is not in release 1.5's draw. Release run R7 (``runs/r7_release.rst``) gave the same figures and survivors in each of its three configurations.
 
 Limits of the checks
 --------------------
