@@ -74,8 +74,8 @@ class of the first code-block error after reset or ``CLEAR``; Interface specific
 register behaves as in release 1.2.
 
 Base of a metal change of release 1.3: the SHA-256 of R5's routed DEF and the digest of its GDS by layer, kept in
-the tree up to commit 12e7466 (``eco/base_1.3.sha256``, ``eco/base_1.3_layers.txt``). From release 1.5 on, the bases are release
-1.5's (Memory test (release 1.5)).
+the tree up to commit 12e7466 (``eco/base_1.3.sha256``, ``eco/base_1.3_layers.txt``). From release 1.5 on, the bases
+are release 1.5's (Memory test (release 1.5)).
 
 The chip team picks a grade's constraints by the mode variable ``CLK_PERIOD_NS`` of ``constraints/htj2k_decoder.sdc``,
 7.692 ns for the 130 MHz part and 8.474 ns for the 118 MHz part. Without it the file gives 7.692 ns. The variable
@@ -155,9 +155,9 @@ holds the routed pins to it byte for byte. The grid has the same straps, width a
 the same offset from the core, so the chip reaches the pins from TopMetal2 as for release 1.3. The figures of the
 derivative come from release run R6 of commit 63b2cca (``runs/r6_release.rst``), whose layout of the derivative is
 byte for byte that of development run D2, with SIGNOFF PASS of ``signoff/htj2k_decoder_compact.toml`` under the
-release bars. The IR drop of the derivative is 0.077% on ``VDD`` and 0.091% on ``VSS``. Figures marked "R6, views" were measured by
-``make OUTLINE=compact views-compare`` on the build folder of R6 after its release runs, in a clean checkout of
-63b2cca, with the views that R6 signed off.
+release bars. The IR drop of the derivative is 0.077% on ``VDD`` and 0.091% on ``VSS``. Figures marked "R6, views"
+were measured by ``make OUTLINE=compact views-compare`` on the build folder of R6 after its release runs, in a clean
+checkout of 63b2cca, with the views that R6 signed off.
 
 Base of a metal change of the derivative of release 1.4: the SHA-256 of R6's routed DEF and the digest of its GDS
 by layer, kept in the tree up to commit 12e7466 (``eco/base_1.4_compact.sha256``, ``eco/base_1.4_compact_layers.txt``).
@@ -205,11 +205,11 @@ ns. Workload power is 64.59 mW and idle power 9.90 mW, 0.05 mW above release 1.2
 Memory test (release 1.5)
 -------------------------
 
-Release 1.5 (commit 0c60ddd, release run R7) adds a test of the ten SRAM macros through their own BIST pins, run at the ``clk``
-rate and controlled through the register port. The chip's test program starts it with a write of 1 to ``START`` of
-``MBIST_CONTROL`` while the block is idle and reads the result when ``MBIST_STATUS`` shows ``DONE``. The Interface
-specification (Memory test) gives the registers, the order of the twelve tested ports and the cases in which a
-start is refused.
+Release 1.5 (commit 0c60ddd, release run R7) adds a test of the ten SRAM macros through their own BIST pins, run at
+the ``clk`` rate and controlled through the register port. The chip's test program starts it with a write of 1 to
+``START`` of ``MBIST_CONTROL`` while the block is idle and reads the result when ``MBIST_STATUS`` shows ``DONE``.
+The Interface specification (Memory test) gives the registers, the order of the twelve tested ports and the cases in
+which a start is refused.
 
 .. list-table::
    :header-rows: 1

@@ -764,7 +764,8 @@ tile-component decoded after a test. Every run of release 1.4 is kept unchanged.
 type replaces the macro with a faulty model of the kinds above and shows each fault found on each port with the
 model's first-fail record, and it is seen to fail with the comparator disabled. The locked testbench stays
 release 1.4's until the development run lands, so ``lock`` is in the pending list until the new testbench is
-locked after a review of its difference.
+locked after a review of its difference. (The sign-off refused a pending row for ``lock``, so the new run stood in a
+proposed bench during development; the locked bench holds it from release run R7 on.)
 
 Targets of release 1.5
 ----------------------

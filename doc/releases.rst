@@ -4,9 +4,25 @@ Release history
 ``htj2k_decoder`` was first signed off at 118 MHz in the requirements' outline as release 1.0. Release 1.1 gated the
 clocks of register banks and units to meet the power target, release 1.2 fixed the pins in a contract and added
 spare cells, and release 1.2.1 added the ``ERROR_CAUSE`` register as a metal-only change. Release 1.3 took that
-register into the RTL and signed off one layout at 130 MHz and at 118 MHz, and release 1.4 added a compact derivative
-of that layout. Each release builds from its own commit and was signed off by its own release run, and every figure
-below names the run that gave it.
+register into the RTL and signed off one layout at 130 MHz and at 118 MHz, release 1.4 added a compact derivative of
+that layout, and release 1.5 added a memory test of the ten macros to both layouts. Each release builds from its own
+commit and was signed off by its own release run, and every figure below names the run that gave it.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a memory BIST: a controller ``memory_test`` beside the coefficient writer and a collar at each of
+the twelve macro ports run March C- with a solid and an alternating background through the macros' own BIST pins at
+the ``clk`` rate, in 20,488 cycles (157.6 us at 130 MHz). The registers ``MBIST_CONTROL``, ``MBIST_STATUS`` and
+``MBIST_FAIL`` (0x00C0 to 0x00C8) start it and give a fail bit for each port and the first failing read (Interface
+specification, Memory test). Both outlines, floorplans, macros, pins and pin contracts stay; the netlist grows by
+1,833 cells and 34,918 um\ :sup:`2`. The locked bench adds the ``memory_test`` run, and the project's simulator runs
+every bench run with the RTL's assertions (``make bench-sim``). Release run R7 of commit 0c60ddd
+(``runs/r7_release.rst``) built both layouts byte for byte as development run D4 (``runs/p5_d4_memory_test.rst``)
+and recorded the figures; the README gives its targets table. R7 gave SIGNOFF PASS of all three configurations under
+the release bars with an empty ``signoff/pending``, 0 markers of the kit's 862 extra DRC rules on both GDS files,
+and the project's checks of both routed layouts passed; the SHA-256 of both routed DEFs and the digests of both GDS
+files by layer stand in ``eco/`` as the bases of the next metal change.
 
 Release 1.4
 -----------
@@ -87,13 +103,13 @@ derivative's that of development run D2 (``runs/p4_d2_compact.rst``).
      - reported
      -
 
-.. image:: ../runs/htj2k_decoder_compact_route.png
+.. image:: ../runs/htj2k_decoder_compact_1_4_route.png
    :width: 530
 
 The compact derivative's routed block at the scale of release 1.3's picture (``make OUTLINE=compact
 route-picture`` on the layout of D2, which R6 repeats byte for byte). The lifting-state pair has a 120 um channel at
 its west end and both pairs a strip in front of their upper macros' pins, set from the congestion maps of run P4.
-``runs/htj2k_decoder_compact_spares.png`` marks its 37 spare clusters.
+``runs/htj2k_decoder_compact_1_4_spares.png`` marks its 37 spare clusters.
 
 R6 gave SIGNOFF PASS under the release bars for the 130 MHz and the 118 MHz configuration on release 1.3's layout
 and for the compact derivative, with the figures recorded in ``runs/signoff.csv`` and an empty ``signoff/pending``,
@@ -102,7 +118,7 @@ for their run time, timed out on the derivative's GDS when R6 ran them with one 
 eight threads on the same GDS after the release runs and gave ``PASS drc 3 of 3 items passed`` with 0 markers of 862
 rules (``runs/extra_drc.rst``). The derivative's Liberty views agree with its routed block within 0.003 ns at every
 corner (``make OUTLINE=compact views-compare`` on R6's build folder). The SHA-256 of the derivative's routed DEF and
-the digest of its GDS by layer stand in ``eco/`` as the base of its next metal change.
+the digest of its GDS by layer stood in ``eco/`` as the base of its next metal change up to commit 12e7466.
 
 The release also added the floorplan check of both outlines and the check of release 1.3's routed DEF against its
 recorded digest (``make base-digest``). The commits after 63b2cca hold the recorded figures with the emptied pending
@@ -196,16 +212,16 @@ development run D1, with those of release 1.2.1 (run R4) beside them.
        latency, spare report on the routed DEF
      - yes
 
-.. image:: ../runs/htj2k_decoder_route.png
+.. image:: ../runs/htj2k_decoder_1_3_route.png
    :width: 600
 
 The routed block of release 1.3 (run R5, ``make route-picture``), without wiring and fill: stripe-store macros in the
 north and south rows, segment buffers in the west half of the band, lifting-state macros in the east half, each
 pair with a soft channel at both ends. Codestream pins are on the west edge, sample pins on the east edge.
-``runs/htj2k_decoder_spares.png`` marks the 64 spare clusters.
+``runs/htj2k_decoder_1_3_spares.png`` marks the 64 spare clusters.
 
-The SHA-256 of release 1.3's routed DEF and the digest of its GDS by layer, from R5, stand in ``eco/`` as the base of
-the next metal change.
+The SHA-256 of release 1.3's routed DEF and the digest of its GDS by layer, from R5, stood in ``eco/`` up to commit
+12e7466 as the base of the next metal change.
 
 Release 1.2.1
 -------------

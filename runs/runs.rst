@@ -314,6 +314,18 @@ without fill. A record of each run stands beside this table.
      - 0
      - 72,167 and 70,289
      - 1.346 and 1.328
+   * - R7
+     - 0c60ddd (release 1.5)
+     - GDS of both layouts on a clean checkout, whole sign-off of the three configurations with the record (the 130
+       MHz run again after the kernel ended it for memory), the release bars at 12e7466, the kit's extra DRC rules
+       on both GDS files; both routed DEFs equal to D4's
+     - +0.436 (base), +1.218 at 8.474 ns, +0.376 (compact)
+     - 0
+     - +0.058 (base), +0.060 (compact)
+     - 0
+     - 0
+     - 72,167 and 70,289
+     - 1.346 and 1.328
 
 The records are ``s1_first_synthesis.rst``, ``p1_first_placement.rst``, ``p2_placement_repaired.rst``,
 ``b2_routed.rst``, ``f1_clean_signoff.rst``, ``f2_signoff_after_rtl_fix.rst``, ``g1_g2_route_channels.rst`` and
@@ -326,6 +338,7 @@ records the first placement of the 130 MHz grade (P3) and its first routed layou
 (D1), and ``r5_release.rst`` the release run of 1.3 (R5). ``p4_d2_compact.rst`` records the placements and global routes
 of the compact derivative (P4) and its first routed layout with the sign-off of its configuration (D2), and ``r6_release.rst`` the release run of 1.4
 (R6); the extra DRC rules on its derivative (X1) are in ``extra_drc.rst``. ``p5_d4_memory_test.rst`` records release
-1.5's placements and global routes (P5, P6), its first routed layouts (D3) and its development run (D4). Run B1 differs from B2 only in the views it was placed
+1.5's placements and global routes (P5, P6), its first routed layouts (D3) and its development run (D4), and
+``r7_release.rst`` its release run (R7). Run B1 differs from B2 only in the views it was placed
 with, as ``b2_routed.rst`` explains. The B2 sign-off figures in its record (setup 0.389 ns, hold 0.069 ns) are the
 sign-off tool's, on its own extraction.
