@@ -185,15 +185,20 @@ A header is checked against the next code-block of the need order. The outcomes 
    * - a header of another component number for level 5, LL, stripe 0, after at least one code-block of this
        component has been taken
      - it is taken as the first code-block of the next component: the outstanding code-blocks are written as zeros
-       (one error each), then the next component starts with the next committed parameter set
+       (one error each), then the next component starts with the next committed parameter set, against which the
+       header is then checked again
    * - any other header of another component number
      - the packet is dropped, one error
    * - ``s_axis_tlast`` before Lcup bytes, or no ``s_axis_tlast`` after Lcup bytes
      - the code-block is written as zeros, one error; in the second case the beats are skipped up to ``s_axis_tlast``
 
+A header takes the outcome of the first of these that applies: a bad header other than a field out of range,
+another component number, a field out of range, then its place in the need order.
+
 A code-block whose cleanup data cannot be decoded (an exponent bound above 16 - Zblk, or a stream that runs past
 its segment) is written as zeros from the first bad quad pair on, with one error. In every case the tile-component
-completes and its full set of output beats is sent.
+completes and its full set of output beats is sent. When two consecutive tile-components have the same component
+number, a loss of code-blocks at their boundary gives undefined output.
 
 Ingest holds ``s_axis_tready`` low before the first header of a tile-component until a committed parameter set is
 available, and while ``rst_n`` is asserted or its synchronizer has not released.
@@ -242,13 +247,14 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
    * - 0x0004
      - ``STATUS``
      - RO
-     - [1:0] committed parameter sets held (0 to 2); [2] busy; [3] error (sticky); [4] commit refused (sticky);
-       [5] write to a full set refused (sticky)
+     - [1:0] committed parameter sets held (0 to 2); [2] busy, which a running memory test does not set
+       (``MBIST_STATUS`` [0] shows the test); [3] error (sticky); [4] commit refused (sticky); [5] write to a full
+       set refused (sticky)
    * - 0x0008
      - ``CONTROL``
      - WO
      - [0] ``COMMIT``: the staged parameter set becomes committed; [1] ``CLEAR``: clears ``STATUS`` [5:3],
-       ``ERROR_COUNT`` and ``ERROR_CAUSE``
+       ``ERROR_COUNT`` and ``ERROR_CAUSE``; reads 0
    * - 0x000C
      - ``ERROR_COUNT``
      - RO
@@ -256,11 +262,11 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
    * - 0x0010
      - ``BLOCK_COUNT``
      - RO
-     - code-blocks whose last quad pair the coefficient writer has taken, including zeroed ones, wrapping
+     - [31:0] code-blocks whose last quad pair the coefficient writer has taken, including zeroed ones, wrapping
    * - 0x0014
      - ``LINE_COUNT``
      - RO
-     - output lines whose last beat has transferred, wrapping
+     - [31:0] output lines whose last beat has transferred, wrapping
    * - 0x0018
      - ``ERROR_CAUSE``
      - RO
@@ -276,7 +282,8 @@ All registers live in the ``clk`` domain, so an access takes a few cycles of eac
    * - 0x0028
      - ``TILE_X0``
      - RW, staged
-     - [11:0] ``x0``, the horizontal origin of the tile-component in the frame, a multiple of 16
+     - [11:0] ``x0``, the horizontal origin of the tile-component in the frame, a multiple of 16, with x0 + W at
+       most 4096
    * - 0x002C
      - ``TILE_MODE``
      - RW, staged
