@@ -147,18 +147,18 @@ Second review
      - medium
      - Counted from the read of the last level-1 coefficient a sample needs, the 26-cycle bound cannot hold for the
        even row of a pass's first step, which waits a whole pass in the state memory.
-     - The specification counts from the last stripe-store read of the unit (vertical step and column group) whose
-       beat carries the sample, beat packing included, because slot release and the writer's line timing are
-       scheduled against those reads. The even row's wait is stated as a property of the schedule.
-     - Latency test (finding C2 below).
+     - Not fixed. The plan's latency budget gives the even row's wait against the requirement's count and lists it
+       as a miss. The other samples are measured from the last stripe-store read of their own unit, which slot
+       release and the writer's line timing are scheduled against.
+     - Latency test (finding C2 below), for the other samples only.
    * - S6
      - medium
      - Width 128: column 124 of the last group is the even output of op3 at the step before, formed in the visit of
        group 30 and held one step, so the mirrored reads of group 31 do not reach it. Its last supplying read is 43
        to 44 cycles before its beat, and the same holds for column 4g of every group (39 cycles or more).
-     - Stated in the plan as a property of the schedule with its data-dependency figures (39 to 44 cycles). It is
-       outside the specification's count, which starts at the unit's own reads (S5).
-     - Plan, latency budget; latency test (C2).
+     - Not fixed. The plan's latency budget gives 39 to 44 cycles against the requirement's 26 and lists it as a
+       miss.
+     - Plan, latency budget; the latency test (C2) does not measure it.
    * - S7
      - low
      - The top-level latency test takes the latest read of each word, so group 30 of a 128-wide tile is measured from
@@ -188,8 +188,8 @@ Review of the first full pass
      - medium
      - The latency definition still waited for an agreement, and the two kinds of sample that are formed early (the
        even row of a pass's first step, column 4g of every group) were listed as misses.
-     - The plan states the specification's count (from the last read of the sample's own unit, beat packing
-       included) and lists the early samples as properties of the schedule with their figures.
+     - The plan states the requirement's count, by which the early samples miss the bound with the figures of S5
+       and S6, and gives the unit-read latency of the other samples separately.
      - Plan, latency budget; S5 and S6.
    * - C2
      - medium

@@ -18,8 +18,10 @@ Release 1.3
 
 Release 1.3 is one layout sold in two grades, a 130 MHz part and a 118 MHz part. Both have the footprint, pins and
 pin order (pin contract ``views/htj2k_decoder_pins.csv``), macros, floorplan and register map of release 1.2.1, with
-``ERROR_CAUSE`` at 0x0018 as from 1.2.1. The latency from a coefficient read to the output
-stays 24 cycles at either grade. The grades differ only in the ``func`` period of ``clk`` and in the bounds that
+``ERROR_CAUSE`` at 0x0018 as from 1.2.1. The unit-read latency (from the last stripe-store read of a sample's own
+unit to the output register) stays 24 cycles at either grade. Counted from the last coefficient read that a sample
+depends on, column 4g of each group and the even row of a pass's first step take longer (Plan and specification,
+Latency budget). The grades differ only in the ``func`` period of ``clk`` and in the bounds that
 they are signed off against.
 
 .. list-table::

@@ -154,10 +154,30 @@ Latency budget
 --------------
 
 The requirements allow at most 26 cycles from a coefficient read to the output register for a 9/7 level-1 sample
-without stalls. The count starts at the last stripe-store read of the unit (vertical step and column group) whose
-output beat carries the sample and ends at the edge that loads that beat into the output register, beat packing
-included. Stripe-slot release and the writer's line timing are scheduled against these reads, which is why the
-count starts there. The last column of a column group takes the path below.
+without stalls, counted from the last coefficient read that the sample depends on. Two kinds of level-1 sample miss
+this bound, because the merged-pass schedule forms them before their own unit's reads and holds them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - cycles from its last supplying read to the output register
+   * - column 4g of every column group, whose horizontal value is formed by the third op of the step before, in the
+       visit of the group before, and held one step (Design review, case S6)
+     - 39 to 44
+   * - the even row of a pass's first vertical step, held in the state memory for a whole pass (Design review, case
+       S5)
+     - a whole pass
+   * - every other sample
+     - at most 24
+
+The requirement is therefore not met, and the miss is listed among the open items. Meeting it would take a schedule
+that forms these samples within their own unit.
+
+The other samples take the path below, counted from the last stripe-store read of the unit (vertical step and column
+group) whose output beat carries the sample to the edge that loads that beat into the output register, beat packing
+included. This unit-read latency is what stripe-slot release and the writer's line timing are scheduled against. The
+last column of a column group takes the path below.
 
 .. list-table::
    :header-rows: 1
@@ -183,18 +203,11 @@ count starts there. The last column of a column group takes the path below.
 
 The four columns of a group reach the output stage in consecutive cycles, and the group enters the output register
 with its last column. Beat packing therefore adds nothing to the even line's beat, and the odd line's beat follows
-one cycle later, at 24 cycles. The latency test pairs every beat with the reads of its own unit and measures 24
-cycles at worst over 11,232 beats of four tile-components, the same for the last group of a line and the last step
-before the flush. The beats of the two flush steps at the bottom of a tile-component are lifted from rows read by
-earlier steps, so no read bounds them and they are not measured. Release 1.3 adds no stage to the sample path for
-the faster grade, so the latency stays 24 cycles at either grade.
-
-Two kinds of sample are formed before their unit's reads and wait in the pipeline, as properties of the merged-pass
-schedule. The even row of a pass's first vertical step is held in the state memory for a whole pass. The first
-column of every group (column 4g) has its horizontal value formed by the third op of the step before, in the visit
-of the group before, and held one step, so its last supplying read comes 39 to 44 cycles before its beat (Design
-review, case S6). Neither moves a slot release or the writer's line timing, and neither is counted against the 26
-cycles.
+one cycle later, at 24 cycles. The latency test pairs every beat with the reads of its own unit only and measures a
+unit-read latency of 24 cycles at worst over 11,232 beats of four tile-components, the same for the last group of a
+line and the last step before the flush. It does not measure the beats of the two flush steps at the bottom of a
+tile-component, which are lifted from rows read by earlier steps, nor the two kinds of sample above. The faster grade
+adds no stage to the sample path, so the figures hold at either grade.
 
 Throughput budget
 -----------------

@@ -167,7 +167,10 @@ and the wait of the odd line's beat behind the even one are included. The two fl
 tile-component read no level-1 row, because their lines are lifted from rows read by earlier steps. Their beats
 are counted but not measured, and the test fails if a flush unit reads the store.
 
-The test fails when a measured beat takes more than 26 cycles (``+threshold`` sets another limit), when a sample
+The test measures the unit-read latency alone. The two kinds of sample that the schedule forms before their own
+unit's reads (column 4g of each group and the even row of a pass's first step) are not measured from their
+supplying reads, and they miss the requirement's 26 cycles (Budgets, Latency budget). The test fails when a measured
+beat takes more than 26 cycles (``+threshold`` sets another limit), when a sample
 differs from the model, when a tile-component sends other than *W* x *H* / 4 beats, or when one of the classes
 below has no beat in some tile-component. It prints the worst case of each class for each tile-component and
 for the whole run, the latter as ``FIGURE latency_worst_cycles``, ``_inner``, ``_last_group`` and ``_last_step``.

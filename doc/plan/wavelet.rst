@@ -175,7 +175,8 @@ after that group, or with the units of the two groups interleaved step by step, 
 least four cycles after the unit whose reads it uses, which gives at least 28 cycles on the odd line.
 
 The two vertical flush steps at the bottom of a tile-component consume no row. Their lines are lifted from rows that
-were read in an earlier visit or pass, so no read bounds them and they are outside the latency bound. The step
+were read in an earlier visit or pass, so no read of their own unit bounds them and the latency test does not
+measure them. The step
 before them reads the last L row (and the last H row for an even height) and is measured like every other.
 
 .. list-table:: Latency of 9/7 level-1 samples without stalls
