@@ -295,6 +295,11 @@ gating-memory-test:
 latency:
 	tests/latency/run.sh
 
+# top-level testbench runs of tests/cases/top/runs.txt, some with the codestream held back before a chosen packet
+.PHONY: top-bench
+top-bench:
+	TOP_OUT=$(BUILD)/top tests/top/run.sh
+
 # CI: the model's unit tests and the self-tests of the project's checks, then synthesis, and then three branches side
 # by side, each with its own log: the function checks with the simulations, the base outline through placement with
 # equivalence, the early sign-off run, the floorplan check, the scan shift and the memory_test run under the gating
@@ -322,7 +327,7 @@ test:
 # function checks on the sources (the bench's runs in the sign-off's Verilator build among them) and the
 # simulations of the RTL, with every bench run in the project's four-state simulator; the memory test's unit
 # testbench and gating run stand in the layout branches, which are shorter
-test-function: function bench-sim bench-sim-selftest xprop latency gating gating-selftest
+test-function: function bench-sim bench-sim-selftest xprop latency top-bench gating gating-selftest
 
 # the base outline through placement; the scan shift reads the placed netlist that this flow has just written
 test-base: SCAN_NETLIST = $(LAYOUT_DIR)/5_place.v

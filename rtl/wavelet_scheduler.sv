@@ -255,7 +255,13 @@ module wavelet_scheduler
 
   assign in_flight = |decided;
   assign busy = phase != IDLE;
-  assign waiting = phase == NEED && (slot_full & need_mask) != need_mask;
+  // in pass 0 the mask holds the previous sweep's level for a cycle after entering NEED
+  logic need_settled;
+  logic need_met;
+
+  assign need_settled = !pass0 || active[5:1] == 5'(1 << (sweep_level - 3'd1));
+  assign need_met = need_settled && (slot_full & need_mask) == need_mask;
+  assign waiting = phase == NEED && need_settled && !need_met;
 
   // stripe of a subband read in the current pass, and whether its last row is read now
   function automatic logic [10:0] subband_rows(input logic [10:0] low, input logic [10:0] high, input int o);
@@ -1334,7 +1340,7 @@ module wavelet_scheduler
             for (int k = 1; k <= 5; k++) active[k] <= k == int'(sweep_level);
           end
           for (int k = 1; k <= 5; k++) cursor[k] <= group_first[k] - 13'sd1;
-          if ((slot_full & need_mask) == need_mask) phase <= SWEEP;
+          if (need_met) phase <= SWEEP;
         end
 
         SWEEP: begin
