@@ -115,6 +115,7 @@ module htj2k_decoder #(
   logic [2:0] sw_macro;
   logic [8:0] sw_addr;
   logic [63:0] sw_data;
+  logic [3:0] sw_lanes;
   logic slot_fill;
   logic [3:0] slot_fill_sb;
   logic slot_fill_slot;
@@ -289,6 +290,7 @@ module htj2k_decoder #(
     .sw_macro(sw_macro),
     .sw_addr(sw_addr),
     .sw_data(sw_data),
+    .sw_lanes(sw_lanes),
     .slot_full(slot_full),
     .slot_fill(slot_fill),
     .slot_fill_sb(slot_fill_sb),
@@ -331,6 +333,7 @@ module htj2k_decoder #(
     .sw_macro(sw_macro),
     .sw_addr(sw_addr),
     .sw_data(sw_data),
+    .sw_lanes(sw_lanes),
     .slot_fill(slot_fill),
     .slot_fill_sb(slot_fill_sb),
     .slot_fill_slot(slot_fill_slot),

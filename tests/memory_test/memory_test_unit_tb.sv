@@ -120,6 +120,7 @@ module memory_test_unit_tb #(
       .we(1'b0),
       .addr(9'd0),
       .wdata(64'd0),
+      .write_lanes(4'hF),
       .rdata(rdata),
       .bist_enable(bist_enable),
       .bist_port_b(bist_port_b),

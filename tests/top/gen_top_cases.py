@@ -7,6 +7,7 @@ sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
 import stream
 import wavelet
+from gen_cases import WORKLOAD_SCALE, encode
 
 ROOT = os.path.join(REPOSITORY, "tests", "cases", "top")
 CASE_MAGIC = 0x48544A43
@@ -89,9 +90,27 @@ def case_first_pass_97():
     write_case("first_pass_97", [component], [f"random 10-bit image, Delta 0.5, {bits:.2f} bits per sample"])
 
 
+# block columns after the first of a level-3 or level-4 subband start inside a stripe-store word
+def case_split_subbands():
+    components = []
+    notes = []
+    for W, x0, number, seed, note in ((32, 1008, 0, 308, "level 3 split at an even column"),
+                                      (32, 2032, 1, 309, "levels 3 and 4 split"),
+                                      (512, 2000, 2, 310, "levels 3 and 4 split, eight words at level 4")):
+        component = encode(W, 64, x0, 1, number, seed)
+        if component.expected() != component.image:
+            raise ValueError(f"{note}: the 5/3 model does not return the source image")
+        components.append(component)
+        notes.append(f"{note}, lossless")
+    components.append(encode(64, 64, 2032, 0, 3, 311, WORKLOAD_SCALE))
+    notes.append("levels 3 and 4 split, 9/7")
+    write_case("split_subbands", components, notes)
+
+
 CASES = {
     "first_pass_53": case_first_pass_53,
     "first_pass_97": case_first_pass_97,
+    "split_subbands": case_split_subbands,
 }
 
 
