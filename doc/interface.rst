@@ -592,8 +592,10 @@ handshake across the clocks.
      - clears the whole ``clk`` domain: both parameter sets (none is committed), counters, status, the code-block
        order and every buffer. ``s_axis_tready`` and ``m_axis_tvalid`` are low until the synchronizer releases.
        A register access is held without acknowledge while ``rst_n`` is asserted, and is performed after release,
-       even one that was in flight when ``rst_n`` fell. A write performed before the reset is cleared by it. A
-       memory test stops (Memory test).
+       even one that was in flight when ``rst_n`` fell. An access whose ``clk`` side has completed can still be
+       acknowledged when ``rst_n`` falls within about 2 ns before the ``reg_clk`` edge that ends it, since
+       ``rst_n`` is asynchronous. A write performed before the reset is cleared by it. A memory test stops (Memory
+       test).
    * - ``reg_rst_n``
      - clears the register port. ``reg_ack`` is low until release. The ``clk`` domain keeps decoding, and a
        memory test keeps running. A write in flight when ``reg_rst_n`` falls is either performed once or not at

@@ -37,8 +37,9 @@ module reg_bridge (
   logic bridge_rst_n;
   logic request;
   logic request_seen;
-  logic acknowledge;
-  logic acknowledge_seen;
+  logic released;
+  logic release_seen;
+  logic done;
   logic [31:0] held_rdata;
 
   // reg_clk view of the main reset
@@ -57,11 +58,13 @@ module reg_bridge (
     .rst_sync_n(bridge_rst_n)
   );
 
+  // The acknowledge travels as its complement, so that a main reset clears the synchronizer to "acknowledge high"
+  // and done can then only fall while rst_n is asserted, whichever of the two reset nets clears first.
   sync_2ff u_acknowledge_sync (
     .clk(reg_clk),
     .rst_n(main_reset_seen_n),
-    .d(acknowledge),
-    .q(acknowledge_seen)
+    .d(released),
+    .q(release_seen)
   );
 
   sync_2ff u_request_sync (
@@ -71,8 +74,8 @@ module reg_bridge (
     .q(request_seen)
   );
 
-  // reg_clk side
-  assign port_done = (reg_state == REG_WAIT_RELEASE) && !acknowledge_seen;
+  // reg_clk side; every reset step of reg_state changes one bit, so its decode never passes through REG_WAIT_RELEASE
+  assign done = (reg_state == REG_WAIT_RELEASE) && release_seen;
 
   always_ff @(posedge reg_clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
@@ -81,19 +84,19 @@ module reg_bridge (
     end else begin
       case (reg_state)
         REG_IDLE: begin
-          if (port_req && !acknowledge_seen) begin
+          if (port_req && release_seen) begin
             request <= 1'b1;
             reg_state <= REG_WAIT_ACK;
           end
         end
         REG_WAIT_ACK: begin
-          if (acknowledge_seen) begin
+          if (!release_seen) begin
             request <= 1'b0;
             reg_state <= REG_WAIT_RELEASE;
           end
         end
         default: begin
-          if (!acknowledge_seen) begin
+          if (release_seen) begin
             reg_state <= REG_IDLE;
           end
         end
@@ -101,8 +104,11 @@ module reg_bridge (
     end
   end
 
+  // port_done and port_rdata change only at reg_clk edges, even while rst_n is asserted, because reg_port is not
+  // reset by it. port_done needs no reset, since done is low through every reset.
   always_ff @(posedge reg_clk) begin
-    if ((reg_state == REG_WAIT_ACK) && acknowledge_seen) begin
+    port_done <= done;
+    if ((reg_state == REG_WAIT_RELEASE) && !release_seen) begin
       port_rdata <= held_rdata;
     end
   end
@@ -113,7 +119,7 @@ module reg_bridge (
   always_ff @(posedge clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       main_state <= MAIN_IDLE;
-      acknowledge <= 1'b0;
+      released <= 1'b1;
     end else begin
       case (main_state)
         MAIN_IDLE: begin
@@ -122,12 +128,12 @@ module reg_bridge (
           end
         end
         MAIN_ACCESS: begin
-          acknowledge <= 1'b1;
+          released <= 1'b0;
           main_state <= MAIN_ACK;
         end
         default: begin
           if (!request_seen) begin
-            acknowledge <= 1'b0;
+            released <= 1'b1;
             main_state <= MAIN_IDLE;
           end
         end

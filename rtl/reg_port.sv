@@ -23,12 +23,14 @@ module reg_port (
 
   state_t state;
 
-  assign port_req = state == ISSUE;
+  // the acknowledge follows port_done in the same cycle, and the bridge is kept from restarting the access it has
+  // just finished
+  assign reg_ack = (state == ACKNOWLEDGE) || ((state == ISSUE) && port_done);
+  assign port_req = (state == ISSUE) && !port_done;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state <= IDLE;
-      reg_ack <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -38,13 +40,11 @@ module reg_port (
         end
         ISSUE: begin
           if (port_done) begin
-            reg_ack <= 1'b1;
-            state <= ACKNOWLEDGE;
+            state <= reg_req ? ACKNOWLEDGE : IDLE;
           end
         end
         default: begin
           if (!reg_req) begin
-            reg_ack <= 1'b0;
             state <= IDLE;
           end
         end
@@ -52,14 +52,14 @@ module reg_port (
     end
   end
 
-  // held for the clk domain until the access is done
+  // held for the clk domain until the access is done; the bridge holds port_rdata before port_done rises
   always_ff @(posedge reg_clk) begin
     if ((state == IDLE) && reg_req) begin
       port_write <= reg_write;
       port_addr <= reg_addr;
       port_wdata <= reg_wdata;
     end
-    if ((state == ISSUE) && port_done) begin
+    if (state == ISSUE) begin
       reg_rdata <= port_rdata;
     end
   end

@@ -34,7 +34,7 @@ max = 1.5
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
+from = ["u_reg_bridge.request", "u_reg_bridge.released"]
 reason = "request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
 
 [[crossing]]

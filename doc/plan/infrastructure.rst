@@ -143,18 +143,26 @@ Register port
 -------------
 
 The front end ``reg_port`` runs on ``reg_clk``. It captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` when
-``reg_req`` rises, holds them, and requests the access from ``reg_bridge``. When the bridge reports completion it
-registers the read data and raises ``reg_ack`` until ``reg_req`` falls.
+``reg_req`` rises, holds them, and requests the access from ``reg_bridge``. It loads the bridge's read data in every
+cycle of the request. ``reg_ack`` is decoded from its state: it rises in the cycle in which the bridge's
+``port_done`` register is high and stays high until ``reg_req`` falls. In that cycle the request to the bridge is
+already low, so the bridge does not start the access again.
 
 ``reg_bridge`` crosses with a four-phase level handshake, ``sync_2ff`` in each direction:
 
-1. The ``reg_clk`` side raises ``request`` only while the synchronized acknowledge is low.
+1. The ``reg_clk`` side raises ``request`` only while the synchronized acknowledge is low. The acknowledge is carried
+   as its complement (``released``), so that its synchronizer's reset value reads as acknowledge high.
 2. The ``clk`` side sees the synchronized request, copies the held address and data into its own flops, performs the
    access in the next cycle and keeps the read data in a held register.
 3. The ``clk`` side raises ``acknowledge``. The ``reg_clk`` side sees it, copies the held read data and lowers
    ``request``.
 4. The ``clk`` side lowers ``acknowledge`` when the request is gone. When the ``reg_clk`` side sees it low, the
-   access is complete.
+   access is complete, and the bridge sets ``port_done`` for one ``reg_clk`` cycle.
+
+Everything that reaches ``reg_port`` from the bridge (``port_done`` and the read data) is a ``reg_clk`` flop without
+a main reset, so it changes only at ``reg_clk`` edges, also while ``rst_n`` is asserted. The condition that sets
+``port_done`` (waiting for release, and the acknowledge seen low) can only fall while the two reset synchronizers of
+the bridge clear its state, in whichever order their nets reach it.
 
 Data cross only into flops enabled by the synchronized request or acknowledge, and stay stable for the whole
 phase. ``reg_file`` holds the registers, the two parameter sets with their commit rule, status and counters. The
@@ -167,7 +175,11 @@ Each domain has its own ``reset_sync``: ``rst_n`` on ``clk`` for the main domain
 for ``reg_port``. ``reg_bridge`` holds two more on ``reg_clk``: one of ``rst_n`` for the acknowledge synchronizer,
 and one of the AND of both pins for its ``reg_clk`` state machine. A main reset therefore also restarts the
 ``reg_clk`` side of the handshake. The access held in ``reg_port`` is requested again after release and performed
-then, and no acknowledge can reach ``reg_port`` while the main domain is in reset.
+then, and no acknowledge can reach ``reg_port`` while the main domain is in reset. The one exception is inherent to
+an asynchronous reset: if ``rst_n`` falls less than the reset path's delay (about 1.2 to 1.4 ns at the slow corner
+before layout) before the ``reg_clk`` edge that sets ``port_done``, and the ``clk`` side has already performed the
+access, the access is acknowledged and the reset then clears its effect. After release the ``reg_clk`` side waits
+for the synchronized acknowledge to read low, two ``reg_clk`` cycles, before it issues the held access.
 
 .. list-table::
    :header-rows: 1

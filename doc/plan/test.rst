@@ -71,7 +71,7 @@ the output that the register drives reported unknown.
 
    * - register without reset
      - first failure reported
-   * - ``reg_port``, ``reg_ack``
+   * - ``reg_port``, ``state``
      - ``reg_ack`` unknown while ``reg_rst_n`` is low, 23.1 ns
    * - ``segment_ingest``, ``state``
      - ``s_axis_tready`` unknown while ``rst_n`` is low, 8.474 ns

@@ -76,15 +76,24 @@ module reg_crossing_tb;
   int acks_in_main_reset = 0;
   int acks_in_reg_reset = 0;
 
+  // random start flops are reset only at the first reg_clk edge, and reg_ack decodes them, so it is judged from the
+  // second edge on
+  bit armed = 1'b0;
+
+  initial begin
+    repeat (2) @(posedge reg_clk);
+    armed = 1'b1;
+  end
+
   // an acknowledge must not rise while the main reset is asserted, and must be low during the register reset
   always @(posedge reg_ack) begin
-    if (!rst_n) begin
+    if (armed && !rst_n) begin
       acks_in_main_reset++;
     end
   end
 
   always @(negedge reg_clk) begin
-    if (!reg_rst_n && reg_ack) begin
+    if (armed && !reg_rst_n && reg_ack) begin
       acks_in_reg_reset++;
     end
   end
