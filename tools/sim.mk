@@ -24,8 +24,9 @@ POPPY_SIM := poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threa
   --build-threads $(SIM_THREADS)
 SIM_TIMEOUT := timeout 1800
 
-.PHONY: reg-file-unit reg-file-unit-selftest memory-test-unit memory-test-unit-selftest xprop xprop-netlist \
-  xprop-selftest scan-shift scan-selftest power-activity power-activity-memory-test bench-sim bench-sim-selftest
+.PHONY: reg-file-unit reg-file-unit-selftest reg-reset-skew reg-reset-skew-selftest memory-test-unit \
+  memory-test-unit-selftest xprop xprop-netlist xprop-selftest scan-shift scan-selftest power-activity \
+  power-activity-memory-test bench-sim bench-sim-selftest
 
 # the register file alone, both error sources and CLEAR in chosen and random cycles
 REG_FILE_OUT ?= $(BUILD)/reg_file_unit
@@ -56,6 +57,46 @@ reg-file-unit-selftest:
 	fi
 	grep -m 1 '^UNIT FAIL both sources in the same cycle' $(REG_FILE_OUT)/selftest/unit.log
 	echo "reg-file-unit-selftest: PASS"
+
+# the register port, bridge and register file with one of the bridge's two synchronized resets 0.3 ns late (bridge,
+# main) or neither (none), and rst_n falling in every 0.1 ns step of each reg_clk cycle of an access
+REG_RESET_OUT ?= $(BUILD)/reg_reset_skew
+REG_RESET_MUTANT := tests/cases/reg_reset_skew/release_cleared_high.sed
+
+# $(1) register bridge source, $(2) output folder
+reg_reset_files = mkdir -p $(2) && printf '%s\n' rtl/htj2k_pkg.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/reg_port.sv \
+  $(1) rtl/reg_file.sv tests/unit/reg_reset_skew_tb.sv > $(2)/files.f
+
+# $(1) output folder, $(2) late reset; the log is $(1)/$(2).log and the status that of the simulator
+reg_reset_run = $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1)/files.f --top reg_reset_skew_tb --seed 1 +path=$(2) \
+  > $(1)/$(2).log 2>&1
+
+reg-reset-skew:
+	$(call reg_reset_files,rtl/reg_bridge.sv,$(REG_RESET_OUT))
+	for path in bridge main none; do \
+	  $(call reg_reset_run,$(REG_RESET_OUT),$$path) && grep -q '^UNIT PASS' $(REG_RESET_OUT)/$$path.log \
+	    || { grep -m 20 '^UNIT FAIL' $(REG_RESET_OUT)/$$path.log || tail -n 20 $(REG_RESET_OUT)/$$path.log; \
+	      echo "reg-reset-skew: FAIL in $(REG_RESET_OUT)/$$path.log"; exit 1; }; \
+	  grep -E '^(reg_ack rose|reg_reset_skew)' $(REG_RESET_OUT)/$$path.log; \
+	done
+	echo "reg-reset-skew: PASS"
+
+# the same testbench on a bridge whose release flag a main reset clears to "released"
+reg-reset-skew-selftest:
+	mkdir -p $(REG_RESET_OUT)/selftest
+	sed -f $(REG_RESET_MUTANT) rtl/reg_bridge.sv > $(REG_RESET_OUT)/selftest/reg_bridge.sv
+	if cmp -s rtl/reg_bridge.sv $(REG_RESET_OUT)/selftest/reg_bridge.sv; then \
+	  echo "reg-reset-skew-selftest: FAIL, $(REG_RESET_MUTANT) changed nothing"; exit 1; \
+	fi
+	$(call reg_reset_files,$(REG_RESET_OUT)/selftest/reg_bridge.sv,$(REG_RESET_OUT)/selftest)
+	status=0; \
+	$(call reg_reset_run,$(REG_RESET_OUT)/selftest,bridge) || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q '^UNIT PASS' $(REG_RESET_OUT)/selftest/bridge.log \
+	  || ! grep -q '^UNIT FAIL .*reg_ack rose .* while it was low' $(REG_RESET_OUT)/selftest/bridge.log; then \
+	  echo "reg-reset-skew-selftest: FAIL, the testbench passed a bridge that acknowledges in reset"; exit 1; \
+	fi
+	grep -m 1 '^UNIT FAIL .*reg_ack rose' $(REG_RESET_OUT)/selftest/bridge.log
+	echo "reg-reset-skew-selftest: PASS"
 
 # every run of the bench in poppy, in four states from an unknown start, with the RTL's assertions (the sign-off's
 # Verilator runs of the bench start every register at zero); tests/bench_sim/judge.py judges each run, and a run listed in
@@ -208,7 +249,7 @@ xprop-netlist:
 
 # each case: file, register without reset, output that must then be reported unknown
 xprop-selftest:
-	for case in "reg_port.sv reg_ack reg_ack" "segment_ingest.sv state s_axis_tready"; do \
+	for case in "reg_port.sv state reg_ack" "segment_ingest.sv state s_axis_tready"; do \
 	  set -- $$case; \
 	  $(PYTHON) tests/xprop/drop_reset.py $(XPROP_RTL) $(XPROP_OUT)/selftest/$$2/rtl $$1 $$2 || exit 1; \
 	  $(call xprop_files,$(XPROP_OUT)/selftest/$$2/rtl,$(XPROP_OUT)/selftest/$$2) || exit 1; \
