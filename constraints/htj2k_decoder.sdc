@@ -162,11 +162,21 @@ set_max_delay -ignore_clock_latency $reg_clk_period -from $register_scan_inputs
 set_max_delay -ignore_clock_latency $reg_clk_period -to $register_scan_outputs
 
 # register bridge
-# the request and acknowledge cross through two-flop synchronizers and the words they qualify are held, so a crossing is bounded by the capturing clock's period.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
-# the same bound towards the register port, whose clock is the slower one in func.
-set_max_delay -ignore_clock_latency $reg_clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
-# the synchronizers resolve a crossing, so hold between the asynchronous clocks is not checked.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# the same towards the register port.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# In shift and capture both clocks run at 40 ns in phase, so the bridge's paths are timed as within one clock there.
+if {$mode eq "func"} {
+    # the request and acknowledge cross through two-flop synchronizers and the words they qualify are held, so a crossing is bounded by the capturing clock's period.
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+    # the same bound towards the register port, whose clock is the slower one in func.
+    set_max_delay -ignore_clock_latency $reg_clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
+    if {[info exists ::layout_test_hold] && $::layout_test_hold} {
+        # The layout reads func alone, so it repairs the hold that shift and capture check between the clocks as a
+        # minimum delay of zero, both trees counted.
+        set_min_delay 0.0 -from [get_clocks reg_clk] -to [get_clocks clk]
+        set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks reg_clk]
+    } else {
+        # the synchronizers resolve a crossing, so hold between the asynchronous clocks is not checked.
+        set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+        # the same towards the register port.
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+    }
+}

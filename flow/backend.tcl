@@ -36,8 +36,10 @@ proc open_backend_stage {name} {
     read_tool_settings
 }
 
-# scan_en is left free so that shift paths are timed and repaired too
+# scan_en is left free so that shift paths are timed and repaired too, and hold between the clocks, which shift and
+# capture time, is repaired in func
 proc read_backend_constraints {} {
+    set ::layout_test_hold 1
     read_constraints
     unset_case_analysis [get_ports scan_en]
 }
