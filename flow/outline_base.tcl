@@ -18,8 +18,11 @@ set pair_gap 5.04
 set macro_halo 20.0
 # soft channels at the west and east ends of each macro pair
 set channel_widths {segment {80.0 80.0} state {80.0 80.0}}
+# strips in front of the macros' pins, where their buses turn west and east. The upper lifting-state macro's read
+# bus turns west 35 um above its pin edge, beside the stripe store's, and cells placed there left 5 to 43 tracks of
+# overflow at global route, so the upper macros get a strip too.
 set pin_strip_height 20.0
-set upper_pin_strip_height 0.0
+set upper_pin_strip_height 20.0
 
 # placement
 # side of the box that holds the memory test controller beside the coefficient writer, um
