@@ -89,8 +89,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118) $(CONFIG_COMPACT)
 SIGNOFF_THREADS ?= 5
 signoff:
-	$(MAKE) OUTLINE=base backend pin-order base-digest base-digest-selftest
-	$(MAKE) OUTLINE=compact backend pin-order base-digest base-digest-selftest
+	$(MAKE) OUTLINE=base backend pin-order
+	$(MAKE) OUTLINE=compact backend pin-order
 	mkdir -p $(BUILD)/signoff
 	pids=()
 	for config in $(SIGNOFF_CONFIGS); do
@@ -104,9 +104,10 @@ signoff:
 	$(MAKE) OUTLINE=compact checks || status=$$?
 	exit $${status:-0}
 
-# release 1.5's routed DEF of the outline, rebuilt from this tree, must be the one that its release run built, byte
+# the routed DEF of the outline, rebuilt from a release's commit, must be the one that its release run built, byte
 # for byte
-BASE_DIGEST := eco/base_1.5$(OUTLINE_SUFFIX).sha256
+BASE_RELEASE ?= 1.5
+BASE_DIGEST := eco/base_$(BASE_RELEASE)$(OUTLINE_SUFFIX).sha256
 DIGEST_DEF ?= $(LAYOUT_DIR)/final.def
 digest_check = expected=$$(awk '!/^\#/ && NF == 2 {print $$1}' $(BASE_DIGEST)); \
   test $${\#expected} -eq 64 || { echo "base-digest: FAIL, $(BASE_DIGEST) holds no SHA-256"; exit 1; }; \
@@ -310,8 +311,8 @@ TEST_LOG_DIR := $(BUILD)/test
 TEST_HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 TEST_SHARED := -o $(CELL_DIR)/approved.txt -o $(NETLIST)
 test:
-	$(MAKE) docs unit reg-file-unit reg-file-unit-selftest cells-selftest pins-selftest buffer-report-selftest \
-	  power-selftest synth
+	$(MAKE) docs unit reg-file-unit reg-file-unit-selftest reg-reset-skew reg-reset-skew-selftest cells-selftest \
+	  pins-selftest buffer-report-selftest power-selftest synth
 	mkdir -p $(TEST_LOG_DIR)
 	$(MAKE) $(TEST_SHARED) test-function > $(TEST_LOG_DIR)/function.log 2>&1 & function_pid=$$!
 	$(MAKE) $(TEST_SHARED) OUTLINE=base THREADS=$(TEST_HALF_THREADS) test-base > $(TEST_LOG_DIR)/base.log 2>&1 & base_pid=$$!
