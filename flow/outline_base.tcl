@@ -34,5 +34,7 @@ set placement_density 0.55
 # so they keep the most, and a global route that leaves it free takes the detailed router less than half as long.
 # With the memory test's cells, repair at global route left two horizontal gcell edges one track over, 35 um above
 # the west end of the upper lifting-state macro's pin edge, where its read bus turns west beside the stripe store's.
-# Metal3 keeps back 0.4 there, which routed with no overflow (0.45 still left the two).
-set route_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps back 0.4 there, which routed with no overflow (0.45 still left the two). With the lane masks of the
+# stripe store, the same global route left three vertical edges over on Metal2 and Metal4 west of the lifting-state
+# pair, where its read buses climb past the pair's west end, and 0.6 and 0.1 on those layers routed with none.
+set route_layer_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.1 Metal5 0.15}
