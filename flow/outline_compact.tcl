@@ -19,9 +19,11 @@ set macro_halo 20.0
 # climb past the west end of its pair to the wavelet logic above it
 set channel_widths {segment {80.0 80.0} state {120.0 80.0}}
 # strips in front of the macros' pins, where their buses turn west and east; the band above and below each pair is
-# 270 to 300 um, so the upper macros' buses turn as close to their pins as the lower macros' do
-set pin_strip_height 20.0
-set upper_pin_strip_height 20.0
+# 270 to 300 um, so the upper macros' buses turn as close to their pins as the lower macros' do. The upper
+# lifting-state macro's buses turn west up to 40 um above its pin edge, where 20 um strips left one to six tracks over
+# at the macro's west corner.
+set pin_strip_height 30.0
+set upper_pin_strip_height 30.0
 
 # placement
 # side of the box that holds the memory test controller beside the coefficient writer, um
@@ -34,5 +36,7 @@ set placement_density 0.70
 # tracks too few there, while Metal3 to Metal5 are less than half used over the block.
 # With the memory test's cells the placed core is a point fuller, and global routing overflowed by one track at five
 # vertical gcell edges (three on Metal2, two on Metal4) among the wavelet scheduler's cells and at two read buses, so
-# the vertical layers keep back less.
-set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.05 Metal5 0.1}
+# the vertical layers keep back less. The netlist with the stripe store's lane masks left one or two tracks over at the
+# west corner of the upper lifting-state macro, horizontal on Metal3 and vertical on Metal4, with the 30 um strips as
+# well, so Metal3 to Metal5 keep back less again.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.05}
