@@ -774,7 +774,11 @@ shift and capture use the macros' functional pins alone and the memory test is n
 
 The scan protocol holds ``rst_n`` and ``reg_rst_n`` inactive (high) through shift and capture and changes them only
 while ``clk`` and ``reg_clk`` are stopped. In those modes the synchronizers pass the pins straight to every flop's
-reset, and the constraints check no removal from the pins, which rests on this protocol.
+reset, and the constraints check no removal from the pins, which rests on this protocol. Both clocks run at 40 ns in
+phase in shift and capture, and a capture cycle may pulse both. The paths between them (the register bridge) are
+timed for setup and hold in those modes like paths within one clock, from release 1.6 on, and their hold is
+repaired at both corners. The ``shift`` and ``capture`` constraints therefore carry no exception between the
+clocks. In ``func`` the clocks are asynchronous, and the bridge's crossings keep their bounds without hold.
 
 Cell list
 ---------

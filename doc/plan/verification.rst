@@ -195,6 +195,43 @@ each. Pairing every beat with the unit of the group before gives up to 79 cycles
 between the wavelet and the output stage give 27 cycles. A single added stage gives 25 cycles, which is within the
 limit of 26, so that fault runs the test with ``+threshold=24``.
 
+Top-level testbench
+-------------------
+
+``tests/top/top_tb.sv`` (``make top-bench``) drives a case folder of ``tests/cases/top/`` through the ports in
+Verilator. It programs each tile-component's parameter set, offers the packets back to back and can hold
+``s_axis_tvalid`` low for a given number of cycles before the header of a chosen packet (``+gap``, with the packet
+named by its index or by level, orientation and stripe). It checks every beat against the model, the beat order,
+``ERROR_COUNT``, ``BLOCK_COUNT``, ``LINE_COUNT`` and the idle ``STATUS``, and fails when a tile-component does not
+complete. ``tests/top/gen_top_cases.py`` writes the cases, and ``tests/cases/top/runs.txt`` lists the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - what it meets
+   * - ``first_pass_53``
+     - a 64 x 64 5/3 tile-component with the codestream held back 300 or 5,000 cycles before the first code-block of
+       HL1 to HL4 in the first pass, and two runs with the gap where no sweep waits (before LL5, before HL1 stripe 1)
+   * - ``first_pass_97``
+     - the first tile-component after reset, 512 x 64, 9/7 at Delta 0.5 (13.4 bits per sample), at full rate
+   * - ``split_subbands``
+     - level-3 and level-4 subbands split into two block columns that start inside a stripe-store word: 32 wide at
+       ``x0`` 1008 and 2032 and 512 wide at 2000 (5/3, lossless), and 64 wide at 2032 (9/7)
+
+Skewed resets
+-------------
+
+``tests/unit/reg_reset_skew_tb.sv`` (``make reg-reset-skew``) runs the register port, bridge and register file in
+the project's four-state simulator with one of the bridge's two synchronized resets forced 0.3 ns late (the
+``reg_clk`` state machine's, the acknowledge synchronizer's, or neither). For a ``COMMIT`` write and an ``ID`` read,
+``rst_n`` falls at every 0.1 ns step before each ``reg_clk`` edge of the access and stays low for 320 ns, 6,368
+trials for each reset. A trial fails when ``reg_ack`` rises while ``rst_n`` is low, when an access is not
+acknowledged exactly once within a bound after release, or when a write acknowledged after release is not in effect
+after it. ``make reg-reset-skew-selftest`` runs it on a bridge whose acknowledge synchronizer a main reset clears to
+"released", which it must refuse.
+
 Results
 -------
 
@@ -215,6 +252,14 @@ Results
      - passes
      - 11,232 beats measured and 884 beats of flush steps, worst case 24 cycles in every class and every
        tile-component (23 on the even line of a step, 24 on the odd line)
+   * - top-level testbench (``make top-bench``)
+     - passes
+     - nine runs; on the RTL before release 1.6's repairs, six of the eight first-pass runs failed (524 to 4,033
+       wrong samples) and the split subbands had 40,647 wrong samples
+   * - skewed resets (``make reg-reset-skew``)
+     - passes
+     - 0 failures in 3 x 6,368 trials; before release 1.6's repair of the bridge, 23 trials failed with the
+       ``reg_clk`` state machine's reset late
 
 Coverage and mutants come from the sign-off's own runs of the bench. Release 1.4's figures below are those of
 release run R6 (commit 63b2cca), whose three configurations draw the same mutants and give the same verdicts, with
