@@ -89,8 +89,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(CONFIG_130) $(CONFIG_118) $(CONFIG_COMPACT)
 SIGNOFF_THREADS ?= 5
 signoff:
-	$(MAKE) OUTLINE=base backend pin-order
-	$(MAKE) OUTLINE=compact backend pin-order
+	$(MAKE) OUTLINE=base backend pin-order base-digest base-digest-selftest
+	$(MAKE) OUTLINE=compact backend pin-order base-digest base-digest-selftest
 	mkdir -p $(BUILD)/signoff
 	pids=()
 	for config in $(SIGNOFF_CONFIGS); do
@@ -105,8 +105,8 @@ signoff:
 	exit $${status:-0}
 
 # the routed DEF of the outline, rebuilt from a release's commit, must be the one that its release run built, byte
-# for byte
-BASE_RELEASE ?= 1.5
+# for byte; release 1.5's digests hold at commit fc556d5 (make base-digest BASE_RELEASE=1.5)
+BASE_RELEASE ?= 1.6
 BASE_DIGEST := eco/base_$(BASE_RELEASE)$(OUTLINE_SUFFIX).sha256
 DIGEST_DEF ?= $(LAYOUT_DIR)/final.def
 digest_check = expected=$$(awk '!/^\#/ && NF == 2 {print $$1}' $(BASE_DIGEST)); \

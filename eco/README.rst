@@ -5,7 +5,7 @@ A metal-only change is made on a release's routed database with its spare cells,
 base layer of that release in place. Release 1.2.1 added ``ERROR_CAUSE`` (Interface specification, Error cause) to
 release 1.2 in this way, and builds from commit ea22b96, where its patch, the base digests of release 1.2 and its
 own sign-off configuration are kept. The tree now holds that function in its RTL, so those files have left it. The
-scripts of the ECO stage stay for the next metal change, which starts from release 1.5's routed databases, whose
+scripts of the ECO stage stay for the next metal change, which starts from release 1.6's routed databases, whose
 digests are below.
 
 Scripts
@@ -36,26 +36,29 @@ Scripts
 Base digests
 ------------
 
-The base of the next metal change is release 1.5's routed layout of each outline, as release run R7 built it from
-commit 0c60ddd in a clean checkout with an empty build folder (``make signoff``):
+The base of the next metal change is release 1.6's routed layout of each outline, as release run R8 built it from
+the tree of commit ca891cc with ``make signoff``:
 
-- ``base_1.5.sha256``: the SHA-256 of ``build/layout/final.def``, written by ``sha256sum build/layout/final.def``
-  (20b28dce...cced7fafd). Development run D4 gave the same DEF, so the layout repeats from the tree.
-- ``base_1.5_layers.txt``: the digest of ``build/layout/final.gds`` by layer, written by ``flow/gds_layers.py write
+- ``base_1.6.sha256``: the SHA-256 of ``build/layout/final.def``, written by ``sha256sum build/layout/final.def``
+  (fe4e8d04...d812477c7).
+- ``base_1.6_layers.txt``: the digest of ``build/layout/final.gds`` by layer, written by ``flow/gds_layers.py write
   --names $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 1 --gds build/layout/final.gds``
-  with ``--origin`` and ``--out`` (34 layer and purpose lines, 29 seconds; its first lines name its origin and the
-  klayout version).
-- ``base_1.5_compact.sha256`` and ``base_1.5_compact_layers.txt``: the same for the compact derivative's
-  ``build/layout_compact/final.def`` (b51a452b...0b988546, also D4's) and ``final.gds`` (25 seconds).
+  with ``--origin`` and ``--out`` (34 layer and purpose lines; its first lines name its origin and the klayout
+  version).
+- ``base_1.6_compact.sha256`` and ``base_1.6_compact_layers.txt``: the same for the compact derivative's
+  ``build/layout_compact/final.def`` (9f694453...7ef89156) and ``final.gds``.
 
-The GDS files themselves have the SHA-256 b7c10844...c9defd19 (base) and e8ad22b3...9b2626a (compact) in R7. All
-four files here are generated; their first line says by what. ``make base-digest`` compares a rebuilt routed DEF
-with the outline's digest (``OUTLINE=compact`` for the derivative), ``make base-digest-selftest`` sees it refuse a
-copy with one cell moved by a site, and ``make signoff`` runs both for each outline. The routing stage of an ECO
-refuses a base whose DEF differs from the recorded SHA-256, and the changed masks of the ECO layout are counted
-against the digest by layer. An ECO configuration of sign-off for either base does not exist yet; the next metal
-change writes it with ``[frozen]`` against its base. The bases of releases 1.3 and 1.4 stand in the tree up to
-commit 12e7466.
+The GDS files themselves have the SHA-256 c6d7b82e...b69b20a7 (base) and eace1424...c0cde70a (compact) in R8. All four files here are generated; their first line says by what. ``make
+base-digest`` compares a rebuilt routed DEF with the outline's digest (``OUTLINE=compact`` for the derivative),
+``make base-digest-selftest`` sees it refuse a copy with one cell moved by a site, and ``make signoff`` runs both
+for each outline. The routing stage of an ECO refuses a base whose DEF differs from the recorded SHA-256, and the
+changed masks of the ECO layout are counted against the digest by layer. An ECO configuration of sign-off for either
+base does not exist yet; the next metal change writes it with ``[frozen]`` against its base.
+
+Release 1.5's digests (``base_1.5*``, release run R7 of commit 0c60ddd) stay in the tree, outside ``make signoff``
+and CI, since the repairs of release 1.6 changed both layouts. They hold for the tree of commit fc556d5, the last
+of release 1.5, whose ``make base-digest`` (with ``OUTLINE=compact`` for the derivative) compares a rebuilt DEF with
+them; in later trees ``BASE_RELEASE=1.5`` selects them. The bases of releases 1.3 and 1.4 stand in the tree up to commit 12e7466.
 
 Self-tests
 ----------
