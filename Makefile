@@ -41,7 +41,7 @@ endif
 PYTHON := /usr/bin/python3
 THREADS ?= 8
 
-.PHONY: all base-digest base-digest-selftest test-function test-base test-compact gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
+.PHONY: all crossing-hold base-digest base-digest-selftest test-function test-base test-compact gating-memory-test compact-place compact-pins eco-spares-selftest eco-logic-selftest eco-route-refusal layers-selftest test docs unit cases function early signoff pin-order pin-order-selftest pins-selftest checks latency gating \
   gating-selftest route-picture extra-drc sizes buffer-report buffer-report-selftest clean power-idle power-workload \
   power-memory-test ir-memory-test ir-workload \
   power-groups power-signoff power-selftest spare-report spare-report-selftest
@@ -241,6 +241,17 @@ extra-drc:
 	grep -qF '"$(EXTRA_COMMON)"' $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml || { echo "extra-drc: $(CONFIG) does not include $(COMMON_CONFIG)"; exit 1; }
 	signoff validate $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml
 	signoff run $(EXTRA_DRC_DIR)/$(LEVEL)_extra.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_drc$(OUTLINE_SUFFIX)
+
+# worst hold between clk and reg_clk in shift and capture at both corners, from the hand-off views; the sign-off's
+# slack check judges it
+crossing-hold: views
+	mkdir -p $(BUILD)/crossing_hold$(OUTLINE_SUFFIX)
+	for mode in shift capture; do for corner in fast slow; do \
+	  FLOW_VIEWS=$(VIEWS_DIR) FLOW_CELLS=$(CELL_DIR) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	    FLOW_RESULTS=$(BUILD)/crossing_hold$(OUTLINE_SUFFIX) sta -no_splash -exit flow/crossing_hold.tcl \
+	    > $(BUILD)/crossing_hold$(OUTLINE_SUFFIX)/$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD)/crossing_hold$(OUTLINE_SUFFIX)/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^crossing-hold' $(BUILD)/crossing_hold$(OUTLINE_SUFFIX)/$${mode}_$$corner.log; \
+	done; done
 
 # the pin contract, which pin placement reads, against the order written from the routed views and the abstract
 pin-order: views
