@@ -5,8 +5,55 @@ Release history
 clocks of register banks and units to meet the power target, release 1.2 fixed the pins in a contract and added
 spare cells, and release 1.2.1 added the ``ERROR_CAUSE`` register as a metal-only change. Release 1.3 took that
 register into the RTL and signed off one layout at 130 MHz and at 118 MHz, release 1.4 added a compact derivative of
-that layout, and release 1.5 added a memory test of the ten macros to both layouts. Each release builds from its own
+that layout, release 1.5 added a memory test of the ten macros to both layouts, and release 1.6 repaired three
+defects of the RTL in new layouts of both. Each release builds from its own
 commit and was signed off by its own release run, and every figure below names the run that gave it.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs three defects of release 1.5, each shown from the ports, and lays both outlines out again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - defect
+     - repair
+     - test, failing on release 1.5's RTL
+   * - a block column after the first of a level-3 or level-4 subband that starts inside a stripe-store word (level
+       3 with ``TILE_X0`` = 16 mod 32, level 4 with ``TILE_X0`` not a multiple of 64) was written at the wrong word
+       and lanes
+     - the coefficient writer rotates each row of such a block by its offset and writes it into two words under a
+       lane mask, which the stripe store's macros take on their bit-write mask; the second word is skipped when it
+       holds none of the block's columns
+     - ``make top-bench``, case ``split_subbands`` (40,647 wrong samples before)
+   * - the first pass of a tile-component started levels 4 to 1 with the slot test of the previous sweep's level,
+       so a codestream held back before their first code-blocks, or a slow first component, gave wrong samples
+     - the scheduler's sweep waits until the active levels select the sweep's own level before it tests the slots
+     - ``make top-bench``, cases ``first_pass_53`` with a gap before HL1 to HL4 and ``first_pass_97`` at full rate
+       (524 to 4,033 wrong samples before)
+   * - a main reset could acknowledge a register access in flight and lose it, or hang the register port, through
+       the skew of the bridge's two reset nets
+     - ``port_done`` is a ``reg_clk`` register without a main reset, set from a condition that can only fall in
+       reset (the acknowledge crosses as its complement), and ``reg_port`` decodes ``reg_ack`` from its state
+     - ``make reg-reset-skew`` (23 of 6,368 trials failed before)
+
+The constraints of ``shift`` and ``capture`` no longer waive hold between ``clk`` and ``reg_clk``: both clocks run in
+phase there, so the bridge's paths are timed like paths within one clock, and the layout repairs that hold (429
+hold buffers at the clock tree of the base outline). The latency is stated by the requirement's count, from the last
+coefficient read that a sample depends on. By that count column 4g of each level-1 group and the even row of a
+pass's first step miss the 26 cycles, and the miss stands in ``signoff/pending``.
+
+The outlines, macros, floorplans, pins and pin contracts stay. The base outline's upper macros get a 20 um strip in
+front of their pins and its global routing keeps back 0.6 of Metal2 and 0.1 of Metal4, and the derivative's strips
+are 30 um with 0.3, 0 and 0.05 kept back on Metal3 to Metal5, because the new netlists overflowed global routing by
+one to six tracks at the west end of the lifting-state pair. The netlist grows by 427 cells (54,064) and the cell
+area by 14,800 um\ :sup:`2`. Release run R8 (``runs/r8_release.rst``) built both layouts from commit 717f52b, whose
+layout inputs ca891cc keeps, recorded the figures at afe85bb and signed off ca891cc with ``make signoff``: SIGNOFF
+PASS of all three configurations, every project check of both routed layouts passed, and the README gives the targets
+table. The SHA-256 of both routed DEFs and the digests of both GDS files by layer stand in ``eco/`` as the bases of
+the next metal change.
 
 Release 1.5
 -----------

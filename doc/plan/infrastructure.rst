@@ -100,7 +100,13 @@ Coefficient writer
 register are both empty and no slot fill is pending, and writes one row per stripe-store cycle. The second row is
 skipped when it lies at or beyond the block height. A pair therefore takes three cycles without stalls, which matches
 the decoder's rate. The word address follows the stripe store's map from level, orientation, stripe bit 0 (the slot),
-row and column ``col_start`` / 4 + pair. A word waits while ``slot_full`` of its subband and slot is set. One cycle
+row and column ``col_start`` / 4 + pair. ``col_start`` counts from the subband's first column ``u0``, which is a
+multiple of 4 at levels 1 and 2 but not always at levels 3 and 4, so a block column after the first of such a
+subband can start inside a word. Each row of such a block is rotated by ``col_start`` mod 4 lanes and written twice
+under a lane mask: the lanes from the offset up at the pair's word, the lanes below it at the next word. The second
+write is skipped when it holds none of the block's columns, which keeps the last pair of a full subband from wrapping
+to word 0. Such a pair takes up to five cycles, and every other block keeps one full-word write a row. A word waits
+while ``slot_full`` of its subband and slot is set. One cycle
 after the last word of a code-block with ``last_in_stripe`` the writer pulses ``slot_fill``, so the flag is set before
 the next word can be checked. Every code-block, zeroed or decoded, pulses ``block_done`` at its last pair.
 
@@ -109,6 +115,8 @@ Stripe store
 
 ``stripe_store`` holds ``u_ram0`` to ``u_ram5``, each ``sram_1p_512x64``. A wavelet read always takes its macro in
 that cycle, and a writer word for the same macro waits (``sw_ready`` low). Writes to the five other macros go on.
+A write takes the writer's four-lane mask (``sw_lanes``) on the macro's bit-write mask, 16 bits a lane, and a
+memory-test write the full mask.
 Read data pass a six-way select after the wrappers' capture flops, controlled by the macro number delayed two
 cycles, so the wavelet sees the data two cycles after the address.
 ``slot_full`` holds one flag per subband and slot, set by ``slot_fill`` and cleared by ``slot_release``.

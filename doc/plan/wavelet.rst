@@ -23,7 +23,8 @@ every higher level through the steps those lines need. After the first pass leve
 A later pass is one sweep, in which the levels interleave column group by column group. In pass 0 every level takes
 steps 0 to 3, which would need 40 horizontal row contexts. Pass 0 therefore runs as five sweeps, one level each from
 level 5 down to level 1, and each sweep writes its LL rows into ``u_lifting_state.u_ram0``, which holds nothing
-before level 1 starts. A sweep waits until the one before it has drained. The sweeps of pass 0 need 8 row
+before level 1 starts. A sweep waits until the one before it has drained, and then until the stripe slots of its
+own level are full; it tests them only once the active levels select its level alone. The sweeps of pass 0 need 8 row
 contexts and the later passes at most 18 (level 1: 4 L and 4 H rows, level 2: 2 and 2, levels 3 to 5: 1 and 1 each).
 
 Units and visits
