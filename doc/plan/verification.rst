@@ -326,6 +326,13 @@ of 20. Three mutants survive, each release 1.4's under a new number and read aga
 wake-up (27) and ``lift_valid`` of the dequantizer without its reset (105). Release 1.4's fourth survivor (the
 ``SINK_WAIT`` term of ``next_out_pack``) is not in release 1.5's draw. Release run R7 (``runs/r7_release.rst``) gave the same figures and survivors in each of its three configurations.
 
+Release 1.6's RTL (release run R8, ``runs/r8_release.rst``, all three configurations) gives 98.99% of the lines and
+98.31% of the branches, 0.15 and 0.26 points below release 1.5, and the same mutant figures and survivors (2, 27 and
+105). The register port now acknowledges in the cycle in which the bridge's ``port_done`` is high, so the locked
+bench, which lowers ``reg_req`` one cycle after it sees ``reg_ack``, no longer reaches two of its branches: a request
+withdrawn in that cycle, and a request held in ``ACKNOWLEDGE``. The skewed-reset and register-crossing testbenches
+reach both, and the sign-off's coverage counts the locked bench alone.
+
 Limits of the checks
 --------------------
 
