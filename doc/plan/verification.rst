@@ -330,8 +330,8 @@ Release 1.6's RTL (release run R8, ``runs/r8_release.rst``, all three configurat
 98.31% of the branches, 0.15 and 0.26 points below release 1.5, and the same mutant figures and survivors (2, 27 and
 105). The register port now acknowledges in the cycle in which the bridge's ``port_done`` is high, so the locked
 bench, which lowers ``reg_req`` one cycle after it sees ``reg_ack``, no longer reaches two of its branches: a request
-withdrawn in that cycle, and a request held in ``ACKNOWLEDGE``. The skewed-reset and register-crossing testbenches
-reach both, and the sign-off's coverage counts the locked bench alone.
+withdrawn in that cycle, and a request held in ``ACKNOWLEDGE``. The sign-off's coverage counts the locked bench
+alone, and no coverage was taken of the project's own register testbenches.
 
 Limits of the checks
 --------------------
