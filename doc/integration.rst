@@ -7,11 +7,15 @@ on the east edge and every other port on the south edge. Signals are routed on M
 are the block's TopMetal1 straps, and TopMetal2 is left to the chip. Its ports, registers and stream formats are
 specified in the Interface specification, and its design in HTJ2K block decoder: plan and specification.
 
-The release handed over is 1.5, built from commit 0c60ddd and signed off by release run R7 (``runs/r7_release.rst``).
-It is release 1.4's two layouts (the base outline in two grades and the compact derivative) with the memory test of
-the section Memory test (release 1.5) added; footprints, pins, pin contracts, macros, floorplans, clocks, modes and
-port budgets are those of release 1.4, and the sections below that name an earlier release still hold for 1.5 except
-where that section gives a release 1.5 figure. The figures of R7 are in the README's targets table.
+The release handed over is 1.6, built from commit ca891cc and signed off by release run R8 (``runs/r8_release.rst``).
+It is release 1.5 with three repairs of the RTL (Release history, 1.6) in new layouts of both outlines. Footprints,
+pins, pin contracts, macros, clocks, modes, port budgets and the register map are those of release 1.5, and the
+sections below that name an earlier release still hold for 1.6 except where a section gives a release 1.6 figure.
+For the chip, three things change. ``reg_ack`` is decoded from the register port's state registers in the cycle in
+which the bridge completes an access, with the same latency as before and within the same output budget; after a
+main reset the held access is issued two ``reg_clk`` cycles later than in release 1.5. The ``shift`` and ``capture``
+constraints time the paths between ``clk`` and ``reg_clk`` (Scan). The layouts are new, so every figure of the
+Liberty views, the SPEF and the clock arrivals comes from R8 (the README's targets table).
 
 Release 1.3
 -----------
@@ -553,8 +557,8 @@ latency at its clock pins.
 one corner per session. Both sides use the block's ``func`` constraints with every port delay at zero, no clock
 uncertainty, the 5% OCV derate, the clocks kept apart, and without the bounds that ignore clock latency (on the
 resets, the scan ports and between the clocks), which a view cannot hold. At every corner the views gave the
-block's own timing within 0.006 ns (R5, views; R3 also within 0.006 ns), and the compact derivative's views gave its
-block's timing within 0.003 ns (R6, views).
+block's own timing within 0.006 ns (R8 for release 1.6; R5 and R3 also within 0.006 ns), and the compact
+derivative's views gave its block's timing within 0.008 ns (R8; 0.003 ns in R6).
 
 The worst figures of each interface follow. An input's setup and hold are relative to the clock edge at the block's
 pin, with zero input transition, so the hold of an input is largest at the slow corner, where the block's insertion

@@ -99,7 +99,17 @@ largest steps. A first CI run of ``make test`` beside them was stopped too, befo
 Not run or unchecked
 --------------------
 
+Both extra-DRC runs passed: ``PASS drc 3 of 3 items passed`` with 0 markers of the kit's 862 extra rules, in 51
+minutes for the base outline (restarted, above) and 40 for the derivative.
+
+A clean clone of commit 50aa0a4 with an empty build folder rebuilt both layouts (``make OUTLINE=base backend
+base-digest base-digest-selftest``, then the same with ``OUTLINE=compact``): both routed DEFs have R8's SHA-256
+(``base-digest: PASS``, fe4e8d04...d812477c7 and 9f694453...7ef89156), and both self-tests refused the moved cell.
+So the layouts repeat from the tree, and the up-to-date stages of step 3 stood for a build from ca891cc.
+
 Idle and memory-test power were measured at 130 MHz on both layouts (``make power-idle`` and ``make
 power-memory-test ir-memory-test``, with ``OUTLINE=compact`` for the derivative): 11.62 and 11.10 mW idle, 121.08
 and 119.19 mW during the memory test's phase A, with 0.107% and 0.103% of drop on the worse rail. Not run: the
-118 MHz grade's idle and memory-test power, the memory test's phase B, and ``make views-compare``.
+118 MHz grade's idle and memory-test power and the memory test's phase B. ``make views-compare`` (both outlines)
+found the Liberty views within 0.006 ns (base) and 0.008 ns (derivative) of the routed blocks at every corner, with
+the ``reg_clk`` registers at 0.393 ns and the ``clk`` registers at 2.209 ns on average at the slow corner (base).
