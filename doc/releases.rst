@@ -51,8 +51,8 @@ are 30 um with 0.3, 0 and 0.05 kept back on Metal3 to Metal5, because the new ne
 one to six tracks at the west end of the lifting-state pair. The netlist grows by 427 cells (54,064) and the cell
 area by 14,800 um\ :sup:`2`. Release run R8 (``runs/r8_release.rst``) built both layouts from commit 717f52b, whose
 layout inputs ca891cc keeps, recorded the figures at afe85bb and signed off ca891cc with ``make signoff``: SIGNOFF
-PASS of all three configurations, every project check of both routed layouts passed, and the README gives the targets
-table. The SHA-256 of both routed DEFs and the digests of both GDS files by layer stand in ``eco/`` as the bases of
+PASS of all three configurations, also under the release bars, 0 markers of the kit's 862 extra DRC rules on both
+GDS files, and every project check of both routed layouts passed. The README gives the targets table. The SHA-256 of both routed DEFs and the digests of both GDS files by layer stand in ``eco/`` as the bases of
 the next metal change.
 
 Release 1.5

@@ -51,7 +51,11 @@ Step 3 ended::
     SIGNOFF PASS htj2k_decoder: 32 passed; not applicable: frozen, levels
     SIGNOFF PASS htj2k_decoder_compact: 32 passed; not applicable: frozen, levels
 
-with ``PASS record 17 of 17 items passed`` in each, and these worst paths::
+with ``PASS record 17 of 17 items passed`` in each. In step 4 the release bars (``--release -j 5``, own ``--out``)
+on the same checkout and build folder gave ``SIGNOFF PASS ...: 32 passed; not applicable: frozen, levels`` for all
+three: the 130 MHz configuration from 01:26 to 02:08 UTC beside both extra-DRC runs, the 118 MHz and the compact
+configuration side by side from 02:25 to 03:10. ``signoff/pending`` then held only the project's own row
+``latency_26_cycles``, which names no sign-off check. The worst paths were::
 
     setup/func/slow (130)  0.46643 ns, u_inverse_wavelet.u_horizontal_lifting.a_sum[0][5] to ...b_x[0][15]
     setup/func/slow (118)  1.2484 ns, the same path
